@@ -1,0 +1,544 @@
+Nunivak-FDB interface
+=====================
+
+Nunivak-FDB is the learned-address table of a four-pipe switch. Each pipe
+looks up MAC addresses in its own copy of the table (``fdb_table``), and the
+spine in the top level (``fdb_top``) turns misses and station moves into
+writes that land in all four copies in the same cycle. This note gives what
+is seen at the ports and registers of both levels. The plan
+(Nunivak-FDB plan) gives the structure behind it.
+
+Conventions
+-----------
+
+- Cycle *c* is the clock period that follows rising edge *c*. A signal "in
+  cycle *c*" is the value at the pins during that period, and a register
+  that samples it does so at edge *c+1*.
+- All ports are synchronous to ``clk`` except the ``mgmt_`` group, which is
+  synchronous to ``clk_mgmt``. Resets are active low.
+- The key of an entry is the 58-bit value {FID, MAC}, with the MAC in the
+  low 48 bits.
+- Sub-table *s* indexes its bucket with the H3 hash
+  ``index_s[b] = ^(key & HASHs_MASK[b])``; the masks are listed in
+  ``rtl/fdb_code_pkg.sv``, which a script generates.
+
+Top-level ports
+---------------
+
+Each pipe *N* (0 to 3, west to east) has its own lookup and result groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, asserted asynchronously, released through a synchronizer
+   * - ``clk_mgmt``
+     - in
+     - 1
+     - management clock, 100 MHz, asynchronous to ``clk``
+   * - ``rst_mgmt_n``
+     - in
+     - 1
+     - management reset
+   * - ``pipeN_lkp_valid``
+     - in
+     - 1
+     - a lookup is presented
+   * - ``pipeN_lkp_learn``
+     - in
+     - 1
+     - source lookup: learn the key on a miss or a move
+   * - ``pipeN_lkp_mac``
+     - in
+     - 48
+     - MAC address
+   * - ``pipeN_lkp_fid``
+     - in
+     - 10
+     - filtering-database ID
+   * - ``pipeN_lkp_port``
+     - in
+     - 9
+     - ingress port of a source lookup, ignored otherwise
+   * - ``pipeN_lkp_ready``
+     - out
+     - 1
+     - a lookup presented in this cycle is accepted
+   * - ``pipeN_res_valid``
+     - out
+     - 1
+     - result of the lookup accepted eight cycles before
+   * - ``pipeN_res_hit``
+     - out
+     - 1
+     - the key is in the table
+   * - ``pipeN_res_dest``
+     - out
+     - 9
+     - destination port of the entry (0 on a miss)
+   * - ``pipeN_res_static``
+     - out
+     - 1
+     - the entry is static
+   * - ``pipeN_res_move``
+     - out
+     - 1
+     - source lookup hit a learned entry with another port
+   * - ``pipeN_res_learn``
+     - out
+     - 1
+     - the lookup raised a learn request (a miss or a move)
+   * - ``pipeN_res_error``
+     - out
+     - 1
+     - one of the key's four buckets was uncorrectable
+   * - ``mgmt_req``
+     - in
+     - 1
+     - management request, four-phase handshake
+   * - ``mgmt_write``
+     - in
+     - 1
+     - write access
+   * - ``mgmt_addr``
+     - in
+     - 16
+     - register address
+   * - ``mgmt_wdata``
+     - in
+     - 32
+     - write data
+   * - ``mgmt_ack``
+     - out
+     - 1
+     - access complete
+   * - ``mgmt_rdata``
+     - out
+     - 32
+     - read data, valid while ``mgmt_ack`` is high
+   * - ``mgmt_error``
+     - out
+     - 1
+     - the access was not performed, valid while ``mgmt_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 18
+     - chains 4N to 4N+3 run through pipe N, 16 through the spine's
+       ``clk`` registers and 17 through its ``clk_mgmt`` registers
+   * - ``scan_out``
+     - out
+     - 18
+     - chain outputs
+
+Lookups
+-------
+
+A lookup is accepted when ``lkp_valid`` and ``lkp_ready`` are both high in
+one cycle. Its result appears with ``res_valid`` exactly eight cycles later,
+in every pipe and whatever else the block is doing. Results leave in the
+order that the lookups were accepted. A lookup presented while ``lkp_ready``
+is low is not performed, gets no result and is counted as a dropped lookup.
+
+The table works in frames of eight cycles. In each frame, two cycles belong
+to the write path, so ``lkp_ready`` is low in two cycles of every eight, five
+cycles apart, and high in the other six once the table is ready. The pattern
+has the same phase in all four pipes. ``lkp_ready`` is low throughout a core
+reset and the table clear that follows it.
+
+A lookup reads the table three cycles after it is presented. A lookup
+presented in cycle *t* therefore sees every write that landed in cycle
+*t+2* or earlier and none that lands later.
+
+The result of a lookup of key K:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - hit
+     - dest
+     - static
+     - move
+     - learn
+     - error
+   * - K present, destination lookup
+     - 1
+     - entry
+     - entry
+     - 0
+     - 0
+     - see below
+   * - K present, source lookup, same port or static entry
+     - 1
+     - entry
+     - entry
+     - 0
+     - 0
+     - see below
+   * - K present, source lookup, learned entry with another port
+     - 1
+     - entry (old)
+     - 0
+     - 1
+     - 1
+     - see below
+   * - K absent, destination lookup
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - see below
+   * - K absent, source lookup
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - see below
+
+``res_error`` is 1 when any of K's four buckets held an uncorrectable word.
+Such a bucket takes part in no match, so K reads as absent if its copy lies
+there. A single-bit error is corrected and is not seen in the result.
+
+Learning
+--------
+
+A learn request of key K enters the spine and is broadcast to all four pipes
+as one write, which lands in all four copies in the same cycle. For a lookup
+presented in cycle *t* with no other request waiting, the write lands by
+cycle *t+23*. A write that lands in cycle *w* is seen by the lookups
+presented in cycle *w-2* or later, in every pipe.
+
+The spine takes one write per frame, so the block learns or deletes at most
+one key every eight cycles (140.6 million per second at 1.125 GHz). Requests
+from the four pipes and the control port are served round-robin.
+
+- A learn of a key that is already present updates it in place, so a key
+  is never held twice in one copy.
+- A learn never changes a static entry.
+- A move updates the entry in the sub-table where it was found.
+- A learn of a missing key takes the least-loaded of its four buckets
+  (leftmost on ties). Which bucket it takes is not visible at the ports,
+  except that a key is dropped, and counted, only when all four of its
+  buckets are full.
+- Two pipes that learn one key at about the same time give one entry. Which
+  port it holds, where the two differ, is that of the request served first
+  by the round-robin order, and the other request then counts as a move.
+- A learn request is dropped while an identical one waits, and when a write
+  of the same key lands between its lookup and its own turn.
+- Each pipe holds a small queue of learn requests. When it is full, a new
+  learn or move is dropped and counted (``LEARN_DROPPED``). Recovery
+  deletes have places of their own and are never dropped.
+
+Errors and recovery
+-------------------
+
+Every SRAM word carries SEC-DED. A single-bit error is corrected on every
+read and written back by the scrub. A word with a double-bit error is
+uncorrectable: its bucket is cleared in all four copies (DELETE_BUCKET), and
+a key whose copies may now differ is deleted in all four (DELETE_KEY).
+Learned keys come back at their next source lookup. A static key lost this
+way is reported by the control command that wrote it, as below.
+
+Management port
+---------------
+
+An access is a four-phase handshake on ``clk_mgmt``. The master drives
+``mgmt_write``, ``mgmt_addr`` and ``mgmt_wdata``, then raises ``mgmt_req``,
+and holds all four until ``mgmt_ack`` rises. ``mgmt_rdata`` and
+``mgmt_error`` are valid while ``mgmt_ack`` is high. The master then drops
+``mgmt_req``, the block drops ``mgmt_ack``, and the master may raise the
+next request once ``mgmt_ack`` is low.
+
+An access to an unmapped address completes with ``mgmt_error`` high. An
+access while the core is in reset completes with ``mgmt_error`` high and no
+effect.
+
+Registers
+~~~~~~~~~
+
+Addresses are register numbers. Counters are 32 bits, wrap, are cleared by
+the core reset and not by the management reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4644_4201
+   * - 0x0001
+     - ``STATUS``
+     - RO
+     - bit 0 table ready; bit 1 command busy; bits 3:2 result of the last
+       command (0 done, 1 table full, 2 failed)
+   * - 0x0002
+     - ``KEY_LOW``
+     - RW
+     - MAC bits 31:0
+   * - 0x0003
+     - ``KEY_HIGH``
+     - RW
+     - bits 15:0 MAC bits 47:32, bits 25:16 FID
+   * - 0x0004
+     - ``ENTRY``
+     - RW
+     - bits 8:0 destination, bit 16 static
+   * - 0x0005
+     - ``COMMAND``
+     - WO
+     - 1 insert, 2 delete; other values complete with ``mgmt_error``
+   * - 0x0006
+     - ``INJECT``
+     - RW
+     - bits 1:0 kind (1 single-bit key word, 2 double-bit key word, 3
+       double-bit destination word), bits 5:4 pipe, bit 8 armed
+   * - 0x0010 + 4N + k
+     - ``PIPE_COUNT``
+     - RO
+     - pipe N's events: k = 0 corrected, 1 uncorrectable, 2 lookups
+       dropped, 3 learns dropped
+   * - 0x0020
+     - ``LEARN_COUNT``
+     - RO
+     - learn and move writes broadcast
+   * - 0x0021
+     - ``DELETE_COUNT``
+     - RO
+     - delete writes broadcast
+   * - 0x0022
+     - ``DUPLICATE_COUNT``
+     - RO
+     - learn requests dropped as duplicates in the spine
+   * - 0x0023
+     - ``FULL_COUNT``
+     - RO
+     - learns dropped because all four buckets were full
+
+Control commands
+~~~~~~~~~~~~~~~~
+
+A write to ``COMMAND`` starts a command on the key in ``KEY_LOW`` and
+``KEY_HIGH``. The write is acknowledged only when the command has ended,
+and ``STATUS`` bits 3:2 then give its result.
+
+- Insert writes ``ENTRY`` for the key in all four copies: in place if the
+  key is present (a static entry too), else in the least-loaded of its four
+  buckets. It ends as "table full" if all four are full.
+- Delete removes the key from all four copies. Deleting an absent key is
+  done.
+- A command that some pipe could not apply, because of an uncorrectable
+  bucket, is repeated once after the recovery deletes have landed. If it
+  fails again it ends as "failed".
+
+``INJECT``, when armed, corrupts the next write of a control command in the
+named pipe alone: the key or destination word of the written bucket is
+stored with one or two bits inverted. The bit is cleared when used. This
+plants errors for tests without reaching inside the block.
+
+Resets
+------
+
+``rst_n`` resets the core: the four tables are cleared (256 cycles, all
+SRAMs in parallel), learn requests and waiting commands are discarded, and
+counters are cleared. ``lkp_ready`` stays low and no result is given until
+the clear has ended, and ``STATUS`` bit 0 then rises. A management access
+that is in progress when the core reset is asserted completes with
+``mgmt_error`` high. A command already broadcast may or may not have
+written the table before the clear, and the clear removes it.
+
+``rst_mgmt_n`` resets the management side only. The table, the lookups and
+a command already started in the core go on. The core discards the
+acknowledge of an access that the reset cut off. After the reset, the
+management side takes no new request until the core has finished the
+earlier one, so the first access after the reset waits for it.
+
+Order between requests
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - a lookup and a write of the same bucket in one frame
+     - the lookup sees the old contents if it was presented two or more
+       cycles before the write lands, and the new ones otherwise
+   * - two pipes learn one key
+     - one entry, with the port of the request served first
+   * - a move and a learn of another key into one bucket
+     - the move updates in place; the learn takes a free place or falls
+       back to another of its buckets
+   * - a control delete and a learn of one key
+     - served in round-robin order; a learn served after the delete
+       inserts the key again
+   * - control commands during recovery
+     - the spine holds control commands while recovery deletes are
+       waiting anywhere in the block, then serves them
+   * - a lookup in the first cycle after either reset
+     - after ``rst_n``: not accepted until ``lkp_ready`` rises; after
+       ``rst_mgmt_n``: unaffected
+   * - a management access in the first cycle after either reset
+     - after ``rst_n``: performed, or with a command held until the table
+       is ready; after ``rst_mgmt_n``: performed once the core has
+       finished any access that the reset cut off
+
+Partition ports
+---------------
+
+``fdb_table`` has the ports below. The lookup, result and scan groups are
+those of the top without the ``pipeN_`` prefix, and ``scan_in`` and
+``scan_out`` are 4 bits wide. ``rst_n`` is the core reset as distributed by
+the spine: synchronous, and released in the same cycle in all four
+partitions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - meaning
+   * - ``lrn_valid``
+     - out
+     - 1
+     - a request is offered; held with its fields until taken
+   * - ``lrn_op``
+     - out
+     - 2
+     - 0 INSERT (learn or move), 2 DELETE_KEY, 3 DELETE_BUCKET
+   * - ``lrn_mac``, ``lrn_fid``
+     - out
+     - 48, 10
+     - the key
+   * - ``lrn_port``
+     - out
+     - 9
+     - port to learn
+   * - ``lrn_index``
+     - out
+     - 32
+     - the key's bucket in sub-table s at bits 8s+7:8s; for DELETE_BUCKET,
+       the bucket in the field of its sub-table
+   * - ``lrn_occ``
+     - out
+     - 8
+     - entries held in each of the four buckets (0 to 2) at bits 2s+1:2s;
+       an uncorrectable bucket counts 2
+   * - ``lrn_table``
+     - out
+     - 2
+     - sub-table of a move or a DELETE_BUCKET
+   * - ``lrn_ready``
+     - in
+     - 1
+     - the spine takes the request offered in this cycle
+   * - ``wb_valid``
+     - in
+     - 1
+     - a write broadcast; only in a cycle with ``wb_frame``
+   * - ``wb_op``
+     - in
+     - 2
+     - 0 INSERT, 1 INSERT_ANY, 2 DELETE_KEY, 3 DELETE_BUCKET
+   * - ``wb_mac``, ``wb_fid``
+     - in
+     - 48, 10
+     - the key
+   * - ``wb_dest``, ``wb_static``
+     - in
+     - 9, 1
+     - the entry to write
+   * - ``wb_table``
+     - in
+     - 2
+     - preferred sub-table of INSERT, sub-table of DELETE_BUCKET
+   * - ``wb_index``
+     - in
+     - 8
+     - bucket of DELETE_BUCKET
+   * - ``wb_frame``
+     - in
+     - 1
+     - frame marker, one cycle in eight
+   * - ``wb_inject``
+     - in
+     - 2
+     - error to plant in this write (0 none)
+   * - ``sts_ready``
+     - out
+     - 1
+     - out of reset and the table clear has ended
+   * - ``sts_applied``
+     - out
+     - 1
+     - the broadcast of nine cycles before was applied
+   * - ``sts_recovery``
+     - out
+     - 1
+     - recovery deletes are waiting in the partition
+   * - ``sts_corrected``, ``sts_uncorrectable``
+     - out
+     - 1, 1
+     - one-cycle events: a lookup or maintenance read corrected a word, or
+       found one uncorrectable
+   * - ``sts_lookup_dropped``, ``sts_learn_dropped``
+     - out
+     - 1, 1
+     - one-cycle events: a lookup presented without ``lkp_ready``; a
+       learn or move dropped by a full queue, or a learn dropped because
+       all four buckets were full
+
+Frame timing at the partition pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``wb_frame`` is high in one cycle *f* of every eight, and a broadcast, if
+any, comes in the same cycle. Counting from *f*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - f
+     - ``wb_frame`` and the broadcast at the pins
+   * - f+1
+     - broadcast in the partition's input register
+   * - f+3
+     - maintenance read of the key's four buckets (SRAM phase 0)
+   * - f, f+5
+     - ``lkp_ready`` low (a lookup presented then would read at phase 0 or 5)
+   * - f+8
+     - maintenance write of one bucket (SRAM phase 5)
+   * - f+9
+     - ``sts_applied`` for that broadcast
+   * - f+8
+     - next ``wb_frame``
+
+A frame without a broadcast reads and writes back the next bucket of the
+scrub order instead. A lookup presented in cycle *t* reads in cycle *t+3*,
+raises its learn request in cycle *t+6* at the earliest, and gives its
+result in cycle *t+8*.
+
+The occupancy in a request counts every write that has landed before the
+cycle in which the spine takes it. The spine adds the writes that it has
+broadcast and that have not landed by then.
