@@ -265,7 +265,8 @@ and holds all four until ``mgmt_ack`` rises. ``mgmt_rdata`` and
 ``mgmt_req``, the block drops ``mgmt_ack``, and the master may raise the
 next request once ``mgmt_ack`` is low.
 
-An access to an unmapped address completes with ``mgmt_error`` high. An
+An access to an unmapped address, or a write to a read-only register,
+completes with ``mgmt_error`` high and no effect. ``COMMAND`` reads as 0. An
 access while the core is in reset completes with ``mgmt_error`` high and no
 effect.
 
@@ -425,7 +426,8 @@ partitions.
    * - ``lrn_op``
      - out
      - 2
-     - 0 INSERT (learn or move), 2 DELETE_KEY, 3 DELETE_BUCKET
+     - 0 INSERT (learn of a missing key), 1 MOVE (update in place in
+       ``lrn_table``), 2 DELETE_KEY, 3 DELETE_BUCKET
    * - ``lrn_mac``, ``lrn_fid``
      - out
      - 48, 10
@@ -491,11 +493,15 @@ partitions.
    * - ``sts_applied``
      - out
      - 1
-     - the broadcast of nine cycles before was applied
+     - the broadcast of nine cycles before was applied; an insert dropped
+       because all four buckets were full counts as not applied
    * - ``sts_recovery``
      - out
      - 1
-     - recovery deletes are waiting in the partition
+     - recovery deletes are waiting in the partition; high from the cycle
+       of an ``sts_applied`` that reports a broadcast not applied because
+       of an uncorrectable bucket, until the spine has taken the last of
+       them
    * - ``sts_corrected``, ``sts_uncorrectable``
      - out
      - 1, 1

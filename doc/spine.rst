@@ -1,0 +1,310 @@
+Nunivak-FDB spine
+=================
+
+The spine (``u_spine``, module ``fdb_spine``) sits between the two inner
+partitions. It takes learn requests from the four pipes and table commands
+from the management port, grants one of them per frame, and sends the write
+to all four partitions in the same cycle. It also owns the frame counter, the
+core reset distribution, the event counters and the management port with its
+clock-domain crossing. The ports and registers are those of the Nunivak-FDB
+interface note. These notes give the structure behind them.
+
+Learn path
+----------
+
+Each of the five requesters (pipes 0 to 3 and the control port, requester 4)
+has an input register and a check register. A requester holds at most one
+request in the spine, so ``lrn_ready`` is high only while both of its
+registers are empty and no request is arriving. It comes from a flip-flop.
+The partition queue holds the rest.
+
+The frame counter runs from the release of the spine's reset. Phase 0 is the
+cycle in which ``wb_frame`` is high at the partition pins, and a broadcast
+register loads only at the edge into phase 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - work in the cycle before the register
+   * - t+6
+     - partition request register (``lrn_`` pins)
+     - partition
+   * - t+7
+     - input register
+     - none, the pins load it directly
+   * - t+8
+     - check register
+     - peer compares, in-flight correction, drops against recent grants
+   * - f, first phase 0 from t+9
+     - four broadcast registers (``wb_`` pins)
+     - eligibility, least-loaded pick, round-robin, winner multiplexer
+   * - f+8
+     - write lands in every partition
+     -
+   * - f+9
+     - ``sts_applied`` at the partition pins
+     -
+   * - f+10
+     - spine status register
+     - command result
+
+Uncontended, a lookup presented in cycle t is broadcast in the first phase 0
+from t+9. A lookup is never accepted in phase 0, so the broadcast comes by
+t+15 and the write lands by t+23. The path has no spare stage. Every broadcast register, and every
+``wb_frame`` and partition reset register, is one flip-flop from a common
+source, so the four partitions see them in the same cycle.
+
+Requests
+~~~~~~~~
+
+The spine sorts each request into one of five kinds when it enters the input
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - source
+     - ``wb_op``
+     - ``wb_table``
+     - charged as in flight
+   * - learn
+     - ``lrn_op`` 0
+     - INSERT
+     - least-loaded pick
+     - +1 on the picked bucket
+   * - move
+     - ``lrn_op`` 1
+     - INSERT
+     - ``lrn_table``
+     - nothing
+   * - recovery DELETE_KEY
+     - ``lrn_op`` 2
+     - DELETE_KEY
+     - 0
+     - nothing
+   * - recovery DELETE_BUCKET
+     - ``lrn_op`` 3
+     - DELETE_BUCKET
+     - ``lrn_table``
+     - nothing
+   * - control insert or delete
+     - ``COMMAND``
+     - INSERT_ANY or DELETE_KEY
+     - 0
+     - +1 on all four buckets (insert only)
+
+Deletes are not charged, so the corrected occupancy can only be too high
+until the delete lands. For DELETE_BUCKET the spine sends the index of
+``lrn_table`` in ``wb_index``.
+
+In-flight correction
+~~~~~~~~~~~~~~~~~~~~
+
+The occupancy in a request counts the writes that landed before the cycle c
+in which the spine took it. A broadcast in cycle f lands at f+8, so the
+spine must add the grants of cycles c-8 and later. We keep two history
+registers: A, the latest grant, and B, the one before it. Both hold the key,
+the four bucket indexes and the charge of each sub-table. In the input stage
+(cycle c+1) a request adds:
+
+- A's charge, always, because A is at most seven cycles old and has not
+  landed by c;
+- B's charge when the frame phase is 0 or 1, because B then lands at c or
+  c+1.
+
+The charge counts on a sub-table whose bucket index equals the request's,
+and the sum saturates at 2. Grants after c reach the request in the check
+register: in phase 0 every valid check entry adds A's charge. Each grant is
+therefore counted exactly once, and the pick in phase 7 sees the occupancy
+of every write before its own.
+
+Duplicates
+~~~~~~~~~~
+
+Between the input and check registers the spine compares the five waiting
+requests with each other (the input entry where there is one, else the check
+entry) and registers three matrices: same key, identical request, and
+identical DELETE_BUCKET (same sub-table and bucket). In phase 0 the grant of
+the previous edge (winner register) drops, through these matrices:
+
+- a waiting learn of the same key, when the grant inserts the key (learn,
+  move or control insert);
+- a waiting move, recovery DELETE_KEY or recovery DELETE_BUCKET identical to
+  the grant, which merges the two.
+
+A learn also drops in the input stage when A inserts its key, or B inserts
+it in phase 0 or 1, since those writes land after the lookup read. A control
+command is never dropped, and a delete never drops a learn, so a learn served
+after a delete of its key inserts it again. The spine counts dropped learns
+and moves in ``DUPLICATE_COUNT``.
+
+Pick and grant
+~~~~~~~~~~~~~~
+
+In phase 7 a check entry is eligible when it is valid and all four
+partitions show ``sts_ready``. A learn whose four corrected occupancies are
+2 is never eligible. It is dropped at the next edge and counted in
+``FULL_COUNT``. A control entry is also held while any partition shows
+``sts_recovery`` or any pipe's input or check register holds a recovery
+delete. This hold is registered to keep it out of the grant path, so it acts
+one cycle late. It still has no gap, because a partition keeps
+``sts_recovery`` up through the cycle in which the spine takes its last
+recovery delete, and the delete is in the input register in the next
+cycle.
+
+Round-robin starts after the last requester granted. For a learn the spine
+sends the leftmost sub-table of occupancy 0, else the leftmost of
+occupancy 1. The partition treats it as a preference and falls back to the
+least-loaded of its own read if that bucket is full. A move goes to its own
+sub-table with no change in occupancy. To keep the stage shallow the pick is
+done for all five entries in parallel and only the winner's result is
+multiplexed. The grant clears its check entry, shifts A into B, and loads
+A, the winner register and the four broadcast registers.
+
+Control commands
+----------------
+
+A write of 1 or 2 to ``COMMAND`` starts a command on ``KEY_LOW``,
+``KEY_HIGH`` and ``ENTRY``. These cannot change while it runs, because its
+own write has not been acknowledged. The command engine hashes the key four
+ways with the H3 masks and loads the control input register. ``INJECT``
+applies to the pipe it names, in the broadcast copy of the command's first
+grant, and its armed bit clears at that grant. A replay never carries an
+error.
+
+In f+10 the engine reads the registered ``sts_applied`` and ``sts_recovery``
+of the broadcast of f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partitions report
+     - first attempt
+     - replay
+   * - all four applied
+     - ends, result 0 (done)
+     - ends, result 0
+   * - insert not applied in all four, no ``sts_recovery``
+     - ends, result 1 (table full)
+     - ends, result 1
+   * - anything else
+     - replay
+     - ends, result 2 (failed)
+
+A partition that cannot apply a broadcast because of an uncorrectable bucket
+raises ``sts_recovery`` in f+9 at the latest, and keeps it until the spine
+has taken its last recovery delete. A full drop raises none, which is how
+the spine tells the two apart. The replay enters the control input register
+at once and waits under the recovery hold, so it is broadcast only after
+every recovery delete has been granted, and its read follows their writes.
+When the command ends, ``STATUS`` bits 3:2 take the result and the
+``COMMAND`` write is acknowledged without ``mgmt_error``.
+
+Resets
+------
+
+``rst_n`` asserts the two-flop reset synchronizer at once and is released
+through it. Five flip-flops of equal depth follow the synchronizer: one for
+each partition's ``rst_n`` and one for the spine's own registers, which all
+reset synchronously. The frame counter restarts from the release, so the
+first ``wb_frame`` comes seven cycles after the spine leaves reset. The spine
+grants nothing until all four partitions show ``sts_ready``.
+
+``rst_mgmt_n`` has its own synchronizer on ``clk_mgmt`` and resets only the
+management side of the crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - cleared
+     - goes on
+   * - ``rst_n``
+     - partitions, requests, the command in progress, ``KEY_LOW`` to
+       ``INJECT``, ``STATUS`` result, counters, core side of the crossing
+     - management side; an access in progress ends with ``mgmt_error``
+   * - ``rst_mgmt_n``
+     - management side of the crossing, ``mgmt_ack``, ``mgmt_rdata``,
+       ``mgmt_error``
+     - everything in the core, including a command in progress, whose
+       acknowledge the core then discards
+
+Management crossing
+-------------------
+
+Every register, ``KEY_LOW`` to ``INJECT`` included, lives in the core
+domain, and every access crosses. The management side is a small state
+machine on ``clk_mgmt``. The core side performs the access.
+
+- The management side captures ``mgmt_write``, ``mgmt_addr`` and
+  ``mgmt_wdata`` in registers without reset, and raises its request at the
+  same edge. The core samples these registers only in the cycle after its
+  synchronized request rises, by then settled (their paths carry a maximum
+  delay of one core period).
+- The core answers by loading its response register (read data and error)
+  and raising its acknowledge at the same edge. The management side copies
+  the response into ``mgmt_rdata`` and ``mgmt_error`` after its synchronized
+  acknowledge rises, raises ``mgmt_ack``, and drops its request.
+- The core holds acknowledge and response while its synchronized request is
+  high and clears both when it is low. It raises no acknowledge for a
+  request that fell while the core was working on it.
+- Request, acknowledge, core busy and each domain's reset cross through
+  ``fdb_sync``. No data bit is synchronized on its own.
+
+The management side raises a request only when its synchronized acknowledge
+and core-busy levels have both been low for two consecutive cycles. After a
+one-cycle ``rst_mgmt_n`` the first synchronized sample can still show the
+core idle before it saw the cut-off request, and the second cannot.
+
+If the synchronized core reset is asserted while a request waits, or when a
+request arrives, the management side ends the access at once with
+``mgmt_error`` and zero read data. A core leaving reset waits 32 cycles, then treats a
+synchronized request that is still high as cut off and answers it with
+``mgmt_error``, so a core reset too short for the management side to see
+also ends the access with an error. The response register has no reset and
+does not change in those 32 cycles, which is longer than the management side
+takes to see the old acknowledge fall, so a copy in progress is never
+mixed.
+
+Registers and counters
+----------------------
+
+The register map is that of the interface note. A write to a read-only
+register ends with ``mgmt_error`` and no effect, and ``COMMAND`` reads as 0.
+``STATUS`` bit 1 is high only while a command runs, which a master sees only
+after a management reset cut its own command off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - increments on
+   * - ``PIPE_COUNT`` k = 0 to 3
+     - the registered ``sts_corrected``, ``sts_uncorrectable``,
+       ``sts_lookup_dropped`` or ``sts_learn_dropped`` of pipe N
+   * - ``LEARN_COUNT``
+     - a grant of a learn or a move
+   * - ``DELETE_COUNT``
+     - a grant of a delete, recovery or control, replays included
+   * - ``DUPLICATE_COUNT``
+     - each learn or move dropped in the spine (up to four in a cycle,
+       counted two cycles after the drop)
+   * - ``FULL_COUNT``
+     - each learn dropped with four full buckets
+
+A control insert counts in neither ``LEARN_COUNT`` nor ``DELETE_COUNT``.
+
+Implementation notes
+--------------------
+
+- Registers that load on an enable sit behind ``fdb_clock_gate`` with
+  ``scan_en`` as test enable. Those with a reset value take the enable OR
+  the reset as gate enable. Data registers of the input, check and history
+  stages, and the crossing's field and response registers, have no reset.
+- Scan chain 16 (spine, ``clk``) and chain 17 (``clk_mgmt``) are stitched
+  after synthesis. Their outputs are tied low in the RTL.
+- The spine always works on four sub-tables. A partition built with three
+  reports the fourth bucket as full, so the pick never chooses it.

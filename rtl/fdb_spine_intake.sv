@@ -1,0 +1,86 @@
+// Input registers of the four pipes and the control port.
+module fdb_spine_intake
+  import fdb_spine_pkg::*;
+(
+  input  logic                       clk,
+  input  logic                       reset_n,
+  input  logic                       scan_en,
+
+  // PIPE REQUESTS
+  input  logic [3:0]                 lrn_valid,
+  input  logic [3:0][1:0]            lrn_op,
+  input  logic [3:0][47:0]           lrn_mac,
+  input  logic [3:0][9:0]            lrn_fid,
+  input  logic [3:0][8:0]            lrn_port,
+  input  logic [3:0][31:0]           lrn_index,
+  input  logic [3:0][7:0]            lrn_occ,
+  input  logic [3:0][1:0]            lrn_table,
+  output logic [3:0]                 lrn_ready,
+
+  // CONTROL REQUEST
+  input  logic                       control_issue,
+  input  request_t                   control_request,
+
+  // CHECK STAGE
+  input  logic [3:0]                 check_valid_next,
+  output logic [REQUESTERS-1:0]      input_valid,
+  output request_t [REQUESTERS-1:0]  input_request
+);
+
+  logic [3:0] take;
+  logic [REQUESTERS-1:0] load;
+  request_t [REQUESTERS-1:0] arriving;
+
+  assign take = lrn_valid & lrn_ready;
+
+  // VALID AND READY
+  // A requester holds one request in the spine, so ready waits for both stages to empty.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lrn_ready <= '0;
+      input_valid <= '0;
+    end else begin
+      lrn_ready <= ~take & ~check_valid_next;
+      input_valid <= {control_issue, take};
+    end
+  end
+
+  // PIPE FORMAT
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      arriving[p].kind = kind_t'({1'b0, lrn_op[p]});
+      arriving[p].key = {lrn_fid[p], lrn_mac[p]};
+      arriving[p].dest = lrn_port[p];
+      arriving[p].static_entry = 1'b0;
+      arriving[p].index = lrn_index[p];
+      arriving[p].occupancy = lrn_occ[p];
+      arriving[p].subtable = lrn_table[p];
+      arriving[p].bucket = '0;
+      arriving[p].inject = '0;
+    end
+    arriving[CONTROL] = control_request;
+  end
+
+  // DATA REGISTERS
+  // Loaded whenever the requester is ready: the data only matter with input_valid.
+  assign load = {control_issue, lrn_ready};
+
+  for (genvar r = 0; r < REQUESTERS; r++) begin : g_input
+    logic gated_clk;
+    request_t held;
+
+    fdb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load[r]),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      held <= arriving[r];
+    end
+
+    assign input_request[r] = held;
+  end
+
+endmodule
