@@ -422,7 +422,8 @@ partitions.
    * - ``lrn_valid``
      - out
      - 1
-     - a request is offered; held with its fields until taken
+     - a request is offered; held with its fields until taken, except
+       that ``lrn_occ`` takes each write that lands while it waits
    * - ``lrn_op``
      - out
      - 2
@@ -453,7 +454,8 @@ partitions.
    * - ``lrn_ready``
      - in
      - 1
-     - the spine takes the request offered in this cycle
+     - the spine takes the request offered in this cycle; low in the
+       cycle after a take
    * - ``wb_valid``
      - in
      - 1
