@@ -18,3 +18,4 @@ code-pkg:
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
+-include tests/checks.mk

@@ -1,0 +1,104 @@
+{
+  "top": "fdb_top",
+  "files": [
+    "rtl/fdb_pkg.sv",
+    "rtl/fdb_code_pkg.sv",
+    "rtl/fdb_spine_pkg.sv",
+    "rtl/fdb_clock_gate.sv",
+    "rtl/fdb_ecc_check.sv",
+    "rtl/fdb_ecc_decode.sv",
+    "rtl/fdb_hash.sv",
+    "rtl/fdb_mgmt_core.sv",
+    "rtl/fdb_mgmt_port.sv",
+    "rtl/fdb_reset_sync.sv",
+    "rtl/fdb_spine.sv",
+    "rtl/fdb_spine_check.sv",
+    "rtl/fdb_spine_command.sv",
+    "rtl/fdb_spine_counter.sv",
+    "rtl/fdb_spine_grant.sv",
+    "rtl/fdb_spine_hash.sv",
+    "rtl/fdb_spine_intake.sv",
+    "rtl/fdb_spine_reset.sv",
+    "rtl/fdb_spine_status.sv",
+    "rtl/fdb_sram_dest.sv",
+    "rtl/fdb_sram_key.sv",
+    "rtl/fdb_sync.sv",
+    "rtl/fdb_table.sv",
+    "rtl/fdb_table_bucket.sv",
+    "rtl/fdb_table_decide.sv",
+    "rtl/fdb_table_merge.sv",
+    "rtl/fdb_table_queue.sv",
+    "rtl/fdb_top.sv"
+  ],
+  "inc": [
+    "tb"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.888,
+      "target_ns": 0.888
+    },
+    {
+      "port": "clk_mgmt",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_mgmt_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "fdb_tb",
+    "files": [
+      "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "tb/fdb_tb_pkg.sv",
+      "tb/fdb_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=learn_latency",
+      "+test=registers",
+      "+test=learning",
+      "+test=capacity",
+      "+test=errors",
+      "+test=resets"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/fdb_tb_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fdb_table"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/fdb_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
