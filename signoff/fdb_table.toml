@@ -14,6 +14,99 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# PORT BUDGETS
+# Derived in the budget record; the first entry that matches binds.
+
+[[timing.port]]
+name = "lkp_*"                      # north edge: top's 355 ps plus 30 ps of top buffer and wire; lkp_ready 400 plus 50
+modes = ["func"]
+input_ns = [0.0, 0.385]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "res_*"                      # south edge: top's 400 ps plus 50 ps of top wire and buffer
+modes = ["func"]
+output_ns = [0.0, 0.450]
+load_ff = 4.0
+
+[[timing.port]]
+name = "lrn_*"                      # spine edge: one hop across the top, 550 ps outside (outer context)
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [-0.040, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "wb_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "sts_*"
+modes = ["func"]
+output_ns = [-0.040, 0.550]
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"                      # from the spine's reset register for this partition, 300 ps outside
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"                          # clock
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "lkp_*"
+modes = ["shift"]
+input_ns = [0.0, 4.530]
+output_ns = [0.0, 4.550]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+output_ns = [0.0, 4.550]
+load_ff = 4.0
+
+[[timing.port]]
+name = "lrn_*"                      # spine-edge hold budget holds in every mode
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [-0.040, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "sts_*"
+modes = ["shift"]
+output_ns = [-0.040, 4.5]
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"                          # every other port while scan shifts
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fdb_table.sdc"]

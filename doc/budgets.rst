@@ -1,0 +1,401 @@
+Nunivak-FDB port budgets
+========================
+
+The partition ``fdb_table`` is hardened once and placed four times around the
+spine: ``u_pipe0`` (outer), ``u_pipe1`` (inner), ``u_pipe2`` (inner, mirrored
+MY) and ``u_pipe3`` (outer, mirrored). One constraint set serves all four, so
+each partition port budget must hold in the worst of the four contexts. This
+note derives the budgets of both levels and records, beside each, the figure
+that the flat run across both levels measures.
+
+A budget is the delay outside the block, in ps, counted from the mean clock
+arrival at the block's own registers (``at_mean_arrival``). The maximum is the
+latest arrival at an input, or the time that an output must leave for the
+receiver, at the slow corner (SS, 0.63 V, 100 C). The minimum is the earliest
+arrival at an input, or the negated hold requirement of the receiver, at the
+fast corner. The core clock is 888 ps with 25 ps of setup and 10 ps of hold
+uncertainty. Every delay below carries the 5% derate of the constraints.
+
+Top-level budgets
+-----------------
+
+These are the specification's, and the locked limits hold the constraints to
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func max / min
+     - shift max / min
+     - driver, load
+   * - ``pipeN_lkp_`` inputs
+     - ``clk``
+     - 355 / 0
+     - 4500 / 0
+     - BUFx2, 4 fF
+   * - ``pipeN_lkp_ready``, ``pipeN_res_``
+     - ``clk``
+     - 400 / 0
+     - 4500 / 0
+     - 4 fF
+   * - ``mgmt_``
+     - ``clk_mgmt``
+     - 4500 / 0
+     - 4500 / 0
+     - BUFx2, 10 fF
+   * - ``scan_in``, ``scan_out`` 0 to 16
+     - ``clk``
+     - 100 / 0
+     - 4500 / 0
+     - BUFx2, 4 fF
+   * - ``scan_in``, ``scan_out`` 17
+     - ``clk_mgmt``
+     - 100 / 0
+     - 4500 / 0
+     - BUFx2, 4 fF
+   * - ``rst_n``, ``rst_mgmt_n``
+     - none
+     - bound 888
+     - bound 888
+     - BUFx2
+
+The scan ports carry nothing in functional mode. We still give them a delay
+there, so that the chain ends are timed like any other port and need no
+exception. The 100 ps leaves the top up to about 450 ps of wire between a scan
+port and a partition's scan pins, which reach the 550 ps spine-edge budget of
+the partition below.
+
+The resets have no input delay because they are asynchronous. Each path from
+them is bounded to one core period instead (see Exceptions).
+
+Cell and wire figures
+---------------------
+
+We take these from the kit's RVT Liberty and the platform's layer RC. They are
+the only figures that the derivation uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS
+     - FF
+   * - DFFHQNx1 clock to output
+     - 70 ps
+     - 31 ps
+   * - DFFHQNx1 setup / hold
+     - 28 / 14 ps
+     - 15 / 9 ps
+   * - BUFx2 into 1 fF
+     - 23 ps
+     - 12 ps
+   * - BUFx2 into 4 fF
+     - 42 ps
+     - 20 ps
+   * - BUFx4 into 105 um of M6 (19 fF)
+     - 72 ps
+     - 34 ps
+   * - M6 wire of 105 um, distributed RC
+     - 12 ps
+     - 12 ps
+
+North and south edges
+---------------------
+
+Every partition spans the band's height, so its north pins lie about 2 um from
+the ``pipeN_lkp_`` ports and its south pins as far from the ``pipeN_res_``
+ports. Mirroring about the vertical axis moves these pins only along the edge,
+so the four contexts are alike here. The top buffers each port, and that
+buffer, with at most 10 um of wire, is all that lies between a top port and a
+partition pin.
+
+- Lookup inputs: 355 ps at the top port, 2 ps for the outside driver into
+  the top's port buffer, 24 ps for that buffer (23 ps before the derate), and
+  under 1 ps of wire give 382 ps, which we round to **385 ps**. At the
+  partition the same buffer is its driving cell, whose delay into the
+  partition's own load the timer adds.
+- Outputs (``lkp_ready`` and ``res_``): the top's port buffer drives the 4 fF
+  load in 44 ps (42 ps before the derate), and the wire adds under 1 ps. With
+  the 400 ps at the top port this gives 445 ps, rounded to **450 ps**.
+- Minimum: the top's minimum is 0 at its ports, and the buffer and wire can
+  only add to it, so the partition takes **0** on both sides.
+
+These budgets leave the partition 478 ps from its north pins to the L1
+registers and 413 ps from its L8 result registers to the south pins, which
+need only an input or output buffer and the wire across the outline.
+
+Spine edge
+----------
+
+The ``lrn_``, ``sts_``, ``wb_``, ``lrn_ready`` and ``rst_n`` pins of each
+partition face the spine. Each of these signals crosses the top in one
+register-to-register hop: partition request register to spine input
+register, spine broadcast, status and reset registers to partition input
+registers. The outer instances' buses cross the inner partitions on M6 and M7,
+with repeaters only in the 6 um channels, so the outer context sets the
+maximum. The inner instances are one channel away from the spine, so they set
+the minimum.
+
+We start the maximum at **550 ps** outside the partition in both directions,
+and check it against the outer context at SS:
+
+- Outputs (``u_pipe0`` to the spine input register): a BUFx4 in the
+  outer channel drives 105 um across ``u_pipe1`` (88 ps with the wire), a
+  BUFx2 in the inner channel drives about 15 um to the register (32 ps), and
+  the register needs 28 ps of setup. That is about 150 ps.
+- Inputs (spine broadcast register to ``u_pipe0``): 74 ps of clock to output
+  and the same two repeaters, about 120 ps, give about 195 ps.
+
+The 550 ps thus leaves the top at least 355 ps for detours and for the offset
+between the spine's and the partition's clock arrivals, which the flat run
+measures. The partition keeps 888 - 25 - 550 = 313 ps on its side of the hop,
+for a register, an output buffer and the wire to its east edge, or for an
+input buffer, the wire and setup.
+
+The minimum comes from the inner context at FF. We take the spine's port
+registers to clock within 30 ps of the top's mean clock arrival, which the
+first flat run checks:
+
+- Inputs: the spine register's 29 ps of clock to output (31 ps less the early
+  derate) over a wire of at most 15 um, less the 30 ps by which that register
+  may clock early, is about 0. The partition takes **0**.
+- Outputs: the spine input register holds for 9 ps, and it may clock 30 ps
+  late. The partition must therefore keep its outputs 39 ps past its mean
+  clock edge, so the output delay is **-40 ps**. The hold uncertainty of
+  10 ps comes on top of this.
+
+The partition's ``rst_n`` comes from its own register among the spine's five
+reset registers, and reaches every register of the partition through their
+synchronous resets. After synthesis that fan-out takes about 310 ps from the
+pin to the farthest register, before the buffer tree that layout adds, which
+the 313 ps of a spine-edge hop cannot hold. We therefore give ``rst_n`` a
+budget of its own, **300 ps** outside. In the outer context the reset register
+sits in the spine's south end and its path across ``u_pipe1`` takes about
+195 ps, like a broadcast bit, which leaves about 100 ps for the clock offset.
+The top can also place that register near the partition's pin. The partition
+keeps 563 ps for the fan-out. The minimum is 0, as for the other spine-edge
+inputs.
+
+Scan
+----
+
+In functional mode the partition's ``scan_in`` and ``scan_out`` take the
+spine-edge maximum of 550 ps, and 0 as minimum. In shift mode every port of
+both levels takes 4500 ps outside, and the partition's north and south ports
+add the 30 and 50 ps of top wire and buffer found above.
+
+Partition budgets by context
+----------------------------
+
+The constraints hold one budget for each group, the most demanding of the four
+contexts. The last column is for the outside delay that the flat run measures
+at the partition pins, against the partition's mean clock arrival, as worst
+maximum / least minimum. It is filled after the first flat run, which also
+decides the single revision of the spine-edge budgets.
+
+.. list-table:: Functional mode (ps)
+   :header-rows: 1
+
+   * - group
+     - context
+     - budget max
+     - budget min
+     - set by
+     - flat max / min
+   * - north in (``lkp_``)
+     - ``u_pipe0`` outer
+     - 385
+     - 0
+     - top port budget
+     -
+   * - north in (``lkp_``)
+     - ``u_pipe1`` inner
+     - 385
+     - 0
+     - top port budget
+     -
+   * - north in (``lkp_``)
+     - ``u_pipe2`` inner, MY
+     - 385
+     - 0
+     - top port budget
+     -
+   * - north in (``lkp_``)
+     - ``u_pipe3`` outer, MY
+     - 385
+     - 0
+     - top port budget
+     -
+   * - north out (``lkp_ready``)
+     - ``u_pipe0`` outer
+     - 450
+     - 0
+     - top port budget
+     -
+   * - north out (``lkp_ready``)
+     - ``u_pipe1`` inner
+     - 450
+     - 0
+     - top port budget
+     -
+   * - north out (``lkp_ready``)
+     - ``u_pipe2`` inner, MY
+     - 450
+     - 0
+     - top port budget
+     -
+   * - north out (``lkp_ready``)
+     - ``u_pipe3`` outer, MY
+     - 450
+     - 0
+     - top port budget
+     -
+   * - south out (``res_``)
+     - ``u_pipe0`` outer
+     - 450
+     - 0
+     - top port budget
+     -
+   * - south out (``res_``)
+     - ``u_pipe1`` inner
+     - 450
+     - 0
+     - top port budget
+     -
+   * - south out (``res_``)
+     - ``u_pipe2`` inner, MY
+     - 450
+     - 0
+     - top port budget
+     -
+   * - south out (``res_``)
+     - ``u_pipe3`` outer, MY
+     - 450
+     - 0
+     - top port budget
+     -
+   * - spine in (``wb_``, ``lrn_ready``)
+     - ``u_pipe0`` outer
+     - 550
+     - 0
+     - maximum
+     -
+   * - spine in (``wb_``, ``lrn_ready``)
+     - ``u_pipe1`` inner
+     - 550
+     - 0
+     - minimum
+     -
+   * - spine in (``wb_``, ``lrn_ready``)
+     - ``u_pipe2`` inner, MY
+     - 550
+     - 0
+     - minimum
+     -
+   * - spine in (``wb_``, ``lrn_ready``)
+     - ``u_pipe3`` outer, MY
+     - 550
+     - 0
+     - maximum
+     -
+   * - spine out (``lrn_``, ``sts_``)
+     - ``u_pipe0`` outer
+     - 550
+     - -40
+     - maximum
+     -
+   * - spine out (``lrn_``, ``sts_``)
+     - ``u_pipe1`` inner
+     - 550
+     - -40
+     - minimum
+     -
+   * - spine out (``lrn_``, ``sts_``)
+     - ``u_pipe2`` inner, MY
+     - 550
+     - -40
+     - minimum
+     -
+   * - spine out (``lrn_``, ``sts_``)
+     - ``u_pipe3`` outer, MY
+     - 550
+     - -40
+     - maximum
+     -
+   * - reset in (``rst_n``)
+     - ``u_pipe0`` outer
+     - 300
+     - 0
+     - maximum
+     -
+   * - reset in (``rst_n``)
+     - ``u_pipe1`` inner
+     - 300
+     - 0
+     - minimum
+     -
+   * - reset in (``rst_n``)
+     - ``u_pipe2`` inner, MY
+     - 300
+     - 0
+     - minimum
+     -
+   * - reset in (``rst_n``)
+     - ``u_pipe3`` outer, MY
+     - 300
+     - 0
+     - maximum
+     -
+   * - scan (``scan_in``, ``scan_out``)
+     - every context
+     - 550
+     - 0
+     - spine-edge maximum
+     -
+
+.. list-table:: Shift mode (ps), every context
+   :header-rows: 1
+
+   * - group
+     - budget max
+     - budget min
+     - flat max / min
+   * - north in (``lkp_``)
+     - 4530
+     - 0
+     -
+   * - north out (``lkp_ready``) and south out (``res_``)
+     - 4550
+     - 0
+     -
+   * - spine in (``wb_``, ``lrn_ready``) and reset in (``rst_n``)
+     - 4500
+     - 0
+     -
+   * - spine out (``lrn_``, ``sts_``)
+     - 4500
+     - -40
+     -
+   * - scan (``scan_in``, ``scan_out``)
+     - 4500
+     - 0
+     -
+
+Exceptions
+----------
+
+The partition has none beyond the case analysis of ``scan_en`` (0 in
+functional mode, 1 in shift mode). All of its ports are synchronous to
+``clk``.
+
+The top bounds every path that crosses between ``clk`` and ``clk_mgmt``, and
+every path from ``rst_n`` and ``rst_mgmt_n``, to 888 ps of data delay
+(``set_max_delay -ignore_clock_latency``) and drops their hold checks. The
+management side holds its command fields in registers while the synchronized
+request crosses, and the core holds its response register while the
+synchronized acknowledge crosses. The receiving side therefore samples a
+settled value, and the bound only keeps it settled within one core cycle. The
+resets reach a synchronizer on their own clock. There are no clock groups,
+false paths between registers of one clock or multicycle paths.
