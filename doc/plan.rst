@@ -1,0 +1,924 @@
+Nunivak-FDB plan
+================
+
+Nunivak-FDB is the learned-address (MAC) table of a four-pipe data-center
+switch. Each pipe looks up the source and destination addresses of its packets
+in its own copy of the table. A source lookup that misses, or that finds its
+station on another port, becomes a learn request. The spine between the pipes
+takes these requests and the commands of the control port, grants one of them
+per frame, and broadcasts it as a write that lands in all four copies in the
+same cycle. The copies therefore stay identical, and deletes raised by
+uncorrectable reads bring them back together after a soft error.
+
+We harden the table once, as the partition ``fdb_table``, and place it four
+times in the top level ``fdb_top``. West to east the band holds ``u_pipe0``
+(outer), ``u_pipe1`` (inner), the spine ``u_spine``, ``u_pipe2`` (inner) and
+``u_pipe3`` (outer). The two instances east of the spine are mirrored about
+the vertical axis (MY), so every partition has its spine edge towards the
+spine. The spine is flat logic in the top. Besides the learn path it owns the
+frame counter and the core reset distribution, and it holds the event
+counters and the management port with its clock-domain crossing.
+
+The clock is 0.888 ns (1.125 GHz) at the SS corner (0.63 V, 100 C), and hold
+is checked at the FF corner as well. Other notes own the detail, and we do not
+repeat their tables here:
+
+- "Nunivak-FDB interface" gives what is seen at the ports and registers of
+  both levels.
+- "Nunivak-FDB table partition" gives the partition's pipeline, maintenance,
+  learn queue and clear.
+- "Nunivak-FDB spine" gives the learn path, the control commands and the
+  management crossing.
+- "Nunivak-FDB port budgets" derives every port budget of both levels and
+  records the flat figures beside them.
+
+Table organisation
+------------------
+
+A pipe's table has ``SUBTABLES`` d-left sub-tables of 256 buckets, and each
+bucket holds two entries. With four sub-tables a pipe holds 2,048 addresses.
+The key is the 58-bit {FID, MAC}, the 10-bit filtering-database ID above the
+48-bit MAC address. Sub-table *s* indexes its bucket with its own H3 hash of
+the key, which is one fixed 58-bit mask for each of the eight index bits. A
+script generates the masks into a package that the partition, the spine's
+control-port hash and the testbench share.
+
+Each sub-table has one key SRAM and one destination SRAM, addressed alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - kit macro
+     - size (um)
+     - word content
+     - code
+     - unused bits
+   * - key SRAM
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - two entries of {valid, FID, MAC}, 118 bits
+     - Hsiao SEC-DED (126,118)
+     - 2, written 0
+   * - destination SRAM
+     - ``fakeram7_256x32``
+     - 8.36 x 42
+     - two entries of {static, destination[8:0]}, 20 bits
+     - Hsiao SEC-DED (26,20)
+     - 6, written 0
+
+The bit positions and the decoding rules are in "Nunivak-FDB table partition,
+Words and codes". A bucket with an uncorrectable word in either SRAM is
+unreadable. It takes part in no match and counts as full.
+
+The macros shape much of the design:
+
+- They have no write mask, so every change is a read-modify-write of a whole
+  bucket. This is why the frame gives maintenance a read slot and a write
+  slot.
+- The kit's behavioural model ORs the write data into the stored word instead
+  of replacing it. The testbench uses its own models of both macros, which
+  replace the word as an SRAM without a write mask does.
+- Their contents are random at power-up. After every core reset the partition
+  writes zeros to all 256 addresses of its eight SRAMs in parallel (256
+  cycles) before it accepts a lookup. An all-zero word is a codeword, so a
+  cleared bucket reads as empty and clean.
+- They come with a typical view only (0.7 V, 25 C). Every figure that times
+  or sizes a path through an SRAM is therefore an estimate (see Estimates and
+  open figures).
+
+Frame and throughput
+--------------------
+
+Every pipe runs the same eight-cycle frame, named by the phase of the SRAM
+clock edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM phase
+     - use
+   * - 0
+     - maintenance read of the four buckets of the broadcast key (all eight
+       SRAMs)
+   * - 1 to 4, 6, 7
+     - one lookup each
+   * - 5
+     - maintenance write of one bucket (key and destination SRAM of one
+       sub-table)
+
+The spine owns the frame counter and sends the frame marker to the four
+partitions through registers of equal depth, so every pipe has the same
+phase. ``lkp_ready`` is low in the two cycles whose lookups would read at
+phases 0 and 5. A frame without a broadcast uses its two slots to scrub the
+next bucket in order. The scrub covers the 1,024 buckets of a pipe in 1,024
+idle frames (8,192 cycles, 7.3 us).
+
+The rates follow from the frame. A write lands in all four copies, so the
+block as a whole takes one write per frame. The testbench goals are in
+Verification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - per pipe
+     - block
+   * - lookups per frame
+     - 6
+     - 24
+   * - lookups per 1,000 cycles
+     - 750
+     - 3,000
+   * - lookups per second at 1.125 GHz
+     - 843.75 M
+     - 3,375 M
+   * - learns, moves or deletes per 1,000 cycles
+     -
+     - 125
+   * - learns, moves or deletes per second at 1.125 GHz
+     -
+     - 140.6 M
+
+Latency
+-------
+
+A lookup presented at the north pins in cycle *t* reads the SRAMs at the edge
+of cycle *t+3* and gives its result at the south pins in cycle *t+8*
+("Nunivak-FDB interface, Lookups"). The latency is 8 cycles in every pipe,
+whatever the table is doing, because the four partitions are one database
+and leave reset in the same cycle. The header travels beside the lookup, so
+this equality is part of the specification.
+
+The learn path of an uncontended miss has fixed stages up to the spine's
+check register, and then waits for the broadcast slot:
+
+- The partition's request register drives the ``lrn_`` pins in cycle *t+6*.
+- The spine's input register loads at *t+7* and its check register at *t+8*.
+- The broadcast registers load only at the edge into spine phase 0, which is
+  the cycle of ``wb_frame`` at the partition pins. The first such cycle from
+  *t+9* carries the broadcast.
+- The write lands at the SRAM phase 5 edge, eight cycles after the
+  broadcast.
+
+Let *f* be a cycle with ``wb_frame`` high at the partition pins. A lookup
+presented in cycle *f+p* reads at SRAM phase *p*, and its check register
+loads at *f+p+8*, which is at most *f+15*. Every read phase therefore gives
+the same broadcast cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - read phase *p*
+     - lookup presented
+     - check register
+     - broadcast at ``wb_`` pins
+     - write lands
+     - learn latency (cycles)
+   * - 1
+     - *f+1*
+     - *f+9*
+     - *f+16*
+     - *f+24*
+     - 23
+   * - 2
+     - *f+2*
+     - *f+10*
+     - *f+16*
+     - *f+24*
+     - 22
+   * - 3
+     - *f+3*
+     - *f+11*
+     - *f+16*
+     - *f+24*
+     - 21
+   * - 4
+     - *f+4*
+     - *f+12*
+     - *f+16*
+     - *f+24*
+     - 20
+   * - 6
+     - *f+6*
+     - *f+14*
+     - *f+16*
+     - *f+24*
+     - 18
+   * - 7
+     - *f+7*
+     - *f+15*
+     - *f+16*
+     - *f+24*
+     - 17
+
+The worst case is a lookup that reads at phase 1, whose write lands 23
+cycles after it was presented, against the specification's 24. The latency
+target holds for every phase, and the phase that limits the stage count is
+phase 7. Its check register loads in the cycle just before the broadcast
+slot, with no cycle to spare. One more register anywhere between the
+request register and the broadcast makes that lookup miss the slot at
+*f+16*, so its broadcast goes out at *f+24*, and its write lands at *f+32*,
+25 cycles after the lookup. The path therefore has no spare stage, and the
+spine does its work in two register stages ("Nunivak-FDB spine, Learn
+path"). A contended request waits one frame for each request served before
+it, and the specification sets no bound on that wait.
+
+Learning, errors and convergence
+--------------------------------
+
+A source lookup that misses raises a learn. One that hits a learned entry
+with another port raises a move, which names the sub-table that hit and
+updates the entry there in place. The partition keeps the requests in a small
+queue and corrects the occupancy of every queued request as broadcasts land.
+The spine adds the grants that are still in flight, picks the least-loaded of
+the key's four buckets for a learn (leftmost on ties), grants round-robin
+among the four pipes and the control port, and drops a learn whose key a
+grant inserts. The partition treats the spine's sub-table as a preference. It
+falls back to the least-loaded of its own four buckets when the preferred one
+is full, and drops and counts the learn only when all four are full. The
+rules seen at the ports are in "Nunivak-FDB interface, Learning".
+
+Errors are handled by the rules of the review (cases R5 and R7), carried into
+the partition's decision table ("Nunivak-FDB table partition, Maintenance"). A
+single-bit error is corrected on every read and written back by the scrub or
+by the next write of its bucket. An unreadable bucket raises DELETE_BUCKET,
+which clears the bucket in all four copies whatever the read returned. A pipe
+whose target bucket, or whose choice of bucket, depends on an unreadable
+bucket writes nothing and raises DELETE_KEY as well. Recovery deletes are
+never dropped as duplicates.
+
+A second reading of the plan added three rules (cases S1 to S3 in "Design
+review"):
+
+- S1. A partition discards a DELETE_BUCKET whose read preceded a clear of the
+  same bucket that it has already received. Control commands wait while
+  recovery deletes are waiting anywhere in the block. Without both rules a
+  late second clear could remove a static entry that a control insert had
+  just written and that was acknowledged.
+- S2. An INSERT that does not find its key while any of the key's four
+  buckets is unreadable raises DELETE_KEY and reports the broadcast as not
+  applied. Otherwise the pipe with the bad bucket would write a second copy
+  of the key while the others updated the first.
+- S3. The learn queue has four places for learns and moves and four places
+  reserved for recovery deletes. A full normal queue drops and counts learns
+  and moves. ``sts_recovery`` holds control commands until every recovery
+  delete has been taken, so no more recovery deletes can wait at once than
+  the four reserved places hold.
+
+The four copies converge for these reasons:
+
+- They start equal. The core reset clears all four tables together, and the
+  partitions leave the clear and lock the frame in the same cycle.
+- They see the same writes. Each broadcast reaches all four partitions in
+  the same cycle, and each partition decides from its own read by the same
+  rule. Where the reads agree, the writes agree, and the scrub pointers step
+  alike.
+- Where the reads differ, which takes an uncorrectable word in some pipes
+  and not in others, the pipe that cannot decide writes nothing and raises
+  DELETE_BUCKET and DELETE_KEY. Both are broadcast to all four pipes and are
+  never dropped. DELETE_BUCKET clears the bucket whatever its read returns,
+  and DELETE_KEY removes the key from every readable bucket, so after both
+  have landed the bucket is empty and the key absent in every copy.
+- A control command is acknowledged only when all four partitions report it
+  applied. It is replayed once after the recovery deletes, and it ends with
+  an error status if it fails again. Learned keys come back at their next
+  source lookup.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional mode (``func``)
+     - scan shift mode (``shift``)
+     - reaches
+   * - ``clk``
+     - 0.888 ns
+     - 10 ns
+     - the four partitions and the spine
+   * - ``clk_mgmt``
+     - 10 ns, asynchronous to ``clk``
+     - 10 ns
+     - the management side of the spine's crossing
+
+The two modes share one netlist and are told apart by ``scan_en`` (0 in
+``func``, 1 in ``shift``), which the constraints set by case analysis.
+Setup uncertainty is 25 ps and hold uncertainty 10 ps on both clocks.
+
+Each reset acts on its own domain, and no port accepts a transfer while the
+logic behind it is in reset or clearing its table:
+
+- ``rst_n`` alone clears the four tables (256 cycles), discards every request
+  and the command in progress, and clears the counters. ``lkp_ready`` stays
+  low until the clear has ended. A management access in progress ends with
+  ``mgmt_error``.
+- ``rst_mgmt_n`` alone resets the management side of the crossing. The
+  table, the lookups and a command already started in the core go on, and
+  the first access after the reset waits until the core has finished the one
+  that the reset cut off.
+
+The full rules, including an access in the first cycle after each reset, are
+in "Nunivak-FDB interface, Resets" and "Order between requests".
+
+``rst_n`` is asserted asynchronously at the port and released through a
+two-flop reset synchronizer (``fdb_reset_sync``) in the spine. Five flip-flops
+of equal depth follow it, one for each partition and one for the spine, and
+each partition registers its reset once more at the pin. The four partitions
+therefore leave reset in the same cycle. ``rst_mgmt_n`` has its own
+synchronizer on ``clk_mgmt``. Every other register resets synchronously,
+because the kit's scan flops have no asynchronous reset.
+
+Registers that load on an enable sit behind the clock-gate wrapper
+``fdb_clock_gate``, whose test enable is ``scan_en``. A gated register that
+has a reset value uses the enable OR the reset as its gate enable. Because
+the reset is synchronous, a gate driven by the enable alone would not tick
+during reset, and the register would keep its power-up value (case R8).
+
+The crossing synchronizes single levels only, each through the two-flop
+wrapper ``fdb_sync``. They are the request, the acknowledge, the core's busy
+level and each domain's reset as seen by the other. Command fields and read
+data cross as held registers and are bounded to one core period in the top's
+constraints.
+
+Scan chains follow the clock domains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - clock
+     - content
+   * - ``fdb_table``
+     - ``scan_in[3:0]`` to ``scan_out[3:0]``
+     - ``clk``
+     - every flop of the partition, in four chains whose lengths differ by
+       one at most
+   * - ``fdb_top``
+     - 0 to 15
+     - ``clk``
+     - chains 4N to 4N+3 are the four chains of ``u_pipe<N>``
+   * - ``fdb_top``
+     - 16
+     - ``clk``
+     - the spine's core registers
+   * - ``fdb_top``
+     - 17
+     - ``clk_mgmt``
+     - the management side of the crossing
+
+The flops are swapped for scan flops after the floorplan and stitched after
+the first placement, in a serpentine order over the placement. Synchronizer
+flops are left out of the chains, so no chain ends on a synchronizer's
+first stage. In the partition's first placement the four chains hold 912
+flops each. The spine's first synthesis has 2,676 registers, of which about
+100 sit on ``clk_mgmt``, so chain 16 will hold about 2,550 flops and set the
+shift length (about 25.5 us a load at 100 MHz). This is a derivation from
+that run's register counts.
+
+Floorplan
+---------
+
+The partition is a rectangle with its spine edge on the east (unmirrored).
+The fakeram pins all lie on one long edge of the macro on M4, the macros
+block M1 to M4, and M5 is the only partition layer over them, running
+north-south. The floorplan follows from this:
+
+- The four key SRAMs stand in the north part as two pairs. The SRAMs of a
+  pair face each other across a logic channel, which carries the key
+  datapath of their two sub-tables and, under the north pins, the L1
+  registers.
+- The two pairs stand back to back in the middle, 2 um apart (their halos
+  touching).
+- The four destination SRAMs stand in the south-west as two facing pairs
+  around 8 um channels. A horizontal routing band separates them from the
+  key row.
+- The south-east part, under the east key pair, holds the spine-edge logic.
+  The part beside it, under the back-to-back key SRAMs, holds the result and
+  decision logic and joins the two halves below the band.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+We define utilisation as the synthesized standard-cell area over the
+placeable core, which is the core less each macro and its 1 um halo. The
+macros with their halos block
+
+  4 x 18.72 x 86 + 4 x 10.36 x 44 = 8,263.0 um2,
+
+of which the macros themselves are 7,022.4 um2. At 52% the core is the cell
+area divided by 0.52, plus 8,263.0 um2, and it is 1.4 times as tall as it is
+wide. The outline never goes below the least one that the macros allow with
+the channel and band widths of case R9:
+
+- a width of 98.88 um, for four key SRAMs, four halo widths and two 14 um
+  key-pair channels
+- a height of 140 um, for a key row, a destination row, a 10 um band and
+  four halo widths
+
+The floorplan script takes the larger of the two outlines and snaps it to
+0.432 um across and 2.16 um up. At those steps the sites meet the M4 and M5
+tracks, so every copy at the top, mirrored or not, keeps its pins on track.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - source or derivation
+   * - synthesized cell area
+     - 2,278.5 um2
+     - first synthesis, 9,158.2 um2 less the macros' 6,879.7 um2 of
+       library area
+   * - core at 52% and 1.4:1
+     - 95.04 x 133.05 um
+     - sqrt((2,278.5 / 0.52 + 8,263.0) / 1.4) wide
+   * - least core
+     - 98.88 x 140 um
+     - 4 x 16.72 + 2 x 14 + 4 x 1 wide, 84 + 42 + 10 + 4 x 1 tall
+   * - core used
+     - 98.928 x 140.40 um
+     - least core, snapped
+   * - die
+     - 101.088 x 142.56 um
+     - 1.08 um margin on each side
+   * - placeable core
+     - 5,626.5 um2
+     - 13,889.5 - 8,263.0
+   * - utilisation at floorplan
+     - 40.5%
+     - 2,278.5 / 5,626.5
+   * - macro share of the core
+     - 50.6%
+     - 7,022.4 / 13,889.5
+   * - key-pair channel
+     - 14.0 um, 12.0 um placeable
+     - (98.928 - 4 x 16.72 - 4 x 1) / 2, macro edge to macro edge
+   * - routing band
+     - 12.0 um, 10.0 um placeable
+     - key row snapped down to the 2.16 um grid, destination row on the
+       first row pair
+   * - destination-pair channel
+     - 8 um
+     - floorplan setting
+
+The first synthesis came in under the architecture's planning figure of
+2,800 um2, so the outline sits at its least size and the partition starts at
+40.5% instead of the specification's 52%. Below about 2,820 um2 of cells the
+width sits at its floor, and below about 2,980 um2 the height does too. We
+keep the floor. Reaching 52% would take key-pair channels of about 11 um with
+a band of about 6 um, narrower than the channels that failed in case R9, and
+the 550 um2 of a channel would then fill 72% of it before repair. A larger
+design widens the key-pair channels by half the extra width, which is where
+the extra logic mostly goes.
+
+Region budget
+~~~~~~~~~~~~~
+
+The key-pair channels are the tight spot (case R9). We budget every region
+from the first synthesis and check the placed density map against it. The
+aim is at most 70% in every region after placement.
+
+The synthesized area is assigned by module. Registers go to the region of
+their module, and each logic cell goes to the module of most of the
+registers that it feeds. The hashes go half to each key-pair channel and the
+slot registers to the band. The first placement then shows where the placer
+put the cells. Positions are in the unmirrored core, in um, from its
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - position
+     - placeable (um2)
+     - cells assigned
+     - synthesis, area (um2) / cells / density
+     - first placement, area (um2) / cells / density
+   * - key-pair channel, west
+     - between key SRAMs 0 and 1, x 17.75 to 31.75, y 55.08 to 140.40
+     - 1,024.5
+     - half of the L1 registers and hashes, the SRAM address registers,
+       raw key registers, syndromes, correction, compares and hold copies
+       of sub-tables 0 and 1, the pair's key merge and write-data register
+     - 550.2 / 3,593 / 53.7%
+     - 501.9 / 3,070 / 49.0%
+   * - key-pair channel, east
+     - between key SRAMs 2 and 3, x 67.21 to 81.22, y 55.08 to 140.40
+     - 1,024.5
+     - the same for sub-tables 2 and 3
+     - 545.9 / 3,542 / 53.3%
+     - 514.7 / 3,101 / 50.2%
+   * - routing band
+     - over the destination row, x 0 to 52.42, y 43.08 to 55.08
+     - 548.2
+     - slot registers (key, port, indexes and read mask of L2 to L5)
+     - 123.6 / 424 / 22.5%
+     - 151.1 / 830 / 27.6%
+   * - destination-pair channel, west
+     - between destination SRAMs 0 and 1, x 9.39 to 17.33, y 0 to 43.08
+     - 256.1
+     - destination side of sub-tables 0 and 1: raw and corrected words,
+       syndromes, hold copies and the pair's destination write-data register
+     - 118.9 / 684 / 46.4%
+     - 134.5 / 721 / 52.5%
+   * - destination-pair channel, east
+     - between destination SRAMs 2 and 3, x 36.06 to 44.06, y 0 to 43.08
+     - 258.6
+     - the same for sub-tables 2 and 3
+     - 117.4 / 668 / 45.4%
+     - 137.5 / 766 / 53.2%
+   * - under the key SRAMs
+     - x 52.42 to 67.21, y 0 to 55.08
+     - 755.3
+     - maintenance decision, result registers L6 to L8, frame, clear and
+       scrub counters
+     - 47.0 / 324 / 6.2%
+     - 344.4 / 2,101 / 45.6%
+   * - south-east spine-edge region
+     - x 67.21 to 98.93, y 0 to 55.08
+     - 1,727.4
+     - learn queue and ``lrn_`` output register, ``wb_`` input registers and
+       frame record, status
+     - 775.6 / 5,253 / 44.9%
+     - 857.8 / 5,402 / 49.7%
+   * - whole partition
+     -
+     - 5,626.5
+     -
+     - 2,278.5 / 14,488 / 40.5%
+     - 2,642.0 / 15,991 / 47.0%
+
+Every region meets the aim with room to spare. Repair grew the cell area by
+16% in the first placement (2,278.5 to 2,642.0 um2), less than the 25% that
+case R9 assumed. The placer spread about 300 um2 of the queue's and the
+decision's logic from the south-east region into the region under the key
+SRAMs, which is what that region is for. The key-pair channels came in at
+about 550 um2 each, against the 780 um2 of case R9, which was counted before
+the lookup path stopped registering corrected key words and the pairs came
+to share their write-data registers. The channels keep their maintenance
+hold copies and still stay near 50% placed.
+
+The band carries the nets between the key-pair channels and the south
+logic, about 165 in case R9. At 12.0 um it offers 250 M4 tracks (pitch
+0.048 um) edge to edge, besides M2, which the cells in it also use.
+
+Pins and layers of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - place
+   * - north
+     - ``lkp_*`` (including ``lkp_ready``)
+     - 70
+     - M5
+     - split evenly over the two key-pair channels
+   * - east (spine edge)
+     - ``clk``, ``rst_n``, ``lrn_*``, ``wb_*``, ``sts_*``, ``scan_*``
+     - 215
+     - M4
+     - from 1 um above the core's south edge up to the key row (about 53 um)
+   * - south
+     - ``res_*``
+     - 15
+     - M5
+     - from the destination row's east halo to 1 um short of the east edge
+   * - west
+     - none
+     -
+     -
+     -
+
+The 215 east pins at two M4 tracks apart need about 21 um of the 53 um.
+The partition routes on M1 to M5 (signals on M2 to M5) and has no pin above
+M5. The macros' orientations are MY R0 MY R0 in each row, which puts the pins
+of each facing pair into its channel.
+
+Top level
+~~~~~~~~~
+
+The top is one band of the four partitions and the spine. Every partition
+spans the band's height, so its north pins meet its ``pipe<N>_lkp_`` ports
+and its south pins its ``pipe<N>_res_`` ports over a few um. A strip of
+eight rows (2.16 um) north and south of the partitions holds the top's port
+buffers.
+
+The outer partitions' spine buses cross the inner partitions on M6 and M7,
+and their repeaters stand in the 6 um channels between the outer and inner
+partitions. Each outer partition sends 205 spine-edge signals (``lrn_``,
+``lrn_ready``, ``wb_``, ``sts_`` and ``rst_n``) across the south 53 um of its
+inner neighbour, which has 828 M6 tracks there (pitch 0.064 um), so the
+buses take about a quarter of them.
+
+All four partitions' spine pins arrive in the south 53 um of the band. The
+spine's learn path (input, check and broadcast registers, the pick and the
+grant) therefore sits in the spine's south end beside them, and the counters
+and the management port sit in its north end, where the control port enters.
+We size the spine from its first synthesis, 10,452 cells and 1,416 um2.
+The learn path holds about 1,750 of its 2,676 registers and most of its
+logic, so we take it as about 1,000 um2 (an estimate). At 60% in the south
+53 um, which leaves room for the repeaters and the 820 spine-edge signals of
+the four partitions, it needs a width of 1,000 / 0.6 / 53 = 31.4 um. We make
+the spine 32 um wide. Its north end, about 90 um tall, then holds the
+remaining 420 um2 or so at about 14%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value (um)
+     - derivation
+   * - partition die
+     - 101.088 x 142.56
+     - partition floorplan from the first synthesis
+   * - repeater channels
+     - 6 each, two
+     - architecture
+   * - spine
+     - 32
+     - learn path at 60% in the south 53 um
+   * - top core
+     - 448.4 x 146.9
+     - 4 x 101.088 + 2 x 6 + 32 wide, 142.56 + 2 x 2.16 tall
+   * - top die
+     - 450.5 x 149.0
+     - 1.08 um margin
+
+These are derivations for the top's first floorplan. The spine width is
+checked against the spine's placed density and the timing of its learn
+path.
+
+Top pins:
+
+- ``pipe<N>_lkp_*`` and ``pipe<N>_lkp_ready`` on the north edge above the
+  key-pair channels of ``u_pipe<N>``, and ``pipe<N>_res_*`` on the south edge
+  below its result pins. The mirrored instances have their pins mirrored, so
+  the top takes the pin map of each orientation from the partition's
+  abstract.
+- ``mgmt_*``, ``clk_mgmt``, ``rst_mgmt_n`` and scan chain 17 on the north
+  edge above the spine.
+- ``clk``, ``rst_n``, ``scan_en`` and scan chains 0 to 16 on the south edge
+  below the spine, beside the learn path.
+
+The top routes signals on M1 to M7, but over the partitions only on M6 and
+M7. M8 and M9 carry the top's power grid.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The partition has one clock tree, built once from its ``clk`` pin on the
+spine edge, so all four copies have the same insertion delay. The top's tree
+starts at the ``clk`` port below the spine's south end. It drives the
+spine's registers and the four partition clock pins, and it balances those
+pins to the same arrival. The outer pins are reached over the inner
+partitions on M6 and M7, with a buffer in the repeater channel, so the inner
+pins get the padding. The port budgets count from the mean clock arrival at
+each block's own registers, and the first flat run measures the offset
+between the spine's port registers and each partition's. The inner context,
+with short data wires and a clock that may arrive early, carries the hold
+risk that the partition's output minimum of -40 ps covers ("Nunivak-FDB port
+budgets, Spine edge"). ``clk_mgmt`` reaches only the management side at the
+spine's north end.
+
+Power
+-----
+
+The static drop is at most 3% of the supply on each rail, and the drops of
+the two levels add, so we share it as 1% inside the partition and 2% at the
+top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - drop at 0.63 V
+     - macro power
+     - macro current
+   * - ``fdb_table``
+     - 1%
+     - 6.3 mV
+     - 4 x 2.0 + 4 x 0.8 = 11.2 mW
+     - 17.8 mA
+   * - ``fdb_top``
+     - 2%
+     - 12.6 mV
+     - 4 x 11.2 = 44.8 mW
+     - 71.1 mA
+
+The macro powers are the specification's figures. The cells' power comes
+from the activity of the sustained testbench run, which is not yet
+available.
+
+- The partition has M1 and M2 rails under every row and M5 straps over the
+  whole core (0.12 um wide at a 2.976 um pitch). The straps cross the SRAMs'
+  M4 supply stripes and connect to them with vias, and they are the
+  partition's supply pins.
+- The top carries its grid on M8 and M9, with via stacks down to the
+  partitions' M5 straps and to the top's own rails. The stacks pass M6 and
+  M7 over the partitions, so their pitch must leave the tracks that the
+  crossing spine buses need.
+
+The sign-off static IR analysis checks each level against its share.
+
+Timing budgets
+--------------
+
+The top's port budgets are the specification's. They are 355 ps of input delay
+on ``pipe<N>_lkp_``, 400 ps of output delay on ``pipe<N>_res_`` and
+``pipe<N>_lkp_ready``, and 4.5 ns each way on ``mgmt_``. One partition
+constraint set serves all four placements, so each partition budget holds in
+the worst context:
+
+- The north and south budgets are the top's plus the top's port buffer and a
+  few um of wire. Mirroring moves these pins only along the edge, so the four
+  contexts are alike there.
+- The spine edge is one register-to-register hop in each direction. The
+  outer context sets its maximum (550 ps outside the partition) and the inner
+  context its minimum.
+- The budgets were set before the first partition run and are revised once,
+  from the first flat run.
+
+"Nunivak-FDB port budgets" holds the figures, the contexts and the flat
+result of each port group. Inside the levels, we watch these stages:
+
+- L4, the SRAM access with its typical-only timing and the check trees
+- L5, the syndrome decode, correction and 58-bit compares, about 13 levels
+- the spine's pick, round-robin and winner multiplexer between its check and
+  broadcast registers, met with 3 ps to spare in the spine's first synthesis
+  (by the synthesis estimate of the layout)
+- the partition's distributed reset, which is registered near its pin
+  before it spreads
+- the partition's occupancy update from the maintenance decision into the
+  learn queue's output register, the latest path of its first synthesis
+  (6 ps to spare by the synthesis estimate)
+
+The partition's first placement ends with 30.9 ps of worst setup slack at
+SS, before the clock tree and with the SRAMs' typical timing.
+
+The management crossing and the two asynchronous resets are bounded to one
+core period, with their hold checks dropped, and these are the only timing
+exceptions. SLVT cells may make up at most 28% of the cells of each level,
+and the partition's first placement uses 1,003 of 15,991 (6.3%).
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. The reference
+model is a transaction-level model of the four tables, the spine's order and
+the registers, written into the self-checking top-level testbench from the
+interface note. It predicts every result, count and command status. The
+testbench is written by someone other than the RTL's authors, and it runs on
+the RTL and on the netlists of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+     - figures
+   * - ``workload``
+     - sustained lookups in all four pipes with learning, saturated learn
+       queues, the activity for power
+     - ``lookups_per_kcycle`` (at least 750), ``writes_per_kcycle`` (at
+       least 125), ``lookup_latency_cycles`` (8),
+       ``lookup_latency_spread_cycles`` (0)
+   * - ``learn_latency``
+     - uncontended learns from a lookup at every read phase
+     - ``learn_latency_cycles`` (at most 24, 23 expected)
+   * - ``registers``
+     - the register map, unmapped and read-only accesses
+     -
+   * - ``learning``
+     - moves, duplicates, static entries, round-robin, the fall-back when the
+       preferred bucket is full, learn after delete
+     -
+   * - ``capacity``
+     - full buckets and the full-table drop
+     -
+   * - ``errors``
+     - single and double errors planted through ``INJECT`` in one pipe, in
+       the target bucket and in another bucket, for each broadcast operation,
+       ending with four equal copies
+     -
+   * - ``resets``
+     - each reset alone, in mid-traffic and mid-transfer, with an access in
+       the first cycle after it ends
+     -
+
+The learn protocol is model-checked in Murphi before its RTL, at the
+smallest size at which requests collide. One model covers the messages
+between the pipes, the spine and the control port. The other follows the
+maintenance pipeline and the spine cycle by cycle, with the stalls and
+bypasses that the partition and spine notes state. The note on the protocol
+models describes both, what they
+leave out and the decisions they forced, and each counterexample becomes a
+testbench case. ``make model`` runs them outside continuous integration.
+
+The sign-off command checks each level, the partition first. It runs the
+testbench on the RTL and the netlists with coverage and mutants, and checks
+equivalence, the clock-domain crossings, timing in both modes at both
+corners, the physical rules and the static IR drop. Our own scripts cover
+what it does not measure:
+
+- a scan shift simulation through every chain of both levels (4 in the
+  partition, 18 at the top) in ``shift`` mode
+- a short four-state simulation of the top in which no control output is
+  unknown after either reset
+- flat timing that reads both levels' routed netlists and parasitics, with
+  each partition copy in its place and orientation, in both modes at the
+  slow and fast corners, and reports each port group in each context
+- the SLVT share of each level
+- a floorplan check of the placed partition and its settings (utilisation,
+  keep-outs, pin sides, macro orientations, plain channels of at most 12 um,
+  scan chains and routing layers)
+
+Continuous integration runs the sign-off command's lock, design and bench
+checks and its early checks on every level, the flow through the partition's
+global placement with the equivalence check of its netlist, and the
+floorplan check. ``make signoff`` runs everything from a clean checkout.
+
+Sizing
+------
+
+``SUBTABLES`` sets how many sub-tables a pipe has, and it moves the size
+most. The specification planned 4 and accepts 3 to 4, with the same lookup
+rate either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SUBTABLES``
+     - addresses per pipe
+     - SRAMs per partition
+     - SRAMs as placed
+   * - 4
+     - 2,048
+     - 8
+     - 32
+   * - 3
+     - 1,536
+     - 6
+     - 24
+
+We keep 4. The figures from synthesis so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - first synthesis
+     - source
+   * - spine
+     - 12,000 cells
+     - 10,452 cells, 2,676 registers, 1,416.3 um2
+     - the spine's first synthesis at 0.888 ns
+   * - partition
+     - 20,000 cells, 2,800 um2
+     - 14,496 cells, 3,648 registers, 2,278.5 um2 of cells
+     - the partition's first synthesis at 0.888 ns
+
+Both levels came in under their estimates, the partition by 28% in cells
+(its count includes the eight macros) and 19% in area, and the spine by 13%.
+The count gives no reason to leave 4, so the choice stays at 4. We would
+take 3 only if the partition at 4 could not close its timing at 0.888 ns or
+outgrew its limit of 40,000 cells. The spine always works on four
+sub-tables, and a partition built with three reports the fourth bucket as
+full. A change to 3 would also change the floorplan script, which places two
+key pairs and two destination pairs.
+
+Estimates and open figures
+--------------------------
+
+These figures rest on the typical-only SRAM model (0.7 V, 25 C) and are
+estimates:
+
+- the SRAM clock-to-output of 218 ps and the setup and hold at the SRAM
+  inputs, which the constraints derate by 10% instead of 5%
+- the timing of the L3 and L4 stages and every slack reported through the
+  macros, in the partition and in its timing views, including the first
+  placement's worst slack
+- the hold repair on the SRAM inputs, about 270 in each key pair
+
+These are derivations and are replaced when their runs exist:
+
+- the spine's learn path of about 1,000 um2, its width of 32 um and the top
+  outline
+- the length of scan chain 16, from the spine's register count
+- the assignment of logic cells to regions at synthesis, which follows the
+  registers that each cell feeds
+
+Still missing are the top's floorplan and placement, the cells' power from
+the sustained run, the static IR figures of both levels, and the first flat
+run with the single revision of the budgets. The region budget above also
+needs the congestion report of the partition's first global route.
