@@ -1,0 +1,155 @@
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth synth-table synth-top floorplan-table floorplan-top place-table place-top place \
+  views-table ci-flow equiv-table check-floorplan check-floorplan-top check-floorplan-bad ci-checks-table ci-checks-top
+
+# KIT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := LVT RVT SLVT
+corner_libs = $(foreach vt,$(VTS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,\
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
+LIBS_SS := $(call corner_libs,SS)
+LIBS_FF := $(call corner_libs,FF)
+SRAM_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+SRAM_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_256x32.lib
+
+# SOURCES
+# Packages come first; the table level leaves out what only the top holds.
+RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
+RTL_TOP_ONLY := rtl/fdb_top.sv $(wildcard rtl/fdb_spine*.sv rtl/fdb_mgmt_*.sv)
+TABLE_SOURCES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES) $(RTL_TOP_ONLY),$(sort $(wildcard rtl/*.sv)))
+TOP_SOURCES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES) rtl/fdb_table%,$(sort $(wildcard rtl/*.sv)))
+TABLE_SDC ?= constraints/fdb_table.sdc
+TOP_SDC ?= constraints/fdb_top.sdc
+
+TABLE := $(BUILD)/fdb_table
+TOP := $(BUILD)/fdb_top
+FLOW_SCRIPTS := flow/lib/flow.tcl flow/lib/checks.tcl $(sort $(wildcard flow/scan/*.tcl))
+
+# CONTENT STAMPS
+# A stamp changes only when the content of its inputs or settings changes, so a step is redone for
+# new content and never for a new date alone.
+define content_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stamp: $(1) changed"; fi
+endef
+
+# SYNTHESIS
+$(TABLE)/synth.hash: FORCE
+	$(call content_stamp,$@,$(TABLE_SOURCES) $(TABLE_SDC) tools/synth.tcl tools/flow.mk,$(THREADS) $(SYNTH_EFFORT))
+
+$(TABLE)/synth.v: $(TABLE)/synth.hash
+	@echo synthesis: $@
+	@$(call synthesize,fdb_table,$(TABLE)/synth,$(TABLE_SOURCES),$(TABLE_SDC),$(SRAM_LIBS),,)
+	@cp $(TABLE)/synth/netlist.v $@
+	@$(call synth_summary,$(TABLE)/synth)
+
+$(TOP)/synth.hash: FORCE $(TABLE)/fdb_table_SS.lib
+	$(call content_stamp,$@,$(TOP_SOURCES) $(TOP_SDC) $(TABLE)/fdb_table_SS.lib tools/synth.tcl tools/flow.mk,$(THREADS) $(SYNTH_EFFORT))
+
+$(TOP)/synth.v: $(TOP)/synth.hash
+	@echo synthesis: $@
+	@$(call synthesize,fdb_top,$(TOP)/synth,$(TOP_SOURCES),$(TOP_SDC),$(TABLE)/fdb_table_SS.lib,,fdb_sync fdb_reset_sync)
+	@cp $(TOP)/synth/netlist.v $@
+	@$(call synth_summary,$(TOP)/synth)
+
+synth-table: $(TABLE)/synth.v
+synth-top: $(TOP)/synth.v
+synth: synth-table synth-top
+
+# LAYOUT STEPS
+layout_env = FLOW_BUILD=$($(1)) FLOW_NETLIST=$($(1))/synth.v FLOW_SDC=$($(1)_SDC) FLOW_THREADS=$(THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIBS_SS='$(LIBS_SS)' FLOW_LIBS_FF='$(LIBS_FF)' \
+  FLOW_MACRO_LEFS='$($(1)_MACRO_LEFS)' FLOW_MACRO_LIBS_SS='$($(1)_MACRO_LIBS_SS)' \
+  FLOW_MACRO_LIBS_FF='$($(1)_MACRO_LIBS_FF)'
+
+TABLE_MACRO_LEFS := $(SRAM_LEFS)
+TABLE_MACRO_LIBS_SS := $(SRAM_LIBS)
+TABLE_MACRO_LIBS_FF := $(SRAM_LIBS)
+TOP_MACRO_LEFS := $(TABLE)/fdb_table.lef
+TOP_MACRO_LIBS_SS := $(TABLE)/fdb_table_SS.lib
+TOP_MACRO_LIBS_FF := $(TABLE)/fdb_table_FF.lib
+
+# $(call layout_step,LEVEL,STEP,INPUT)
+define layout_step
+$$($(1))/$(2).hash: FORCE $(3)
+	$$(call content_stamp,$$@,$(3) $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS_SS) $$(FLOW_SCRIPTS) flow/$$($(1)_DESIGN)/setup.tcl flow/$$($(1)_DESIGN)/$(2).tcl tools/flow.mk,$$(THREADS))
+
+$$($(1))/$(2).odb: $$($(1))/$(2).hash
+	@echo layout: $$@
+	@$$(call layout_env,$(1)) $$(call layout,flow/$$($(1)_DESIGN)/$(2).tcl,$$($(1))/$(2).log)
+endef
+
+TABLE_DESIGN := fdb_table
+TOP_DESIGN := fdb_top
+$(eval $(call layout_step,TABLE,floorplan,$(TABLE)/synth.v))
+$(eval $(call layout_step,TABLE,pdn,$(TABLE)/floorplan.odb))
+$(eval $(call layout_step,TABLE,place,$(TABLE)/pdn.odb))
+$(eval $(call layout_step,TOP,floorplan,$(TOP)/synth.v $(TOP_MACRO_LEFS)))
+$(eval $(call layout_step,TOP,pdn,$(TOP)/floorplan.odb))
+$(eval $(call layout_step,TOP,place,$(TOP)/pdn.odb))
+
+floorplan-table: $(TABLE)/pdn.odb
+floorplan-top: $(TOP)/pdn.odb
+place-table: $(TABLE)/place.odb $(TABLE)/place.png
+place-top: $(TOP)/place.odb $(TOP)/place.png
+place: place-table place-top
+
+# PARTITION VIEWS
+# Each corner's timing view is written in a session of its own, from constraints without driving
+# cells, which the view writer would add to every arc.
+$(TABLE)/views.hash: FORCE $(TABLE)/place.odb
+	$(call content_stamp,$@,$(TABLE)/place.odb $(TABLE_SDC) $(FLOW_SCRIPTS) flow/fdb_table/views.tcl tools/flow.mk,$(THREADS))
+
+$(TABLE)/fdb_table_%.lib: $(TABLE)/views.hash
+	@echo views: $@
+	@$(call layout_env,TABLE) FLOW_CORNER=$* WRITE_VIEWS=1 \
+	  $(call layout,flow/fdb_table/views.tcl,$(TABLE)/views_$*.log)
+
+$(TABLE)/fdb_table.lef: $(TABLE)/fdb_table_SS.lib
+	@test -s $@
+
+views-table: $(TABLE)/fdb_table_SS.lib $(TABLE)/fdb_table_FF.lib $(TABLE)/fdb_table.lef
+
+# PICTURES
+$(BUILD)/%/place.png: $(BUILD)/%/place.odb
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(BUILD)/$*/place.def FLOW_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_MACRO_LEFS='$(if $(filter fdb_top,$*),$(TOP_MACRO_LEFS),$(TABLE_MACRO_LEFS))' \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1
+
+# CONTINUOUS INTEGRATION
+ci-checks-table: $(TABLE)/place.odb
+	@$(call layout_env,TABLE) $(call layout,flow/lib/ci_checks.tcl,$(TABLE)/ci_checks.log); \
+	  status=$$?; grep -E '^checks:|^Error' $(TABLE)/ci_checks.log; exit $$status
+	@$(call check_constraint_matches,$(TABLE)/ci_checks.log $(TABLE)/floorplan.log $(TABLE)/place.log)
+
+ci-checks-top: $(TOP)/place.odb
+	@$(call layout_env,TOP) $(call layout,flow/lib/ci_checks.tcl,$(TOP)/ci_checks.log); \
+	  status=$$?; grep -E '^checks:|^Error' $(TOP)/ci_checks.log; exit $$status
+	@$(call check_constraint_matches,$(TOP)/ci_checks.log $(TOP)/floorplan.log $(TOP)/place.log)
+
+equiv-table: $(TABLE)/place.odb
+	$(call equivalence,fdb_table,$(TABLE)/equiv,$(TABLE)/place.v,$(TABLE_SOURCES),$(SRAM_LIBS),clk,scan_out)
+
+ci-flow: ci-checks-table check-floorplan equiv-table
+
+# FLOORPLAN AND SCAN TARGETS
+check-floorplan: $(TABLE)/place.odb
+	@$(call layout_env,TABLE) FLOW_CHECK_DB=$(TABLE)/place.odb FLOW_CHECK_LEVEL=fdb_table \
+	  $(call layout,tests/check_floorplan.tcl,$(TABLE)/check_floorplan.log); \
+	  status=$$?; grep -E '^(pass|FAIL)' $(TABLE)/check_floorplan.log; exit $$status
+
+check-floorplan-top: $(TOP)/place.odb
+	@$(call layout_env,TOP) FLOW_CHECK_DB=$(TOP)/place.odb FLOW_CHECK_LEVEL=fdb_top \
+	  $(call layout,tests/check_floorplan.tcl,$(TOP)/check_floorplan.log); \
+	  status=$$?; grep -E '^(pass|FAIL)' $(TOP)/check_floorplan.log; exit $$status
+
+check-floorplan-bad: $(TABLE)/place.odb
+	@$(call layout_env,TABLE) FLOW_CHECK_DB=$(TABLE)/place.odb FLOW_CHECK_LEVEL=fdb_table \
+	  FLOW_CHECK_CASE=tests/cases/floorplan_bad.tcl \
+	  $(call layout,tests/check_floorplan.tcl,$(TABLE)/check_floorplan_bad.log); \
+	  status=$$?; grep -E '^(pass|FAIL)' $(TABLE)/check_floorplan_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "the bad case passed the floorplan check"; exit 1; fi; \
+	  echo "the bad case failed the floorplan check, as it must"
