@@ -1,0 +1,3 @@
+include tools/flow.mk
+-include tools/sim.mk
+-include tools/checks.mk
