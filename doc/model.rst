@@ -1,0 +1,293 @@
+Learn protocol models
+=====================
+
+Two Murphi models check the learn protocol of Nunivak-FDB before its RTL is
+trusted: a message model of the pipes, the spine and the control port, and a
+pipeline model of one partition's maintenance read-modify-write and the
+spine's input, check and broadcast stages, cycle by cycle. ``make model``
+translates each with rumur (Debian package ``rumur``), compiles the verifier
+with ``gcc -O2 -mcx16``, runs it on four threads with a limit of 300 s, and
+fails on any error or on a run that does not finish. Scratch files and the
+full traces go to ``build/model``.
+
+Both models are taken at the smallest size at which requests collide: two
+keys that share every bucket, two sub-tables of one bucket each, and one
+entry a bucket. With two entries a bucket, two keys never fill a bucket, so
+the full-bucket fallback, the least-loaded pick and the full-table drop
+would never be exercised.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - run time
+     - result
+   * - messages
+     - 1,870,999
+     - 13,251,585
+     - 83 s
+     - no error
+   * - pipeline
+     - 738,655
+     - 5,981,312
+     - 82 s
+     - no error
+
+These figures are for the models with the repairs listed under Findings.
+With a repair switched off (the constants at the top of each model), or
+with fewer reserved places, the models fail as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - model
+     - property that fails
+     - states to the trace
+   * - ``RECHECK_AT_END`` false
+     - messages
+     - acknowledged static entry kept
+     - 13,038
+   * - ``RECHECK_AT_END`` false
+     - pipeline
+     - acknowledged static entry kept
+     - 49,265
+   * - ``HOLD_INSERTS`` false
+     - messages
+     - copies equal once quiet
+     - 1,082,745
+   * - ``SPINE_FULL_DROP`` true
+     - pipeline
+     - learn dropped as full beside a free place
+     - 4,298
+   * - ``RECOVERY_PLACES`` 2
+     - messages
+     - recovery delete found no reserved place
+     - 4,851
+   * - ``RECOVERY_PLACES`` 2
+     - pipeline
+     - recovery delete found no reserved place
+     - 37,776
+
+Two switches change nothing at this size. ``DELETE_FOLLOWING`` false
+passes the message model (1,509,943 states), because here every key shares
+the unreadable bucket, so the write behind a failed insert fails in the
+same pipe as well. ``HOLD_INSERTS`` false passes the pipeline model, which
+has one requesting pipe, and that pipe's recovery deletes leave ahead of
+its learns.
+
+Message model
+-------------
+
+The message model has two pipes, the spine, the control port and one
+uncorrectable event, planted at any time in any bucket of pipe 1. Its
+messages are learn requests (learn, move, DELETE_KEY, DELETE_BUCKET), write
+broadcasts, applied and not-applied status, and control commands with their
+acknowledge and replay. A status that no command waits for, or a second
+status for one write, is an error.
+
+A write lands in both pipes in one step, as in the block, and up to two
+granted writes may be on their way, which is the depth of the spine's
+broadcast register and the partition's frame record. The spine may take and
+grant waiting requests in any order, so round-robin is one of the orders
+checked.
+
+Properties:
+
+- no key is held twice among the readable buckets of a copy;
+- once nothing is waiting, in flight or unreadable, the two copies are
+  equal bucket for bucket (placement included, not only the set of keys);
+- a static entry whose insert was acknowledged as done stays static with
+  its destination in every copy, unless a planted error hit its bucket
+  after the insert;
+- from every state the control port can still get its acknowledge
+  (liveness), and no state is stuck.
+
+Left out: lookups in pipe 1 (its errors are found by scrub and by its
+maintenance reads, and its own learns are not generated), destination
+lookups, the queue's order (requests leave in any order), the partition
+queue as a separate place (it is merged with the spine's input register),
+the full-table case of a control insert, resets and the management
+crossing.
+
+Pipeline model
+--------------
+
+The pipeline model steps the 8-cycle frame one cycle at a time. Copy 0 is
+the pipe with lookups and errors. Copy 1 takes the same writes with no
+lookups and no errors and stands for the other three pipes. The model holds
+the lookup pipeline from the read to the request register (three cycles),
+one learn place, the reserved recovery places, the spine's input and check
+registers for the pipe and for the control port, the broadcast register,
+the partition's received broadcast, the maintenance write at phase 5 and
+the status one cycle later.
+
+Lookups read at phase 4 (the last read before the write) and phase 7 (the
+last read whose request still makes the next grant), one at a time, at most
+three in a run, with two control commands and one planted error. Control
+commands arrive at phase 0 and errors at phases 0, 5 and 6, which covers
+each window between a read and the write. Each of these limits was needed
+to finish within five minutes. Without them the model runs past 13 M states.
+
+It checks the same properties as the message model, and at every grant of a
+learn that its corrected occupancy is at least the table's occupancy after
+every earlier write, and that no learn is dropped as full beside a free
+place. The design review's cases are covered as follows:
+
+- R1, a move of a key whose buckets are full, goes to its own sub-table and
+  is never dropped as full.
+- R2, a learn's preferred bucket filled between its read and its write,
+  falls back to the least-loaded bucket, and the occupancy check holds.
+- R3, learn, control delete and relearn, is not dropped, because a learn is
+  dropped only against an insert of its key that lands after its read.
+- R4, long waits in the queue and the spine, never leave an occupancy
+  below the table's.
+- R5 and R7 are the convergence and kept-static properties with the error
+  in each bucket and each phase.
+- S1, a second DELETE_BUCKET read just before the first clear, is
+  discarded, or the control command is replayed (F1, F2).
+- S2 is the insert rule of the maintenance write, with F1 and F3 below.
+- S3 is the learn place that drops learns and moves, the reserved places
+  that must never overflow, and the control hold.
+
+Left out: lookups at phases 1 to 3 and 6 (they behave as phase 4 or 7 with
+respect to the write and the grant), more than one lookup in flight, the
+other three requesters' round-robin, the partition's four learn places, and
+the exact cycle of the spine's history registers.
+
+Decisions taken in the models
+-----------------------------
+
+- A bucket is unreadable from the planted error until a DELETE_BUCKET
+  clears it, and an unreadable bucket counts as full and matches nothing.
+- The spine's preferred sub-table in the message model is the least-loaded
+  bucket of the requesting pipe's copy at the grant, since the pipeline
+  model checks the correction itself.
+- The status of a control write is evaluated when the write lands, before
+  any later write lands, as the spine does at f+10.
+- An insert that does not find its key beside an unreadable bucket writes
+  the preferred bucket if it is readable and has room, raises DELETE_KEY
+  and DELETE_BUCKET and reports not applied (S2).
+- A DELETE_KEY that does not find its key beside an unreadable bucket
+  writes nothing and reports not applied, as the partition notes give it.
+- The partition discards a queued DELETE_BUCKET, and one still in its
+  lookup pipeline, when a clear of the same bucket lands (S1).
+- A learn place that is full drops the new learn or move, and recovery
+  deletes use reserved places, three of them (S3).
+- The spine holds control commands while a recovery delete waits in the
+  partition or in the spine's own registers (S3), judged on the
+  state before the grant edge.
+- The partition corrects the occupancy of a waiting request exactly at each
+  write that lands after its read, and the spine adds every grant that has
+  not landed when the request enters its input register, and every grant
+  while it waits. This is equivalent in intent to the spine notes' two
+  history registers, whose cycle boundaries are not modelled.
+- A learn is charged +1 on its preferred bucket, a control insert +1 on all
+  four, and moves and deletes nothing, as in the spine notes.
+- The partition offers recovery deletes ahead of learns, and a requester
+  holds one request in the spine at a time.
+- A static entry hit by a planted error after its insert is excused from
+  the kept-static property, because the loss is the error's.
+
+Findings
+--------
+
+The fixes of S1 to S3 alone do not keep an acknowledged static entry
+or make the copies converge. The models pass with the five repairs below,
+which the partition and spine notes should take up.
+
+F1. A command is acknowledged while a recovery delete of its key waits
+   (high). The fix of S2 makes pipe 1 write a learn's key
+   beside an unreadable bucket and raise DELETE_KEY for it. A control
+   insert of the same key granted in the next frame then finds the key in
+   every pipe, all pipes report applied, and the command ends as done. The
+   DELETE_KEY lands after it and removes the static entry. The spine notes
+   end a command as done whenever all four report applied. Repair: a
+   command ends as done only when, at its status cycle, no recovery delete
+   of its key or of any bucket waits in a partition or in the spine or is
+   on its way. Otherwise it is replayed (``RECHECK_AT_END``). Test case
+   ``model_static_after_learn_recovery``.
+
+F2. A repeated DELETE_BUCKET reached the spine before the first clear
+   landed (high). In the message model a lookup of pipe 1 read the bad
+   bucket after the control insert was granted but before the first clear
+   landed, and the spine took the second request. Both measures of S1
+   missed it there: the partition no longer held the request, and
+   it was raised after the grant. In the block the same read raises its
+   request at most three cycles after the clear lands, while the partition
+   notes' frame record still holds the clear, so the partition discards it.
+   The repair for F1 also replays the command in this case. Test case
+   ``model_repeated_bucket_delete``.
+
+F3. Copies place a key differently after a failed insert (high). A pipe
+   that cannot apply an insert writes nothing (or, by S2, writes where
+   the others did not), so one bucket differs in occupancy between copies
+   until the recovery DELETE_KEY lands. A learn granted in that window
+   takes the preferred bucket in one copy and falls back in the other. No
+   recovery delete repairs this, and later learns into those buckets drop
+   or place differently, so lookups differ for good. Repair: the spine
+   holds learns and moves too while a recovery delete waits anywhere
+   (``HOLD_INSERTS``), and a pipe that failed an insert raises DELETE_KEY
+   for the key of the write that follows it when that write placed a new
+   entry (``DELETE_FOLLOWING``), because that write was granted before the
+   failure was known. The second part is argued at full size, where the
+   following write's buckets need not include the unreadable one. At the
+   model's size it cannot be shown (see Results), and the model checks only
+   that it does no harm. Test case
+   ``model_copies_diverge_after_failed_insert``.
+
+F4. A held learn blocks its own pipe's recovery deletes (high, found in
+   the repair for F3 by both models). A requester holds one request in the
+   spine, so a learn held during recovery keeps the recovery delete of its
+   own pipe out, and nothing is granted again. Repair: a held learn or move
+   is dropped while its own partition has a recovery delete waiting. It
+   comes back at the key's next source lookup. Test case
+   ``model_held_learn_blocks_recovery``.
+
+F5. Deleting every key behind a failed insert removes static entries
+   (medium, found in a first repair for F3). A stale learn of an
+   acknowledged static key, granted behind a failed insert, finds the key
+   and leaves it, yet a DELETE_KEY raised for it removed the static entry.
+   Repair: only a write that placed a new entry is deleted this way. Test
+   case ``model_stale_learn_behind_failed_insert``.
+
+F6. The spine drops a learn as full beside free places (medium). A
+   control insert in flight is charged to all four of its buckets, so a
+   learn whose buckets each hold one entry shows all four full and is
+   dropped and counted in ``FULL_COUNT``, although the control insert fills
+   one place only. This breaks the interface rule that a key is dropped
+   only when all four buckets are full. Repair: the spine never drops a
+   learn as full. It sends the write, and the partition, which reads the
+   buckets, drops it and reports it (``SPINE_FULL_DROP`` off). Test case
+   ``model_full_drop_after_control_insert``.
+
+Also noted:
+
+- Under S2 a key can sit in its target and, unseen, in the unreadable
+  bucket until the DELETE_BUCKET lands, so "no key twice" holds only over
+  readable buckets.
+- With one error, the reserved recovery places hold up to three requests
+  (DELETE_BUCKET, DELETE_KEY of the failed insert, DELETE_KEY of the write
+  behind it), and two places overflow. The partition notes give four places and drop a recovery delete
+  when all four are full, which breaks the rule that recovery deletes are
+  never dropped. It cannot happen with one bad bucket at a time, and the
+  count of places needed for several bad buckets at once is not modelled.
+
+Differences from the partition and spine notes
+----------------------------------------------
+
+- The spine notes end a command on the four ``sts_applied`` alone (F1),
+  hold only control commands during recovery (F3, F4), and drop a learn
+  whose corrected occupancy is full (F6).
+- The partition notes discard a repeated DELETE_BUCKET while the frame
+  record holds the clear, from f+2 to f+10. The pipeline model discards at
+  the landing, which covers the same reads, and does not model a request
+  that enters the queue before f+2.
+- The spine notes correct occupancy with two history registers and a phase
+  test. The model uses its own accounting and so checks the rule, not
+  those registers.
