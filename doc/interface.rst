@@ -234,8 +234,10 @@ from the four pipes and the control port are served round-robin.
 - A move updates the entry in the sub-table where it was found.
 - A learn of a missing key takes the least-loaded of its four buckets
   (leftmost on ties). Which bucket it takes is not visible at the ports,
-  except that a key is dropped, and counted, only when all four of its
-  buckets are full.
+  except that a key is dropped only when all four of its buckets are full.
+  Such a learn is still broadcast and counted in ``LEARN_COUNT``. Each pipe
+  that drops it counts it in its ``LEARN_DROPPED``, and ``FULL_COUNT``
+  counts it once.
 - Two pipes that learn one key at about the same time give one entry. Which
   port it holds, where the two differ, is that of the request served first
   by the round-robin order, and the other request then counts as a move.
@@ -243,7 +245,12 @@ from the four pipes and the control port are served round-robin.
   of the same key lands between its lookup and its own turn.
 - Each pipe holds a small queue of learn requests. When it is full, a new
   learn or move is dropped and counted (``LEARN_DROPPED``). Recovery
-  deletes have places of their own and are never dropped.
+  deletes have four places of their own in each pipe (see Errors and
+  recovery).
+- While a recovery delete waits anywhere in the block, learns and moves
+  wait too. A learn or move of a pipe that itself has recovery deletes
+  waiting is dropped then and counted in that pipe's ``LEARN_DROPPED``. It
+  comes back at the key's next source lookup.
 
 Errors and recovery
 -------------------
@@ -251,9 +258,19 @@ Errors and recovery
 Every SRAM word carries SEC-DED. A single-bit error is corrected on every
 read and written back by the scrub. A word with a double-bit error is
 uncorrectable: its bucket is cleared in all four copies (DELETE_BUCKET), and
-a key whose copies may now differ is deleted in all four (DELETE_KEY).
-Learned keys come back at their next source lookup. A static key lost this
-way is reported by the control command that wrote it, as below.
+a key whose copies may now differ is deleted in all four (DELETE_KEY). A
+write that one pipe could not apply is such a case, and so is the next
+write if it placed a new key in that pipe. Learned keys come back at their
+next source lookup. A static key lost this way is reported by the control
+command that wrote it, as below.
+
+One uncorrectable word raises at most three recovery deletes in its pipe,
+which has four places for them. A recovery delete that finds the four
+places full, which takes several bad buckets in one pipe at once, is
+dropped and counted in that pipe's ``LEARN_DROPPED``. A dropped
+DELETE_BUCKET is raised again by the scrub or by the next read of the
+bucket. A dropped DELETE_KEY is not, and the key can then read differently
+in the four pipes until it is next deleted.
 
 Management port
 ---------------
@@ -317,7 +334,9 @@ the core reset and not by the management reset.
      - ``PIPE_COUNT``
      - RO
      - pipe N's events: k = 0 corrected, 1 uncorrectable, 2 lookups
-       dropped, 3 learns dropped
+       dropped, 3 learns dropped (by a full queue, by four full buckets in
+       pipe N's copy, or while pipe N has recovery deletes waiting), and
+       recovery deletes that found no place
    * - 0x0020
      - ``LEARN_COUNT``
      - RO
@@ -333,7 +352,9 @@ the core reset and not by the management reset.
    * - 0x0023
      - ``FULL_COUNT``
      - RO
-     - learns dropped because all four buckets were full
+     - learn and move writes that a partition did not apply because all four
+       buckets were full, counted once per write from the partitions'
+       status
 
 Control commands
 ~~~~~~~~~~~~~~~~
@@ -348,8 +369,12 @@ and ``STATUS`` bits 3:2 then give its result.
 - Delete removes the key from all four copies. Deleting an absent key is
   done.
 - A command that some pipe could not apply, because of an uncorrectable
-  bucket, is repeated once after the recovery deletes have landed. If it
-  fails again it ends as "failed".
+  bucket, is repeated once after the recovery deletes have landed. So is a
+  command that all four applied while a recovery delete was still waiting
+  or on its way anywhere in the block, since that delete could undo it. If
+  the repeat meets either case again, the command ends as "failed".
+- "Table full" is given only when no copy applied the insert and no
+  recovery delete was waiting or on its way.
 
 ``INJECT``, when armed, corrupts the next write of a control command in the
 named pipe alone: the key or destination word of the written bucket is
@@ -392,9 +417,13 @@ Order between requests
    * - a control delete and a learn of one key
      - served in round-robin order; a learn served after the delete
        inserts the key again
-   * - control commands during recovery
-     - the spine holds control commands while recovery deletes are
-       waiting anywhere in the block, then serves them
+   * - learns, moves and control commands during recovery
+     - the spine holds them while recovery deletes are waiting anywhere in
+       the block, then serves them; a learn or move of a pipe with its own
+       recovery deletes waiting is dropped and counted
+   * - a control command and a recovery delete still to land
+     - the command is repeated after the delete, and ends as done only if
+       no recovery is left then
    * - a lookup in the first cycle after either reset
      - after ``rst_n``: not accepted until ``lkp_ready`` rises; after
        ``rst_mgmt_n``: unaffected
@@ -502,8 +531,8 @@ partitions.
      - 1
      - recovery deletes are waiting in the partition; high from the cycle
        of an ``sts_applied`` that reports a broadcast not applied because
-       of an uncorrectable bucket, until the spine has taken the last of
-       them
+       of an uncorrectable bucket (or the one after it that placed a new
+       key) at the latest, until the spine has taken the last of them
    * - ``sts_corrected``, ``sts_uncorrectable``
      - out
      - 1, 1
@@ -513,8 +542,9 @@ partitions.
      - out
      - 1, 1
      - one-cycle events: a lookup presented without ``lkp_ready``; a
-       learn or move dropped by a full queue, or a learn dropped because
-       all four buckets were full
+       learn or move dropped by a full queue, a recovery delete that found
+       no reserved place, or a learn dropped because all four buckets were
+       full
 
 Frame timing at the partition pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

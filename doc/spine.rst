@@ -145,21 +145,32 @@ Pick and grant
 ~~~~~~~~~~~~~~
 
 In phase 7 a check entry is eligible when it is valid and all four
-partitions show ``sts_ready``. A learn whose four corrected occupancies are
-2 is never eligible. It is dropped at the next edge and counted in
-``FULL_COUNT``. A control entry is also held while any partition shows
-``sts_recovery`` or any pipe's input or check register holds a recovery
-delete. This hold is registered to keep it out of the grant path, so it acts
-one cycle late. It still has no gap, because a partition keeps
-``sts_recovery`` up through the cycle in which the spine takes its last
-recovery delete, and the delete is in the input register in the next
-cycle.
+partitions show ``sts_ready``. Learns, moves and control entries are held
+while any partition shows ``sts_recovery`` or any pipe's input or check
+register holds a recovery delete, so that no insert is placed while the
+copies may differ. Only recovery deletes are granted then. This hold is
+registered to keep it out of the grant path, so it acts one cycle late. It
+still has no gap, because a partition keeps ``sts_recovery`` up through the
+cycle in which the spine takes its last recovery delete, and the delete is
+in the input register in the next cycle.
+
+A requester holds one request in the spine, so a learn or move held there
+would keep out the recovery deletes of its own pipe for good. A pipe's
+learn or move in the check register is therefore dropped in any cycle in
+which that pipe's registered ``sts_recovery`` is high, and is not eligible
+in that cycle. It is counted in the pipe's ``LEARN_DROPPED`` and comes back
+at the key's next source lookup.
+
+The spine never drops a learn as full. The in-flight correction charges a
+control insert to all four of its buckets although it fills one, so a
+corrected occupancy of 2 everywhere does not prove a full table. Only the
+partitions, which read the buckets, drop a learn as full.
 
 Round-robin starts after the last requester granted. For a learn the spine
 sends the leftmost sub-table of occupancy 0, else the leftmost of
-occupancy 1. The partition treats it as a preference and falls back to the
-least-loaded of its own read if that bucket is full. A move goes to its own
-sub-table with no change in occupancy. To keep the stage shallow the pick is
+occupancy 1, else sub-table 3. The partition treats it as a preference and
+falls back to the least-loaded of its own read if that bucket is full. A
+move goes to its own sub-table with no change in occupancy. To keep the stage shallow the pick is
 done for all five entries in parallel and only the winner's result is
 multiplexed. The grant clears its check entry, shifts A into B, and loads
 A, the winner register and the four broadcast registers.
@@ -176,18 +187,25 @@ grant, and its armed bit clears at that grant. A replay never carries an
 error.
 
 In f+10 the engine reads the registered ``sts_applied`` and ``sts_recovery``
-of the broadcast of f:
+of the broadcast of f. A recovery delete that lands after the command can
+undo it (a DELETE_KEY raised by an earlier learn of the same key, or a
+second DELETE_BUCKET of the bucket it wrote), so the command ends as done or
+table full only when no recovery is left anywhere. In f+10 that means no
+partition showed ``sts_recovery`` in f+9, no pipe's input or check register
+holds a recovery delete, and the grant of f+8 was not a recovery delete.
+This check is stronger than needed, since it does not compare keys or
+buckets, and a recovery elsewhere in the block costs the command a replay.
 
 .. list-table::
    :header-rows: 1
 
-   * - partitions report
+   * - partitions report, in f+10
      - first attempt
      - replay
-   * - all four applied
+   * - all four applied, no recovery left
      - ends, result 0 (done)
      - ends, result 0
-   * - insert not applied in all four, no ``sts_recovery``
+   * - insert not applied in all four, no recovery left
      - ends, result 1 (table full)
      - ends, result 1
    * - anything else
@@ -284,7 +302,9 @@ after a management reset cut its own command off.
      - increments on
    * - ``PIPE_COUNT`` k = 0 to 3
      - the registered ``sts_corrected``, ``sts_uncorrectable``,
-       ``sts_lookup_dropped`` or ``sts_learn_dropped`` of pipe N
+       ``sts_lookup_dropped`` or ``sts_learn_dropped`` of pipe N; k = 3
+       also counts pipe N's learns and moves dropped by the recovery hold,
+       two cycles after the drop
    * - ``LEARN_COUNT``
      - a grant of a learn or a move
    * - ``DELETE_COUNT``
@@ -293,7 +313,9 @@ after a management reset cut its own command off.
      - each learn or move dropped in the spine (up to four in a cycle,
        counted two cycles after the drop)
    * - ``FULL_COUNT``
-     - each learn dropped with four full buckets
+     - a learn or move that some partition did not apply while it showed no
+       ``sts_recovery``, read in phase 2 from the status of the write of
+       ten cycles before (at most one a frame)
 
 A control insert counts in neither ``LEARN_COUNT`` nor ``DELETE_COUNT``.
 

@@ -153,12 +153,13 @@ The decision at *f+5*:
      - the preferred bucket if it has room, else the least-loaded of the
        four (leftmost on ties); applied. All four full: no write, not
        applied, learn dropped
-     - write the same target if one has room, raise DELETE_KEY, not applied
+     - write the preferred bucket if it is readable and has room, raise
+       DELETE_KEY, not applied
    * - INSERT_ANY
      - update in place, static entries too; applied
      - least-loaded of the four (leftmost on ties); applied. All four full:
        no write, not applied
-     - as INSERT
+     - no write, raise DELETE_KEY, not applied
    * - DELETE_KEY
      - clear the entry; applied
      - no write; applied
@@ -169,6 +170,11 @@ The decision at *f+5*:
      -
 
 Unreadable buckets count 2 in the least-loaded pick and are never a target.
+Beside an unreadable bucket the partition never falls back to a bucket of
+its own choice, because the copies that read clean may choose another one.
+An INSERT writes only the spine's preferred bucket, which they write too,
+and an INSERT_ANY writes nothing, so its copy differs from theirs at most
+by the missing key until the DELETE_KEY lands.
 Every read that finds an unreadable bucket raises DELETE_BUCKET for the
 leftmost one (a maintenance read of a DELETE_BUCKET raises nothing). A
 second unreadable bucket of the same key is raised by the next read that
@@ -180,6 +186,16 @@ scrub frame, and every pipe takes the same steps because they leave reset
 and the clear together and see the same broadcasts. The scrub reads only
 its own sub-table and writes the corrected word back. An uncorrectable word
 is not written and raises DELETE_BUCKET.
+
+The spine grants one more write before it sees the recovery of a broadcast
+that a partition could not apply (not applied with an unreadable bucket,
+which excludes a full drop). That write may place its key differently in
+this copy, which lacks the failed write's change. So when the next frame's
+write places a new entry here, the partition raises DELETE_KEY for its key
+as well, and the key comes back at its next source lookup. A write that
+updates an entry in place, or a frame that scrubs, raises nothing. An
+acknowledged static entry is never deleted this way, since a write that
+finds its key places nothing.
 
 ``wb_inject`` applies to the write of its own broadcast: 1 inverts key data
 bit 0, 2 key data bits 0 and 1, 3 destination data bits 0 and 1. A
@@ -194,10 +210,12 @@ Learn queue
 The queue has four normal places for learns and moves and four reserved
 places for recovery deletes, behind the output register that drives the
 ``lrn_`` pins. A lookup fills one normal place at most, and a read fills at
-most one DELETE_BUCKET and one DELETE_KEY place. Four reserved places hold
-the DELETE_KEY and DELETE_BUCKET of two failed broadcasts at once, and
-recovery deletes leave ahead of learns, so they fill only when several
-buckets go bad together.
+most one DELETE_BUCKET and one DELETE_KEY place. One bad bucket raises at
+most three recovery deletes before the spine takes the first (its
+DELETE_BUCKET, the DELETE_KEY of the failed write and the DELETE_KEY of the
+write behind it), so four places leave one to spare. Recovery deletes leave
+ahead of learns, so the places fill only when several buckets go bad
+together.
 
 .. list-table::
    :header-rows: 1
@@ -244,8 +262,12 @@ Rules, applied to the waiting places and to the request that enters:
 - A recovery delete identical to one waiting in a place merges with it. It
   does not merge with the request at the ``lrn_`` pins, which the spine may
   be taking in that cycle, so ``sts_recovery`` stays high from the raise
-  until the spine has taken it. With all four reserved places full and no
-  match, it is dropped and counted in ``sts_learn_dropped``.
+  until the spine has taken it.
+- A recovery delete that finds all four reserved places full and no match
+  is dropped and counted in ``sts_learn_dropped``. A dropped DELETE_BUCKET
+  is raised again by the scrub or by the next lookup or maintenance read of
+  that bucket, since the bucket stays unreadable until it is cleared. A
+  dropped DELETE_KEY is not raised again (see Known limits).
 - A DELETE_BUCKET whose bucket the frame record clears is discarded, in a
   place or entering. Its read preceded the clear. A request already at the
   ``lrn_`` pins stays until taken, and the spine's recovery hold keeps a
@@ -287,3 +309,7 @@ Known limits
   The other is raised by a later read.
 - A learn-drop event and a recovery-overflow event in the same cycle give
   one ``sts_learn_dropped`` pulse.
+- A DELETE_KEY dropped for lack of a reserved place leaves its key where
+  the copies placed it, which may differ between copies, until the key is
+  next deleted or a later write finds it beside an unreadable bucket. It
+  needs more than one bad bucket in a pipe within a few frames.

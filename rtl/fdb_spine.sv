@@ -97,10 +97,13 @@ module fdb_spine (
   logic [REQUESTERS-1:0] check_valid;
   request_t [REQUESTERS-1:0] check_request;
   logic [REQUESTERS-1:0] check_valid_next;
-  logic [REQUESTERS-1:0] full;
+  logic [REQUESTERS-1:0] blocked;
+  logic recovery_flight;
+  logic learn_landed;
+  logic recovery_hold;
   logic recovery_waiting;
   logic [2:0] duplicate_drops;
-  logic [2:0] full_drops;
+  logic [3:0] held_drops;
   logic [2:0] phase;
   logic [REQUESTERS-1:0] grant;
   logic [REQUESTERS-1:0] winner;
@@ -141,27 +144,32 @@ module fdb_spine (
     .winner           (winner),
     .history_a        (history_a),
     .history_b        (history_b),
+    .hold             (recovery_hold),
+    .recovery         (recovery),
     .check_valid      (check_valid),
     .check_request    (check_request),
     .check_valid_next (check_valid_next),
-    .full             (full),
+    .blocked          (blocked),
     .recovery_waiting (recovery_waiting),
     .duplicate_drops  (duplicate_drops),
-    .full_drops       (full_drops)
+    .held_drops       (held_drops)
   );
 
-  // CONTROL HOLD
+  // RECOVERY HOLD
   // Registered to keep the check entries' kinds out of the grant path. The hold then
   // lags by a cycle, which leaves it continuous from sts_recovery to the delete's grant.
-  logic control_hold;
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      control_hold <= 1'b1;
+      recovery_hold <= 1'b1;
     end else begin
-      control_hold <= recovery_waiting || any_recovery;
+      recovery_hold <= recovery_waiting || any_recovery;
     end
   end
+
+  // RECOVERY NOT YET LANDED
+  logic recovery_pending;
+
+  assign recovery_pending = recovery_waiting || recovery_flight;
 
   fdb_spine_grant u_grant (
     .clk             (clk),
@@ -169,14 +177,15 @@ module fdb_spine (
     .scan_en         (scan_en),
     .check_valid     (check_valid),
     .check_request   (check_request),
-    .full            (full),
+    .blocked         (blocked),
     .all_ready       (all_ready),
-    .control_hold    (control_hold),
     .phase           (phase),
     .grant           (grant),
     .winner          (winner),
     .history_a       (history_a),
     .history_b       (history_b),
+    .recovery_flight (recovery_flight),
+    .learn_landed    (learn_landed),
     .granted_learn   (granted_learn),
     .granted_delete  (granted_delete),
     .granted_control (granted_control),
@@ -192,6 +201,19 @@ module fdb_spine (
     .wb_inject       (wb_inject)
   );
 
+  // FULL DROPS REPORTED BY THE PARTITIONS
+  // In phase 2 applied and recovery hold the partitions' status of the write broadcast ten cycles
+  // before. A partition that did not apply a learn and raised no recovery found all four buckets full.
+  logic full_drop;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      full_drop <= 1'b0;
+    end else begin
+      full_drop <= (phase == 3'd2) && learn_landed && |(~applied & ~recovery);
+    end
+  end
+
   // EVENT COUNTERS
   // 4N+k: pipe N's event k; then learns, deletes, duplicates and full drops.
   logic [19:0][2:0] increment;
@@ -201,14 +223,15 @@ module fdb_spine (
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      for (int k = 0; k < 4; k++) begin
+      for (int k = 0; k < 3; k++) begin
         increment[4 * p + k] = 3'(events[p][k]);
       end
+      increment[4 * p + 3] = 3'(events[p][3]) + 3'(held_drops[p]);
     end
     increment[16] = 3'(granted_learn);
     increment[17] = 3'(granted_delete);
     increment[18] = duplicate_drops;
-    increment[19] = full_drops;
+    increment[19] = 3'(full_drop);
   end
 
   for (genvar c = 0; c < 20; c++) begin : g_counter
@@ -238,25 +261,26 @@ module fdb_spine (
   logic [1:0] command_result;
 
   fdb_spine_command u_command (
-    .clk             (clk),
-    .reset_n         (reset_n),
-    .start           (command_start),
-    .start_insert    (command_insert),
-    .key             (key),
-    .dest            (entry_dest),
-    .static_entry    (entry_static),
-    .inject_kind     (inject_kind),
-    .inject_pipe     (inject_pipe),
-    .inject_armed    (inject_armed),
-    .control_issue   (control_issue),
-    .control_request (control_request),
-    .granted_control (granted_control),
-    .inject_used     (inject_used),
-    .applied         (applied),
-    .recovery        (recovery),
-    .busy            (command_busy),
-    .done            (command_done),
-    .result          (command_result)
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .start            (command_start),
+    .start_insert     (command_insert),
+    .key              (key),
+    .dest             (entry_dest),
+    .static_entry     (entry_static),
+    .inject_kind      (inject_kind),
+    .inject_pipe      (inject_pipe),
+    .inject_armed     (inject_armed),
+    .control_issue    (control_issue),
+    .control_request  (control_request),
+    .granted_control  (granted_control),
+    .inject_used      (inject_used),
+    .applied          (applied),
+    .recovery         (recovery),
+    .recovery_pending (recovery_pending),
+    .busy             (command_busy),
+    .done             (command_done),
+    .result           (command_result)
   );
 
   // MANAGEMENT CROSSING

@@ -1,4 +1,4 @@
-// Check stage: peer compares, in-flight occupancy correction and drops.
+// Check stage: peer compares, in-flight occupancy correction, drops and the recovery hold.
 module fdb_spine_check
   import fdb_spine_pkg::*;
 (
@@ -17,16 +17,20 @@ module fdb_spine_check
   input  grant_t                     history_a,       // grant of the latest phase 0
   input  grant_t                     history_b,       // grant of the phase 0 before
 
+  // RECOVERY
+  input  logic                       hold,            // recovery waiting somewhere, registered
+  input  logic [3:0]                 recovery,        // registered sts_recovery of each pipe
+
   // CHECK STAGE
   output logic [REQUESTERS-1:0]      check_valid,
   output request_t [REQUESTERS-1:0]  check_request,
   output logic [REQUESTERS-1:0]      check_valid_next,
-  output logic [REQUESTERS-1:0]      full,
+  output logic [REQUESTERS-1:0]      blocked,
   output logic                       recovery_waiting,
 
   // DROP EVENTS
   output logic [2:0]                 duplicate_drops,
-  output logic [2:0]                 full_drops
+  output logic [3:0]                 held_drops       // per pipe, two cycles after the drop
 );
 
   function automatic logic [1:0] add_saturated(logic [1:0] occupancy, logic first, logic second);
@@ -37,6 +41,10 @@ module fdb_spine_check
 
   function automatic logic is_delete(kind_t kind);
     return (kind == KIND_DELETE_KEY) || (kind == KIND_DELETE_BUCKET);
+  endfunction
+
+  function automatic logic is_learn(kind_t kind);
+    return (kind == KIND_LEARN) || (kind == KIND_MOVE);
   endfunction
 
   logic phase_zero;
@@ -123,6 +131,7 @@ module fdb_spine_check
   // Done in phase 0 from registered matrices, since the next pick is seven cycles away.
   request_t [REQUESTERS-1:0] fixed;
   logic [REQUESTERS-1:0] drop_check;
+  logic [REQUESTERS-1:0] drop_held;
 
   always_comb begin
     for (int r = 0; r < REQUESTERS; r++) begin
@@ -143,14 +152,29 @@ module fdb_spine_check
         end
       end
 
-      full[r] = check_valid[r] && (check_request[r].kind == KIND_LEARN)
-        && check_request[r].occupancy[0][1] && check_request[r].occupancy[1][1]
-        && check_request[r].occupancy[2][1] && check_request[r].occupancy[3][1];
+    end
+  end
+
+  // RECOVERY HOLD
+  // Learns, moves and control commands wait while a recovery delete waits anywhere. A pipe's own
+  // learn or move is dropped instead while that pipe has recovery deletes queued, since the learn
+  // holds the pipe's only place in the spine and the deletes could never be taken. It is never
+  // granted in that cycle, so the drop and the grant cannot meet.
+  always_comb begin
+    for (int r = 0; r < REQUESTERS; r++) begin
+      drop_held[r] = 1'b0;
+      blocked[r] = 1'b0;
+      if (r == CONTROL) begin
+        blocked[r] = hold;
+      end else if (is_learn(check_request[r].kind)) begin
+        drop_held[r] = check_valid[r] && recovery[r];
+        blocked[r] = hold || recovery[r];
+      end
     end
   end
 
   // CHECK REGISTERS
-  assign check_valid_next = (check_valid & ~grant & ~drop_check & ~full) | (input_valid & ~drop_input);
+  assign check_valid_next = (check_valid & ~grant & ~drop_check & ~drop_held) | (input_valid & ~drop_input);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -190,22 +214,21 @@ module fdb_spine_check
   // DROP COUNTS
   // Counted two cycles late, to keep the compares and the sum out of the counters' adders.
   logic [3:0] duplicate_mask;
-  logic [3:0] full_mask;
+  logic [3:0] held_mask;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       duplicate_mask <= '0;
-      full_mask <= '0;
+      held_mask <= '0;
       duplicate_drops <= '0;
-      full_drops <= '0;
+      held_drops <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        duplicate_mask[p] <= drop_input[p]
-          || (drop_check[p] && ((check_request[p].kind == KIND_LEARN) || (check_request[p].kind == KIND_MOVE)));
+        duplicate_mask[p] <= drop_input[p] || (drop_check[p] && is_learn(check_request[p].kind));
       end
-      full_mask <= full[3:0];
+      held_mask <= drop_held[3:0] & ~drop_check[3:0];
       duplicate_drops <= 3'(duplicate_mask[0]) + 3'(duplicate_mask[1]) + 3'(duplicate_mask[2]) + 3'(duplicate_mask[3]);
-      full_drops <= 3'(full_mask[0]) + 3'(full_mask[1]) + 3'(full_mask[2]) + 3'(full_mask[3]);
+      held_drops <= held_mask;
     end
   end
 

@@ -25,6 +25,7 @@ module fdb_spine_command
   // PARTITION STATUS, REGISTERED
   input  logic [3:0]  applied,
   input  logic [3:0]  recovery,
+  input  logic        recovery_pending,   // recovery delete in the spine or granted and not landed
 
   // RESULT
   output logic        busy,
@@ -66,11 +67,15 @@ module fdb_spine_command
   end
 
   // RESULT OF THE BROADCAST IN f+10
+  // A recovery delete still to land could undo the command's write, so the command ends done or
+  // full only when none waits or is on its way anywhere, and is replayed otherwise.
+  logic settled;
   logic all_applied;
   logic dropped_full;
 
-  assign all_applied = &applied;
-  assign dropped_full = insert && !(|applied) && !(|recovery);
+  assign settled = !(|recovery) && !recovery_pending;
+  assign all_applied = settled && (&applied);
+  assign dropped_full = settled && insert && !(|applied);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

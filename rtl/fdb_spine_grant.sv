@@ -10,15 +10,16 @@ module fdb_spine_grant
   // CHECK STAGE
   input  logic [REQUESTERS-1:0]      check_valid,
   input  request_t [REQUESTERS-1:0]  check_request,
-  input  logic [REQUESTERS-1:0]      full,
+  input  logic [REQUESTERS-1:0]      blocked,
   input  logic                       all_ready,
-  input  logic                       control_hold,
 
   output logic [2:0]                 phase,
   output logic [REQUESTERS-1:0]      grant,
   output logic [REQUESTERS-1:0]      winner,
   output grant_t                     history_a,
   output grant_t                     history_b,
+  output logic                       recovery_flight, // the latest grant is a recovery delete, not landed
+  output logic                       learn_landed,    // the grant before it is a learn or move
   output logic                       granted_learn,   // one cycle, in phase 0
   output logic                       granted_delete,
   output logic                       granted_control,
@@ -57,6 +58,8 @@ module fdb_spine_grant
   logic [REQUESTERS-1:0][3:0] entry_charge;
   logic [REQUESTERS-1:0][1:0] entry_op;
   logic [REQUESTERS-1:0] entry_inserts;
+  logic [REQUESTERS-1:0] entry_learn;
+  logic [REQUESTERS-1:0] entry_recovery;
 
   always_comb begin
     for (int r = 0; r < REQUESTERS; r++) begin
@@ -81,22 +84,28 @@ module fdb_spine_grant
       entry_charge[r] = '0;
       entry_op[r] = OP_INSERT;
       entry_inserts[r] = 1'b0;
+      entry_learn[r] = 1'b0;
+      entry_recovery[r] = 1'b0;
       case (check_request[r].kind)
         KIND_LEARN: begin
           entry_table[r] = pick[r];
           entry_charge[r] = 4'b0001 << pick[r];
           entry_inserts[r] = 1'b1;
+          entry_learn[r] = 1'b1;
         end
         KIND_MOVE: begin
           entry_table[r] = check_request[r].subtable;
           entry_inserts[r] = 1'b1;
+          entry_learn[r] = 1'b1;
         end
         KIND_DELETE_KEY: begin
           entry_op[r] = OP_DELETE_KEY;
+          entry_recovery[r] = (r != CONTROL);
         end
         KIND_DELETE_BUCKET: begin
           entry_table[r] = check_request[r].subtable;
           entry_op[r] = OP_DELETE_BUCKET;
+          entry_recovery[r] = 1'b1;
         end
         KIND_INSERT_ANY: begin
           entry_charge[r] = 4'b1111;
@@ -111,7 +120,8 @@ module fdb_spine_grant
   end
 
   // ROUND-ROBIN
-  // Priority starts after the requester granted last.
+  // Priority starts after the requester granted last. A learn whose buckets all show full is still
+  // eligible, because only the partitions' own reads can tell a full table.
   logic [REQUESTERS-1:0] eligible;
   logic [REQUESTERS-1:0] last_granted;
   logic [REQUESTERS-1:0] after_last;
@@ -120,8 +130,7 @@ module fdb_spine_grant
   logic any_grant;
 
   always_comb begin
-    eligible = check_valid & ~full;
-    eligible[CONTROL] = check_valid[CONTROL] && !control_hold;
+    eligible = check_valid & ~blocked;
     if (!all_ready || !last_phase) begin
       eligible = '0;
     end
@@ -150,6 +159,8 @@ module fdb_spine_grant
   logic [3:0] selected_charge;
   logic [1:0] selected_op;
   logic selected_inserts;
+  logic selected_learn;
+  logic selected_recovery;
 
   always_comb begin
     selected = '0;
@@ -157,6 +168,8 @@ module fdb_spine_grant
     selected_charge = '0;
     selected_op = '0;
     selected_inserts = 1'b0;
+    selected_learn = 1'b0;
+    selected_recovery = 1'b0;
     for (int r = 0; r < REQUESTERS; r++) begin
       if (chosen[r]) begin
         selected |= check_request[r];
@@ -164,6 +177,8 @@ module fdb_spine_grant
         selected_charge |= entry_charge[r];
         selected_op |= entry_op[r];
         selected_inserts |= entry_inserts[r];
+        selected_learn |= entry_learn[r];
+        selected_recovery |= entry_recovery[r];
       end
     end
   end
@@ -171,6 +186,7 @@ module fdb_spine_grant
   // GRANT STATE
   logic frame_load;
   logic frame_clk;
+  logic learn_granted;
 
   assign frame_load = last_phase | !reset_n;
 
@@ -187,12 +203,18 @@ module fdb_spine_grant
       winner <= '0;
       history_a <= '0;
       history_b <= '0;
+      recovery_flight <= 1'b0;
+      learn_granted <= 1'b0;
+      learn_landed <= 1'b0;
     end else begin
       if (any_grant) begin
         last_granted <= chosen;
       end
       winner <= chosen;
       history_b <= history_a;
+      recovery_flight <= any_grant && selected_recovery;
+      learn_granted <= any_grant && selected_learn;
+      learn_landed <= learn_granted;
       history_a.valid <= any_grant;
       history_a.inserts <= selected_inserts;
       history_a.key <= selected.key;

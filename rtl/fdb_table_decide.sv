@@ -170,7 +170,6 @@ module fdb_table_decide #(
   logic [1:0] decide_mode;
   logic       decide_applied;
   logic [1:0] decide_update;
-  logic       decide_key_delete;
   logic       decide_full_drop;
 
   assign op_insert = record_active && (record_op == OP_INSERT || record_op == OP_INSERT_ANY);
@@ -186,7 +185,6 @@ module fdb_table_decide #(
     decide_mode = MODE_SCRUB;
     decide_applied = 1'b0;
     decide_update = UPDATE_NONE;
-    decide_key_delete = 1'b0;
     decide_full_drop = 1'b0;
     if (op_delete_bucket) begin
       decide_write = 1'b1;
@@ -201,17 +199,23 @@ module fdb_table_decide #(
       decide_write = !(record_op == OP_INSERT && found_dest[9]);
       decide_mode = MODE_INSERT;
       decide_applied = 1'b1;
+    end else if (op_insert && any_bad) begin
+      // Only the spine's preferred bucket is written, which every other copy then writes too.
+      // A fallback here could pick another bucket than the copies that read clean.
+      decide_write = preferred_room;
+      decide_table = record_table;
+      decide_entry = valid[record_table][0];
+      decide_mode = MODE_INSERT;
+      decide_update = preferred_room ? UPDATE_ADD : UPDATE_NONE;
     end else if (op_insert && room) begin
       decide_write = 1'b1;
       decide_table = target_table;
       decide_entry = valid[target_table][0];
       decide_mode = MODE_INSERT;
-      decide_applied = !any_bad;
+      decide_applied = 1'b1;
       decide_update = UPDATE_ADD;
-      decide_key_delete = any_bad;
     end else if (op_insert) begin
-      decide_key_delete = any_bad;
-      decide_full_drop = !any_bad && record_op == OP_INSERT;
+      decide_full_drop = record_op == OP_INSERT;
     end else if (op_delete_key && found) begin
       decide_write = 1'b1;
       decide_mode = MODE_DELETE;
@@ -222,7 +226,18 @@ module fdb_table_decide #(
     end
   end
 
-  assign key_delete_valid = slot_maint && decide_key_delete;
+  // WRITE BEHIND A FAILED ONE
+  // The spine grants one more write before it sees the recovery of a broadcast that this pipe could
+  // not apply. If that write places a new entry here, the copies may have placed it differently,
+  // so its key is deleted too.
+  logic failed;
+  logic suspect;
+
+  assign failed = record_active && any_bad && !decide_applied;
+
+  // An insert that finds no key beside an unreadable bucket, or that places a new entry behind a
+  // failed write. Written flat from the read because the queue's allocation hangs on it.
+  assign key_delete_valid = slot_maint && op_insert && !found && (any_bad || (suspect && room));
   assign full_drop = slot_maint && decide_full_drop;
 
   // RECOVERY DELETE OF THE LEFTMOST UNREADABLE BUCKET
@@ -245,10 +260,12 @@ module fdb_table_decide #(
       write <= 1'b0;
       applied <= 1'b0;
       update_kind <= UPDATE_NONE;
+      suspect <= 1'b0;
     end else begin
       write <= decide_write;
       applied <= decide_applied;
       update_kind <= decide_update;
+      suspect <= failed;
     end
   end
 
