@@ -71,14 +71,23 @@ module fdb_spine_grant
       for (int s = 0; s < 3; s++) begin
         single[s] = (check_request[r].occupancy[s] == 2'd1);
       end
-      if (empty[0]) pick[r] = 2'd0;
-      else if (empty[1]) pick[r] = 2'd1;
-      else if (empty[2]) pick[r] = 2'd2;
-      else if (empty[3]) pick[r] = 2'd3;
-      else if (single[0]) pick[r] = 2'd0;
-      else if (single[1]) pick[r] = 2'd1;
-      else if (single[2]) pick[r] = 2'd2;
-      else pick[r] = 2'd3;
+      if (empty[0]) begin
+        pick[r] = 2'd0;
+      end else if (empty[1]) begin
+        pick[r] = 2'd1;
+      end else if (empty[2]) begin
+        pick[r] = 2'd2;
+      end else if (empty[3]) begin
+        pick[r] = 2'd3;
+      end else if (single[0]) begin
+        pick[r] = 2'd0;
+      end else if (single[1]) begin
+        pick[r] = 2'd1;
+      end else if (single[2]) begin
+        pick[r] = 2'd2;
+      end else begin
+        pick[r] = 2'd3;
+      end
 
       entry_table[r] = '0;
       entry_charge[r] = '0;
@@ -143,10 +152,14 @@ module fdb_spine_grant
 
     chosen = '0;
     for (int r = REQUESTERS - 1; r >= 0; r--) begin
-      if (eligible[r]) chosen = REQUESTERS'(1) << r;
+      if (eligible[r]) begin
+        chosen = REQUESTERS'(1) << r;
+      end
     end
     for (int r = REQUESTERS - 1; r >= 0; r--) begin
-      if (masked[r]) chosen = REQUESTERS'(1) << r;
+      if (masked[r]) begin
+        chosen = REQUESTERS'(1) << r;
+      end
     end
   end
 
