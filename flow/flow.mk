@@ -1,5 +1,6 @@
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth synth-table synth-top floorplan-table floorplan-top place-table place-top place \
+  cts-table route-table final-table cts-top route-top final-top flat-timing flat-timing-bad \
   views-table ci-flow equiv-table check-floorplan check-floorplan-top check-floorplan-bad ci-checks-table ci-checks-top
 
 # KIT
@@ -87,31 +88,67 @@ TOP_DESIGN := fdb_top
 $(eval $(call layout_step,TABLE,floorplan,$(TABLE)/synth.v))
 $(eval $(call layout_step,TABLE,pdn,$(TABLE)/floorplan.odb))
 $(eval $(call layout_step,TABLE,place,$(TABLE)/pdn.odb))
+$(eval $(call layout_step,TABLE,cts,$(TABLE)/place.odb flow/lib/closing.tcl))
+$(eval $(call layout_step,TABLE,route,$(TABLE)/cts.odb flow/lib/closing.tcl))
+$(eval $(call layout_step,TABLE,eco,$(TABLE)/route.odb flow/lib/closing.tcl))
+$(eval $(call layout_step,TABLE,final,$(TABLE)/eco.odb flow/lib/closing.tcl))
 $(eval $(call layout_step,TOP,floorplan,$(TOP)/synth.v $(TOP_MACRO_LEFS)))
 $(eval $(call layout_step,TOP,pdn,$(TOP)/floorplan.odb))
 $(eval $(call layout_step,TOP,place,$(TOP)/pdn.odb))
+$(eval $(call layout_step,TOP,cts,$(TOP)/place.odb flow/lib/top_flow.tcl tools/top_layout.tcl))
+$(eval $(call layout_step,TOP,route,$(TOP)/cts.odb flow/lib/top_flow.tcl tools/top_layout.tcl))
+$(eval $(call layout_step,TOP,eco,$(TOP)/route.odb flow/lib/top_flow.tcl tools/top_layout.tcl))
+$(eval $(call layout_step,TOP,final,$(TOP)/eco.odb flow/lib/top_flow.tcl tools/top_layout.tcl))
 
 floorplan-table: $(TABLE)/pdn.odb
 floorplan-top: $(TOP)/pdn.odb
 place-table: $(TABLE)/place.odb $(TABLE)/place.png
+cts-table: $(TABLE)/cts.odb
+route-table: $(TABLE)/eco.odb
+final-table: $(TABLE)/final.gds $(TABLE)/final.png
 place-top: $(TOP)/place.odb $(TOP)/place.png
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/eco.odb
+final-top: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
 place: place-table place-top
 
 # PARTITION VIEWS
 # Each corner's timing view is written in a session of its own, from constraints without driving
 # cells, which the view writer would add to every arc.
-$(TABLE)/views.hash: FORCE $(TABLE)/place.odb
-	$(call content_stamp,$@,$(TABLE)/place.odb $(TABLE_SDC) $(FLOW_SCRIPTS) flow/fdb_table/views.tcl tools/flow.mk,$(THREADS))
+# They are taken from the routed database and its extracted wires, with pin maps for both orientations.
+LIBS_TT := $(call corner_libs,TT)
+
+$(TABLE)/views.hash: FORCE $(TABLE)/final.odb
+	$(call content_stamp,$@,$(TABLE)/final.odb $(TABLE)/final.spef $(TABLE_SDC) $(FLOW_SCRIPTS) flow/fdb_table/views.tcl tools/flow.mk,$(THREADS))
 
 $(TABLE)/fdb_table_%.lib: $(TABLE)/views.hash
 	@echo views: $@
-	@$(call layout_env,TABLE) FLOW_CORNER=$* WRITE_VIEWS=1 \
+	@$(call layout_env,TABLE) FLOW_CORNER=$* WRITE_VIEWS=1 FLOW_LIBS_TT='$(LIBS_TT)' FLOW_MACRO_LIBS_TT='$(SRAM_LIBS)' \
 	  $(call layout,flow/fdb_table/views.tcl,$(TABLE)/views_$*.log)
 
-$(TABLE)/fdb_table.lef: $(TABLE)/fdb_table_SS.lib
+$(TABLE)/fdb_table.lef $(TABLE)/views/fdb_table_pins_R0.txt $(TABLE)/views/fdb_table_pins_MY.txt: $(TABLE)/fdb_table_SS.lib
 	@test -s $@
 
-views-table: $(TABLE)/fdb_table_SS.lib $(TABLE)/fdb_table_FF.lib $(TABLE)/fdb_table.lef
+views-table: $(TABLE)/fdb_table_SS.lib $(TABLE)/fdb_table_TT.lib $(TABLE)/fdb_table_FF.lib $(TABLE)/fdb_table.lef \
+  $(TABLE)/views/fdb_table_pins_R0.txt $(TABLE)/views/fdb_table_pins_MY.txt
+
+# PARTITION GDS
+# The fakeram macros have no layout in the kit, so they stay black boxes drawn by their pins.
+PYTHON_EXE ?= python3
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TABLE)/final.gds: $(TABLE)/final.odb flow/lib/stream_gds.py
+	@echo gds: $@
+	@$(PYTHON_EXE) flow/lib/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(TABLE)/final.def \
+	  --top fdb_table --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TABLE_MACRO_LEFS) \
+	  --gds $(CELL_GDS) --allow-empty 'fakeram.*' --out $@ > $(TABLE)/final_gds.log 2>&1 || \
+	  { tail -5 $(TABLE)/final_gds.log; exit 1; }
+
+$(TABLE)/final.png: $(TABLE)/final.odb
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TABLE)/final.def FLOW_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_MACRO_LEFS='$(TABLE_MACRO_LEFS)' \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(TABLE)/final_picture.log 2>&1
 
 # PICTURES
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb
@@ -153,3 +190,57 @@ check-floorplan-bad: $(TABLE)/place.odb
 	  status=$$?; grep -E '^(pass|FAIL)' $(TABLE)/check_floorplan_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "the bad case passed the floorplan check"; exit 1; fi; \
 	  echo "the bad case failed the floorplan check, as it must"
+
+# TOP GDS, PICTURE AND FLAT TIMING
+# The top's DEF is streamed with the kit's cells and an empty partition cell. The partition's GDS then
+# overwrites that cell and the standard cells that both levels use, so that no shape is doubled.
+TABLE_GDS ?= $(TABLE)/final.gds
+
+$(TOP)/final.gds: $(TOP)/final.odb $(TABLE_GDS) flow/lib/stream_gds.py
+	@echo gds: $@
+	@$(PYTHON_EXE) flow/lib/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(TOP)/final.def \
+	  --top $(TOP_DESIGN) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(abspath $(TOP_MACRO_LEFS)) \
+	  --gds $(CELL_GDS) --allow-empty $(TABLE_DESIGN) --out $(TOP)/final_cells.gds > $(TOP)/final_gds.log 2>&1 || \
+	  { tail -5 $(TOP)/final_gds.log; exit 1; }
+	@strm2gds --blend-mode=1 $(TOP)/final_cells.gds+$(TABLE_GDS) $@ >> $(TOP)/final_gds.log 2>&1 || \
+	  { tail -5 $(TOP)/final_gds.log; exit 1; }
+
+$(TOP)/final.png: $(TOP)/final.odb
+	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP)/final.def FLOW_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
+	  FLOW_MACRO_LEFS='$(TOP_MACRO_LEFS)' \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(TOP)/final_picture.log 2>&1
+
+# Each mode and corner is timed in a session of its own, and the run fails if any of them fails.
+FLAT := $(BUILD)/flat
+FLAT_SDC ?= $(TOP_SDC)
+FLAT_TOP_NETLIST ?= $(TOP)/final.v
+FLAT_TABLE_NETLIST ?= $(TABLE)/final.v
+FLAT_TOP_SPEF ?= $(TOP)/final.spef
+FLAT_TABLE_SPEF ?= $(TABLE)/final.spef
+FLAT_RUNS ?= func:SS func:FF shift:SS shift:FF
+FLAT_OUT ?= $(FLAT)
+
+flat-timing:
+	@mkdir -p $(FLAT_OUT)
+	@status=0; for run in $(FLAT_RUNS); do mode=$${run%:*}; corner=$${run#*:}; \
+	  rm -f $(FLAT_OUT)/$${mode}_$${corner}.rpt; \
+	  FLOW_THREADS=$(THREADS) FLOW_LIBS_SS='$(LIBS_SS)' FLOW_LIBS_FF='$(LIBS_FF)' FLAT_SRAM_LIBS='$(SRAM_LIBS)' \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TABLE_NETLIST=$(FLAT_TABLE_NETLIST) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TABLE_SPEF=$(FLAT_TABLE_SPEF) FLAT_SDC=$(FLAT_SDC) \
+	  MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_OUT)/$${mode}_$${corner}.rpt \
+	  $(call layout,scripts/flat_timing.tcl,$(FLAT_OUT)/$${mode}_$${corner}.log) || status=1; \
+	  grep -h '^flat timing' $(FLAT_OUT)/$${mode}_$${corner}.log; done; \
+	  for run in $(FLAT_RUNS); do file=$(FLAT_OUT)/$${run%:*}_$${run#*:}.rpt; \
+	  if [ -s $$file ]; then cat $$file; else echo "$$run: no figures"; fi; done > $(FLAT_OUT)/flat_timing.rpt; \
+	  exit $$status
+
+# A copy of the constraints with the core period cut to 600 ps must fail.
+flat-timing-bad: FLAT_OUT := $(FLAT)/bad
+flat-timing-bad:
+	@mkdir -p $(FLAT_OUT)
+	@sed -e 's/^  set period 888$$/  set period 600/' $(TOP_SDC) > $(FLAT_OUT)/fdb_top_short_period.sdc
+	@! cmp -s $(TOP_SDC) $(FLAT_OUT)/fdb_top_short_period.sdc || { echo "the period was not cut"; exit 1; }
+	@if $(MAKE) --no-print-directory flat-timing FLAT_RUNS=func:SS FLAT_OUT=$(FLAT_OUT) \
+	  FLAT_SDC=$(FLAT_OUT)/fdb_top_short_period.sdc; then \
+	  echo "flat timing passed with a 600 ps period"; exit 1; fi; \
+	  echo "flat timing failed with a 600 ps period, as it must"

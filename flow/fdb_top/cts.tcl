@@ -1,0 +1,50 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/lib/top_flow.tcl
+
+read_technology_corners
+read_db [stage_path place.odb]
+read_sdc $::env(FLOW_SDC)
+set_wire_values
+set_grid_layer_values
+set_routing_layers -signal $signal_layers -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG*}
+
+# REPAIR SETTINGS
+quiet_block_repairs
+
+# PORT BUFFERS
+# The lookup and result ports would otherwise connect straight to partition pins, and every
+# switching port needs a cell of the top at it.
+buffer_ports -inputs -outputs
+detailed_placement
+
+# SCAN ENABLE
+# Case analysis holds the scan enable in both modes, which keeps repairs off its nets, while sign-off
+# still holds the scan flops' SE pins to their slew limit. The constraints are read again after the tree.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# CLOCK TREE
+# The partitions' clock pins count with the insertion delay of their timing views, so the spine's
+# registers are balanced to the partitions' registers, not to their pins.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -max_skew 30 -max_slew 60 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+
+# REPAIR AFTER THE TREE
+# Port delays now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners cts
+report_clock_balance [stage_path cts.clock.rpt]
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} [stage_path cts.v]
+save_stage cts

@@ -1,0 +1,95 @@
+source [file normalize [file dirname [info script]]/../../tools/top_layout.tcl]
+
+# BOTH CORNERS
+# From the clock tree on, one session holds SS for setup and FF for hold.
+proc read_technology_corners {} {
+  set platform $::env(PLATFORM_DIR)
+  define_corners SS FF
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $::env(FLOW_MACRO_LEFS) {
+    read_lef $lef
+  }
+  foreach corner {SS FF} {
+    foreach lib [concat $::env(FLOW_LIBS_$corner) $::env(FLOW_MACRO_LIBS_$corner)] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# The platform gives M8 and M9 no resistance, which stops any drop analysis of the grid on them.
+proc set_grid_layer_values {} {
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+}
+
+# The constraints are read again with the tree built, so that port delays count from the registers'
+# mean clock arrival.
+proc load_clocked_stage {name} {
+  read_technology_corners
+  read_db [stage_path $name.odb]
+  set ::clock_tree_built 1
+  read_sdc $::env(FLOW_SDC)
+  set_wire_values
+  set_grid_layer_values
+}
+
+# CLOCK REPORTS
+# Arrival at each partition clock pin, with the partition's own insertion delay from its view,
+# against the spine registers, at each corner.
+proc report_clock_balance {file} {
+  set channel [open $file w]
+  foreach corner {SS FF} {
+    puts $channel "corner $corner"
+    foreach inst {u_pipe0 u_pipe1 u_pipe2 u_pipe3} {
+      set pin [get_pins $inst/clk]
+      set text [capture_report [list report_arrival -scene $corner -digits 1 $pin]]
+      puts $channel "$inst/clk [string trim $text]"
+    }
+    puts $channel [capture_report [list report_clock_latency -clock clk -scenes $corner -include_internal_latency -digits 1]]
+    puts $channel [capture_report [list report_clock_skew -clock clk -scenes $corner -include_internal_latency -digits 1]]
+    puts $channel [capture_report [list report_clock_skew -hold -clock clk -scenes $corner -include_internal_latency -digits 1]]
+  }
+  close $channel
+}
+
+# Standard cells without taps and fillers.
+proc logic_area {} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}
+        || [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+# TIMING SUMMARY
+# One line a corner and side, for the run records.
+proc report_corners {name} {
+  set file [stage_path $name.rpt]
+  set channel [open $file w]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [[ord::get_db_block] getDieArea]
+  puts $channel "die_um [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]"
+  puts $channel "instances [llength [[ord::get_db_block] getInsts]]"
+  puts $channel "standard_cell_area_um2 [format %.1f [logic_area]]"
+  foreach corner {SS FF} {
+    foreach {side label} {max setup min hold} {
+      set scene [sta::find_scene $corner]
+      set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+      set total [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+      puts $channel "$label $corner worst_ps [format %.1f $worst] total_ps [format %.1f $total]"
+    }
+  }
+  close $channel
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > [stage_path $name.paths.rpt]
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> [stage_path $name.paths.rpt]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path $name.limits.rpt]
+}

@@ -1,0 +1,194 @@
+Runs
+====
+
+Each row is one layout run of a level, with the stage that it reached. Slacks are in ps at the slow
+corner for setup and the fast corner for hold, on estimated wires up to global route and on extracted
+wires after detailed route. Overflow is that of the last global route, and DRC counts the router's
+markers at the end of detailed route. Area is standard-cell area without taps and fill. Records of the
+runs that decided something are in the files named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - table-01
+     - fdb_table
+     - clock tree, SRAMs on the nearest leaf, hold margin 15 ps
+     - +33.3
+     - 0
+     - +15.0
+     -
+     -
+     - 2,992.6
+     - fdb_table-01-clock-tree.rst
+   * - table-02
+     - fdb_table
+     - clock tree, SRAMs on own buffers two levels up, hold margin 8 ps
+     - +22.1
+     - 0
+     - +8.1
+     -
+     -
+     - 2,860.0
+     - fdb_table-01-clock-tree.rst
+   * - table-03
+     - fdb_table
+     - detailed route, stopped at filler (no SLVT and LVT fillers named)
+     - +11.6 (global route)
+     - 0
+     - +8.4
+     - 0
+     - 40
+     - 2,928.7
+     - fdb_table-02-route.rst
+   * - table-04
+     - fdb_table
+     - global route with 0.2 on M2 to M5 and 0.9 in the strip under the destination SRAMs, stopped
+     -
+     -
+     -
+     - 1,752
+     -
+     -
+     - fdb_table-02-route.rst
+   * - table-05
+     - fdb_table
+     - detailed route with padded corner cells and 0.5 in the strip, stopped
+     - -97.6 (global route)
+     - -10,394
+     - +8.8
+     - 0
+     - 12 (iteration 7)
+     - 2,941.4
+     - fdb_table-02-route.rst
+   * - table-06
+     - fdb_table
+     - detailed route with padded corner cells; extraction refused 16 shorts, database rebuilt from
+       its DEF
+     - +27.6 (extracted)
+     - 0
+     - +9.6
+     - 0
+     - 29
+     - 2,931.1
+     - fdb_table-02-route.rst
+   * - table-07
+     - fdb_table
+     - detailed route, pins moved off the M5 straps by 0.048 um
+     - +27.2 (extracted)
+     - 0
+     - +9.6
+     - 0
+     - 9
+     - 2,932.1
+     - fdb_table-03-pins.rst
+   * - table-08
+     - fdb_table
+     - final, views; pins moved off the M5 straps by 0.072 um, ECO round not needed
+     - +27.5 (extracted; sign-off +49)
+     - 0
+     - +10.2 (sign-off +10.2)
+     - 0
+     - 0
+     - 2,932.1
+     - fdb_table-03-pins.rst
+   * - table-09
+     - fdb_table
+     - final from place, ECO round buffered 89 ports (outputs judged by all their pins)
+     - +18.8 (extracted)
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 2,957.9
+     - fdb_table-04-ports.rst
+   * - top-01
+     - fdb_top
+     - clock tree on the placed partition views
+     - -43.5
+     - -501
+     - -334.3
+     -
+     -
+     - 2,573.7
+     - fdb_top-01-clock-tree.rst
+   * - top-02
+     - fdb_top
+     - clock tree on the partition's clock-tree views
+     - +40.5
+     - 0
+     - +5.8
+     -
+     -
+     - 2,188.4
+     - fdb_top-01-clock-tree.rst
+   * - top-03
+     - fdb_top
+     - detailed route, limit repair on global routes (clock-tree views)
+     - +25.2 (global route)
+     - 0
+     - +9.4
+     - 0
+     - 204
+     - 2,592.2
+     - fdb_top-02-route.rst
+   * - top-04
+     - fdb_top
+     - ECO round, stacks taken off the partition pin edges (clock-tree views)
+     - +0.3
+     - 0
+     - +9.9
+     - 0
+     - 155
+     - 2,284.2
+     - fdb_top-02-route.rst
+   * - top-05
+     - fdb_top
+     - ECO round, block repairs off (clock-tree views)
+     - +66.5
+     - 0
+     - +8.9
+     - 0
+     - 160
+     - 2,239.1
+     - fdb_top-02-route.rst
+   * - top-06
+     - fdb_top
+     - GDS on the routed partition views
+     - +67.8
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 2,222.7
+     - fdb_top-03-final.rst
+   * - table-10
+     - fdb_table
+     - final from place, ECO round buffered 3 ports; whole sign-off
+     - +27.4 (extracted; sign-off +49.2)
+     - 0
+     - +10.2 (sign-off +10.2)
+     - 0
+     - 0
+     - 2,951.9
+     - fdb_table-05-signoff.rst
+   * - table-11
+     - fdb_table
+     - final from place again after a clean-up of the scripts; DEF, netlist, LEF and Liberty views
+       identical to table-10
+     - +27.4 (extracted)
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 2,951.9
+     - fdb_table-05-signoff.rst
