@@ -1,0 +1,313 @@
+`timescale 1ns/1ps
+
+package fdb_tb_pkg;
+
+  import fdb_code_pkg::*;
+
+  typedef logic [57:0] key_t;             // {fid, mac}
+
+  typedef struct packed {
+    logic       present;
+    logic [8:0] dest;
+    logic       is_static;
+  } entry_t;
+
+  localparam entry_t ABSENT = '0;
+
+  // REGISTER MAP
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_STATUS = 16'h0001;
+  localparam logic [15:0] REG_KEY_LOW = 16'h0002;
+  localparam logic [15:0] REG_KEY_HIGH = 16'h0003;
+  localparam logic [15:0] REG_ENTRY = 16'h0004;
+  localparam logic [15:0] REG_COMMAND = 16'h0005;
+  localparam logic [15:0] REG_INJECT = 16'h0006;
+  localparam logic [15:0] REG_PIPE_COUNT = 16'h0010;
+  localparam logic [15:0] REG_LEARN_COUNT = 16'h0020;
+  localparam logic [15:0] REG_DELETE_COUNT = 16'h0021;
+  localparam logic [15:0] REG_DUPLICATE_COUNT = 16'h0022;
+  localparam logic [15:0] REG_FULL_COUNT = 16'h0023;
+  localparam logic [31:0] ID_VALUE = 32'h4644_4201;
+
+  localparam int COMMAND_INSERT = 1;
+  localparam int COMMAND_DELETE = 2;
+  localparam int RESULT_DONE = 0;
+  localparam int RESULT_FULL = 1;
+  localparam int RESULT_FAILED = 2;
+
+  localparam int COUNT_CORRECTED = 0;
+  localparam int COUNT_UNCORRECTABLE = 1;
+  localparam int COUNT_LOOKUP_DROPPED = 2;
+  localparam int COUNT_LEARN_DROPPED = 3;
+
+  // H3 HASH
+  function automatic logic [57:0] hash_mask(int table_index, int bit_index);
+    case (table_index)
+      0: return HASH0_MASK[bit_index];
+      1: return HASH1_MASK[bit_index];
+      2: return HASH2_MASK[bit_index];
+      default: return HASH3_MASK[bit_index];
+    endcase
+  endfunction
+
+  function automatic logic [7:0] bucket_of(key_t key, int table_index);
+    logic [7:0] index;
+    for (int b = 0; b < 8; b++) index[b] = ^(key & hash_mask(table_index, b));
+    return index;
+  endfunction
+
+  // Basis of the keys that hash to zero in every chosen sub-table. A key
+  // XORed with any combination of it keeps its buckets in those sub-tables.
+  function automatic void null_basis(input logic [3:0] tables, ref key_t basis[$]);
+    key_t rows[$];
+    int pivots[$];
+    int rank;
+    basis.delete();
+    for (int s = 0; s < 4; s++)
+      if (tables[s])
+        for (int b = 0; b < 8; b++) rows.push_back(hash_mask(s, b));
+
+    // row echelon form
+    rank = 0;
+    for (int column = 0; column < 58 && rank < rows.size(); column++) begin
+      int found;
+      found = -1;
+      for (int i = rank; i < rows.size(); i++)
+        if (found < 0 && rows[i][column]) found = i;
+      if (found < 0) continue;
+      begin
+        key_t swap;
+        swap = rows[found];
+        rows[found] = rows[rank];
+        rows[rank] = swap;
+      end
+      for (int i = 0; i < rows.size(); i++)
+        if (i != rank && rows[i][column]) rows[i] ^= rows[rank];
+      pivots.push_back(column);
+      rank++;
+    end
+
+    // one vector per free column
+    for (int column = 0; column < 58; column++) begin
+      bit is_pivot;
+      key_t vector;
+      is_pivot = 0;
+      foreach (pivots[k]) if (pivots[k] == column) is_pivot = 1;
+      if (is_pivot) continue;
+      vector = '0;
+      vector[column] = 1'b1;
+      for (int k = 0; k < rank; k++)
+        if (rows[k][column]) vector[pivots[k]] = 1'b1;
+      basis.push_back(vector);
+    end
+  endfunction
+
+  // RANDOM NUMBERS
+  // Own generator, so that every simulator draws the same stimulus.
+  class random_source;
+    bit [63:0] state;
+
+    function new(bit [63:0] seed);
+      state = seed ^ 64'h9e37_79b9_7f4a_7c15;
+      if (state == 0) state = 1;
+      void'(next());
+    endfunction
+
+    function bit [63:0] next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state;
+    endfunction
+
+    function int below(int limit);
+      bit [63:0] value;
+      value = next();
+      return int'(value % 64'(limit));
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+    function key_t key();
+      bit [63:0] value;
+      value = next();
+      return value[57:0];
+    endfunction
+  endclass
+
+  function automatic string entry_text(entry_t entry);
+    if (!entry.present) return "absent";
+    if (entry.is_static) return $sformatf("dest %0d static", entry.dest);
+    return $sformatf("dest %0d", entry.dest);
+  endfunction
+
+  // Strings of unequal length through ?: come out padded in some simulators.
+  function automatic string pick(bit condition, string when_true, string when_false);
+    if (condition) return when_true;
+    return when_false;
+  endfunction
+
+  function automatic string key_text(key_t key);
+    return $sformatf("%03x:%012x", key[57:48], key[47:0]);
+  endfunction
+
+  // REFERENCE MODEL
+  // Each key has the value that lookups must return and the writes that
+  // may still land, oldest first. A lookup that returns one of these
+  // commits it and drops the older ones, so no later lookup may go back.
+  typedef struct {
+    entry_t entry;
+    int     created;
+    int     command;                      // 0 for a learn or a move
+  } candidate_t;
+
+  class key_record;
+    entry_t     value;
+    candidate_t pending[$];
+    bit         tolerant;
+  endclass
+
+  class fdb_model;
+    key_record records[key_t];
+    int expiry_cycles = 4000;
+    bit tolerant_all = 0;                 // errors planted: only the fields are checked
+
+    function key_record record(key_t key);
+      if (!records.exists(key)) begin
+        records[key] = new();
+        records[key].value = ABSENT;
+        records[key].tolerant = 0;
+      end
+      return records[key];
+    endfunction
+
+    function void make_tolerant(key_t key);
+      key_record entry_record;
+      entry_record = record(key);
+      entry_record.tolerant = 1;
+    endfunction
+
+    function void clear();
+      foreach (records[key]) begin
+        records[key].value = ABSENT;
+        records[key].pending.delete();
+      end
+    endfunction
+
+    function void expire(key_record entry_record, int cycle);
+      for (int i = entry_record.pending.size() - 1; i >= 0; i--)
+        if (entry_record.pending[i].command == 0 && entry_record.pending[i].created < cycle - expiry_cycles)
+          entry_record.pending.delete(i);
+    endfunction
+
+    function void add_learn(key_t key, logic [8:0] port, int cycle);
+      key_record entry_record;
+      candidate_t candidate;
+      entry_record = record(key);
+      candidate.entry = '{present: 1'b1, dest: port, is_static: 1'b0};
+      candidate.created = cycle;
+      candidate.command = 0;
+      if (entry_record.pending.size() > 0)
+        if (entry_record.pending[$].entry == candidate.entry && entry_record.pending[$].command == 0) begin
+          entry_record.pending[$].created = cycle;
+          return;
+        end
+      if (entry_record.pending.size() >= 32) entry_record.pending.delete(0);
+
+      // A delete still waiting may land before or after this learn.
+      for (int i = entry_record.pending.size() - 1; i >= 0; i--)
+        if (entry_record.pending[i].command != 0) begin
+          if (!entry_record.pending[i].entry.present) entry_record.pending.insert(i, candidate);
+          break;
+        end
+      entry_record.pending.push_back(candidate);
+    endfunction
+
+    // A delete may be overtaken by learns that were waiting, which then
+    // insert the key again, so those stay possible after it.
+    function void add_command(key_t key, entry_t entry, int command, int cycle);
+      key_record entry_record;
+      candidate_t candidate;
+      candidate_t waiting[$];
+      entry_record = record(key);
+      foreach (entry_record.pending[i])
+        if (entry_record.pending[i].command == 0) waiting.push_back(entry_record.pending[i]);
+      candidate.entry = entry;
+      candidate.created = cycle;
+      candidate.command = command;
+      entry_record.pending.push_back(candidate);
+      if (!entry.present)
+        foreach (waiting[i]) entry_record.pending.push_back(waiting[i]);
+    endfunction
+
+    function void commit_command(key_t key, int command);
+      key_record entry_record;
+      int position;
+      entry_record = record(key);
+      position = -1;
+      foreach (entry_record.pending[i])
+        if (position < 0 && entry_record.pending[i].command == command) position = i;
+      if (position < 0) return;
+      entry_record.value = entry_record.pending[position].entry;
+      for (int i = 0; i <= position; i++) void'(entry_record.pending.pop_front());
+      if (entry_record.value.is_static)
+        for (int i = entry_record.pending.size() - 1; i >= 0; i--)
+          if (entry_record.pending[i].command == 0) entry_record.pending.delete(i);
+    endfunction
+
+    function void cancel_command(key_t key, int command);
+      key_record entry_record;
+      entry_record = record(key);
+      for (int i = entry_record.pending.size() - 1; i >= 0; i--)
+        if (entry_record.pending[i].command == command) entry_record.pending.delete(i);
+    endfunction
+
+    function string expected_text(key_record entry_record);
+      string text;
+      text = entry_text(entry_record.value);
+      foreach (entry_record.pending[i]) text = {text, " or ", entry_text(entry_record.pending[i].entry)};
+      return text;
+    endfunction
+
+    // Check one result; returns an empty string when it is allowed.
+    function string check(key_t key, bit source, logic [8:0] port, int cycle,
+                          bit hit, logic [8:0] dest, bit is_static, bit move, bit learn,
+                          bit error, bit errors_allowed);
+      key_record entry_record;
+      entry_t seen;
+      bit expect_move;
+      bit expect_learn;
+      int position;
+
+      // fields that follow from the entry that was read
+      if (!hit && (dest != 0 || is_static || move))
+        return "a miss with destination, static or move set";
+      expect_move = hit && source && !is_static && dest != port;
+      expect_learn = source && (!hit || expect_move);
+      if (move != expect_move || learn != expect_learn)
+        return $sformatf("move %0d learn %0d, expected %0d %0d", move, learn, expect_move, expect_learn);
+      if (error && !errors_allowed)
+        return "error flag set without a planted error";
+
+      entry_record = record(key);
+      seen = hit ? entry_t'{present: 1'b1, dest: dest, is_static: is_static} : ABSENT;
+      if (!entry_record.tolerant && !tolerant_all && !error) begin
+        expire(entry_record, cycle);
+        if (seen != entry_record.value) begin
+          position = -1;
+          foreach (entry_record.pending[i])
+            if (position < 0 && entry_record.pending[i].entry == seen) position = i;
+          if (position < 0)
+            return $sformatf("read %s, expected %s", entry_text(seen), expected_text(entry_record));
+          entry_record.value = seen;
+          for (int i = 0; i <= position; i++) void'(entry_record.pending.pop_front());
+        end
+      end
+      if (learn) add_learn(key, port, cycle);
+      return "";
+    endfunction
+  endclass
+
+endpackage

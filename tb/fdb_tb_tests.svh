@@ -1,0 +1,1071 @@
+  // WORKLOAD STATIONS
+  key_t       station_key [$];
+  logic [8:0] station_port [$];
+  int         station_moved [$];
+  bit         station_locked [$];
+  key_t       placed_keys [$];            // every key that may hold a place
+  int         fresh_left = 0;
+
+  function automatic void workload_setup(int stations, int fresh);
+    station_key.delete();
+    station_port.delete();
+    station_moved.delete();
+    station_locked.delete();
+    for (int i = 0; i < stations; i++) begin
+      station_key.push_back(rng.key());
+      station_port.push_back(random_port());
+      station_moved.push_back(-100000);
+      station_locked.push_back(1'b0);
+      placed_keys.push_back(station_key[i]);
+    end
+    fresh_left = fresh;
+  endfunction
+
+  // Source lookups carry the station's port, so a station's frames in every
+  // pipe agree, as in a switch.
+  function automatic lookup_t workload_lookup(int p);
+    int draw;
+    int s;
+    key_t key;
+    draw = rng.below(100);
+    s = rng.below(station_key.size());
+    if (draw < 45 && !station_locked[s]) return make_lookup(station_key[s], 1'b1, station_port[s], 0);
+    if (draw < 88) return make_lookup(station_key[s], 1'b0, 9'd0, 0);
+    key = rng.key();
+    if (draw < 97 || fresh_left == 0) return make_lookup(key, 1'b0, 9'd0, 0);
+    fresh_left--;
+    placed_keys.push_back(key);
+    return make_lookup(key, 1'b1, random_port(), 0);
+  endfunction
+
+  task automatic move_stations(input int end_cycle, input int interval);
+    while (cycle < end_cycle) begin
+      wait_cycles(interval);
+      for (int tries = 0; tries < 20; tries++) begin
+        int s;
+        s = rng.below(station_key.size());
+        if (!station_locked[s] && cycle - station_moved[s] > 3000) begin
+          station_port[s] = station_port[s] + 9'(1 + rng.below(511));
+          station_moved[s] = cycle;
+          break;
+        end
+      end
+    end
+  endtask
+
+  // A station is sure of a place when one of its buckets can be reached by
+  // at most one other key.
+  function automatic bit station_has_room(key_t key);
+    int users [4];
+    for (int s = 0; s < 4; s++) users[s] = 0;
+    foreach (placed_keys[i])
+      for (int s = 0; s < 4; s++)
+        if (bucket_of(placed_keys[i], s) == bucket_of(key, s)) users[s]++;
+    for (int s = 0; s < 4; s++) if (users[s] <= 2) return 1;
+    return 0;
+  endfunction
+
+  // Every station learned again, then read in all four pipes at once.
+  task automatic check_stations(input string what);
+    int tags [4][$];
+    int missing;
+    for (int round = 0; round < 2; round++) begin
+      foreach (station_key[s])
+        if (!station_locked[s]) void'(submit(s % 4, station_key[s], 1'b1, station_port[s]));
+      wait_idle();
+      wait_cycles(1200);
+    end
+    @(posedge clk);
+    foreach (station_key[s])
+      for (int p = 0; p < 4; p++) tags[p].push_back(submit(p, station_key[s], 1'b0, 9'd0));
+    wait_idle();
+    missing = 0;
+    foreach (station_key[s]) begin
+      outcome_t items [4];
+      for (int p = 0; p < 4; p++) items[p] = result_of[tags[p][s]];
+      for (int p = 1; p < 4; p++)
+        if (items[p].cycle != items[0].cycle || seen_entry(items[p]) != seen_entry(items[0]))
+          fail($sformatf("%s: station %s reads differently in pipes 0 and %0d", what, key_text(station_key[s]), p));
+      if (seen_entry(items[0]) != learned(station_port[s])) begin
+        if (items[0].hit || station_has_room(station_key[s]))
+          fail($sformatf("%s: station %s reads %s, expected %s", what, key_text(station_key[s]),
+                         entry_text(seen_entry(items[0])), entry_text(learned(station_port[s]))));
+        else missing++;
+      end
+    end
+    $display("%s: %0d stations checked, %0d absent for want of room", what, station_key.size(), missing);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    int traffic_cycles;
+    int window_start;
+    int window_end;
+    int first_count [4];
+    int slowest;
+    int learn_first;
+    int learn_last;
+    int delete_first;
+    int delete_last;
+    int learn_first_cycle;
+    int learn_last_cycle;
+    int delete_first_cycle;
+    int delete_last_cycle;
+    int writes;
+    int write_cycles;
+    int writes_per_kcycle;
+    int lookups_per_kcycle;
+
+    traffic_cycles = 12000;
+    void'($value$plusargs("cycles=%d", traffic_cycles));
+    workload_setup(256, 120);
+
+    while (frame_phase(cycle) != 0) @(posedge clk);
+    window_start = cycle;
+    for (int p = 0; p < 4; p++) first_count[p] = accepted_count[p];
+    fill_mode = FILL_WORKLOAD;
+
+    fork
+      move_stations(window_start + traffic_cycles, 16);
+      begin
+        // Writes are counted while the first learns of all stations wait.
+        wait_cycles(200);
+        count_read(REG_LEARN_COUNT, learn_first);
+        learn_first_cycle = ack_cycle;
+        count_read(REG_DELETE_COUNT, delete_first);
+        delete_first_cycle = ack_cycle;
+        while (cycle < window_start + 2000) @(posedge clk);
+        count_read(REG_LEARN_COUNT, learn_last);
+        learn_last_cycle = ack_cycle;
+        count_read(REG_DELETE_COUNT, delete_last);
+        delete_last_cycle = ack_cycle;
+
+        // control deletes
+        while (cycle < window_start + traffic_cycles - 800) begin
+          int s;
+          int result;
+          s = rng.below(station_key.size());
+          station_locked[s] = 1'b1;
+          control(COMMAND_DELETE, station_key[s], ABSENT, result);
+          if (result != RESULT_DONE) fail($sformatf("workload delete ended with result %0d", result));
+          station_locked[s] = 1'b0;
+          wait_cycles(100);
+        end
+      end
+    join
+
+    while (cycle < window_start + traffic_cycles || frame_phase(cycle) != 0) @(posedge clk);
+    window_end = cycle;
+    slowest = accepted_count[0] - first_count[0];
+    for (int p = 1; p < 4; p++)
+      if (accepted_count[p] - first_count[p] < slowest) slowest = accepted_count[p] - first_count[p];
+    fill_mode = FILL_IDLE;
+    wait_idle();
+
+    lookups_per_kcycle = slowest * 1000 / (window_end - window_start);
+    writes = (learn_last - learn_first) + (delete_last - delete_first);
+    write_cycles = ((learn_last_cycle - learn_first_cycle) + (delete_last_cycle - delete_first_cycle)) / 2;
+    writes_per_kcycle = (writes * 1000 + write_cycles / 2) / write_cycles;
+    $display("workload: %0d cycles, %0d lookups in the slowest pipe, %0d writes in %0d cycles",
+             window_end - window_start, slowest, writes, write_cycles);
+    if (lookups_per_kcycle < 750) fail($sformatf("%0d lookups per 1000 cycles, expected 750", lookups_per_kcycle));
+    if (writes_per_kcycle < 120) fail($sformatf("%0d writes per 1000 cycles, expected 125", writes_per_kcycle));
+
+    wait_cycles(1500);
+    check_stations("workload end");
+
+    $display("FIGURE lookups_per_kcycle %0d", lookups_per_kcycle);
+    $display("FIGURE writes_per_kcycle %0d", writes_per_kcycle);
+    $display("FIGURE lookup_latency_cycles %0d", latency_max);
+    $display("FIGURE lookup_latency_spread_cycles %0d", latency_max - latency_min);
+  endtask
+
+  // LANDING OF A WRITE
+  // Probes one key in all four pipes in every accepted cycle and returns
+  // the cycle in which the entry landed, or -1. A write landing in cycle w
+  // is seen from the lookups presented in w-2 on.
+  task automatic probe_landing(input key_t key, input entry_t expected, input int span, input string what,
+                               output int landed);
+    int first [4];
+    probe_key = key;
+    probe_log.delete();
+    fill_mode = FILL_PROBE;
+    wait_cycles(span);
+    fill_mode = FILL_IDLE;
+    wait_idle();
+    for (int p = 0; p < 4; p++) first[p] = -1;
+    foreach (probe_log[i]) begin
+      outcome_t item;
+      item = probe_log[i];
+      if (seen_entry(item) == expected) begin
+        if (first[item.pipe] < 0) first[item.pipe] = item.cycle;
+      end else if (first[item.pipe] >= 0) begin
+        fail($sformatf("%s: pipe %0d read %s again in cycle %0d after reading %s in cycle %0d", what, item.pipe,
+                       entry_text(seen_entry(item)), item.cycle, entry_text(expected), first[item.pipe]));
+      end
+    end
+    for (int p = 1; p < 4; p++)
+      if (first[p] != first[0])
+        fail($sformatf("%s: the write landed for pipe 0 at lookup cycle %0d and for pipe %0d at %0d", what, first[0],
+                       p, first[p]));
+    landed = first[0] < 0 ? -1 : first[0] + 2;
+  endtask
+
+  // LEARN LATENCY
+  task automatic test_learn_latency();
+    int phases [6] = '{1, 2, 3, 4, 6, 7};
+    int worst;
+    int learns;
+    worst = 0;
+    learns = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      key_t key;
+      logic [8:0] port;
+      int p;
+      int start;
+      int landed;
+      int tag;
+      key = fresh_key();
+      port = random_port();
+      p = trial % 4;
+      wait_idle();
+      wait_cycles(48);
+      while (frame_phase(cycle) != phases[trial % 6]) @(posedge clk);
+      start = cycle;
+      tag = submit(p, key, 1'b1, port);
+      probe_landing(key, learned(port), 48, "learn latency", landed);
+      if (!result_of.exists(tag) || result_of[tag].cycle != start || result_of[tag].learn != 1'b1)
+        fail($sformatf("learn latency: source lookup at phase %0d not accepted at once or raised no learn",
+                       phases[trial % 6]));
+      if (landed < 0) begin
+        fail($sformatf("learn latency: lookup at phase %0d in pipe %0d never learned", phases[trial % 6], p));
+      end else begin
+        $display("learn latency: pipe %0d, lookup at phase %0d in cycle %0d, write landed in cycle %0d (%0d)", p,
+                 phases[trial % 6], start, landed, landed - start);
+        if (landed - start > worst) worst = landed - start;
+        learns++;
+      end
+    end
+    if (worst > 24) fail($sformatf("learn latency %0d cycles, limit 24", worst));
+    reg_expect(REG_LEARN_COUNT, '1, 32'(learns), "learn writes");
+    $display("FIGURE learn_latency_cycles %0d", worst);
+  endtask
+
+  // REGISTERS AND COUNTERS
+  task automatic test_registers();
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    logic [15:0] unmapped [8] = '{16'h0007, 16'h0008, 16'h000f, 16'h0024, 16'h0030, 16'h0100, 16'h8000, 16'hffff};
+    key_t first_key;
+    key_t second_key;
+    key_t fixed_key;
+    key_t corrected_key;
+    outcome_t item;
+    int count;
+
+    // identity and status
+    reg_expect(REG_ID, '1, ID_VALUE, "ID");
+    reg_expect(REG_STATUS, 32'h3, 32'h1, "STATUS after reset");
+    for (int p = 0; p < 4; p++)
+      for (int k = 0; k < 4; k++) reg_expect(pipe_count_address(p, k), '1, 0, "pipe counter after reset");
+    for (int r = 0; r < 4; r++) reg_expect(REG_LEARN_COUNT + 16'(r), '1, 0, "spine counter after reset");
+
+    // read-write registers
+    reg_write(REG_KEY_LOW, 32'h89ab_cdef);
+    reg_expect(REG_KEY_LOW, '1, 32'h89ab_cdef, "KEY_LOW");
+    reg_write(REG_KEY_HIGH, 32'hffff_ffff);
+    reg_expect(REG_KEY_HIGH, 32'h03ff_ffff, 32'h03ff_ffff, "KEY_HIGH");
+    reg_write(REG_KEY_HIGH, 32'h0155_a5a5);
+    reg_expect(REG_KEY_HIGH, 32'h03ff_ffff, 32'h0155_a5a5, "KEY_HIGH");
+    reg_write(REG_ENTRY, 32'h0001_01a5);
+    reg_expect(REG_ENTRY, 32'h0001_01ff, 32'h0001_01a5, "ENTRY");
+    reg_write(REG_ENTRY, 32'h0000_005a);
+    reg_expect(REG_ENTRY, 32'h0001_01ff, 32'h0000_005a, "ENTRY");
+    reg_write(REG_INJECT, 32'h0000_0032);
+    reg_expect(REG_INJECT, 32'h0000_0133, 32'h0000_0032, "INJECT not armed");
+    reg_write(REG_INJECT, 32'h0000_0000);
+
+    // unmapped addresses and commands
+    foreach (unmapped[i]) begin
+      mgmt_access(1'b0, unmapped[i], '0, data, error, completed);
+      if (!error) fail($sformatf("read of unmapped register %04h ended without mgmt_error", unmapped[i]));
+      mgmt_access(1'b1, unmapped[i], 32'hffff_ffff, data, error, completed);
+      if (!error) fail($sformatf("write of unmapped register %04h ended without mgmt_error", unmapped[i]));
+    end
+    foreach (unmapped[i]) if (i < 3) begin
+      logic [31:0] value;
+      value = i == 0 ? 32'd0 : (i == 1 ? 32'd3 : 32'd7);
+      mgmt_access(1'b1, REG_COMMAND, value, data, error, completed);
+      if (!error) fail($sformatf("COMMAND %0d ended without mgmt_error", value));
+    end
+    foreach (unmapped[i]) if (i < 6) begin
+      logic [15:0] address;
+      address = i == 0 ? REG_ID : i == 1 ? REG_STATUS : i == 2 ? REG_PIPE_COUNT + 16'd6 :
+                i == 3 ? REG_LEARN_COUNT : i == 4 ? REG_DUPLICATE_COUNT : REG_FULL_COUNT;
+      mgmt_access(1'b1, address, 32'h0000_0005, data, error, completed);
+      if (!error) fail($sformatf("write of read-only register %04h ended without mgmt_error", address));
+    end
+    mgmt_access(1'b0, REG_COMMAND, '0, data, error, completed);
+    if (error || data !== 32'd0) fail($sformatf("read of COMMAND gave %08h, error %0d", data, error));
+    reg_expect(REG_ID, '1, ID_VALUE, "ID after refused accesses");
+    reg_expect(REG_STATUS, 32'hf, 32'h1, "STATUS after refused accesses");
+    reg_expect(pipe_count_address(1, COUNT_LOOKUP_DROPPED), '1, 0, "counter after a refused write");
+    reg_expect(REG_LEARN_COUNT, '1, 0, "LEARN_COUNT after a refused write");
+
+    // lookups presented without lkp_ready
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i <= p; i++) begin
+        lookup_t item_dropped;
+        item_dropped = make_lookup(rng.key(), 1'b1, 9'd5, 0);
+        item_dropped.unready = 1'b1;
+        waiting[p].push_back(item_dropped);
+      end
+    wait_idle();
+    for (int p = 0; p < 4; p++) begin
+      if (unready_presented[p] != p + 1) fail("bench presented the wrong number of refused lookups");
+      reg_expect(pipe_count_address(p, COUNT_LOOKUP_DROPPED), '1, 32'(p + 1), "lookups dropped");
+    end
+
+    // a learn, and the same learn from two pipes in one cycle
+    first_key = fresh_key();
+    learn_key(first_key, 0, 9'd37, "first learn");
+    reg_expect(REG_LEARN_COUNT, '1, 1, "LEARN_COUNT after a learn");
+    second_key = fresh_key();
+    @(posedge clk);
+    void'(submit(1, second_key, 1'b1, 9'd300));
+    void'(submit(2, second_key, 1'b1, 9'd300));
+    wait_idle();
+    wait_seen(second_key, learned(9'd300), 200, "two pipes learn one key", count);
+    reg_expect(REG_LEARN_COUNT, '1, 2, "LEARN_COUNT after two pipes learn one key");
+    reg_expect(REG_DUPLICATE_COUNT, '1, 1, "DUPLICATE_COUNT after two pipes learn one key");
+
+    // key fields reach the table whole
+    expect_all(first_key ^ 58'h1 << 48, ABSENT, "other FID");
+    expect_all(first_key ^ 58'h1 << 47, ABSENT, "other MAC");
+
+    // static entries
+    fixed_key = fresh_key();
+    control_expect(COMMAND_INSERT, fixed_key, fixed(9'd17), RESULT_DONE, "static insert");
+    expect_all(fixed_key, fixed(9'd17), "static insert");
+    lookup(3, fixed_key, 1'b1, 9'd99, item);
+    if (item.move || item.learn) fail("source lookup of a static entry raised a move");
+    wait_cycles(100);
+    expect_all(fixed_key, fixed(9'd17), "static entry after a source lookup from another port");
+    control_expect(COMMAND_INSERT, fixed_key, learned(9'd23), RESULT_DONE, "update in place");
+    expect_all(fixed_key, learned(9'd23), "update in place");
+    control_expect(COMMAND_INSERT, first_key, fixed(9'd88), RESULT_DONE, "learned entry made static");
+    expect_all(first_key, fixed(9'd88), "learned entry made static");
+
+    // deletes
+    control_expect(COMMAND_DELETE, fixed_key, ABSENT, RESULT_DONE, "delete");
+    expect_all(fixed_key, ABSENT, "delete");
+    reg_expect(REG_DELETE_COUNT, '1, 1, "DELETE_COUNT after a delete");
+    control_expect(COMMAND_DELETE, fixed_key, ABSENT, RESULT_DONE, "delete of an absent key");
+    learn_key(fixed_key, 2, 9'd61, "learn after delete");
+
+    // single-bit error planted in one pipe
+    corrected_key = fresh_key();
+    arm_inject(1, 2);
+    reg_expect(REG_INJECT, 32'h0000_0133, 32'h0000_0121, "INJECT armed");
+    control_expect(COMMAND_INSERT, corrected_key, learned(9'd44), RESULT_DONE, "insert with a single-bit error");
+    reg_expect(REG_INJECT, 32'h0000_0100, 32'h0000_0000, "INJECT armed bit after use");
+    expect_all(corrected_key, learned(9'd44), "single-bit error corrected");
+    for (int p = 0; p < 4; p++) begin
+      count_read(pipe_count_address(p, COUNT_CORRECTED), count);
+      if ((p == 2) != (count > 0)) fail($sformatf("pipe %0d corrected count %0d after a single-bit error in pipe 2",
+                                                 p, count));
+      reg_expect(pipe_count_address(p, COUNT_UNCORRECTABLE), '1, 0, "uncorrectable count");
+    end
+    reg_expect(REG_FULL_COUNT, '1, 0, "FULL_COUNT");
+    reg_expect(REG_STATUS, 32'hf, 32'h1, "STATUS at the end");
+  endtask
+
+  // LEARNING, MOVES AND THE DUPLICATE FILTER
+  task automatic test_learning();
+    key_t group [9];
+    int full_first;
+    int count;
+    int taken;
+    int landed;
+    outcome_t item;
+
+    // R1: a move among four full buckets, and the ninth key of the set
+    group[0] = fresh_key();
+    for (int i = 1; i < 9; i++) group[i] = related_key(group[0], 4'hf);
+    for (int i = 0; i < 8; i++) learn_key(group[i], i % 4, 9'(100 + i), "filling four buckets");
+    count_read(REG_FULL_COUNT, full_first);
+    lookup(1, group[8], 1'b1, 9'd200, item);
+    wait_cycles(200);
+    expect_all(group[8], ABSENT, "ninth key of one bucket set");
+    reg_expect(REG_FULL_COUNT, '1, 32'(full_first + 1), "FULL_COUNT after the ninth key");
+    lookup(2, group[3], 1'b1, 9'd300, item);
+    if (!item.move) fail("move among full buckets not flagged");
+    probe_landing(group[3], learned(9'd300), 40, "move among full buckets", landed);
+    if (landed < 0 || landed - item.cycle > 24)
+      fail($sformatf("move among full buckets landed in cycle %0d for a lookup in %0d", landed, item.cycle));
+
+    // a freed place goes to a learn served beside a move
+    control_expect(COMMAND_DELETE, group[5], ABSENT, RESULT_DONE, "delete in a full set");
+    @(posedge clk);
+    void'(submit(0, group[3], 1'b1, 9'd301));
+    void'(submit(1, group[8], 1'b1, 9'd201));
+    wait_idle();
+    wait_seen(group[3], learned(9'd301), 200, "move beside a learn", taken);
+    wait_seen(group[8], learned(9'd201), 200, "learn beside a move", taken);
+    for (int i = 0; i < 8; i++)
+      if (i != 3 && i != 5) expect_all(group[i], learned(9'(100 + i)), "rest of the full set");
+    reg_expect(REG_FULL_COUNT, '1, 32'(full_first + 1), "FULL_COUNT after the freed place was taken");
+
+    // R2: the preferred bucket filled by a control insert between the read and the write
+    for (int trial = 0; trial < 10; trial++) begin
+      key_t learner;
+      key_t filler;
+      key_t others [4];
+      int result;
+      learner = fresh_key();
+      for (int i = 0; i < 4; i++) others[i] = related_key(learner, 4'hf);
+      filler = related_key(learner, 4'hf);
+      for (int i = 0; i < 4; i++) learn_key(others[i], i, 9'(20 + i), "one entry in each bucket");
+      reg_write(REG_KEY_LOW, filler[31:0]);
+      reg_write(REG_KEY_HIGH, {6'd0, filler[57:48], filler[47:32]});
+      reg_write(REG_ENTRY, {15'd0, 1'b1, 7'd0, 9'(400 + trial)});
+      fork
+        begin
+          control(COMMAND_INSERT, filler, fixed(9'(400 + trial)), result, 1'b0);
+          if (result != RESULT_DONE) fail($sformatf("insert racing a learn ended with result %0d", result));
+        end
+        begin
+          while (!(mgmt_req === 1'b1 && mgmt_addr == REG_COMMAND)) @(posedge clk);
+          wait_cycles(8 * trial);
+          void'(submit(trial % 4, learner, 1'b1, 9'(410 + trial)));
+        end
+      join
+      wait_idle();
+      wait_seen(learner, learned(9'(410 + trial)), 300, "learn whose preferred bucket filled", taken);
+      expect_all(filler, fixed(9'(400 + trial)), "insert that filled a preferred bucket");
+      for (int i = 0; i < 4; i++) expect_all(others[i], learned(9'(20 + i)), "keys beside a filled bucket");
+    end
+
+    // two learns of one bucket set in one cycle
+    begin
+      key_t set [8];
+      set[0] = fresh_key();
+      for (int i = 1; i < 8; i++) set[i] = related_key(set[0], 4'hf);
+      for (int i = 0; i < 6; i++) learn_key(set[i], i % 4, 9'(60 + i), "six of eight places");
+      @(posedge clk);
+      void'(submit(0, set[6], 1'b1, 9'd66));
+      void'(submit(3, set[7], 1'b1, 9'd67));
+      wait_idle();
+      wait_seen(set[6], learned(9'd66), 200, "two learns into the last places", taken);
+      wait_seen(set[7], learned(9'd67), 200, "two learns into the last places", taken);
+    end
+    reg_expect(REG_FULL_COUNT, '1, 32'(full_first + 1), "FULL_COUNT with places free");
+
+    // R3: learn, control delete and relearn within eight frames
+    begin
+      key_t probe;
+      int command_landing;
+      int result;
+      probe = fresh_key();
+      reg_write(REG_KEY_LOW, probe[31:0]);
+      reg_write(REG_KEY_HIGH, {6'd0, probe[57:48], probe[47:32]});
+      reg_write(REG_ENTRY, 32'd77);
+      fork
+        control(COMMAND_INSERT, probe, learned(9'd77), result, 1'b0);
+        begin
+          while (!(mgmt_req === 1'b1 && mgmt_addr == REG_COMMAND)) @(posedge clk);
+          command_landing = cycle;
+          probe_landing(probe, learned(9'd77), 160, "command landing", landed);
+          command_landing = landed - command_landing;
+        end
+      join
+      $display("relearn: a command lands %0d cycles after its request", command_landing);
+
+      for (int trial = 0; trial < 4; trial++) begin
+        key_t key;
+        int offset;
+        int learn_landed;
+        int delete_landed;
+        int relearn_cycle;
+        key = fresh_key();
+        offset = command_landing - 36 + 8 * trial;
+        if (offset < 0) offset = 0;
+        reg_write(REG_KEY_LOW, key[31:0]);
+        reg_write(REG_KEY_HIGH, {6'd0, key[57:48], key[47:32]});
+        learn_landed = -1;
+        delete_landed = -1;
+        relearn_cycle = -1;
+        fork
+          begin
+            control(COMMAND_DELETE, key, ABSENT, result, 1'b0);
+            if (result != RESULT_DONE) fail("delete racing a learn not done");
+          end
+          begin
+            while (!(mgmt_req === 1'b1 && mgmt_addr == REG_COMMAND)) @(posedge clk);
+            wait_cycles(offset);
+            void'(submit(0, key, 1'b1, 9'd90));
+            probe_key = key;
+            probe_log.delete();
+            fill_mode = FILL_PROBE;
+            // relearn as soon as the delete is seen
+            for (int waited = 0; waited < 400 && (relearn_cycle < 0 || cycle < relearn_cycle + 40); waited++) begin
+              @(posedge clk);
+              if (relearn_cycle >= 0) continue;
+              foreach (probe_log[i]) begin
+                if (probe_log[i].pipe == 2 && probe_log[i].hit && learn_landed < 0) learn_landed = probe_log[i].cycle + 2;
+                if (probe_log[i].pipe == 2 && !probe_log[i].hit && learn_landed >= 0 && delete_landed < 0 &&
+                    probe_log[i].cycle + 2 > learn_landed)
+                  delete_landed = probe_log[i].cycle + 2;
+              end
+              if (delete_landed >= 0) begin
+                relearn_cycle = cycle;
+                void'(submit(1, key, 1'b1, 9'd91));
+              end
+            end
+            fill_mode = FILL_IDLE;
+            wait_idle();
+          end
+        join
+        if (relearn_cycle < 0) begin
+          $display("relearn: trial %0d, learn landed in %0d, no delete after it", trial, learn_landed);
+          continue;
+        end
+        $display("relearn: trial %0d, learn landed in %0d, delete in %0d, relearn lookup in %0d", trial,
+                 learn_landed, delete_landed, relearn_cycle);
+        landed = -1;
+        foreach (probe_log[i])
+          if (landed < 0 && probe_log[i].cycle > relearn_cycle && seen_entry(probe_log[i]) == learned(9'd91))
+            landed = probe_log[i].cycle + 2;
+        if (landed < 0 || landed > relearn_cycle + 23)
+          fail($sformatf("relearn after a delete: lookup in cycle %0d landed in cycle %0d, limit %0d", relearn_cycle,
+                         landed, relearn_cycle + 23));
+      end
+    end
+
+    // a static insert right after a learn of the same key
+    for (int trial = 0; trial < 3; trial++) begin
+      key_t key;
+      key = fresh_key();
+      void'(submit(trial, key, 1'b1, 9'd120));
+      wait_cycles(8 * trial);
+      control_expect(COMMAND_INSERT, key, fixed(9'(130 + trial)), RESULT_DONE, "static insert after a learn");
+      expect_all(key, fixed(9'(130 + trial)), "static insert after a learn");
+      wait_cycles(100);
+      expect_all(key, fixed(9'(130 + trial)), "static insert after a learn");
+    end
+
+    // a move right after a learn
+    for (int trial = 0; trial < 3; trial++) begin
+      key_t key;
+      key = fresh_key();
+      learn_key(key, trial, 9'd140, "learn before a move");
+      lookup(trial + 1, key, 1'b1, 9'd141, item);
+      if (!item.move) fail("move after a learn not flagged");
+      probe_landing(key, learned(9'd141), 40, "move after a learn", landed);
+      if (landed < 0 || landed - item.cycle > 24)
+        fail($sformatf("move after a learn: lookup in cycle %0d landed in cycle %0d", item.cycle, landed));
+    end
+  endtask
+
+  // CAPACITY AND THE LEARN QUEUE
+  task automatic count_present(input key_t keys [$], output int present);
+    present = 0;
+    foreach (keys[i]) begin
+      entry_t common;
+      expect_equal(keys[i], "learned or dropped", common);
+      if (common.present) present++;
+    end
+  endtask
+
+  task automatic test_capacity();
+    key_t group [9];
+    key_t keys [$];
+    int full_first;
+    int dropped_first [4];
+    int dropped_last [4];
+    int present;
+    int dropped;
+    outcome_t item;
+
+    // eight control inserts fill a bucket set, the ninth finds it full
+    group[0] = fresh_key();
+    for (int i = 1; i < 9; i++) group[i] = related_key(group[0], 4'hf);
+    for (int i = 0; i < 8; i++)
+      control_expect(COMMAND_INSERT, group[i], '{present: 1'b1, dest: 9'(200 + i), is_static: i[0]}, RESULT_DONE,
+                     "filling a bucket set");
+    control_expect(COMMAND_INSERT, group[8], fixed(9'd208), RESULT_FULL, "insert into a full bucket set");
+    expect_all(group[8], ABSENT, "insert into a full bucket set");
+    for (int i = 0; i < 8; i++)
+      expect_all(group[i], '{present: 1'b1, dest: 9'(200 + i), is_static: i[0]}, "full bucket set");
+
+    // a learn of the ninth key is dropped and counted
+    count_read(REG_FULL_COUNT, full_first);
+    lookup(2, group[8], 1'b1, 9'd209, item);
+    wait_cycles(200);
+    expect_all(group[8], ABSENT, "learn into a full bucket set");
+    reg_expect(REG_FULL_COUNT, '1, 32'(full_first + 1), "FULL_COUNT after a learn into a full set");
+
+    // a place freed by a delete
+    control_expect(COMMAND_DELETE, group[2], ABSENT, RESULT_DONE, "delete in a full set");
+    learn_key(group[8], 3, 9'd210, "learn into a freed place");
+    control_expect(COMMAND_INSERT, group[2], fixed(9'd211), RESULT_FULL, "insert into a set full again");
+
+    // learn queue overflow from one pipe, then from all four
+    for (int round = 0; round < 2; round++) begin
+      int per_pipe;
+      per_pipe = round == 0 ? 48 : 24;
+      for (int p = 0; p < 4; p++) count_read(pipe_count_address(p, COUNT_LEARN_DROPPED), dropped_first[p]);
+      keys.delete();
+      @(posedge clk);
+      for (int p = 0; p < 4; p++)
+        if (round == 1 || p == 0)
+          for (int i = 0; i < per_pipe; i++) begin
+            key_t key;
+            key = fresh_key();
+            keys.push_back(key);
+            void'(submit(p, key, 1'b1, 9'(p * 64 + i)));
+          end
+      wait_idle();
+      wait_cycles(1500);
+      dropped = 0;
+      for (int p = 0; p < 4; p++) begin
+        count_read(pipe_count_address(p, COUNT_LEARN_DROPPED), dropped_last[p]);
+        dropped += dropped_last[p] - dropped_first[p];
+        if (round == 0 && p != 0 && dropped_last[p] != dropped_first[p])
+          fail($sformatf("pipe %0d counted learns dropped while idle", p));
+      end
+      count_present(keys, present);
+      $display("learn queue overflow: %0d learns, %0d placed, %0d dropped", keys.size(), present, dropped);
+      if (dropped == 0) fail("learn queue overflow: nothing dropped");
+      if (present + dropped != keys.size())
+        fail($sformatf("learn queue overflow: %0d placed and %0d counted dropped of %0d", present, dropped,
+                       keys.size()));
+    end
+    reg_expect(REG_FULL_COUNT, '1, 32'(full_first + 1), "FULL_COUNT after the overflow");
+  endtask
+
+  // ERRORS AND RECOVERY
+  task automatic read_uncorrectable(output int counts [4]);
+    for (int p = 0; p < 4; p++) count_read(pipe_count_address(p, COUNT_UNCORRECTABLE), counts[p]);
+  endtask
+
+  // Looks every key up, lets recovery finish, and checks that the copies
+  // agree and read clean.
+  task automatic settle_equal(input key_t keys [$], input string what, output entry_t states [$]);
+    outcome_t items [4];
+    wait_cycles(400);
+    foreach (keys[i]) probe_all(keys[i], items);
+    wait_cycles(600);
+    states.delete();
+    foreach (keys[i]) begin
+      entry_t common;
+      expect_equal(keys[i], what, common);
+      states.push_back(common);
+    end
+  endtask
+
+  function automatic void expect_one_of(entry_t state, entry_t first, entry_t second, key_t key, string what);
+    if (state != first && state != second)
+      fail($sformatf("%s: %s reads %s, expected %s or %s", what, key_text(key), entry_text(state),
+                     entry_text(first), entry_text(second)));
+  endfunction
+
+  // One broadcast operation with a double-bit error in one pipe, either in
+  // the bucket that the operation writes or in another of the key's buckets.
+  task automatic error_case(input int operation, input bit in_target, input int p, input int kind);
+    string what;
+    key_t key;
+    key_t blocker;
+    key_t fillers [3];
+    key_t keys [$];
+    entry_t states [$];
+    int counts_first [4];
+    int counts_last [4];
+    int q;
+    outcome_t item;
+    string operation_names [5] = '{"learn", "move", "control insert", "control delete", "bucket delete"};
+    what = $sformatf("%s, error %s, pipe %0d", operation_names[operation],
+                     pick(in_target, "in the target", "in another bucket"), p);
+    q = (p + 1) % 4;
+    read_uncorrectable(counts_first);
+    key = fresh_key();
+    keys.push_back(key);
+
+    case (operation)
+      0, 2: begin
+        // The blocker holds the key's sub-table 0 bucket. With a filler in
+        // each other bucket, that bucket is also the one to write.
+        blocker = related_key(key, 4'b0001);
+        keys.push_back(blocker);
+        control_expect(COMMAND_INSERT, blocker, learned(9'd1), RESULT_DONE, what);
+        if (in_target) begin
+          fillers[0] = related_key(key, 4'b0011);
+          fillers[1] = related_key(key, 4'b0111);
+          fillers[2] = related_key(key, 4'b1111);
+          for (int i = 0; i < 3; i++) begin
+            keys.push_back(fillers[i]);
+            control_expect(COMMAND_INSERT, fillers[i], fixed(9'(2 + i)), RESULT_DONE, what);
+          end
+        end
+        arm_inject(kind, p);
+        control_expect(COMMAND_INSERT, blocker, learned(9'd1), RESULT_DONE, what);
+        if (operation == 0) begin
+          lookup(q, key, 1'b1, 9'd50, item);
+        end else begin
+          control_expect(COMMAND_INSERT, key, fixed(9'd51), RESULT_DONE, what);
+        end
+      end
+      1, 3: begin
+        // In the target case the key's own bucket is spoiled, else the
+        // blocker's bucket beside it.
+        if (!in_target) begin
+          blocker = related_key(key, 4'b0001);
+          keys.push_back(blocker);
+          control_expect(COMMAND_INSERT, blocker, learned(9'd1), RESULT_DONE, what);
+        end
+        control_expect(COMMAND_INSERT, key, learned(9'd52), RESULT_DONE, what);
+        arm_inject(kind, p);
+        if (in_target) control_expect(COMMAND_INSERT, key, learned(9'd52), RESULT_DONE, what);
+        else control_expect(COMMAND_INSERT, blocker, learned(9'd1), RESULT_DONE, what);
+        if (operation == 1) begin
+          lookup(q, key, 1'b1, 9'd53, item);
+          if (!item.move) fail($sformatf("%s: no move", what));
+        end else begin
+          control_expect(COMMAND_DELETE, key, ABSENT, RESULT_DONE, what);
+        end
+      end
+      default: begin
+        // The key's bucket is spoiled in pipe p. In the other case the
+        // blocker, kept out of sub-table 0 by a helper, holds the key's
+        // sub-table 1 bucket, which is then spoiled in pipe q. Neither
+        // planting write reads the other's spoiled bucket.
+        key_t helper;
+        blocker = related_key(key, 4'b0010);
+        helper = related_key(blocker, 4'b0001);
+        keys.push_back(blocker);
+        keys.push_back(helper);
+        control_expect(COMMAND_INSERT, key, learned(9'd54), RESULT_DONE, what);
+        control_expect(COMMAND_INSERT, helper, learned(9'd57), RESULT_DONE, what);
+        control_expect(COMMAND_INSERT, blocker, learned(9'd55), RESULT_DONE, what);
+        arm_inject(kind, p);
+        control_expect(COMMAND_INSERT, key, learned(9'd54), RESULT_DONE, what);
+        if (!in_target) begin
+          arm_inject(kind, q);
+          control_expect(COMMAND_INSERT, blocker, learned(9'd55), RESULT_DONE, what);
+        end
+        lookup(p, key, 1'b0, 9'd0, item);
+        if (!item.error) $display("%s: the scrub found the error first", what);
+      end
+    endcase
+
+    settle_equal(keys, what, states);
+
+    // outcomes that the specification fixes
+    case (operation)
+      0: expect_one_of(states[0], learned(9'd50), ABSENT, key, what);
+      1: expect_one_of(states[0], learned(9'd53), ABSENT, key, what);
+      2: expect_one_of(states[0], fixed(9'd51), fixed(9'd51), key, what);
+      3: expect_one_of(states[0], ABSENT, ABSENT, key, what);
+      default: begin
+        expect_one_of(states[0], learned(9'd54), ABSENT, key, what);
+        expect_one_of(states[2], learned(9'd57), learned(9'd57), keys[2], what);
+        if (in_target) expect_one_of(states[1], learned(9'd55), learned(9'd55), blocker, what);
+      end
+    endcase
+    if (operation == 0 || operation == 2) begin
+      expect_one_of(states[1], learned(9'd1), ABSENT, blocker, what);
+      if (in_target) for (int i = 0; i < 3; i++) expect_one_of(states[2 + i], fixed(9'(2 + i)), fixed(9'(2 + i)),
+                                                             fillers[i], what);
+    end
+
+    // a learned key comes back at its next source lookup
+    if (operation == 0 || operation == 1) begin
+      int taken;
+      lookup(0, key, 1'b1, 9'd56, item);
+      wait_seen(key, learned(9'd56), 300, what, taken);
+    end
+
+    read_uncorrectable(counts_last);
+    for (int r = 0; r < 4; r++) begin
+      bit planted;
+      planted = r == p || (operation == 4 && !in_target && r == q);
+      if (planted && counts_last[r] == counts_first[r]) fail($sformatf("%s: pipe %0d counted no uncorrectable word", what, r));
+      if (!planted && counts_last[r] != counts_first[r])
+        fail($sformatf("%s: pipe %0d counted %0d uncorrectable words without an error", what, r, counts_last[r] - counts_first[r]));
+    end
+    $display("%s: done", what);
+  endtask
+
+  task automatic test_errors();
+    int p;
+    errors_allowed = 1;
+    model.tolerant_all = 1;
+    p = 0;
+    for (int operation = 0; operation < 5; operation++)
+      for (int in_target = 1; in_target >= 0; in_target--) begin
+        error_case(operation, in_target[0], p, 2 + (p % 2));
+        p = (p + 1) % 4;
+      end
+    review_static_after_bucket_delete(1);
+    review_learn_on_unreadable(2);
+    review_failover(3);
+  endtask
+
+  // A stale DELETE_BUCKET must not erase a static entry acknowledged after the first one.
+  task automatic review_static_after_bucket_delete(input int p);
+    key_t blocker;
+    key_t fixed_key;
+    int result;
+    string what;
+    what = "static insert after repeated bucket deletes";
+    blocker = fresh_key();
+    fixed_key = related_key(blocker, 4'hf);
+    control_expect(COMMAND_INSERT, blocker, learned(9'd70), RESULT_DONE, what);
+    arm_inject(2, p);
+    control_expect(COMMAND_INSERT, blocker, learned(9'd70), RESULT_DONE, what);
+    reg_write(REG_KEY_LOW, fixed_key[31:0]);
+    reg_write(REG_KEY_HIGH, {6'd0, fixed_key[57:48], fixed_key[47:32]});
+    reg_write(REG_ENTRY, {15'd0, 1'b1, 7'd0, 9'd71});
+    probe_key = blocker;
+    fork
+      begin
+        control(COMMAND_INSERT, fixed_key, fixed(9'd71), result, 1'b0);
+        if (result != RESULT_DONE) fail($sformatf("%s: insert ended with result %0d", what, result));
+      end
+      begin
+        // the blocker's bucket is read in pipe p in every accepted cycle
+        for (int i = 0; i < 400; i++) begin
+          @(posedge clk);
+          if (waiting[p].size() < 2) void'(submit(p, blocker, 1'b1, 9'd72));
+        end
+      end
+    join
+    wait_idle();
+    wait_cycles(600);
+    expect_all(fixed_key, fixed(9'd71), what);
+    wait_cycles(600);
+    expect_all(fixed_key, fixed(9'd71), what);
+    $display("%s: done", what);
+  endtask
+
+  // A learn raised because the key's own bucket is unreadable in one pipe.
+  task automatic review_learn_on_unreadable(input int p);
+    key_t key;
+    key_t keys [$];
+    entry_t states [$];
+    outcome_t item;
+    int taken;
+    string what;
+    what = "learn raised by an unreadable bucket";
+    key = fresh_key();
+    keys.push_back(key);
+    control_expect(COMMAND_INSERT, key, learned(9'd80), RESULT_DONE, what);
+    arm_inject(2, p);
+    control_expect(COMMAND_INSERT, key, learned(9'd80), RESULT_DONE, what);
+    lookup(p, key, 1'b1, 9'd80, item);
+    if (!item.error || item.hit || !item.learn)
+      $display("%s: the scrub found the error first", what);
+    settle_equal(keys, what, states);
+    expect_one_of(states[0], learned(9'd80), ABSENT, key, what);
+    lookup(0, key, 1'b1, 9'd81, item);
+    wait_seen(key, learned(9'd81), 300, what, taken);
+    $display("%s: done", what);
+  endtask
+
+  // Many stations move at once while recovery deletes wait; the control
+  // port must still finish its commands.
+  task automatic review_failover(input int p);
+    key_t blocker;
+    key_t fixed_key;
+    key_t stations [$];
+    int start;
+    int result;
+    int moved;
+    string what;
+    what = "failover";
+    for (int i = 0; i < 48; i++) begin
+      stations.push_back(fresh_key());
+      void'(submit(i % 4, stations[i], 1'b1, 9'd150));
+    end
+    wait_idle();
+    wait_cycles(1000);
+    blocker = fresh_key();
+    fixed_key = fresh_key();
+    control_expect(COMMAND_INSERT, blocker, learned(9'd151), RESULT_DONE, what);
+    arm_inject(3, p);
+    control_expect(COMMAND_INSERT, blocker, learned(9'd151), RESULT_DONE, what);
+
+    start = cycle;
+    fork
+      begin
+        // every station seen from its new port in every pipe
+        for (int round = 0; round < 12; round++) begin
+          for (int i = 0; i < 48; i++)
+            for (int r = 0; r < 4; r++) void'(submit(r, stations[(i + 12 * r) % 48], 1'b1, 9'd152));
+          void'(submit(p, blocker, 1'b0, 9'd0));
+          wait_idle();
+        end
+      end
+      begin
+        wait_cycles(20);
+        control_expect(COMMAND_INSERT, fixed_key, fixed(9'd153), RESULT_DONE, what);
+        $display("%s: insert finished %0d cycles after the moves began", what, cycle - start);
+        control_expect(COMMAND_DELETE, stations[5], ABSENT, RESULT_DONE, what);
+      end
+    join
+    wait_cycles(1000);
+    moved = 0;
+    for (int i = 0; i < 48; i++) begin
+      entry_t common;
+      expect_equal(stations[i], what, common);
+      if (common == learned(9'd152)) moved++;
+      else if (i != 5 && common != learned(9'd150) && common != ABSENT)
+        fail($sformatf("%s: station %s reads %s", what, key_text(stations[i]), entry_text(common)));
+    end
+    $display("%s: %0d of 48 stations on the new port after 12 rounds", what, moved);
+    if (moved < 40) fail($sformatf("%s: only %0d of 48 stations moved", what, moved));
+    expect_all(fixed_key, fixed(9'd153), what);
+    $display("%s: done", what);
+  endtask
+
+  // RESETS
+  task automatic load_key(input key_t key, input entry_t entry);
+    reg_write(REG_KEY_LOW, key[31:0]);
+    reg_write(REG_KEY_HIGH, {6'd0, key[57:48], key[47:32]});
+    reg_write(REG_ENTRY, {15'd0, entry.is_static, 7'd0, entry.dest});
+  endtask
+
+  task automatic wait_command_request();
+    while (!(mgmt_req === 1'b1 && mgmt_addr == REG_COMMAND)) @(negedge clk_mgmt);
+  endtask
+
+  task automatic test_resets();
+    key_t learned_key;
+    key_t first_fixed;
+    key_t cut_key;
+    key_t after_key;
+    key_t core_cut_key;
+    key_t core_after_key;
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    int result;
+    int taken;
+
+    learned_key = fresh_key();
+    learn_key(learned_key, 0, 9'd7, "before the resets");
+    first_fixed = fresh_key();
+    control_expect(COMMAND_INSERT, first_fixed, fixed(9'd11), RESULT_DONE, "before the resets");
+    workload_setup(32, 0);
+    fill_mode = FILL_WORKLOAD;
+
+    // management reset while a command waits, then a command at once
+    cut_key = fresh_key();
+    after_key = fresh_key();
+    load_key(cut_key, fixed(9'd22));
+    fork
+      control(COMMAND_INSERT, cut_key, fixed(9'd22), result, 1'b0);
+      begin
+        wait_command_request();
+        repeat (2) @(negedge clk_mgmt);
+        rst_mgmt_n = 1'b0;
+      end
+    join
+    if (result != -1) fail("command cut by the management reset was acknowledged");
+    repeat (3) @(negedge clk_mgmt);
+    rst_mgmt_n = 1'b1;
+    mgmt_access(1'b1, REG_KEY_LOW, after_key[31:0], data, error, completed, 1'b1);
+    if (!completed || error) fail("first access after the management reset not performed");
+    reg_write(REG_KEY_HIGH, {6'd0, after_key[57:48], after_key[47:32]});
+    reg_write(REG_ENTRY, {15'd0, 1'b1, 7'd0, 9'd33});
+    reg_expect(REG_KEY_LOW, '1, after_key[31:0], "KEY_LOW written first after the management reset");
+    control(COMMAND_INSERT, after_key, fixed(9'd33), result, 1'b0);
+    if (result != RESULT_DONE) fail($sformatf("command after the management reset ended with %0d", result));
+    fill_mode = FILL_IDLE;
+    expect_all(cut_key, fixed(9'd22), "command cut off by the management reset");
+    expect_all(after_key, fixed(9'd33), "command after the management reset");
+    fill_mode = FILL_WORKLOAD;
+
+    // management reset during a read, with a quiet gap after it
+    fork
+      mgmt_access(1'b0, REG_ID, '0, data, error, completed);
+      begin
+        while (mgmt_req !== 1'b1) @(negedge clk_mgmt);
+        @(negedge clk_mgmt);
+        rst_mgmt_n = 1'b0;
+      end
+    join
+    repeat (2) @(negedge clk_mgmt);
+    rst_mgmt_n = 1'b1;
+    repeat (6) @(negedge clk_mgmt);
+    reg_expect(REG_ID, '1, ID_VALUE, "ID after a management reset");
+    reg_expect(REG_STATUS, 32'hf, 32'h1, "STATUS after a management reset");
+
+    // core reset while a command waits
+    core_cut_key = fresh_key();
+    core_after_key = fresh_key();
+    load_key(core_cut_key, fixed(9'd44));
+    fork
+      begin
+        control(COMMAND_INSERT, core_cut_key, fixed(9'd44), result, 1'b0);
+        if (result != -1) fail("command cut by the core reset ended without mgmt_error");
+      end
+      begin
+        wait_command_request();
+        @(negedge clk_mgmt);
+        #(period_ns * 0.3);
+        core_reset_assert();
+      end
+    join
+    mgmt_access(1'b0, REG_STATUS, '0, data, error, completed);
+    if (!error) fail("access during the core reset ended without mgmt_error");
+    fill_mode = FILL_ALWAYS;
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk_mgmt);
+    mgmt_access(1'b1, REG_KEY_LOW, core_after_key[31:0], data, error, completed, 1'b1);
+    if (!completed || error)
+      fail($sformatf("first access after the core reset not performed: request in cycle %0d, %0d cycles after the reset ended, %s",
+                     request_cycle, request_cycle - release_cycle, pick(completed, "mgmt_error", "no acknowledge")));
+    if (!completed || error) reg_write(REG_KEY_LOW, core_after_key[31:0]);
+    reg_write(REG_KEY_HIGH, {6'd0, core_after_key[57:48], core_after_key[47:32]});
+    reg_write(REG_ENTRY, {15'd0, 1'b1, 7'd0, 9'd55});
+    control(COMMAND_INSERT, core_after_key, fixed(9'd55), result, 1'b0);
+    if (result != RESULT_DONE) fail($sformatf("command after the core reset ended with %0d", result));
+    wait_core_up();
+    fill_mode = FILL_IDLE;
+    reg_expect(REG_STATUS, 32'hf, 32'h1, "STATUS after the core reset");
+    expect_all(core_after_key, fixed(9'd55), "command after the core reset");
+    expect_all(learned_key, ABSENT, "table cleared by the core reset");
+    expect_all(first_fixed, ABSENT, "table cleared by the core reset");
+    expect_all(cut_key, ABSENT, "table cleared by the core reset");
+    expect_all(core_cut_key, ABSENT, "command cut by the core reset");
+    for (int r = 0; r < 4; r++) reg_expect(REG_LEARN_COUNT + 16'(r), '1, 0, "spine counter after the core reset");
+
+    // core reset in mid-traffic, lookups from the first cycle after it
+    fill_mode = FILL_WORKLOAD;
+    wait_cycles(1500);
+    #(period_ns * 0.3);
+    core_reset_assert();
+    wait_cycles(40);
+    fill_mode = FILL_ALWAYS;
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_up();
+    fill_mode = FILL_WORKLOAD;
+    wait_cycles(1500);
+
+    // management reset in mid-traffic, with no access open
+    @(negedge clk_mgmt);
+    rst_mgmt_n = 1'b0;
+    repeat (2) @(negedge clk_mgmt);
+    rst_mgmt_n = 1'b1;
+    mgmt_access(1'b0, REG_ID, '0, data, error, completed, 1'b1);
+    if (!completed || error || data !== ID_VALUE) fail("ID read in the first cycle after a management reset");
+    wait_cycles(500);
+    fill_mode = FILL_IDLE;
+    wait_idle();
+    check_stations("after the resets");
+    wait_seen(core_after_key, ABSENT, 10, "cleared by the second core reset", taken);
+  endtask

@@ -1,0 +1,44 @@
+`timescale 1ns/1ps
+
+module fakeram_256x128 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+  parameter BITS = 128;
+  parameter WORD_DEPTH = 256;
+  parameter ADDR_WIDTH = 8;
+
+  output reg [BITS-1:0]   rd_out;
+  input  [ADDR_WIDTH-1:0] addr_in;
+  input                   we_in;
+  input  [BITS-1:0]       wd_in;
+  input                   clk;
+  input                   ce_in;
+
+  reg [BITS-1:0] mem [0:WORD_DEPTH-1];
+
+  initial begin
+    for (int i = 0; i < WORD_DEPTH; i++)
+      for (int j = 0; j < BITS; j += 32)
+        mem[i][j +: 32] = $urandom;
+  end
+
+  // An unknown address or write enable spoils the whole array, as in the kit's model
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if ((^we_in === 1'bx) || (^addr_in === 1'bx)) begin
+        for (int i = 0; i < WORD_DEPTH; i++) mem[i] <= 'x;
+      end else if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
