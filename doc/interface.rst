@@ -240,9 +240,12 @@ from the four pipes and the control port are served round-robin.
   counts it once.
 - Two pipes that learn one key at about the same time give one entry. Which
   port it holds, where the two differ, is that of the request served first
-  by the round-robin order, and the other request then counts as a move.
-- A learn request is dropped while an identical one waits, and when a write
-  of the same key lands between its lookup and its own turn.
+  by the round-robin order. The other request is dropped and counted in
+  ``DUPLICATE_COUNT``, and the next source lookup from the other port is a
+  move.
+- A learn request is dropped while a learn of the same key waits, and when an
+  insert of the same key lands between its lookup and its own turn. A
+  delete of the key does not drop it.
 - Each pipe holds a small queue of learn requests. When it is full, a new
   learn or move is dropped and counted (``LEARN_DROPPED``). Recovery
   deletes have four places of their own in each pipe (see Errors and
@@ -283,15 +286,23 @@ and holds all four until ``mgmt_ack`` rises. ``mgmt_rdata`` and
 next request once ``mgmt_ack`` is low.
 
 An access to an unmapped address, or a write to a read-only register,
-completes with ``mgmt_error`` high and no effect. ``COMMAND`` reads as 0. An
-access while the core is in reset completes with ``mgmt_error`` high and no
-effect.
+completes with ``mgmt_error`` high and no effect. ``COMMAND`` reads as 0.
+
+The management side sees the core reset through a synchronizer, up to three
+``clk_mgmt`` cycles after ``rst_n`` rises. A request that finds the core in
+reset therefore waits four ``clk_mgmt`` cycles. If the core has left reset
+by then, the access is performed as usual, so an access raised in the first
+cycle after the core reset ends is performed. Otherwise it completes with
+``mgmt_error`` high and no effect.
 
 Registers
 ~~~~~~~~~
 
-Addresses are register numbers. Counters are 32 bits, wrap, are cleared by
-the core reset and not by the management reset.
+Addresses are register numbers. Every register is held in the core, so the
+core reset clears the counters, ``KEY_LOW``, ``KEY_HIGH``, ``ENTRY`` and
+``INJECT``, and the management reset clears none of them. Counters are 32
+bits and wrap. A lookup presented while ``lkp_ready`` is low counts as
+dropped, during the table clear too.
 
 .. list-table::
    :header-rows: 1
@@ -340,11 +351,11 @@ the core reset and not by the management reset.
    * - 0x0020
      - ``LEARN_COUNT``
      - RO
-     - learn and move writes broadcast
+     - learn and move writes broadcast (control inserts are not counted)
    * - 0x0021
      - ``DELETE_COUNT``
      - RO
-     - delete writes broadcast
+     - delete writes broadcast, control and recovery deletes alike
    * - 0x0022
      - ``DUPLICATE_COUNT``
      - RO

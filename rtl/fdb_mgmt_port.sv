@@ -84,6 +84,24 @@ module fdb_mgmt_port (
 
   assign launch = (state == STATE_IDLE) && mgmt_req && core_up && core_quiet && core_quiet_before;
 
+  // CORE RESET GRACE
+  // A request that meets the core in reset is refused only after four cycles, since the
+  // core's release reaches this side up to three cycles after rst_n rises.
+  logic [2:0] grace;
+  logic grace_over;
+
+  assign grace_over = (grace == 3'd4);
+
+  always_ff @(posedge clk_mgmt) begin
+    if (!management_reset_n) begin
+      grace <= '0;
+    end else if ((state != STATE_IDLE) || !mgmt_req || core_up) begin
+      grace <= '0;
+    end else if (!grace_over) begin
+      grace <= grace + 3'd1;
+    end
+  end
+
   // FIELD REGISTERS
   // No reset, so that a management reset cannot change fields the core may be sampling.
   logic field_clk;
@@ -110,7 +128,7 @@ module fdb_mgmt_port (
     finish_error = 1'b0;
     case (state)
       STATE_IDLE: begin
-        finish = mgmt_req && !core_up;
+        finish = mgmt_req && !core_up && grace_over;
         finish_error = 1'b1;
       end
       STATE_WAIT: begin
