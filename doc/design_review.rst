@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it. A second reading of the plan added the
+cases S1 to S3. Each row gives the failing case, its severity, the fix that
+went into the plan and the RTL, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A move of a station whose other three buckets are full reports full
+       occupancy, and the spine drops it as a full table, so destination
+       lookups keep the old port.
+     - high
+     - A move carries the sub-table that hit (``lrn_table``), updates in
+       place there and counts as no change in occupancy.
+     - bench run ``test=directed`` (move with four full buckets); pipeline
+       model
+   * - R2
+     - A control insert fills a learn's preferred bucket between the learn's
+       read and its write, and the learn is lost or overwrites an entry.
+     - medium
+     - The spine's sub-table is a preference. A full preferred bucket falls
+       back to the least-loaded of the key's four (leftmost on ties), alike
+       in every pipe; only four full buckets drop the learn.
+     - bench run ``test=directed``; pipeline model
+   * - R3
+     - An eight-frame duplicate history drops a relearn after a control
+       delete, and a static insert right after a learn of the same key.
+     - medium
+     - No long history. A learn is dropped only against a waiting request of
+       the same key or a write of that key that lands after its read.
+       Control commands, recovery deletes and moves are never dropped as
+       duplicates.
+     - bench run ``test=directed`` (learn, delete, relearn; static insert
+       after a learn)
+   * - R4
+     - A request older than the history misses a write into its bucket, and
+       the spine inserts into a full bucket.
+     - medium
+     - The partition corrects queued occupancies as writes land, and the
+       spine adds only the grants still in flight.
+     - bench run ``test=workload`` with all pipes saturated; pipeline model
+   * - R5
+     - A recovery delete is dropped as a duplicate, or skipped by the pipe
+       whose read is unreadable, and one copy keeps a deleted key.
+     - high
+     - DELETE_BUCKET clears whatever its read returned; unreadable
+       non-target buckets raise their own DELETE_BUCKET; a pipe that cannot
+       decide writes nothing and raises DELETE_BUCKET and DELETE_KEY;
+       recovery deletes are never dropped.
+     - bench run ``test=errors``; both models
+   * - R6
+     - A management reset during a waiting command makes the next request
+       take the old acknowledge; a core reset during a read returns mixed
+       data.
+     - high
+     - Each side sees the other's reset as a synchronized level; no new
+       request until the acknowledge is low and the core is idle; a
+       transfer cut by a core reset ends with ``mgmt_error``.
+     - bench run ``test=resets``
+   * - R7
+     - A control insert is acknowledged, then undone by another pipe's
+       recovery delete, and software is never told.
+     - medium
+     - Each partition reports whether it applied each broadcast; a command
+       ends only when all four applied it, is replayed once after recovery,
+       and ends as failed otherwise.
+     - bench run ``test=errors``; message model
+   * - R8
+     - Gated registers with a synchronous reset never see the reset,
+       because their gated clock does not tick during it.
+     - medium
+     - A gated register with a reset value uses enable OR reset as its gate
+       enable.
+     - four-state simulation after reset; gate-level runs from random
+       starts
+   * - R9
+     - At 94 x 132 um the key-pair channels and the band do not fit.
+     - high
+     - Utilisation counts the placeable core; about 99 x 138 um; no
+       corrected key words registered; one write bus per pair.
+     - region budget in the plan; partition placement run record
+   * - R10
+     - A one-cycle check with an eight-entry history is 16 levels deep, and
+       the learn path has no spare stage.
+     - high
+     - Partitions drop their own duplicates; the spine's two stages do
+       only peer compares and in-flight correction, then pick and grant.
+     - bench run ``test=learn_latency``; placed timing of the spine
+   * - R11
+     - The spine is 22 um wide and its learn path cannot sit beside the
+       partitions' spine pins.
+     - medium
+     - Spine about 48 um wide, learn path at the south end.
+     - top placement run record
+   * - S1
+     - A second DELETE_BUCKET, raised by a read just before the first one's
+       clear, clears the bucket again after a static control insert was
+       acknowledged in it.
+     - high
+     - A partition discards a DELETE_BUCKET whose read preceded a clear of
+       that bucket that it has already received; control commands wait
+       while recovery deletes are waiting anywhere.
+     - bench run ``test=errors``; message model
+   * - S2
+     - A learn raised because a bucket is unreadable in one pipe writes a
+       second copy of the key there, while the other pipes update the
+       first; the bucket's clear then leaves the copies different.
+     - high
+     - An INSERT that does not find its key while any of the key's buckets
+       is unreadable also raises DELETE_KEY and reports not applied.
+     - bench run ``test=errors``; message model
+   * - S3
+     - A burst of moves fills the learn queue, and a recovery delete raised
+       then has no place; the control command waiting for it never ends.
+     - high
+     - A full queue drops and counts learns and moves; recovery deletes
+       have places of their own; ``sts_recovery`` holds control commands.
+     - bench run ``test=overflow``; pipeline model
