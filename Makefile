@@ -51,3 +51,32 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command at each level (partition first, since the top's
+# levels check reads its report), then the project's own checks.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS := fourstate scan-shift slvt-top flat-timing
+
+.PHONY: signoff signoff-table signoff-top slvt-top figures
+signoff-table:
+	$(MAKE) --no-print-directory final-table views-table
+	signoff run signoff/fdb_table.toml -j $(SIGNOFF_JOBS)
+
+signoff-top: signoff-table
+	$(MAKE) --no-print-directory final-top
+	signoff run signoff/fdb_top.toml -j $(SIGNOFF_JOBS)
+
+slvt-top:
+	python3 scripts/slvt_share.py $(BUILD)/fdb_top/final.v $(BUILD)/fdb_table/final.v
+
+signoff: signoff-top
+	@failed=0; for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check LEVEL=fdb_top; then echo "PASS $$check"; \
+	  else echo "FAIL $$check"; failed=1; fi; \
+	done; exit $$failed
+
+# Pictures for the documents, scaled from the flow's own.
+figures: $(BUILD)/fdb_table/final.png $(BUILD)/fdb_top/final.png
+	convert $(BUILD)/fdb_table/final.png -resize 400x doc/figures/fdb_table.png
+	convert $(BUILD)/fdb_top/final.png -resize 800x doc/figures/fdb_top.png

@@ -192,3 +192,14 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,951.9
      - fdb_table-05-signoff.rst
+   * - table-12
+     - fdb_table
+     - whole flow from synthesis on the RTL with the protocol-model fixes; whole sign-off: every
+       check passes but mutants
+     - +17.7 (extracted; sign-off +46.2)
+     - 0
+     - +13.5 (sign-off +13.2)
+     - 0
+     - 0
+     - 2,937.8
+     - fdb_table-06-rtl-fixes.rst
