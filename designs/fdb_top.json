@@ -76,7 +76,9 @@
       "+test=learning",
       "+test=capacity",
       "+test=errors",
-      "+test=resets"
+      "+test=resets",
+      "+test=model_cases",
+      "+test=mix"
     ]
   },
   "spec": "doc/interface.rst",

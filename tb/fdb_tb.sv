@@ -128,18 +128,12 @@ module fdb_tb;
   // BENCH STATE
   string test_name = "workload";
   int seed = 1;
-  int errors = 0;
+  bench_report report = new();
   random_source rng;
   fdb_model model;
 
   function automatic void fail(string message);
-    errors++;
-    if (errors <= 40) $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors == 40) begin
-      $display("ERROR run stopped after 40 errors");
-      $display("BENCH FAIL");
-      $finish(0);
-    end
+    report.fail(message, cycle);
   endfunction
 
   // A fault that leaves nothing more to test ends the run at once.
@@ -189,6 +183,14 @@ module fdb_tb;
   int       fill_mode = FILL_IDLE;
   key_t     probe_key;
   bit       errors_allowed = 0;
+  bit       mix_strict = 0;               // errors only on keys beside a planted one
+  bit       spoiled [4][256];
+  int       learn_results = 0;
+
+  function automatic bit touches_spoiled(key_t key);
+    for (int s = 0; s < 4; s++) if (spoiled[s][bucket_of(key, s)]) return 1;
+    return 0;
+  endfunction
 
   // figures
   int accepted_count [4];
@@ -265,6 +267,10 @@ module fdb_tb;
       agree_list.push_back(item);
     end
 
+    if (item.learn) learn_results++;
+    if (mix_strict && item.error && !touches_spoiled(item.key))
+      fail($sformatf("pipe %0d lookup of %s accepted in cycle %0d shows an error away from every planted one",
+                     item.pipe, key_text(item.key), item.cycle));
     message = model.check(item.key, item.source, item.port, item.cycle, item.hit, item.dest, item.is_static,
                           item.move, item.learn, item.error, errors_allowed);
     if (message != "")
@@ -504,10 +510,10 @@ module fdb_tb;
   int ack_cycle = 0;
   int command_count = 0;
 
-  // Starts at a falling edge of clk_mgmt when immediate is set.
-  task automatic mgmt_access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                             output logic [31:0] read_data, output bit error, output bit completed,
-                             input bit immediate = 0);
+  // One handshake; starts at a falling edge of clk_mgmt when immediate is set.
+  task automatic mgmt_handshake(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                output logic [31:0] read_data, output bit error, output bit completed,
+                                input bit immediate);
     int waited;
     completed = 0;
     read_data = '0;
@@ -560,6 +566,175 @@ module fdb_tb;
     completed = 1;
   endtask
 
+  // STEP LANES
+  // Timed work runs in two long-lived processes, one per port group, and
+  // callers only queue a step and wait for its reply. The simulator then
+  // builds each handshake and probe once instead of once per call.
+  localparam int LANE_MGMT = 0;
+  localparam int LANE_LOOKUP = 1;
+
+  localparam int STEP_ACCESS = 0;
+  localparam int STEP_COMMAND = 1;
+  localparam int STEP_PROBE = 2;
+  localparam int STEP_SEEN = 3;
+  localparam int STEP_LANDING = 4;
+
+  typedef struct {
+    int          kind;
+    bit          write;
+    logic [15:0] address;
+    logic [31:0] data;
+    bit          immediate;
+    int          operation;
+    key_t        key;
+    entry_t      entry;
+    bit          load_key;
+    int          limit;
+  } step_t;
+
+  typedef struct {
+    logic [31:0] data;
+    bit          error;
+    bit          completed;
+    int          value;
+  } reply_t;
+
+  step_t  lane_steps [2][$];
+  string  lane_what [2][$];
+  int     lane_issued [2] = '{0, 0};
+  int     lane_finished [2] = '{0, 0};
+  reply_t mgmt_reply [int];
+  reply_t lookup_reply [int];
+  outcome_t probe_items [4];
+  event   step_issued;
+  event   step_done;
+
+  function automatic step_t make_step(int kind);
+    step_t item;
+    item.kind = kind;
+    item.write = 0;
+    item.address = '0;
+    item.data = '0;
+    item.immediate = 0;
+    item.operation = 0;
+    item.key = '0;
+    item.entry = ABSENT;
+    item.load_key = 0;
+    item.limit = 0;
+    return item;
+  endfunction
+
+  task automatic run_step(input int lane, input step_t item, input string what, output reply_t reply);
+    int id;
+    id = ++lane_issued[lane];
+    lane_steps[lane].push_back(item);
+    lane_what[lane].push_back(what);
+    -> step_issued;
+    while (lane_finished[lane] < id) @(step_done);
+    if (lane == LANE_MGMT) begin
+      reply = mgmt_reply[id];
+      mgmt_reply.delete(id);
+    end else begin
+      reply = lookup_reply[id];
+      lookup_reply.delete(id);
+    end
+  endtask
+
+  // A command returns its STATUS result in value, or -1 when its access failed.
+  task automatic command_sequence(input step_t item, output reply_t reply);
+    logic [15:0] addresses [$];
+    logic [31:0] values [$];
+    logic [31:0] data;
+    bit error;
+    bit completed;
+    int command;
+    int acknowledged;
+    entry_t effect;
+    reply.value = -1;
+    reply.completed = 0;
+    reply.error = 0;
+    reply.data = '0;
+    if (item.load_key) begin
+      addresses = '{REG_KEY_LOW, REG_KEY_HIGH};
+      values = '{item.key[31:0], {6'd0, item.key[57:48], item.key[47:32]}};
+      if (item.operation == COMMAND_INSERT) begin
+        addresses.push_back(REG_ENTRY);
+        values.push_back({15'd0, item.entry.is_static, 7'd0, item.entry.dest});
+      end
+    end
+    addresses.push_back(REG_COMMAND);
+    values.push_back(32'(item.operation));
+    command = 0;
+    effect = item.operation == COMMAND_INSERT ?
+             entry_t'{present: 1'b1, dest: item.entry.dest, is_static: item.entry.is_static} : ABSENT;
+    foreach (addresses[i]) begin
+      if (addresses[i] == REG_COMMAND) begin
+        command = ++command_count;
+        hold_cycle = cycle;
+        push_event(cycle, EVENT_COMMAND, item.key, effect, command);
+      end
+      mgmt_handshake(1'b1, addresses[i], values[i], data, error, completed, 1'b0);
+      if (addresses[i] == REG_COMMAND) break;
+      if (completed && error) fail($sformatf("write of register %04h ended with mgmt_error", addresses[i]));
+    end
+    reply.completed = completed;
+    reply.error = error;
+    if (!completed) begin
+      hold_cycle = MAX_CYCLE;
+      return;
+    end
+    acknowledged = ack_cycle;
+    if (!error) begin
+      mgmt_handshake(1'b0, REG_STATUS, '0, data, error, completed, 1'b0);
+      if (completed && error) fail("read of STATUS ended with mgmt_error");
+      reply.value = int'(data[3:2]);
+      if (data[1] !== 1'b0) fail("STATUS shows a command busy after its acknowledge");
+      if (reply.value == RESULT_DONE) push_event(acknowledged + 1, EVENT_COMMIT, item.key, effect, command);
+      else if (reply.value == RESULT_FULL) push_event(acknowledged + 1, EVENT_CANCEL, item.key, effect, command);
+      else push_event(acknowledged + 1, EVENT_TOLERANT, item.key, effect, command);
+    end else begin
+      push_event(acknowledged + 1, EVENT_CANCEL, item.key, effect, command);
+    end
+    hold_cycle = MAX_CYCLE;
+  endtask
+
+  initial begin : mgmt_lane
+    forever begin
+      step_t item;
+      reply_t reply;
+      string what;
+      int id;
+      while (lane_steps[LANE_MGMT].size() == 0) @(step_issued);
+      item = lane_steps[LANE_MGMT].pop_front();
+      what = lane_what[LANE_MGMT].pop_front();
+      reply.value = 0;
+      if (item.kind == STEP_ACCESS)
+        mgmt_handshake(item.write, item.address, item.data, reply.data, reply.error, reply.completed, item.immediate);
+      else
+        command_sequence(item, reply);
+      id = lane_finished[LANE_MGMT] + 1;
+      mgmt_reply[id] = reply;
+      lane_finished[LANE_MGMT] = id;
+      -> step_done;
+    end
+  end
+
+  task automatic mgmt_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                             output logic [31:0] read_data, output bit error, output bit completed,
+                             input bit immediate = 0);
+    step_t item;
+    reply_t reply;
+    item = make_step(STEP_ACCESS);
+    item.write = write;
+    item.address = address;
+    item.data = data;
+    item.immediate = immediate;
+    run_step(LANE_MGMT, item, "", reply);
+    read_data = reply.data;
+    error = reply.error;
+    completed = reply.completed;
+  endtask
+
   task automatic reg_read(input logic [15:0] address, output logic [31:0] data);
     bit error;
     bit completed;
@@ -594,43 +769,17 @@ module fdb_tb;
     return REG_PIPE_COUNT + 16'(4 * p + k);
   endfunction
 
-  // A command returns its STATUS result, or -1 when its access failed.
   task automatic control(input int operation, input key_t key, input entry_t entry, output int result,
                          input bit load_key = 1);
-    logic [31:0] data;
-    bit error;
-    bit completed;
-    int command;
-    entry_t effect;
-    result = -1;
-    if (load_key) begin
-      reg_write(REG_KEY_LOW, key[31:0]);
-      reg_write(REG_KEY_HIGH, {6'd0, key[57:48], key[47:32]});
-      if (operation == COMMAND_INSERT) reg_write(REG_ENTRY, {15'd0, entry.is_static, 7'd0, entry.dest});
-    end
-    command = ++command_count;
-    effect = operation == COMMAND_INSERT ? entry_t'{present: 1'b1, dest: entry.dest, is_static: entry.is_static}
-                                          : ABSENT;
-    hold_cycle = cycle;
-    push_event(cycle, EVENT_COMMAND, key, effect, command);
-    mgmt_access(1'b1, REG_COMMAND, 32'(operation), data, error, completed);
-    if (!completed) begin
-      hold_cycle = MAX_CYCLE;
-      return;
-    end
-    if (!error) begin
-      int acknowledged;
-      acknowledged = ack_cycle;
-      reg_read(REG_STATUS, data);
-      result = int'(data[3:2]);
-      if (data[1] !== 1'b0) fail("STATUS shows a command busy after its acknowledge");
-      if (result == RESULT_DONE) push_event(acknowledged + 1, EVENT_COMMIT, key, effect, command);
-      else if (result == RESULT_FULL) push_event(acknowledged + 1, EVENT_CANCEL, key, effect, command);
-      else push_event(acknowledged + 1, EVENT_TOLERANT, key, effect, command);
-    end else begin
-      push_event(ack_cycle + 1, EVENT_CANCEL, key, effect, command);
-    end
-    hold_cycle = MAX_CYCLE;
+    step_t item;
+    reply_t reply;
+    item = make_step(STEP_COMMAND);
+    item.operation = operation;
+    item.key = key;
+    item.entry = entry;
+    item.load_key = load_key;
+    run_step(LANE_MGMT, item, "", reply);
+    result = reply.value;
   endtask
 
   task automatic control_expect(input int operation, input key_t key, input entry_t entry, input int expected,
@@ -651,32 +800,23 @@ module fdb_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  function automatic bit lookups_busy();
+    for (int p = 0; p < 4; p++) if (waiting[p].size() > 0 || in_flight[p].size() > 0) return 1;
+    return 0;
+  endfunction
+
   task automatic wait_idle();
-    int waited;
-    waited = 0;
-    forever begin
-      bit busy;
-      busy = 0;
-      for (int p = 0; p < 4; p++) if (waiting[p].size() > 0 || in_flight[p].size() > 0) busy = 1;
-      if (!busy) break;
-      @(posedge clk);
-      if (++waited > 20000) begin
-        fail("lookups still waiting after 20000 cycles");
-        break;
-      end
-    end
+    int start;
+    start = cycle;
+    while (lookups_busy() && cycle - start <= 20000) @(posedge clk);
+    if (lookups_busy()) fail("lookups still waiting after 20000 cycles");
   endtask
 
   task automatic wait_tag(input int tag);
-    int waited;
-    waited = 0;
-    while (!result_of.exists(tag)) begin
-      @(posedge clk);
-      if (++waited > 5000) begin
-        fail($sformatf("no result for lookup tag %0d", tag));
-        return;
-      end
-    end
+    int start;
+    start = cycle;
+    while (!result_of.exists(tag) && cycle - start <= 5000) @(posedge clk);
+    if (!result_of.exists(tag)) fail($sformatf("no result for lookup tag %0d", tag));
   endtask
 
   function automatic int submit(int p, key_t key, bit source, logic [8:0] port);
@@ -694,33 +834,125 @@ module fdb_tb;
     item = result_of[tag];
   endtask
 
-  // The four lookups leave together from empty queues and share lkp_ready,
-  // so they are accepted in one cycle.
-  task automatic probe_all(input key_t key, output outcome_t items [4]);
-    int tags [4];
-    wait_idle();
-    @(posedge clk);
-    for (int p = 0; p < 4; p++) tags[p] = submit(p, key, 1'b0, 9'd0);
-    for (int p = 0; p < 4; p++) begin
-      wait_tag(tags[p]);
-      items[p] = result_of[tags[p]];
-    end
-    for (int p = 1; p < 4; p++)
-      if (items[p].cycle != items[0].cycle) fail("probes of one key not accepted in one cycle");
-  endtask
-
   function automatic entry_t seen_entry(outcome_t item);
     if (!item.hit) return ABSENT;
     return '{present: 1'b1, dest: item.dest, is_static: item.is_static};
   endfunction
 
-  task automatic expect_all(input key_t key, input entry_t expected, input string what);
-    outcome_t items [4];
-    probe_all(key, items);
+  // The four lookups leave together from empty queues and share lkp_ready,
+  // so they are accepted in one cycle.
+  task automatic probe_four(input key_t key);
+    int tags [4];
+    int start;
+    bit all;
+    wait_idle();
+    @(posedge clk);
+    for (int p = 0; p < 4; p++) tags[p] = submit(p, key, 1'b0, 9'd0);
+    start = cycle;
+    all = 0;
+    while (!all && cycle - start <= 5000) begin
+      @(posedge clk);
+      all = 1;
+      for (int p = 0; p < 4; p++) if (!result_of.exists(tags[p])) all = 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (!result_of.exists(tags[p])) abort($sformatf("no result for the probe of %s in pipe %0d", key_text(key), p));
+      probe_items[p] = result_of[tags[p]];
+    end
+    for (int p = 1; p < 4; p++)
+      if (probe_items[p].cycle != probe_items[0].cycle) fail("probes of one key not accepted in one cycle");
+  endtask
+
+  // Probes until every pipe reads the entry; returns the cycles taken.
+  task automatic seen_sequence(input step_t item, input string what, output int taken);
+    int start;
+    bit all;
+    start = cycle;
+    forever begin
+      probe_four(item.key);
+      all = 1;
+      for (int p = 0; p < 4; p++) if (seen_entry(probe_items[p]) != item.entry) all = 0;
+      taken = cycle - start;
+      if (all) break;
+      if (taken > item.limit) begin
+        fail($sformatf("%s: %s not %s in every pipe within %0d cycles", what, key_text(item.key),
+                       entry_text(item.entry), item.limit));
+        break;
+      end
+    end
+  endtask
+
+  // Probes one key in all four pipes in every accepted cycle and returns
+  // the cycle in which the entry landed, or -1. A write landing in cycle w
+  // is seen from the lookups presented in w-2 on.
+  task automatic landing_sequence(input step_t item, input string what, output int landed);
+    int first [4];
+    probe_key = item.key;
+    probe_log.delete();
+    fill_mode = FILL_PROBE;
+    wait_cycles(item.limit);
+    fill_mode = FILL_IDLE;
+    wait_idle();
+    for (int p = 0; p < 4; p++) first[p] = -1;
+    foreach (probe_log[i]) begin
+      outcome_t seen;
+      seen = probe_log[i];
+      if (seen_entry(seen) == item.entry) begin
+        if (first[seen.pipe] < 0) first[seen.pipe] = seen.cycle;
+      end else if (first[seen.pipe] >= 0) begin
+        fail($sformatf("%s: pipe %0d read %s again in cycle %0d after reading %s in cycle %0d", what, seen.pipe,
+                       entry_text(seen_entry(seen)), seen.cycle, entry_text(item.entry), first[seen.pipe]));
+      end
+    end
+    for (int p = 1; p < 4; p++)
+      if (first[p] != first[0])
+        fail($sformatf("%s: the write landed for pipe 0 at lookup cycle %0d and for pipe %0d at %0d", what, first[0],
+                       p, first[p]));
+    landed = first[0] < 0 ? -1 : first[0] + 2;
+  endtask
+
+  initial begin : lookup_lane
+    forever begin
+      step_t item;
+      reply_t reply;
+      string what;
+      int id;
+      while (lane_steps[LANE_LOOKUP].size() == 0) @(step_issued);
+      item = lane_steps[LANE_LOOKUP].pop_front();
+      what = lane_what[LANE_LOOKUP].pop_front();
+      reply.value = 0;
+      case (item.kind)
+        STEP_SEEN: seen_sequence(item, what, reply.value);
+        STEP_LANDING: landing_sequence(item, what, reply.value);
+        default: probe_four(item.key);
+      endcase
+      id = lane_finished[LANE_LOOKUP] + 1;
+      lookup_reply[id] = reply;
+      lane_finished[LANE_LOOKUP] = id;
+      -> step_done;
+    end
+  end
+
+  task automatic probe_all(input key_t key, output outcome_t items [4]);
+    step_t item;
+    reply_t reply;
+    item = make_step(STEP_PROBE);
+    item.key = key;
+    run_step(LANE_LOOKUP, item, "", reply);
+    items = probe_items;
+  endtask
+
+  function automatic void check_all(outcome_t items [4], key_t key, entry_t expected, string what);
     for (int p = 0; p < 4; p++)
       if (seen_entry(items[p]) != expected || items[p].error)
         fail($sformatf("%s: pipe %0d reads %s%s for %s, expected %s", what, p, entry_text(seen_entry(items[p])),
                        pick(items[p].error, " with error", ""), key_text(key), entry_text(expected)));
+  endfunction
+
+  task automatic expect_all(input key_t key, input entry_t expected, input string what);
+    outcome_t items [4];
+    probe_all(key, items);
+    check_all(items, key, expected, what);
   endtask
 
   // Returns the common entry; fails when the copies differ or show an error.
@@ -734,25 +966,28 @@ module fdb_tb;
                        entry_text(common), p, entry_text(seen_entry(items[p])), pick(items[p].error, " with error", "")));
   endtask
 
-  // Probes until every pipe reads the entry; returns the cycles taken.
   task automatic wait_seen(input key_t key, input entry_t expected, input int limit, input string what,
                            output int taken);
-    outcome_t items [4];
-    int start;
-    bit all;
-    start = cycle;
-    forever begin
-      probe_all(key, items);
-      all = 1;
-      for (int p = 0; p < 4; p++) if (seen_entry(items[p]) != expected) all = 0;
-      taken = cycle - start;
-      if (all) break;
-      if (taken > limit) begin
-        fail($sformatf("%s: %s not %s in every pipe within %0d cycles", what, key_text(key), entry_text(expected),
-                       limit));
-        break;
-      end
-    end
+    step_t item;
+    reply_t reply;
+    item = make_step(STEP_SEEN);
+    item.key = key;
+    item.entry = expected;
+    item.limit = limit;
+    run_step(LANE_LOOKUP, item, what, reply);
+    taken = reply.value;
+  endtask
+
+  task automatic probe_landing(input key_t key, input entry_t expected, input int span, input string what,
+                               output int landed);
+    step_t item;
+    reply_t reply;
+    item = make_step(STEP_LANDING);
+    item.key = key;
+    item.entry = expected;
+    item.limit = span;
+    run_step(LANE_LOOKUP, item, what, reply);
+    landed = reply.value;
   endtask
 
   task automatic learn_key(input key_t key, input int p, input logic [8:0] port, input string what);
@@ -763,47 +998,21 @@ module fdb_tb;
   endtask
 
   // KEYS
-  int bucket_users [4][256];
+  key_source keys_made;
 
   function automatic void mark_buckets(key_t key);
-    for (int s = 0; s < 4; s++) bucket_users[s][bucket_of(key, s)]++;
+    keys_made.mark(key);
   endfunction
 
   // A new key whose four buckets no earlier key of this run touches.
   function automatic key_t fresh_key();
-    key_t key;
-    for (int tries = 0; tries < 100000; tries++) begin
-      bit clean;
-      key = rng.key();
-      clean = !model.records.exists(key);
-      for (int s = 0; s < 4; s++) if (bucket_users[s][bucket_of(key, s)] != 0) clean = 0;
-      if (clean) break;
-    end
-    mark_buckets(key);
-    void'(model.record(key));
-    return key;
+    return keys_made.fresh();
   endfunction
 
   // A new key that shares the base key's buckets in the chosen sub-tables
   // and touches no used bucket in the others.
   function automatic key_t related_key(key_t base, logic [3:0] tables);
-    key_t basis [$];
-    key_t key;
-    null_basis(tables, basis);
-    for (int tries = 0; tries < 100000; tries++) begin
-      bit clean;
-      key = base;
-      foreach (basis[i]) if (rng.below(2) == 1) key ^= basis[i];
-      clean = key != base && !model.records.exists(key);
-      for (int s = 0; s < 4; s++)
-        if (!tables[s] && bucket_users[s][bucket_of(key, s)] != 0) clean = 0;
-      if (clean) break;
-    end
-    for (int s = 0; s < 4; s++)
-      if (bucket_of(key, s) != bucket_of(base, s) && tables[s]) $display("ERROR related key does not share buckets");
-    mark_buckets(key);
-    void'(model.record(key));
-    return key;
+    return keys_made.related(base, tables);
   endfunction
 
   function automatic entry_t learned(logic [8:0] port);
@@ -870,6 +1079,7 @@ module fdb_tb;
     void'($value$plusargs("seed=%d", seed));
     rng = new(64'(seed) * 64'h1000_0001 + 64'(test_name.len()));
     model = new();
+    keys_made = new(rng, model);
 
     $display("test %s seed %0d period %.3f ns", test_name, seed, period_ns);
     start_up();
@@ -881,12 +1091,14 @@ module fdb_tb;
       "capacity": test_capacity();
       "errors": test_errors();
       "resets": test_resets();
+      "model_cases": test_model_cases();
+      "mix": test_mix();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_checks();
     $display("FIGURE cycles %0d", cycle);
-    $display("cycles %0d, errors %0d", cycle, errors);
-    if (errors == 0) $display("BENCH PASS");
+    $display("cycles %0d, errors %0d", cycle, report.errors);
+    if (report.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish(0);
   end

@@ -41,65 +41,77 @@ package fdb_tb_pkg;
   localparam int COUNT_LEARN_DROPPED = 3;
 
   // H3 HASH
-  function automatic logic [57:0] hash_mask(int table_index, int bit_index);
-    case (table_index)
-      0: return HASH0_MASK[bit_index];
-      1: return HASH1_MASK[bit_index];
-      2: return HASH2_MASK[bit_index];
-      default: return HASH3_MASK[bit_index];
-    endcase
-  endfunction
+  // The simulator copies a package function into every caller, so the
+  // long loops live in a class, whose methods it builds once.
+  class hash_util;
+    static function logic [57:0] hash_mask(int table_index, int bit_index);
+      case (table_index)
+        0: return HASH0_MASK[bit_index];
+        1: return HASH1_MASK[bit_index];
+        2: return HASH2_MASK[bit_index];
+        default: return HASH3_MASK[bit_index];
+      endcase
+    endfunction
+
+    static function logic [7:0] bucket_of(key_t key, int table_index);
+      logic [7:0] index;
+      for (int b = 0; b < 8; b++) index[b] = ^(key & hash_mask(table_index, b));
+      return index;
+    endfunction
+
+    // Basis of the keys that hash to zero in every chosen sub-table. A key
+    // XORed with any combination of it keeps its buckets in those sub-tables.
+    static function void null_basis(input logic [3:0] tables, ref key_t basis[$]);
+      key_t rows[$];
+      int pivots[$];
+      int rank;
+      basis.delete();
+      for (int s = 0; s < 4; s++)
+        if (tables[s])
+          for (int b = 0; b < 8; b++) rows.push_back(hash_mask(s, b));
+
+      // row echelon form
+      rank = 0;
+      for (int column = 0; column < 58 && rank < rows.size(); column++) begin
+        int found;
+        found = -1;
+        for (int i = rank; i < rows.size(); i++)
+          if (found < 0 && rows[i][column]) found = i;
+        if (found < 0) continue;
+        begin
+          key_t swap;
+          swap = rows[found];
+          rows[found] = rows[rank];
+          rows[rank] = swap;
+        end
+        for (int i = 0; i < rows.size(); i++)
+          if (i != rank && rows[i][column]) rows[i] ^= rows[rank];
+        pivots.push_back(column);
+        rank++;
+      end
+
+      // one vector per free column
+      for (int column = 0; column < 58; column++) begin
+        bit is_pivot;
+        key_t vector;
+        is_pivot = 0;
+        foreach (pivots[k]) if (pivots[k] == column) is_pivot = 1;
+        if (is_pivot) continue;
+        vector = '0;
+        vector[column] = 1'b1;
+        for (int k = 0; k < rank; k++)
+          if (rows[k][column]) vector[pivots[k]] = 1'b1;
+        basis.push_back(vector);
+      end
+    endfunction
+  endclass
 
   function automatic logic [7:0] bucket_of(key_t key, int table_index);
-    logic [7:0] index;
-    for (int b = 0; b < 8; b++) index[b] = ^(key & hash_mask(table_index, b));
-    return index;
+    return hash_util::bucket_of(key, table_index);
   endfunction
 
-  // Basis of the keys that hash to zero in every chosen sub-table. A key
-  // XORed with any combination of it keeps its buckets in those sub-tables.
   function automatic void null_basis(input logic [3:0] tables, ref key_t basis[$]);
-    key_t rows[$];
-    int pivots[$];
-    int rank;
-    basis.delete();
-    for (int s = 0; s < 4; s++)
-      if (tables[s])
-        for (int b = 0; b < 8; b++) rows.push_back(hash_mask(s, b));
-
-    // row echelon form
-    rank = 0;
-    for (int column = 0; column < 58 && rank < rows.size(); column++) begin
-      int found;
-      found = -1;
-      for (int i = rank; i < rows.size(); i++)
-        if (found < 0 && rows[i][column]) found = i;
-      if (found < 0) continue;
-      begin
-        key_t swap;
-        swap = rows[found];
-        rows[found] = rows[rank];
-        rows[rank] = swap;
-      end
-      for (int i = 0; i < rows.size(); i++)
-        if (i != rank && rows[i][column]) rows[i] ^= rows[rank];
-      pivots.push_back(column);
-      rank++;
-    end
-
-    // one vector per free column
-    for (int column = 0; column < 58; column++) begin
-      bit is_pivot;
-      key_t vector;
-      is_pivot = 0;
-      foreach (pivots[k]) if (pivots[k] == column) is_pivot = 1;
-      if (is_pivot) continue;
-      vector = '0;
-      vector[column] = 1'b1;
-      for (int k = 0; k < rank; k++)
-        if (rows[k][column]) vector[pivots[k]] = 1'b1;
-      basis.push_back(vector);
-    end
+    hash_util::null_basis(tables, basis);
   endfunction
 
   // RANDOM NUMBERS
@@ -137,20 +149,34 @@ package fdb_tb_pkg;
     endfunction
   endclass
 
+  class text_util;
+    static function string entry_text(entry_t entry);
+      if (!entry.present) return "absent";
+      if (entry.is_static) return $sformatf("dest %0d static", entry.dest);
+      return $sformatf("dest %0d", entry.dest);
+    endfunction
+
+    // Strings of unequal length through ?: come out padded in some simulators.
+    static function string pick(bit condition, string when_true, string when_false);
+      if (condition) return when_true;
+      return when_false;
+    endfunction
+
+    static function string key_text(key_t key);
+      return $sformatf("%03x:%012x", key[57:48], key[47:0]);
+    endfunction
+  endclass
+
   function automatic string entry_text(entry_t entry);
-    if (!entry.present) return "absent";
-    if (entry.is_static) return $sformatf("dest %0d static", entry.dest);
-    return $sformatf("dest %0d", entry.dest);
+    return text_util::entry_text(entry);
   endfunction
 
-  // Strings of unequal length through ?: come out padded in some simulators.
   function automatic string pick(bit condition, string when_true, string when_false);
-    if (condition) return when_true;
-    return when_false;
+    return text_util::pick(condition, when_true, when_false);
   endfunction
 
   function automatic string key_text(key_t key);
-    return $sformatf("%03x:%012x", key[57:48], key[47:0]);
+    return text_util::key_text(key);
   endfunction
 
   // REFERENCE MODEL
@@ -307,6 +333,73 @@ package fdb_tb_pkg;
       end
       if (learn) add_learn(key, port, cycle);
       return "";
+    endfunction
+  endclass
+
+  // KEYS
+  // Fresh keys touch no bucket of an earlier key, and related keys share
+  // chosen buckets with a base key.
+  class key_source;
+    int           bucket_users [4][256];
+    random_source rng;
+    fdb_model     model;
+
+    function new(random_source rng, fdb_model model);
+      this.rng = rng;
+      this.model = model;
+      foreach (bucket_users[s, b]) bucket_users[s][b] = 0;
+    endfunction
+
+    function void mark(key_t key);
+      for (int s = 0; s < 4; s++) bucket_users[s][bucket_of(key, s)]++;
+    endfunction
+
+    function bit touches_used(key_t key, logic [3:0] tables);
+      for (int s = 0; s < 4; s++)
+        if (tables[s] && bucket_users[s][bucket_of(key, s)] != 0) return 1;
+      return 0;
+    endfunction
+
+    function key_t fresh();
+      key_t key;
+      for (int tries = 0; tries < 100000; tries++) begin
+        key = rng.key();
+        if (!model.records.exists(key) && !touches_used(key, 4'hf)) break;
+      end
+      mark(key);
+      void'(model.record(key));
+      return key;
+    endfunction
+
+    function key_t related(key_t base, logic [3:0] tables);
+      key_t basis [$];
+      key_t key;
+      null_basis(tables, basis);
+      for (int tries = 0; tries < 100000; tries++) begin
+        key = base;
+        foreach (basis[i]) if (rng.below(2) == 1) key ^= basis[i];
+        if (key != base && !model.records.exists(key) && !touches_used(key, ~tables)) break;
+      end
+      for (int s = 0; s < 4; s++)
+        if (bucket_of(key, s) != bucket_of(base, s) && tables[s]) $display("ERROR related key does not share buckets");
+      mark(key);
+      void'(model.record(key));
+      return key;
+    endfunction
+  endclass
+
+  // ERROR REPORT
+  class bench_report;
+    int errors = 0;
+
+    function void fail(string message, int cycle);
+      errors++;
+      if (errors <= 40) $display("ERROR cycle %0d: %s", cycle, message);
+      if (errors == 40) begin
+        $display("ERROR run stopped after 40 errors");
+        $display("BENCH FAIL");
+        $finish(0);
+      end
     endfunction
   endclass
 

@@ -180,37 +180,6 @@
     $display("FIGURE lookup_latency_spread_cycles %0d", latency_max - latency_min);
   endtask
 
-  // LANDING OF A WRITE
-  // Probes one key in all four pipes in every accepted cycle and returns
-  // the cycle in which the entry landed, or -1. A write landing in cycle w
-  // is seen from the lookups presented in w-2 on.
-  task automatic probe_landing(input key_t key, input entry_t expected, input int span, input string what,
-                               output int landed);
-    int first [4];
-    probe_key = key;
-    probe_log.delete();
-    fill_mode = FILL_PROBE;
-    wait_cycles(span);
-    fill_mode = FILL_IDLE;
-    wait_idle();
-    for (int p = 0; p < 4; p++) first[p] = -1;
-    foreach (probe_log[i]) begin
-      outcome_t item;
-      item = probe_log[i];
-      if (seen_entry(item) == expected) begin
-        if (first[item.pipe] < 0) first[item.pipe] = item.cycle;
-      end else if (first[item.pipe] >= 0) begin
-        fail($sformatf("%s: pipe %0d read %s again in cycle %0d after reading %s in cycle %0d", what, item.pipe,
-                       entry_text(seen_entry(item)), item.cycle, entry_text(expected), first[item.pipe]));
-      end
-    end
-    for (int p = 1; p < 4; p++)
-      if (first[p] != first[0])
-        fail($sformatf("%s: the write landed for pipe 0 at lookup cycle %0d and for pipe %0d at %0d", what, first[0],
-                       p, first[p]));
-    landed = first[0] < 0 ? -1 : first[0] + 2;
-  endtask
-
   // LEARN LATENCY
   task automatic test_learn_latency();
     int phases [6] = '{1, 2, 3, 4, 6, 7};
@@ -340,6 +309,29 @@
     reg_expect(REG_LEARN_COUNT, '1, 2, "LEARN_COUNT after two pipes learn one key");
     reg_expect(REG_DUPLICATE_COUNT, '1, 1, "DUPLICATE_COUNT after two pipes learn one key");
 
+    // two pipes learn one key from different ports
+    begin
+      key_t contested;
+      entry_t common;
+      int winner;
+      contested = fresh_key();
+      @(posedge clk);
+      void'(submit(1, contested, 1'b1, 9'd310));
+      void'(submit(2, contested, 1'b1, 9'd311));
+      wait_idle();
+      wait_cycles(200);
+      expect_equal(contested, "two ports learn one key", common);
+      if (common != learned(9'd310) && common != learned(9'd311))
+        fail($sformatf("two ports learn one key: reads %s", entry_text(common)));
+      reg_expect(REG_LEARN_COUNT, '1, 3, "LEARN_COUNT after two ports learn one key");
+      reg_expect(REG_DUPLICATE_COUNT, '1, 2, "DUPLICATE_COUNT after two ports learn one key");
+      winner = common.dest == 9'd310 ? 1 : 2;
+      lookup(3 - winner, contested, 1'b1, common.dest == 9'd310 ? 9'd311 : 9'd310, item);
+      if (!item.move) fail("two ports learn one key: the other port's next source lookup is no move");
+      wait_seen(contested, learned(common.dest == 9'd310 ? 9'd311 : 9'd310), 200, "move after a contested learn", count);
+      reg_expect(REG_LEARN_COUNT, '1, 4, "LEARN_COUNT after the move");
+    end
+
     // key fields reach the table whole
     expect_all(first_key ^ 58'h1 << 48, ABSENT, "other FID");
     expect_all(first_key ^ 58'h1 << 47, ABSENT, "other MAC");
@@ -363,6 +355,8 @@
     reg_expect(REG_DELETE_COUNT, '1, 1, "DELETE_COUNT after a delete");
     control_expect(COMMAND_DELETE, fixed_key, ABSENT, RESULT_DONE, "delete of an absent key");
     learn_key(fixed_key, 2, 9'd61, "learn after delete");
+    reg_expect(REG_LEARN_COUNT, '1, 5, "LEARN_COUNT counts learns and moves, no control insert");
+    reg_expect(REG_DELETE_COUNT, '1, 2, "DELETE_COUNT counts every control delete");
 
     // single-bit error planted in one pipe
     corrected_key = fresh_key();
@@ -941,6 +935,7 @@
   endtask
 
   task automatic test_resets();
+    int clear_dropped [4];
     key_t learned_key;
     key_t first_fixed;
     key_t cut_key;
@@ -999,6 +994,8 @@
     repeat (2) @(negedge clk_mgmt);
     rst_mgmt_n = 1'b1;
     repeat (6) @(negedge clk_mgmt);
+    reg_expect(REG_KEY_HIGH, 32'h03ff_ffff, {6'd0, after_key[57:48], after_key[47:32]}, "KEY_HIGH kept by the management reset");
+    reg_expect(REG_ENTRY, 32'h0001_01ff, 32'h0001_0021, "ENTRY kept by the management reset");
     reg_expect(REG_ID, '1, ID_VALUE, "ID after a management reset");
     reg_expect(REG_STATUS, 32'hf, 32'h1, "STATUS after a management reset");
 
@@ -1044,6 +1041,10 @@
     for (int r = 0; r < 4; r++) reg_expect(REG_LEARN_COUNT + 16'(r), '1, 0, "spine counter after the core reset");
 
     // core reset in mid-traffic, lookups from the first cycle after it
+    reg_write(REG_KEY_LOW, 32'h1234_5678);
+    reg_write(REG_KEY_HIGH, 32'h0155_0101);
+    reg_write(REG_ENTRY, 32'h0001_0077);
+    reg_write(REG_INJECT, 32'h0000_0132);
     fill_mode = FILL_WORKLOAD;
     wait_cycles(1500);
     #(period_ns * 0.3);
@@ -1052,8 +1053,22 @@
     fill_mode = FILL_ALWAYS;
     @(negedge clk);
     rst_n = 1'b1;
+    for (int p = 0; p < 4; p++) clear_dropped[p] = unready_presented[p];
     wait_core_up();
     fill_mode = FILL_WORKLOAD;
+    @(negedge clk);
+    for (int p = 0; p < 4; p++) clear_dropped[p] = unready_presented[p] - clear_dropped[p];
+    for (int p = 0; p < 4; p++) begin
+      int dropped;
+      count_read(pipe_count_address(p, COUNT_LOOKUP_DROPPED), dropped);
+      if (dropped > clear_dropped[p] || dropped < clear_dropped[p] - 4)
+        fail($sformatf("pipe %0d counted %0d lookups dropped in the table clear, %0d presented without lkp_ready",
+                       p, dropped, clear_dropped[p]));
+    end
+    reg_expect(REG_KEY_LOW, '1, 0, "KEY_LOW after the core reset");
+    reg_expect(REG_KEY_HIGH, '1, 0, "KEY_HIGH after the core reset");
+    reg_expect(REG_ENTRY, '1, 0, "ENTRY after the core reset");
+    reg_expect(REG_INJECT, '1, 0, "INJECT after the core reset");
     wait_cycles(1500);
 
     // management reset in mid-traffic, with no access open
@@ -1068,4 +1083,408 @@
     wait_idle();
     check_stations("after the resets");
     wait_seen(core_after_key, ABSENT, 10, "cleared by the second core reset", taken);
+  endtask
+
+  // PROTOCOL MODEL CASES
+  // Each case of the learn protocol models, planted through INJECT. A
+  // lookup or a command is started at an offset from the COMMAND request,
+  // and the offsets of one case are swept in a loop.
+  task automatic wait_command_clk();
+    while (!(mgmt_req === 1'b1 && mgmt_addr == REG_COMMAND)) @(posedge clk);
+  endtask
+
+  // Plants a double-bit key word in pipe p by rewriting a placed key.
+  task automatic plant(input int p, input key_t key, input entry_t entry, input string what);
+    arm_inject(2, p);
+    control_expect(COMMAND_INSERT, key, entry, RESULT_DONE, what);
+  endtask
+
+  // A command whose registers are loaded, and a lookup started offset
+  // cycles after its COMMAND request.
+  task automatic command_beside_lookup(input int operation, input key_t key, input entry_t entry, input int p,
+                                       input key_t lookup_key, input logic [8:0] port, input int offset,
+                                       output int result);
+    load_key(key, entry);
+    fork
+      control(operation, key, entry, result, 1'b0);
+      begin
+        wait_command_clk();
+        wait_cycles(offset);
+        void'(submit(p, lookup_key, 1'b1, port));
+      end
+    join
+    wait_idle();
+  endtask
+
+  task automatic delete_count_rose(input int first_count, input int least, input string what);
+    int after;
+    count_read(REG_DELETE_COUNT, after);
+    if (after - first_count < least)
+      fail($sformatf("%s: DELETE_COUNT rose by %0d, expected at least %0d", what, after - first_count, least));
+  endtask
+
+  // A static insert beside a learn that pipe 1 fails: the command may end
+  // as done only once the learn's recovery deletes have landed.
+  task automatic model_static_after_learn_recovery(input int offset);
+    key_t key;
+    key_t helper;
+    key_t planter;
+    key_t keys [$];
+    entry_t states [$];
+    int deletes;
+    int result;
+    string what;
+    what = $sformatf("model case static after learn recovery, offset %0d", offset);
+    key = fresh_key();
+    planter = related_key(key, 4'b0010);
+    helper = related_key(planter, 4'b0001);
+    keys = '{key};
+    control_expect(COMMAND_INSERT, helper, learned(9'd3), RESULT_DONE, what);
+    control_expect(COMMAND_INSERT, planter, learned(9'd4), RESULT_DONE, what);
+    plant(1, planter, learned(9'd4), what);
+    count_read(REG_DELETE_COUNT, deletes);
+    command_beside_lookup(COMMAND_INSERT, key, fixed(9'd90), 0, key, 9'd91, offset, result);
+    if (result != RESULT_DONE) fail($sformatf("%s: insert ended with result %0d", what, result));
+    settle_equal(keys, what, states);
+    expect_one_of(states[0], fixed(9'd90), fixed(9'd90), key, what);
+    delete_count_rose(deletes, 1, what);
+    $display("%s: done", what);
+  endtask
+
+  // Pipe 1 reads a bad bucket in every slot around a static insert into it.
+  task automatic model_repeated_bucket_delete(input int offset);
+    key_t key;
+    key_t planter;
+    int deletes;
+    int result;
+    string what;
+    what = $sformatf("model case repeated bucket delete, offset %0d", offset);
+    key = fresh_key();
+    planter = related_key(key, 4'b0001);
+    control_expect(COMMAND_INSERT, planter, learned(9'd5), RESULT_DONE, what);
+    plant(1, planter, learned(9'd5), what);
+    count_read(REG_DELETE_COUNT, deletes);
+    load_key(key, fixed(9'd92));
+    fork
+      control(COMMAND_INSERT, key, fixed(9'd92), result, 1'b0);
+      begin
+        wait_command_clk();
+        wait_cycles(offset);
+        for (int i = 0; i < 200; i++) begin
+          @(posedge clk);
+          if (waiting[1].size() < 2) void'(submit(1, key, 1'b0, 9'd0));
+        end
+      end
+    join
+    if (result != RESULT_DONE) fail($sformatf("%s: insert ended with result %0d", what, result));
+    wait_idle();
+    wait_cycles(600);
+    expect_all(key, fixed(9'd92), what);
+    wait_cycles(600);
+    expect_all(key, fixed(9'd92), what);
+    delete_count_rose(deletes, 1, what);
+    $display("%s: done", what);
+  endtask
+
+  // A learn of pipe 1 taken by the spine while pipe 1 raises a recovery
+  // delete must not keep the control port waiting.
+  task automatic model_held_learn(input int offset);
+    key_t key;
+    key_t planter;
+    key_t other;
+    outcome_t item;
+    int taken;
+    int result;
+    string what;
+    what = $sformatf("model case held learn, offset %0d", offset);
+    key = fresh_key();
+    planter = fresh_key();
+    other = fresh_key();
+    control_expect(COMMAND_INSERT, planter, learned(9'd6), RESULT_DONE, what);
+    plant(1, planter, learned(9'd6), what);
+    load_key(other, fixed(9'd93));
+    fork
+      control(COMMAND_INSERT, other, fixed(9'd93), result, 1'b0);
+      begin
+        void'(submit(1, key, 1'b1, 9'd94));
+        wait_cycles(offset);
+        void'(submit(1, planter, 1'b0, 9'd0));
+      end
+    join
+    if (result != RESULT_DONE) fail($sformatf("%s: command ended with result %0d", what, result));
+    wait_idle();
+    wait_cycles(400);
+    expect_all(other, fixed(9'd93), what);
+    lookup(1, key, 1'b1, 9'd94, item);
+    wait_seen(key, learned(9'd94), 400, what, taken);
+    $display("%s: done", what);
+  endtask
+
+  // A learn granted while pipe 1 fails a control insert of a key that
+  // shares its buckets; afterwards every copy must place keys alike.
+  task automatic model_copies_diverge(input int offset);
+    key_t first;
+    key_t second;
+    key_t fillers [4];
+    key_t extra [$];
+    key_t keys [$];
+    entry_t states [$];
+    int dropped_first [4];
+    int dropped_last [4];
+    int full_first;
+    int full_last;
+    int present;
+    int result;
+    string what;
+    what = $sformatf("model case copies diverge, offset %0d", offset);
+    first = fresh_key();
+    second = related_key(first, 4'hf);
+    keys = '{first, second};
+    for (int i = 0; i < 4; i++) begin
+      fillers[i] = related_key(first, 4'hf);
+      keys.push_back(fillers[i]);
+      control_expect(COMMAND_INSERT, fillers[i], learned(9'(10 + i)), RESULT_DONE, what);
+    end
+    plant(1, fillers[1], learned(9'd11), what);
+    command_beside_lookup(COMMAND_INSERT, second, fixed(9'd95), 0, first, 9'd96, offset, result);
+    if (result != RESULT_DONE && result != RESULT_FAILED)
+      fail($sformatf("%s: insert ended with result %0d", what, result));
+    settle_equal(keys, what, states);
+
+    // fill the set from pipe 0 until learns drop
+    for (int p = 0; p < 4; p++) count_read(pipe_count_address(p, COUNT_LEARN_DROPPED), dropped_first[p]);
+    count_read(REG_FULL_COUNT, full_first);
+    for (int i = 0; i < 8; i++) begin
+      outcome_t item;
+      extra.push_back(related_key(first, 4'hf));
+      keys.push_back(extra[i]);
+      lookup(0, extra[i], 1'b1, 9'(20 + i), item);
+      wait_cycles(60);
+    end
+    wait_cycles(200);
+    count_present(keys, present);
+    for (int p = 0; p < 4; p++) begin
+      count_read(pipe_count_address(p, COUNT_LEARN_DROPPED), dropped_last[p]);
+      if (dropped_last[p] - dropped_first[p] != dropped_last[0] - dropped_first[0])
+        fail($sformatf("%s: pipe %0d dropped %0d learns, pipe 0 %0d", what, p, dropped_last[p] - dropped_first[p],
+                       dropped_last[0] - dropped_first[0]));
+    end
+    count_read(REG_FULL_COUNT, full_last);
+    if (full_last - full_first != dropped_last[0] - dropped_first[0])
+      fail($sformatf("%s: FULL_COUNT rose by %0d, pipes dropped %0d", what, full_last - full_first,
+                     dropped_last[0] - dropped_first[0]));
+    if (present > 8) fail($sformatf("%s: %0d keys of one bucket set present", what, present));
+    if (full_last == full_first) fail($sformatf("%s: the set never filled", what));
+    $display("%s: %0d keys placed, %0d dropped as full", what, present, full_last - full_first);
+  endtask
+
+  // A move granted right behind a control insert that pipe 1 fails places
+  // no new entry, so no recovery delete may remove it.
+  task automatic model_stale_learn(input int offset);
+    key_t failed_key;
+    key_t planter;
+    key_t moved;
+    key_t fixed_key;
+    outcome_t item;
+    int taken;
+    int result;
+    string what;
+    what = $sformatf("model case write behind a failed insert, offset %0d", offset);
+    failed_key = fresh_key();
+    planter = related_key(failed_key, 4'b0001);
+    fixed_key = fresh_key();
+    moved = fresh_key();
+    control_expect(COMMAND_INSERT, fixed_key, fixed(9'd97), RESULT_DONE, what);
+    learn_key(moved, 0, 9'd30, what);
+    control_expect(COMMAND_INSERT, planter, learned(9'd7), RESULT_DONE, what);
+    plant(1, planter, learned(9'd7), what);
+    command_beside_lookup(COMMAND_INSERT, failed_key, fixed(9'd98), 0, moved, 9'd31, offset, result);
+    if (result != RESULT_DONE) fail($sformatf("%s: insert ended with result %0d", what, result));
+    lookup(2, fixed_key, 1'b1, 9'd32, item);
+    if (item.learn) fail($sformatf("%s: source lookup of a static entry raised a learn", what));
+    wait_cycles(800);
+    expect_all(failed_key, fixed(9'd98), what);
+    expect_all(moved, learned(9'd31), what);
+    expect_all(fixed_key, fixed(9'd97), what);
+    $display("%s: done", what);
+  endtask
+
+  // A learn read before a control insert of a key of the same buckets lands
+  // must not be dropped as full while the buckets have room.
+  task automatic model_full_drop(input int offset);
+    key_t first;
+    key_t second;
+    key_t fillers [4];
+    int full_first;
+    int taken;
+    int result;
+    string what;
+    what = $sformatf("model case full drop beside a control insert, offset %0d", offset);
+    first = fresh_key();
+    second = related_key(first, 4'hf);
+    for (int i = 0; i < 4; i++) begin
+      fillers[i] = related_key(first, 4'hf);
+      control_expect(COMMAND_INSERT, fillers[i], learned(9'(40 + i)), RESULT_DONE, what);
+    end
+    count_read(REG_FULL_COUNT, full_first);
+    command_beside_lookup(COMMAND_INSERT, second, fixed(9'd99), 0, first, 9'd100, offset, result);
+    if (result != RESULT_DONE) fail($sformatf("%s: insert ended with result %0d", what, result));
+    wait_seen(first, learned(9'd100), 300, what, taken);
+    expect_all(second, fixed(9'd99), what);
+    for (int i = 0; i < 4; i++) expect_all(fillers[i], learned(9'(40 + i)), what);
+    reg_expect(REG_FULL_COUNT, '1, 32'(full_first), what);
+    $display("%s: done", what);
+  endtask
+
+  task automatic test_model_cases();
+    int offsets [4] = '{8, 16, 24, 32};
+    errors_allowed = 1;
+    model.tolerant_all = 1;
+    foreach (offsets[i]) begin
+      model_static_after_learn_recovery(offsets[i]);
+      model_repeated_bucket_delete(offsets[i] - 8);
+      model_held_learn(i);
+      model_copies_diverge(offsets[i]);
+      model_stale_learn(offsets[i]);
+      model_full_drop(offsets[i]);
+    end
+  endtask
+
+  // RANDOM MIX
+  // Lookups, moves, control commands and planted errors at random, with
+  // every result checked against the model and the counters held exactly
+  // where the mix fixes them.
+  task automatic test_mix();
+    key_t fixed_keys [$];
+    bit   fixed_present [$];
+    int   planted [4][4];                 // per pipe, per kind
+    int   control_deletes;
+    int   double_plants;
+    int   end_cycle;
+    int   count;
+    int   spine_counts [4];
+    int   dropped_total;
+
+    mix_strict = 1;
+    errors_allowed = 1;
+    foreach (planted[p, k]) planted[p][k] = 0;
+    control_deletes = 0;
+    double_plants = 0;
+    workload_setup(0, 0);
+    for (int i = 0; i < 96; i++) begin
+      station_key.push_back(fresh_key());
+      station_port.push_back(random_port());
+      station_moved.push_back(-100000);
+      station_locked.push_back(1'b0);
+      placed_keys.push_back(station_key[i]);
+    end
+    for (int i = 0; i < 12; i++) begin
+      fixed_keys.push_back(fresh_key());
+      fixed_present.push_back(1'b0);
+    end
+    end_cycle = cycle + 36000;
+    fill_mode = FILL_WORKLOAD;
+
+    fork
+      move_stations(end_cycle, 24);
+      begin
+        // lookups presented while lkp_ready is low
+        while (cycle < end_cycle) begin
+          lookup_t item;
+          wait_cycles(50 + rng.below(100));
+          item = make_lookup(rng.key(), rng.chance(50), random_port(), 0);
+          item.unready = 1'b1;
+          waiting[rng.below(4)].push_back(item);
+        end
+      end
+      while (cycle < end_cycle - 600) begin
+        int action;
+        int i;
+        int result;
+        action = rng.below(10);
+        i = rng.below(fixed_keys.size());
+        if (action < 4) begin
+          control_expect(COMMAND_INSERT, fixed_keys[i], '{present: 1'b1, dest: random_port(), is_static: rng.chance(70)},
+                         RESULT_DONE, "mix insert");
+          fixed_present[i] = 1'b1;
+        end else if (action < 6) begin
+          control_expect(COMMAND_DELETE, fixed_keys[i], ABSENT, RESULT_DONE, "mix delete");
+          control_deletes++;
+          fixed_present[i] = 1'b0;
+        end else if (action < 8) begin
+          int s;
+          s = rng.below(station_key.size());
+          station_locked[s] = 1'b1;
+          control_expect(COMMAND_DELETE, station_key[s], ABSENT, RESULT_DONE, "mix station delete");
+          control_deletes++;
+          station_locked[s] = 1'b0;
+        end else begin
+          key_t victim;
+          int kind;
+          int p;
+          outcome_t item;
+          victim = fresh_key();
+          kind = 1 + rng.below(3);
+          p = rng.below(4);
+          if (kind != 1) begin
+            model.make_tolerant(victim);
+            for (int s = 0; s < 4; s++) spoiled[s][bucket_of(victim, s)] = 1'b1;
+            double_plants++;
+          end
+          control_expect(COMMAND_INSERT, victim, learned(9'd500), RESULT_DONE, "mix victim");
+          arm_inject(kind, p);
+          control_expect(COMMAND_INSERT, victim, learned(9'd501), RESULT_DONE, "mix planted error");
+          planted[p][kind]++;
+          lookup(p, victim, 1'b0, 9'd0, item);
+          if (kind == 1 && seen_entry(item) != learned(9'd501))
+            fail($sformatf("mix: single-bit error in pipe %0d not corrected, read %s", p, entry_text(seen_entry(item))));
+          if (kind != 1 && rng.chance(10)) wait_cycles(2500);
+          wait_cycles(300);
+        end
+        wait_cycles(rng.below(200));
+      end
+    join
+    fill_mode = FILL_IDLE;
+    wait_idle();
+    wait_cycles(1500);
+
+    // counters fixed by the mix
+    for (int p = 0; p < 4; p++) begin
+      int corrected;
+      int uncorrectable;
+      reg_expect(pipe_count_address(p, COUNT_LOOKUP_DROPPED), '1, 32'(unready_presented[p]), "mix lookups dropped");
+      count_read(pipe_count_address(p, COUNT_CORRECTED), corrected);
+      count_read(pipe_count_address(p, COUNT_UNCORRECTABLE), uncorrectable);
+      if ((planted[p][1] > 0) != (corrected > 0))
+        fail($sformatf("mix: pipe %0d corrected %0d words after %0d single-bit errors", p, corrected, planted[p][1]));
+      if ((planted[p][2] + planted[p][3] > 0) != (uncorrectable > 0))
+        fail($sformatf("mix: pipe %0d counted %0d uncorrectable words after %0d double-bit errors", p, uncorrectable,
+                       planted[p][2] + planted[p][3]));
+    end
+    for (int r = 0; r < 4; r++) count_read(REG_LEARN_COUNT + 16'(r), spine_counts[r]);
+    dropped_total = 0;
+    for (int p = 0; p < 4; p++) begin
+      count_read(pipe_count_address(p, COUNT_LEARN_DROPPED), count);
+      dropped_total += count;
+    end
+    $display("mix: %0d learn results, LEARN_COUNT %0d, DELETE_COUNT %0d, DUPLICATE_COUNT %0d, learns dropped %0d",
+             learn_results, spine_counts[0], spine_counts[1], spine_counts[2], dropped_total);
+    $display("mix: %0d control deletes, %0d double-bit errors planted", control_deletes, double_plants);
+    if (spine_counts[0] < station_key.size() || spine_counts[0] + spine_counts[2] > learn_results)
+      fail($sformatf("mix: LEARN_COUNT %0d and DUPLICATE_COUNT %0d against %0d learn results and %0d stations",
+                     spine_counts[0], spine_counts[2], learn_results, station_key.size()));
+    if (spine_counts[1] < control_deletes + double_plants || spine_counts[1] > control_deletes + 3 * double_plants)
+      fail($sformatf("mix: DELETE_COUNT %0d for %0d control deletes and %0d double-bit errors", spine_counts[1],
+                     control_deletes, double_plants));
+    if (spine_counts[3] != 0) fail($sformatf("mix: FULL_COUNT %0d without a full bucket set", spine_counts[3]));
+    reg_expect(REG_STATUS, 32'hf, 32'h1, "STATUS after the mix");
+    reg_expect(REG_INJECT, 32'h100, 32'h0, "INJECT disarmed after the mix");
+
+    foreach (fixed_keys[i]) begin
+      entry_t common;
+      expect_equal(fixed_keys[i], "mix control key", common);
+      if (common.present != fixed_present[i])
+        fail($sformatf("mix: control key %s reads %s", key_text(fixed_keys[i]), entry_text(common)));
+    end
+    check_stations("mix end");
   endtask
