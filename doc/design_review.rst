@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it. A second reading of the plan added the
-cases S1 to S3. Each row gives the failing case, its severity, the fix that
+cases S1 to S3, and the protocol models added M1 to M4. Each row gives the failing case, its severity, the fix that
 went into the plan and the RTL, and the test or run that covers it.
 
 .. list-table::
@@ -22,7 +22,7 @@ went into the plan and the RTL, and the test or run that covers it.
      - high
      - A move carries the sub-table that hit (``lrn_table``), updates in
        place there and counts as no change in occupancy.
-     - bench run ``test=directed`` (move with four full buckets); pipeline
+     - bench run ``test=learning`` (move among four full buckets); pipeline
        model
    * - R2
      - A control insert fills a learn's preferred bucket between the learn's
@@ -31,7 +31,8 @@ went into the plan and the RTL, and the test or run that covers it.
      - The spine's sub-table is a preference. A full preferred bucket falls
        back to the least-loaded of the key's four (leftmost on ties), alike
        in every pipe; only four full buckets drop the learn.
-     - bench run ``test=directed``; pipeline model
+     - bench run ``test=learning`` (control insert fills the preferred bucket
+       at ten offsets); pipeline model
    * - R3
      - An eight-frame duplicate history drops a relearn after a control
        delete, and a static insert right after a learn of the same key.
@@ -40,7 +41,7 @@ went into the plan and the RTL, and the test or run that covers it.
        the same key or a write of that key that lands after its read.
        Control commands, recovery deletes and moves are never dropped as
        duplicates.
-     - bench run ``test=directed`` (learn, delete, relearn; static insert
+     - bench run ``test=learning`` (learn, delete, relearn; static insert
        after a learn)
    * - R4
      - A request older than the history misses a write into its bucket, and
@@ -48,7 +49,8 @@ went into the plan and the RTL, and the test or run that covers it.
      - medium
      - The partition corrects queued occupancies as writes land, and the
        spine adds only the grants still in flight.
-     - bench run ``test=workload`` with all pipes saturated; pipeline model
+     - bench runs ``test=workload`` and ``test=mix`` with all pipes
+       saturated; pipeline model
    * - R5
      - A recovery delete is dropped as a duplicate, or skipped by the pipe
        whose read is unreadable, and one copy keeps a deleted key.
@@ -81,27 +83,29 @@ went into the plan and the RTL, and the test or run that covers it.
      - medium
      - A gated register with a reset value uses enable OR reset as its gate
        enable.
-     - four-state simulation after reset; gate-level runs from random
+     - ``make fourstate``; the sign-off's gate-level runs from random
        starts
    * - R9
      - At 94 x 132 um the key-pair channels and the band do not fit.
      - high
      - Utilisation counts the placeable core; about 99 x 138 um; no
        corrected key words registered; one write bus per pair.
-     - region budget in the plan; partition placement run record
+     - region budget in the plan; run records ``fdb_table-02`` and
+       ``fdb_table-03``
    * - R10
      - A one-cycle check with an eight-entry history is 16 levels deep, and
        the learn path has no spare stage.
      - high
      - Partitions drop their own duplicates; the spine's two stages do
        only peer compares and in-flight correction, then pick and grant.
-     - bench run ``test=learn_latency``; placed timing of the spine
+     - bench run ``test=learn_latency``; spine timing in the top's run
+       records
    * - R11
      - The spine is 22 um wide and its learn path cannot sit beside the
        partitions' spine pins.
      - medium
      - Spine about 48 um wide, learn path at the south end.
-     - top placement run record
+     - run record ``fdb_top-01``
    * - S1
      - A second DELETE_BUCKET, raised by a read just before the first one's
        clear, clears the bucket again after a static control insert was
@@ -125,4 +129,36 @@ went into the plan and the RTL, and the test or run that covers it.
      - high
      - A full queue drops and counts learns and moves; recovery deletes
        have places of their own; ``sts_recovery`` holds control commands.
-     - bench run ``test=overflow``; pipeline model
+     - bench runs ``test=errors`` (failover of 48 stations with a recovery
+       delete) and ``test=capacity`` (queue overflow); pipeline model
+   * - M1
+     - The protocol model: a learn that one pipe cannot apply raises a
+       DELETE_KEY, a control insert of the same key ends "done" in between,
+       and the late DELETE_KEY removes the acknowledged static entry.
+     - high
+     - A command ends only when no recovery is waiting or in flight, and is
+       replayed otherwise.
+     - bench run ``test=model_cases``; message model
+   * - M2
+     - The protocol model: a learn granted while a failed insert leaves one
+       bucket's occupancy different between copies is placed differently
+       in different pipes.
+     - high
+     - Learns and moves are held during recovery; the pipe that failed
+       deletes the key of the next write that placed a new entry.
+     - bench run ``test=model_cases``; message model
+   * - M3
+     - The protocol model: a held learn blocks its own pipe's recovery
+       deletes, since a pipe holds one request in the spine, and nothing is
+       granted again.
+     - high
+     - A held learn is dropped and counted while its own pipe recovers.
+     - bench run ``test=model_cases``; message model
+   * - M4
+     - The protocol model: a control insert in flight is charged to all
+       four buckets, and the spine drops a learn as full beside free
+       places.
+     - medium
+     - The spine never drops a learn as full; each partition decides from
+       its own read.
+     - bench run ``test=model_cases``; pipeline model
