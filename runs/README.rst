@@ -203,3 +203,13 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,937.8
      - fdb_table-06-rtl-fixes.rst
+   * - top-07
+     - fdb_top
+     - GDS on the partition views of 07:35, grid left whole
+     - +52.8
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 2,197.0
+     - fdb_top-03-final.rst

@@ -93,11 +93,13 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set period [get_property [get_clocks clk] period]
 
 # PARTITION CLOCK ARRIVAL
-# The mean of the rising-edge arrival, midway between early and late, over each copy's own registers,
-# as the partition's budgets count it. SRAMs and clock gates are no registers here.
-# The top's own registers are those outside every copy.
+# Early, midway and late means of the rising-edge arrival over each copy's own registers. The budgets
+# count from the midway mean, and a port delay on the register nearest it times with that register's
+# late arrival for setup and its early one for hold, so outside figures use the late and early means.
+# SRAMs and clock gates are no registers here, and the top's own registers are those outside every copy.
 proc mean_arrival {inst} {
-  set total 0.0
+  set early_total 0.0
+  set late_total 0.0
   set count 0
   foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
@@ -108,15 +110,16 @@ proc mean_arrival {inst} {
     if {[string match fakeram* $master] || [string match ICG* $master]} {
       continue
     }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    set total [expr {$total + ($early + $late) / 2.0}]
+    set early_total [expr {$early_total + [get_property $pin arrival_min_rise]}]
+    set late_total [expr {$late_total + [get_property $pin arrival_max_rise]}]
     incr count
   }
   if {$count == 0} {
     fail "no registers of $inst are clocked"
   }
-  return [expr {$total / $count}]
+  set early [expr {$early_total / $count}]
+  set late [expr {$late_total / $count}]
+  return [list $early [expr {($early + $late) / 2.0}] $late]
 }
 
 # PORT GROUPS
@@ -156,7 +159,7 @@ proc pin_value {pin property side} {
 set lines {}
 set failures 0
 foreach inst $instances {
-  set mean [mean_arrival $inst]
+  lassign [mean_arrival $inst] clock_early mean clock_late
   foreach {group direction patterns} $groups {
     set pins {}
     foreach pattern $patterns {
@@ -189,11 +192,11 @@ foreach inst $instances {
       fail "$inst $group is not timed"
     }
     if {$direction eq "in"} {
-      set outside_max [expr {$late - $mean}]
-      set outside_min [expr {$early - $mean}]
+      set outside_max [expr {$late - $clock_late}]
+      set outside_min [expr {$early - $clock_early}]
     } else {
-      set outside_max [expr {$period + $mean - $setup_uncertainty - [worst $required_late min]}]
-      set outside_min [expr {$mean + $hold_uncertainty - [worst $required_early max]}]
+      set outside_max [expr {$period + $clock_early - $setup_uncertainty - [worst $required_late min]}]
+      set outside_min [expr {$clock_late + $hold_uncertainty - [worst $required_early max]}]
     }
     set verdict ok
     if {$setup < 0 || $hold < 0} {
@@ -206,7 +209,7 @@ foreach inst $instances {
 }
 
 # WHOLE DESIGN
-set top_mean [mean_arrival top]
+set top_mean [lindex [mean_arrival top] 1]
 set design_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set design_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 if {$design_setup < 0 || $design_hold < 0} {
@@ -214,7 +217,7 @@ if {$design_setup < 0 || $design_hold < 0} {
 }
 
 set channel [open $report w]
-puts $channel "# ps; arrivals at the partition pin; clock is the mean arrival at the copy's own registers;"
+puts $channel "# ps; arrivals at the partition pin; clock is the midway mean arrival at the copy's own registers;"
 puts $channel "# out_max and out_min are the outside delays that the partition's constraints would need to see this timing"
 puts $channel [format "%-5s %-2s %-10s %-8s %-15s %8s %8s %8s %8s %8s %8s %8s  %s" \
   mode corner group instance context setup hold arr_max arr_min clock out_max out_min verdict]

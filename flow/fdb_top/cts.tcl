@@ -16,6 +16,7 @@ quiet_block_repairs
 # The lookup and result ports would otherwise connect straight to partition pins, and every
 # switching port needs a cell of the top at it.
 buffer_ports -inputs -outputs
+buffer_bare_inputs {clk clk_mgmt scan_en}
 detailed_placement
 
 # SCAN ENABLE

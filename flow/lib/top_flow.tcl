@@ -93,3 +93,31 @@ proc report_corners {name} {
   report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 >> [stage_path $name.paths.rpt]
   report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path $name.limits.rpt]
 }
+
+# PORT BUFFERS
+# Setup repair takes out a port buffer that stands alone before asynchronous reset pins, as on rst_n,
+# while sign-off wants a cell at each switching port. Each such input gets its buffer back by name.
+proc buffer_bare_inputs {clocks} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $name in $clocks} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {![$master isBlock] && ![string match BUF* [$master getName]]} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${name}_buffer -net_name ${name}_buffered
+      puts "ports: $name buffered"
+    }
+  }
+}
