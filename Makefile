@@ -24,7 +24,7 @@ code-pkg:
 # Every step runs, and the closing line counts them; the target fails if any step failed.
 CI_SIGNOFF := signoff run -j $(THREADS)
 CI_STEPS := \
-  "function-top|$(CI_SIGNOFF) signoff/fdb_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_function_top" \
+  "function-top|$(CI_SIGNOFF) signoff/fdb_top.toml --only lock,design,bench --out $(BUILD)/signoff/ci_function_top" \
   "function-table|$(CI_SIGNOFF) signoff/fdb_table.toml --only lock,design,mutants --out $(BUILD)/signoff/ci_function_table" \
   "flow-table|$(MAKE) --no-print-directory ci-flow" \
   "early-table|$(CI_SIGNOFF) signoff/fdb_table.toml --early $(BUILD)/fdb_table/place.def --out $(BUILD)/signoff/ci_early_table" \

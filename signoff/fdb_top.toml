@@ -9,9 +9,9 @@ gds = "build/fdb_top/final.gds"
 
 [[macro]]
 name = "fdb_table"
-lef = "build/fdb_table/views/fdb_table.lef"
+lef = "build/fdb_table/fdb_table.lef"
 gds = "build/fdb_table/final.gds"
-lib = { slow = "build/fdb_table/views/fdb_table_slow.lib", typical = "build/fdb_table/views/fdb_table_typical.lib", fast = "build/fdb_table/views/fdb_table_fast.lib" }
+lib = { slow = "build/fdb_table/fdb_table_SS.lib", typical = "build/fdb_table/fdb_table_TT.lib", fast = "build/fdb_table/fdb_table_FF.lib" }
 report = "build/signoff/fdb_table/report.json"
 
 [[macro]]
