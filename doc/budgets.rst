@@ -399,3 +399,72 @@ synchronized acknowledge crosses. The receiving side therefore samples a
 settled value, and the bound only keeps it settled within one core cycle. The
 resets reach a synchronizer on their own clock. There are no clock groups,
 false paths between registers of one clock or multicycle paths.
+
+First flat figures
+------------------
+
+The first flat run (``make flat-timing`` on the routed top of run top-07,
+with the partition views of run table-12's layout) gives the delay that each
+group sees outside the partition, worst over the four contexts, against its
+budget. Setup slack is at SS and hold slack at FF, in ps; the SRAM model is
+typical-only, so these are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pipe0 outer
+     - pipe1 inner
+     - pipe2 inner MY
+     - pipe3 outer MY
+     - outside max / min
+     - budget max / min
+   * - north in
+     - 64.5 / 49.7
+     - 89.3 / 47.1
+     - 83.2 / 44.3
+     - 88.4 / 46.8
+     - 498 / 18.6
+     - 385 / 0
+   * - north out
+     - 98.2 / 146
+     - 95.1 / 124
+     - 98.5 / 123
+     - 106 / 130
+     - 513 / 82.8
+     - 450 / 0
+   * - south out
+     - 137 / 76.4
+     - 120 / 56.6
+     - 113 / 58.6
+     - 134 / 56.0
+     - 502 / 40.7
+     - 450 / 0
+   * - spine in
+     - 287 / 62.6
+     - 398 / 56.7
+     - 425 / 58.4
+     - 314 / 53.9
+     - 346 / 29.3
+     - 550 / 0
+   * - spine out
+     - 384 / 55.0
+     - 430 / 50.5
+     - 413 / 51.1
+     - 311 / 55.5
+     - 257 / 1.2
+     - 550 / -40
+   * - reset in
+     - 329 / 154
+     - 537 / 53.0
+     - 543 / 50.9
+     - 350 / 139
+     - 326 / 33.1
+     - 300 / 0
+
+Every group meets setup and hold flat. The spine edge keeps 200 ps or more of
+its maximum budget unused. The north and south edges and the outer reset use
+more than their budgets, because the top's core is as tall as the partitions
+and its port buffers stand up to 90 um from their ports. The one revision of
+the budgets waits for a top floorplan with rows above and below the
+partitions; until then the partition constraints stay as first set.
