@@ -28,7 +28,7 @@ CI_STEPS := \
   "function-table|$(CI_SIGNOFF) signoff/fdb_table.toml --only lock,design,mutants --out $(BUILD)/signoff/ci_function_table" \
   "flow-table|$(MAKE) --no-print-directory ci-flow" \
   "early-table|$(CI_SIGNOFF) signoff/fdb_table.toml --early $(BUILD)/fdb_table/place.def --out $(BUILD)/signoff/ci_early_table" \
-  "early-top|$(MAKE) --no-print-directory synth-top && $(CI_SIGNOFF) signoff/fdb_top.toml --early $(BUILD)/fdb_top/synth.v --out $(BUILD)/signoff/ci_early_top" \
+  "early-top|$(MAKE) --no-print-directory views-table synth-top && $(CI_SIGNOFF) signoff/fdb_top.toml --early $(BUILD)/fdb_top/synth.v --out $(BUILD)/signoff/ci_early_top" \
   "floorplan-bad|$(MAKE) --no-print-directory check-floorplan-bad" \
   "slvt-table|$(MAKE) --no-print-directory slvt-check NETLIST=$(BUILD)/fdb_table/place.v" \
   "slvt-bad|$(MAKE) --no-print-directory slvt-check-bad" \
