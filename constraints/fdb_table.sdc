@@ -50,19 +50,21 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 if {$mode eq "func"} {
-  set north_in_max 385          ;# top budget 355, top port buffer and wire 30
-  set north_out_max 450         ;# top budget 400, top wire and port buffer into 4 fF 50
-  set south_out_max 450
-  set spine_max 550             ;# one hop across the top, outer context
-  set reset_max 300             ;# spine reset register across the inner partition, outer context
+  set north_in_max 400          ;# top budget 355, top port buffer and wire 45
+  set north_out_max 540         ;# top budget 400, top wire, port buffer and hold buffers 140
+  set south_out_max 540
+  set spine_in_max 400          ;# one hop across the top, outer context
+  set spine_out_max 350
+  set reset_max 200             ;# spine reset register across the inner partition, outer context
   set scan_max 550
 } else {
-  set north_in_max 4530
-  set north_out_max 4550
-  set south_out_max 4550
-  set spine_max 4500
+  set north_in_max 4545
+  set north_out_max 4640
+  set south_out_max 4640
+  set spine_in_max 4500
+  set spine_out_max 4500
   set reset_max 4500
-  set scan_max 4500
+  set scan_max 5000             ;# top budget 4500, chain wires across the top 500
 }
 set spine_in_min 0              ;# inner context, spine register at the pins
 set spine_out_min -40           ;# inner context, spine register hold and skew
@@ -80,10 +82,10 @@ set_output_delay {*}$outside -min 0 [get_ports res_*]
 
 # Spine edge: learn requests and status out, broadcasts and ready in
 set spine_in [get_ports {lrn_ready wb_*}]
-set_input_delay {*}$outside -max $spine_max $spine_in
+set_input_delay {*}$outside -max $spine_in_max $spine_in
 set_input_delay {*}$outside -min $spine_in_min $spine_in
 set spine_out [get_ports {lrn_valid lrn_op* lrn_mac* lrn_fid* lrn_port* lrn_index* lrn_occ* lrn_table* sts_*}]
-set_output_delay {*}$outside -max $spine_max $spine_out
+set_output_delay {*}$outside -max $spine_out_max $spine_out
 set_output_delay {*}$outside -min $spine_out_min $spine_out
 
 # Reset from the spine, which reaches every register through its synchronous reset

@@ -154,6 +154,30 @@ proc pin_value {pin property side} {
   return [worst [list [get_property $pin ${property}_rise] [get_property $pin ${property}_fall]] $side]
 }
 
+# An input's budget ends at the input of its driving cell, which the partition's constraints model
+# with their own driving cell. The worst path through the pin gives the top's cell that drives it;
+# where that is a register, its output stands in.
+proc driver_arrival {inst pin} {
+  set ends [find_timing_paths -through $pin -path_delay max -group_path_count 1]
+  if {[llength $ends] == 0} {
+    return ""
+  }
+  set names {}
+  foreach point [lreverse [[[lindex $ends 0] path] pins]] {
+    lappend names [get_full_name $point]
+  }
+  set inside [lsearch -glob $names "$inst/*"]
+  if {$inside < 2} {
+    return ""
+  }
+  set driver_in [get_pins [lindex $names [expr {$inside - 2}]]]
+  set driver_out [get_pins [lindex $names [expr {$inside - 1}]]]
+  if {[get_property $driver_in is_clock]} {
+    return [pin_value $driver_out arrival_max max]
+  }
+  return [pin_value $driver_in arrival_max max]
+}
+
 # The arrival and required times are read at the hierarchical pin itself. An outside figure is the
 # delay that the partition's own constraints would have to give to see the same timing.
 set lines {}
@@ -176,7 +200,15 @@ foreach inst $instances {
     set early {}
     set required_late {}
     set required_early {}
+    set driver_late {}
     foreach pin $pins {
+      if {$direction eq "in"} {
+        set value [driver_arrival $inst $pin]
+        if {$value eq ""} {
+          fail "no path through [get_full_name $pin] gives its driving cell"
+        }
+        lappend driver_late $value
+      }
       lappend setup [pin_value $pin slack_max min]
       lappend hold [pin_value $pin slack_min min]
       lappend late [pin_value $pin arrival_max max]
@@ -192,7 +224,7 @@ foreach inst $instances {
       fail "$inst $group is not timed"
     }
     if {$direction eq "in"} {
-      set outside_max [expr {$late - $clock_late}]
+      set outside_max [expr {[worst $driver_late max] - $clock_late}]
       set outside_min [expr {$early - $clock_early}]
     } else {
       set outside_max [expr {$period + $clock_early - $setup_uncertainty - [worst $required_late min]}]
@@ -218,7 +250,8 @@ if {$design_setup < 0 || $design_hold < 0} {
 
 set channel [open $report w]
 puts $channel "# ps; arrivals at the partition pin; clock is the midway mean arrival at the copy's own registers;"
-puts $channel "# out_max and out_min are the outside delays that the partition's constraints would need to see this timing"
+puts $channel "# out_max and out_min are the outside delays that the partition's constraints would need to see this timing;"
+puts $channel "# an input's out_max is taken at the input of the top's cell that drives the pin, which the constraints model"
 puts $channel [format "%-5s %-2s %-10s %-8s %-15s %8s %8s %8s %8s %8s %8s %8s  %s" \
   mode corner group instance context setup hold arr_max arr_min clock out_max out_min verdict]
 puts $channel [join $lines "\n"]

@@ -18,43 +18,43 @@ model = ["tb/models/fakeram7_256x32.sv"]
 # Derived in the budget record; the first entry that matches binds.
 
 [[timing.port]]
-name = "lkp_*"                      # north edge: top's 355 ps plus 30 ps of top buffer and wire; lkp_ready 400 plus 50
+name = "lkp_*"                      # north edge: top's 355 ps plus 45 ps of top buffer and wire; lkp_ready 400 plus 140
 modes = ["func"]
-input_ns = [0.0, 0.385]
-output_ns = [0.0, 0.450]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.540]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = "res_*"                      # south edge: top's 400 ps plus 50 ps of top wire and buffer
+name = "res_*"                      # south edge: top's 400 ps plus 140 ps of top wire and buffers
 modes = ["func"]
-output_ns = [0.0, 0.450]
+output_ns = [0.0, 0.540]
 load_ff = 4.0
 
 [[timing.port]]
-name = "lrn_*"                      # spine edge: one hop across the top, 550 ps outside (outer context)
+name = "lrn_*"                      # spine edge: one hop across the top (outer context), revised from the flat run
 modes = ["func"]
-input_ns = [0.0, 0.550]
-output_ns = [-0.040, 0.550]
+input_ns = [0.0, 0.400]
+output_ns = [-0.040, 0.350]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "wb_*"
 modes = ["func"]
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.400]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = "sts_*"
 modes = ["func"]
-output_ns = [-0.040, 0.550]
+output_ns = [-0.040, 0.350]
 load_ff = 4.0
 
 [[timing.port]]
-name = "rst_n"                      # from the spine's reset register for this partition, 300 ps outside
+name = "rst_n"                      # from the spine's reset register for this partition, 200 ps outside
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.200]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -74,15 +74,15 @@ load_ff = 4.0
 [[timing.port]]
 name = "lkp_*"
 modes = ["shift"]
-input_ns = [0.0, 4.530]
-output_ns = [0.0, 4.550]
+input_ns = [0.0, 4.545]
+output_ns = [0.0, 4.640]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "res_*"
 modes = ["shift"]
-output_ns = [0.0, 4.550]
+output_ns = [0.0, 4.640]
 load_ff = 4.0
 
 [[timing.port]]
@@ -97,6 +97,14 @@ load_ff = 4.0
 name = "sts_*"
 modes = ["shift"]
 output_ns = [-0.040, 4.5]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"                     # chain ends, with the top's wires between partitions
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]

@@ -86,7 +86,7 @@ set_io_pin_constraint -pin_names [lrange $north $half end] \
   -region [gap_between [lindex $keys 2] [lindex $keys 3] $dbu]
 constrain_pins $east_ports "right:[expr {$margin + 1}]-[expr {$key_y - $macro_halo}]"
 constrain_pins $south_ports "bottom:[expr {$dest_east + $macro_halo}]-[expr {$margin + $core_width - 1}]"
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 4 -min_distance_in_tracks
 
 # SCAN FLOPS
 swap_scan_flops $scan_enable [excluded_paths $::env(FLOW_NETLIST) $scan_excluded_modules]

@@ -27,4 +27,45 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
+# SRAM PIN EDGES
+# A strap over an SRAM's pin edge drops an M4 via within 40 nm of the pins at the same height, and the
+# deck's end-to-end spacing on M4 forbids that, while the router's rules allow it. Such vias are
+# removed. The SRAM's stripes still reach the straps further in.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set keep_out [expr {round(0.3 * $dbu)}]
+set removed 0
+foreach inst [concat [macros_of $key_master] [macros_of $dest_master]] {
+  set outline [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set pin [$iterm getBBox]
+      break
+    }
+  }
+  set west_pins [expr {[$pin xMin] - [$outline xMin] < [$outline xMax] - [$pin xMax]}]
+  set edge [expr {$west_pins ? [$outline xMin] : [$outline xMax]}]
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M4"} {
+          continue
+        }
+        if {[$sbox yMax] < [$outline yMin] || [$sbox yMin] > [$outline yMax]} {
+          continue
+        }
+        if {abs([$sbox xMin] - $edge) < $keep_out || abs([$sbox xMax] - $edge) < $keep_out} {
+          odb::dbSBox_destroy $sbox
+          incr removed
+        }
+      }
+    }
+  }
+}
+puts "pdn: removed $removed M4 vias beside SRAM pin edges"
+
 save_stage pdn

@@ -11,8 +11,9 @@ set fillers {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL
 
 # PINS
 # The north and south pins on M5 were placed before the grid, and some sit on its straps or within
-# the 0.072 um that the straps, being wider than 0.024 um, need from them.
-move_pins_off_straps M5 0.072 0.096 0.048 0.012
+# the 0.072 um that the straps, being wider than 0.024 um, need from them. A moved pin keeps the
+# floorplan's 0.192 um from its neighbours, so that the top can reach two of them side by side.
+move_pins_off_straps M5 0.072 0.192 0.048 0.012
 
 # CROWDED CORNERS
 # Wires between the east destination channel and the logic east of it turn round the two east corners

@@ -29,9 +29,12 @@ detailed_placement
 
 # CLOCK TREE
 # The partitions' clock pins count with the insertion delay of their timing views, so the spine's
-# registers are balanced to the partitions' registers, not to their pins.
+# registers are balanced to the partitions' registers, not to their pins. The tree takes the
+# partitions' LVT buffers, so that its delay scales with theirs from the slow to the fast corner.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -max_skew 30 -max_slew 60 -sink_clustering_size 24 -sink_clustering_max_diameter 40
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -max_skew 30 -max_slew 60 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
 # REPAIR AFTER THE TREE
 # Port delays now count from the registers' mean clock arrival.

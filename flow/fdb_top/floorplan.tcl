@@ -73,7 +73,7 @@ foreach {name orient} $partitions {
 }
 set spine_east [lindex [dict get $positions u_pipe2] 0]
 set core_width [expr {ceil(($x - $margin) / 0.432) * 0.432}]
-set core_height $partition_height
+set core_height [expr {$partition_height + 2 * $port_band}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
@@ -83,11 +83,14 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # PARTITIONS
 foreach {name orient} $partitions {
-  place_fixed_macro [$block findInst $name] [lindex [dict get $positions $name] 0] $margin $orient
+  place_fixed_macro [$block findInst $name] [lindex [dict get $positions $name] 0] [expr {$margin + $port_band}] $orient
 }
 
 # ROWS AND TAPS
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+# Rows stop 2 um short of a partition's sides, as is usual, but only two rows short of its north and
+# south edges, so that the port bands keep rows for the port buffers.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -halo_width_x 2.0 -halo_width_y 0.54
 
 # PINS
 # Each pipe's lookups enter above its partition and its results leave below it; the management port

@@ -19,13 +19,13 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # PARTITION GRID
 # Via stacks from the M8 straps land on each partition's M5 supply pins.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells [list $partition_master]
-add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen
 

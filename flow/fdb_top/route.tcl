@@ -16,7 +16,7 @@ report_corners global_route
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin -0.001
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [stage_path route.congestion.rpt]

@@ -9,6 +9,7 @@ set design fdb_top
 set partition_master fdb_table
 set partitions {u_pipe0 R0 u_pipe1 R0 u_pipe2 MY u_pipe3 MY}
 set repeater_channel 6.0
+set port_band 2.16                  ;# eight rows above and below the partitions, six of them for port buffers
 set margin 2.16
 set macro_halo 0.0
 set macro_pin_sides [list $partition_master east]

@@ -136,5 +136,10 @@ proc connect_chain {members in_port out_port} {
   }
   if {[llength [$old_net getITerms]] == 0} {
     odb::dbNet_destroy $old_net
+    return
   }
+
+  # A constant net that still feeds other cells keeps the port's name, which the netlist writer then
+  # changes while SPEF keeps it, so the two files no longer agree. It is renamed here.
+  $old_net rename "[string map {[ _ ] {}} $out_port]_constant"
 }
