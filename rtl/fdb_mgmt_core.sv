@@ -252,7 +252,16 @@ module fdb_mgmt_core (
     end
   end
 
-  assign busy = (state != STATE_IDLE);
+  // BUSY LEVEL
+  // Taken from a register, because it crosses to the management side and a decode of the state
+  // could pass through idle while the state changes.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      busy <= 1'b1;
+    end else begin
+      busy <= (state != STATE_IDLE);
+    end
+  end
 
   // The response stays put for 32 cycles after a core reset, longer than the management
   // side needs to see the acknowledge fall, so a copy in progress is never mixed.
