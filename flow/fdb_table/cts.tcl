@@ -32,7 +32,7 @@ report_port_registers [stage_path cts.port_registers.rpt] 30
 # hold is repaired to a margin.
 set hold_margin 8
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

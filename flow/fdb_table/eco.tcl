@@ -27,7 +27,7 @@ if {[dict get $faults setup] < 0 || [dict get $faults hold] < 0 || [dict get $fa
   set nets_before [net_signatures]
   global_route -start_incremental
   buffer_ports $bare BUFx2_ASAP7_75t_R
-  repair_design
+  repair_design_with_scan_enable
   if {[dict get $faults setup] < 0} {
     repair_timing -setup -skip_pin_swap
   }

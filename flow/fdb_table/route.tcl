@@ -62,7 +62,7 @@ global_route -congestion_report_file [stage_path route.congestion.rpt] -verbose
 estimate_parasitics -global_routing
 
 # REPAIR ON GLOBAL ROUTES
-repair_design
+repair_design_with_scan_enable
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

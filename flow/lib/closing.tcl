@@ -350,6 +350,16 @@ proc read_corner_parasitics {corners spef} {
   }
 }
 
+# SCAN ENABLE
+# Case analysis holds the scan enable low, which keeps its nets out of the slew and load repair and
+# counts, while sign-off still holds the SE pins of the scan flops and clock gates to their limits.
+# Those two run with the case lifted.
+proc repair_design_with_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # ECO ROUNDS
 # Worst setup and hold slack, and the counts of slew and load faults, on the wires as they stand.
 proc routed_faults {{markers_file ""}} {
@@ -359,11 +369,13 @@ proc routed_faults {{markers_file ""}} {
     set markers [regexp -all -line {^violation type} [read $channel]]
     close $channel
   }
-  return [dict create markers $markers \
-    setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] \
-    hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] \
-    slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count]]
+  set setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  set hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  unset_case_analysis [get_ports scan_en]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
+  return [dict create markers $markers setup $setup hold $hold slew $slew capacitance $capacitance]
 }
 
 proc cell_signatures {} {
