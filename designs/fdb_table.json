@@ -66,7 +66,9 @@
       "+test=errors",
       "+test=resets",
       "+test=model_cases",
-      "+test=mix"
+      "+test=mix",
+      "+test=placement",
+      "+test=codes"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1093,6 +1093,8 @@ module fdb_tb;
       "resets": test_resets();
       "model_cases": test_model_cases();
       "mix": test_mix();
+      "placement": test_placement();
+      "codes": test_codes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_checks();

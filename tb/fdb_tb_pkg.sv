@@ -104,6 +104,53 @@ package fdb_tb_pkg;
         basis.push_back(vector);
       end
     endfunction
+
+    // One key whose four bucket indexes are the given ones (index bits 8s+7:8s
+    // for sub-table s), with every free key bit 0.
+    static function key_t key_with(logic [31:0] index);
+      key_t rows [32];
+      logic targets [32];
+      int pivots [32];
+      int rank;
+      key_t key;
+      for (int s = 0; s < 4; s++)
+        for (int b = 0; b < 8; b++) begin
+          rows[8 * s + b] = hash_mask(s, b);
+          targets[8 * s + b] = index[8 * s + b];
+        end
+
+      // reduced row echelon form
+      rank = 0;
+      for (int column = 0; column < 58 && rank < 32; column++) begin
+        int found;
+        found = -1;
+        for (int i = rank; i < 32; i++)
+          if (found < 0 && rows[i][column]) found = i;
+        if (found < 0) continue;
+        begin
+          key_t swap_row;
+          logic swap_target;
+          swap_row = rows[found];
+          rows[found] = rows[rank];
+          rows[rank] = swap_row;
+          swap_target = targets[found];
+          targets[found] = targets[rank];
+          targets[rank] = swap_target;
+        end
+        for (int i = 0; i < 32; i++)
+          if (i != rank && rows[i][column]) begin
+            rows[i] ^= rows[rank];
+            targets[i] ^= targets[rank];
+          end
+        pivots[rank] = column;
+        rank++;
+      end
+      if (rank != 32) $display("ERROR hash masks of rank %0d, bucket indexes cannot all be chosen", rank);
+
+      key = '0;
+      for (int k = 0; k < rank; k++) key[pivots[k]] = targets[k];
+      return key;
+    endfunction
   endclass
 
   function automatic logic [7:0] bucket_of(key_t key, int table_index);
@@ -371,6 +418,40 @@ package fdb_tb_pkg;
       return key;
     endfunction
 
+    // A new key with the given bucket indexes.
+    function key_t at(logic [31:0] index);
+      key_t basis [$];
+      key_t base;
+      key_t key;
+      null_basis(4'hf, basis);
+      base = hash_util::key_with(index);
+      for (int tries = 0; tries < 1000; tries++) begin
+        key = base;
+        foreach (basis[i]) if (rng.below(2) == 1) key ^= basis[i];
+        if (!model.records.exists(key)) break;
+      end
+      for (int s = 0; s < 4; s++)
+        if (bucket_of(key, s) != index[8 * s +: 8]) $display("ERROR key %h misses its chosen buckets", key);
+      mark(key);
+      void'(model.record(key));
+      return key;
+    endfunction
+
+    // An index that no key of this run uses in the chosen sub-tables.
+    function logic [7:0] unused_index(logic [3:0] tables = 4'hf);
+      logic [7:0] index;
+      bit used;
+      for (int tries = 0; tries < 10000; tries++) begin
+        index = 8'(rng.below(256));
+        used = 0;
+        for (int s = 0; s < 4; s++) if (tables[s] && bucket_users[s][index] != 0) used = 1;
+        if (!used) break;
+      end
+      if (used) $display("ERROR no unused bucket index left");
+      for (int s = 0; s < 4; s++) if (tables[s]) bucket_users[s][index]++;
+      return index;
+    endfunction
+
     function key_t related(key_t base, logic [3:0] tables);
       key_t basis [$];
       key_t key;
@@ -385,6 +466,76 @@ package fdb_tb_pkg;
       mark(key);
       void'(model.record(key));
       return key;
+    endfunction
+  endclass
+
+  // BUCKET OCCUPANCY
+  // Where the specification fixes it, the bucket that holds each key of the
+  // buckets that a test fills on purpose.
+  class bucket_model;
+    key_t held [4][256][$];
+    int   place_of [key_t];               // sub-table that holds the key
+
+    function int count(int s, logic [7:0] index);
+      return held[s][index].size();
+    endfunction
+
+    function void counts_of(key_t key, output int counts [4]);
+      for (int s = 0; s < 4; s++) counts[s] = count(s, bucket_of(key, s));
+    endfunction
+
+    // least loaded of the four, leftmost on ties; -1 when all are full
+    static function int least_loaded(int counts [4]);
+      int best;
+      best = -1;
+      for (int s = 0; s < 4; s++)
+        if (counts[s] < 2 && (best < 0 || counts[s] < counts[best])) best = s;
+      return best;
+    endfunction
+
+    // the spine's choice: leftmost empty, else leftmost with one, else 3
+    static function int pick(int counts [4]);
+      for (int s = 0; s < 4; s++) if (counts[s] == 0) return s;
+      for (int s = 0; s < 4; s++) if (counts[s] == 1) return s;
+      return 3;
+    endfunction
+
+    function bit holds(key_t key);
+      return place_of.exists(key);
+    endfunction
+
+    function void put(key_t key, int s);
+      held[s][bucket_of(key, s)].push_back(key);
+      place_of[key] = s;
+    endfunction
+
+    // Places a new key in the preferred bucket if it has room, else in the
+    // least loaded one; returns the sub-table, or -1 when all four are full.
+    function int insert(key_t key, int preferred = -1);
+      int counts [4];
+      int s;
+      if (holds(key)) return place_of[key];
+      counts_of(key, counts);
+      s = (preferred >= 0 && counts[preferred] < 2) ? preferred : least_loaded(counts);
+      if (s >= 0) put(key, s);
+      return s;
+    endfunction
+
+    function void remove(key_t key);
+      int s;
+      if (!holds(key)) return;
+      s = place_of[key];
+      foreach (held[s][bucket_of(key, s)][i])
+        if (held[s][bucket_of(key, s)][i] == key) begin
+          held[s][bucket_of(key, s)].delete(i);
+          break;
+        end
+      place_of.delete(key);
+    endfunction
+
+    function void clear_bucket(int s, logic [7:0] index);
+      foreach (held[s][index][i]) place_of.delete(held[s][index][i]);
+      held[s][index].delete();
     endfunction
   endclass
 

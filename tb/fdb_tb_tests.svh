@@ -1488,3 +1488,567 @@
     end
     check_stations("mix end");
   endtask
+
+  // BUCKET PLACEMENT
+  // The run fills chosen buckets and checks where each learn lands, through
+  // observer keys whose other three buckets are full: a bucket holding n
+  // entries takes exactly 2 - n observers.
+  bucket_model buckets = new();
+  logic [7:0]  full_index [4];
+  int          expected_learns = 0;
+  int          expected_full = 0;
+  int          expected_deletes = 0;
+
+  function automatic logic [31:0] index_word(logic [7:0] index [4]);
+    return {index[3], index[2], index[1], index[0]};
+  endfunction
+
+  // A key of the full set in every sub-table but s, where it has the given bucket.
+  function automatic key_t observer_key(int s, logic [7:0] index);
+    logic [7:0] chosen [4];
+    chosen = full_index;
+    chosen[s] = index;
+    return keys_made.at(index_word(chosen));
+  endfunction
+
+  logic [8:0]  port_of [key_t];
+
+  // Learns a key from pipe p and waits until every copy has it or dropped it.
+  task automatic learn_placed(input key_t key, input int p, input string what, output int s);
+    logic [8:0] port;
+    outcome_t item;
+    port = random_port();
+    port_of[key] = port;
+    lookup(p, key, 1'b1, port, item);
+    if (item.hit || !item.learn) fail($sformatf("%s: source lookup of new key %s hit or raised no learn", what,
+                                                key_text(key)));
+    s = buckets.insert(key);
+    expected_learns++;
+    if (s < 0) expected_full++;
+    wait_cycles(40);
+    expect_all(key, s < 0 ? ABSENT : learned(port), what);
+  endtask
+
+  task automatic build_full_set();
+    int s;
+    for (int t = 0; t < 4; t++) full_index[t] = keys_made.unused_index();
+    for (int i = 0; i < 8; i++) learn_placed(keys_made.at(index_word(full_index)), 1, "full set", s);
+    for (int t = 0; t < 4; t++)
+      if (buckets.count(t, full_index[t]) != 2) fail("full set not full in the model");
+  endtask
+
+  // Checks the entries of one bucket by filling it with observers.
+  task automatic check_bucket(input int s, input logic [7:0] index, input string what);
+    int expected;
+    int placed;
+    expected = buckets.count(s, index);
+    for (int n = expected; n <= 2; n++) begin
+      key_t key;
+      string text;
+      key = observer_key(s, index);
+      text = $sformatf("%s, sub-table %0d bucket %02h holding %0d", what, s, index, expected);
+      learn_placed(key, 2, text, placed);
+      if (placed >= 0 && placed != s) fail($sformatf("%s: observer placed in sub-table %0d", text, placed));
+    end
+  endtask
+
+  task automatic check_counts(input string what);
+    reg_expect(REG_LEARN_COUNT, '1, 32'(expected_learns), what);
+    reg_expect(REG_FULL_COUNT, '1, 32'(expected_full), what);
+    reg_expect(REG_DUPLICATE_COUNT, '1, 0, what);
+    reg_expect(REG_DELETE_COUNT, '1, 32'(expected_deletes), what);
+    for (int p = 0; p < 4; p++)
+      reg_expect(pipe_count_address(p, COUNT_LEARN_DROPPED), '1, 32'(expected_full), what);
+  endtask
+
+  // A key that takes an empty bucket of sub-table 0, its others being full.
+  function automatic key_t neutral_key();
+    return observer_key(0, keys_made.unused_index(4'b0001));
+  endfunction
+
+  function automatic key_t pool_key(logic [7:0] first, logic [7:0] second);
+    logic [7:0] chosen [4];
+    for (int s = 0; s < 4; s++) chosen[s] = rng.chance(50) ? first : second;
+    return keys_made.at(index_word(chosen));
+  endfunction
+
+  // Pipe 0 raises six learns, and maybe a move and its repeat, in one burst.
+  // Each learn waits in the queue while the writes ahead of it land in
+  // buckets that it shares, so the spine's choice rests on the corrected
+  // occupancy. Two indexes serve all four sub-tables, so that a write in one
+  // sub-table has the index of a waiting request in another.
+  task automatic burst_trial(input int trial);
+    logic [7:0] first;
+    logic [7:0] second;
+    key_t settled [$];
+    key_t burst [$];
+    bit   is_move [$];
+    logic [8:0] ports [$];
+    int   move_at;
+    int   s;
+    string what;
+    what = $sformatf("burst %0d", trial);
+    first = keys_made.unused_index();
+    second = keys_made.unused_index();
+
+    // buckets loaded from pipe 3 one learn at a time
+    repeat (2 + rng.below(4)) begin
+      key_t key;
+      key = pool_key(first, second);
+      learn_placed(key, 3, what, s);
+      if (s >= 0) settled.push_back(key);
+    end
+
+    // the burst, in the order the queue serves it
+    move_at = rng.chance(50) ? 1 + rng.below(4) : -1;
+    for (int i = 0; i < 6; i++) begin
+      if (i == move_at && settled.size() > 0) begin
+        burst.push_back(settled[rng.below(settled.size())]);
+        is_move.push_back(1'b1);
+        ports.push_back(port_of[burst[$]] + 9'(1 + rng.below(511)));
+        port_of[burst[$]] = ports[$];
+        burst.push_back(burst[$]);
+        is_move.push_back(1'b1);
+        ports.push_back(ports[$]);
+      end else begin
+        burst.push_back(pool_key(first, second));
+        is_move.push_back(1'b0);
+        ports.push_back(random_port());
+      end
+    end
+    @(posedge clk);
+    foreach (burst[i]) void'(submit(0, burst[i], 1'b1, ports[i]));
+    wait_idle();
+    wait_cycles(100);
+
+    foreach (burst[i]) begin
+      if (is_move[i]) begin
+        if (i == 0 || burst[i - 1] != burst[i]) expected_learns++;
+        continue;
+      end
+      s = buckets.insert(burst[i]);
+      expected_learns++;
+      if (s < 0) expected_full++;
+    end
+    foreach (burst[i])
+      if (!is_move[i]) expect_all(burst[i], buckets.holds(burst[i]) ? learned(ports[i]) : ABSENT, what);
+      else if (i == 0 || burst[i - 1] != burst[i]) expect_all(burst[i], learned(ports[i]), what);
+    check_pool(first, second, what);
+  endtask
+
+  task automatic check_pool(input logic [7:0] first, input logic [7:0] second, input string what);
+    for (int t = 0; t < 4; t++) begin
+      check_bucket(t, first, what);
+      check_bucket(t, second, what);
+    end
+    check_counts(what);
+  endtask
+
+  // All four pipes raise learns of one bucket pool in the same cycle. The
+  // spine serves them in turn from the pipe after the one served last, so
+  // every queued learn waits while the writes of the other pipes land in
+  // its buckets and its occupancy is corrected in the queue.
+  task automatic round_trial(input int trial);
+    int   start;
+    logic [7:0] first;
+    logic [7:0] second;
+    key_t burst [4][$];
+    logic [8:0] ports [4][$];
+    int   served [4];
+    int   left;
+    int   s;
+    string what;
+    what = $sformatf("round %0d", trial);
+    start = trial % 4;
+    first = keys_made.unused_index();
+    second = keys_made.unused_index();
+    repeat (1 + rng.below(4)) begin
+      learn_placed(pool_key(first, second), (start + 3) % 4, what, s);
+    end
+
+    left = 0;
+    for (int p = 0; p < 4; p++) begin
+      int count;
+      count = 3 + rng.below(3);
+      for (int i = 0; i < count; i++) begin
+        burst[p].push_back(pool_key(first, second));
+        ports[p].push_back(random_port());
+      end
+      served[p] = 0;
+      left += count;
+    end
+    @(posedge clk);
+    for (int p = 0; p < 4; p++) foreach (burst[p][i]) void'(submit(p, burst[p][i], 1'b1, ports[p][i]));
+    wait_idle();
+    wait_cycles(8 * left + 60);
+
+    while (left > 0)
+      for (int turn = 0; turn < 4; turn++) begin
+        int p;
+        p = (start + turn) % 4;
+        if (served[p] < burst[p].size()) begin
+          s = buckets.insert(burst[p][served[p]]);
+          expected_learns++;
+          if (s < 0) expected_full++;
+          served[p]++;
+          left--;
+        end
+      end
+    for (int p = 0; p < 4; p++)
+      foreach (burst[p][i]) expect_all(burst[p][i], buckets.holds(burst[p][i]) ? learned(ports[p][i]) : ABSENT, what);
+    check_pool(first, second, what);
+  endtask
+
+  // A learn of pipe 3 lands in the cycle in which the second learn of a
+  // pipe 0 burst leaves its queue place for the lrn_ register, so that
+  // request must take the write as it moves. Besides random pools, two set
+  // cases: the write fills the only empty bucket of the second learn, and
+  // the write has the index of the second learn's empty bucket in another
+  // sub-table.
+  task automatic pop_trial(input int trial);
+    logic [7:0] chosen [4];
+    logic [7:0] first;
+    logic [7:0] second;
+    key_t lead;
+    key_t burst [$];
+    logic [8:0] ports [$];
+    logic [8:0] lead_port;
+    int start;
+    int s;
+    string what;
+    what = $sformatf("pop %0d", trial);
+    first = keys_made.unused_index();
+    second = keys_made.unused_index();
+    case (trial % 3)
+      0: begin
+        repeat (rng.below(4)) learn_placed(pool_key(first, second), 3, what, s);
+        lead = pool_key(first, second);
+        for (int i = 0; i < 4; i++) burst.push_back(pool_key(first, second));
+      end
+      1: begin
+        for (int t = 1; t < 4; t++) learn_placed(observer_key(t, first), 3, what, s);
+        lead = observer_key(0, first);
+        burst = '{neutral_key(), keys_made.at({4{first}}), neutral_key(), neutral_key()};
+      end
+      default: begin
+        learn_placed(observer_key(0, second), 3, what, s);
+        lead = observer_key(0, first);
+        chosen = full_index;
+        chosen[0] = second;
+        chosen[1] = first;
+        burst = '{neutral_key(), keys_made.at(index_word(chosen)), neutral_key(), neutral_key()};
+      end
+    endcase
+    lead_port = random_port();
+    foreach (burst[i]) ports.push_back(random_port());
+    wait_idle();
+    wait_cycles(48);
+
+    // The lead read at phase 1 is broadcast 16 cycles later and lands 8
+    // after that, when the burst begun at the next phase 1 pops its second learn.
+    while (frame_phase(cycle) != 1) @(posedge clk);
+    void'(submit(3, lead, 1'b1, lead_port));
+    start = cycle;
+    while (cycle < start + 16) @(posedge clk);
+    foreach (burst[i]) void'(submit(0, burst[i], 1'b1, ports[i]));
+    wait_idle();
+    wait_cycles(100);
+
+    s = buckets.insert(lead);
+    expected_learns++;
+    if (s < 0) expected_full++;
+    expect_all(lead, s < 0 ? ABSENT : learned(lead_port), what);
+    foreach (burst[i]) begin
+      s = buckets.insert(burst[i]);
+      expected_learns++;
+      if (s < 0) expected_full++;
+    end
+    foreach (burst[i]) expect_all(burst[i], buckets.holds(burst[i]) ? learned(ports[i]) : ABSENT, what);
+    check_pool(first, second, what);
+  endtask
+
+  // Pipe 1 finds a full bucket unreadable while a burst of pipe 0 waits,
+  // held by the recovery. The first learn of the burst reaches the spine
+  // before the bucket is cleared, and the second is taken in the cycle in
+  // which the clear lands, which the spine does not correct because deletes
+  // are not charged. Both are neutral keys. Every later learn must see the
+  // bucket empty, and the count of neutral keys moves the two learns that
+  // depend on the clear through the queue places.
+  task automatic clear_trial(input int trial);
+    logic [7:0] cleared;
+    logic [7:0] spare [2];
+    logic [7:0] chosen [4];
+    key_t held [2];
+    key_t burst [$];
+    logic [8:0] ports [$];
+    int neutral;
+    int corrected_first [4];
+    int uncorrectable_first [4];
+    int s;
+    int count;
+    outcome_t item;
+    string what;
+    what = $sformatf("clear %0d", trial);
+    neutral = 2 + trial % 3;
+    cleared = keys_made.unused_index();
+
+    // a full bucket in sub-table 0, and one entry in the sub-table 1
+    // bucket of each dependent learn
+    for (int i = 0; i < 2; i++) begin
+      chosen = full_index;
+      chosen[0] = cleared;
+      held[i] = keys_made.at(index_word(chosen));
+      learn_placed(held[i], 3, what, s);
+      spare[i] = keys_made.unused_index();
+      chosen = full_index;
+      chosen[1] = spare[i];
+      learn_placed(keys_made.at(index_word(chosen)), 3, what, s);
+    end
+
+    // double-bit error in pipe 1, spoiling only keys of the bucket
+    for (int i = 0; i < 2; i++) model.make_tolerant(held[i]);
+    spoiled[0][cleared] = 1'b1;
+    arm_inject(2, 1);
+    control_expect(COMMAND_INSERT, held[0], learned(9'd1), RESULT_DONE, what);
+    for (int p = 0; p < 4; p++) begin
+      count_read(pipe_count_address(p, COUNT_CORRECTED), corrected_first[p]);
+      count_read(pipe_count_address(p, COUNT_UNCORRECTABLE), uncorrectable_first[p]);
+    end
+    count_read(REG_DELETE_COUNT, count);
+    if (count != expected_deletes) begin
+      $display("%s: the scrub found the error first, trial skipped", what);
+      expected_deletes = count;
+      buckets.clear_bucket(0, cleared);
+      return;
+    end
+
+    for (int i = 0; i < neutral; i++) burst.push_back(neutral_key());
+    for (int i = 0; i < 2; i++) begin
+      chosen = full_index;
+      chosen[0] = cleared;
+      chosen[1] = spare[i];
+      burst.push_back(keys_made.at(index_word(chosen)));
+    end
+    foreach (burst[i]) ports.push_back(random_port());
+    // The burst starts a few cycles behind the read in pipe 1, so that the
+    // spine holds its first learn behind the recovery.
+    @(posedge clk);
+    void'(submit(1, held[1], 1'b0, 9'd0));
+    wait_cycles(3 + (trial / 3) % 4);
+    foreach (burst[i]) void'(submit(0, burst[i], 1'b1, ports[i]));
+    wait_idle();
+    wait_cycles(150);
+
+    buckets.clear_bucket(0, cleared);
+    expected_deletes++;
+    foreach (burst[i]) begin
+      s = buckets.insert(burst[i]);
+      expected_learns++;
+    end
+    foreach (burst[i]) expect_all(burst[i], learned(ports[i]), what);
+    for (int i = 0; i < 2; i++) expect_all(held[i], ABSENT, what);
+    check_bucket(0, cleared, what);
+    for (int i = 0; i < 2; i++) check_bucket(1, spare[i], what);
+    check_counts(what);
+    for (int p = 0; p < 4; p++) begin
+      int corrected;
+      int uncorrectable;
+      count_read(pipe_count_address(p, COUNT_CORRECTED), corrected);
+      count_read(pipe_count_address(p, COUNT_UNCORRECTABLE), uncorrectable);
+      if (corrected != corrected_first[p] || (uncorrectable != uncorrectable_first[p]) != (p == 1))
+        fail($sformatf("%s: pipe %0d counted %0d corrected and %0d uncorrectable words", what, p,
+                       corrected - corrected_first[p], uncorrectable - uncorrectable_first[p]));
+    end
+  endtask
+
+  task automatic test_placement();
+    errors_allowed = 1;
+    mix_strict = 1;
+    build_full_set();
+    for (int trial = 0; trial < 16; trial++) burst_trial(trial);
+    for (int trial = 0; trial < 16; trial++) round_trial(trial);
+    for (int trial = 0; trial < 18; trial++) pop_trial(trial);
+    for (int trial = 0; trial < 12; trial++) clear_trial(trial);
+
+    // no word was ever written with a flipped bit
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(pipe_count_address(p, COUNT_CORRECTED), '1, 0, "placement corrected words");
+      reg_expect(pipe_count_address(p, COUNT_LOOKUP_DROPPED), '1, 0, "placement lookups dropped");
+    end
+    $display("placement: %0d learns, %0d dropped as full", expected_learns, expected_full);
+  endtask
+
+  // ERROR CODES IN EVERY SUB-TABLE
+  task automatic read_pipe_counts(input int k, output int counts [4]);
+    for (int p = 0; p < 4; p++) count_read(pipe_count_address(p, k), counts[p]);
+  endtask
+
+  // An index with at least five bits set, so that a bucket index bit stuck
+  // at zero anywhere on the way to the spine moves the bucket.
+  function automatic logic [7:0] heavy_index();
+    logic [7:0] index;
+    for (int tries = 0; tries < 100; tries++) begin
+      index = keys_made.unused_index();
+      if ($countones(index) >= 5) break;
+    end
+    return index;
+  endfunction
+
+  // A key placed in sub-table s with a second key beside it in the same
+  // bucket, a planted error of the given kind in pipe p, and the outcome
+  // that the specification gives: a corrected read, or a bucket cleared in
+  // every copy.
+  task automatic plant_case(input int s, input int kind, input int p);
+    logic [7:0] chosen [4];
+    logic [7:0] own [4];
+    key_t blockers [$];
+    key_t key;
+    key_t partner;
+    int corrected_first [4];
+    int uncorrectable_first [4];
+    int corrected_last [4];
+    int uncorrectable_last [4];
+    int deletes_first;
+    int deletes_last;
+    int placed;
+    outcome_t item;
+    string what;
+    what = $sformatf("error kind %0d in sub-table %0d of pipe %0d", kind, s, p);
+    for (int t = 0; t < 4; t++) own[t] = t == s ? heavy_index() : keys_made.unused_index();
+
+    // one blocker in each bucket of the key left of s
+    for (int t = 0; t < s; t++) begin
+      chosen = own;
+      for (int u = t + 1; u < 4; u++) chosen[u] = keys_made.unused_index();
+      blockers.push_back(keys_made.at(index_word(chosen)));
+      learn_placed(blockers[$], 3, what, placed);
+      if (placed != t) fail($sformatf("%s: blocker placed in sub-table %0d", what, placed));
+    end
+    key = keys_made.at(index_word(own));
+    learn_placed(key, 3, what, placed);
+    partner = observer_key(s, own[s]);
+    learn_placed(partner, 3, what, placed);
+    if (buckets.place_of[key] != s || placed != s) fail($sformatf("%s: keys not placed in sub-table %0d", what, s));
+
+    read_pipe_counts(COUNT_CORRECTED, corrected_first);
+    read_pipe_counts(COUNT_UNCORRECTABLE, uncorrectable_first);
+    if (kind != 1) begin
+      model.make_tolerant(key);
+      model.make_tolerant(partner);
+      spoiled[s][own[s]] = 1'b1;
+    end
+    arm_inject(kind, p);
+    control_expect(COMMAND_INSERT, key, learned(port_of[key]), RESULT_DONE, what);
+    count_read(REG_DELETE_COUNT, deletes_first);
+
+    // the read in the planted pipe
+    lookup(p, key, 1'b0, 9'd0, item);
+    if (kind == 1) begin
+      if (seen_entry(item) != learned(port_of[key]) || item.error)
+        fail($sformatf("%s: read %s%s", what, entry_text(seen_entry(item)), pick(item.error, " with error", "")));
+      lookup(p, partner, 1'b0, 9'd0, item);
+      if (seen_entry(item) != learned(port_of[partner]) || item.error)
+        fail($sformatf("%s: partner read %s%s", what, entry_text(seen_entry(item)), pick(item.error, " with error", "")));
+    end else if (deletes_first != expected_deletes) begin
+      $display("%s: the scrub found the error first", what);
+    end else if (!item.error || item.hit) begin
+      fail($sformatf("%s: read %s, error %0d, expected a miss with error", what, entry_text(seen_entry(item)),
+                     item.error));
+    end
+    wait_cycles(300);
+
+    // outcome in every copy
+    if (kind == 1) begin
+      expect_all(key, learned(port_of[key]), what);
+      expect_all(partner, learned(port_of[partner]), what);
+
+      // the delete of the partner writes the key's word back corrected
+      control_expect(COMMAND_DELETE, partner, ABSENT, RESULT_DONE, what);
+      buckets.remove(partner);
+      expected_deletes++;
+      count_read(pipe_count_address(p, COUNT_CORRECTED), corrected_last[p]);
+      lookup(p, key, 1'b0, 9'd0, item);
+      if (seen_entry(item) != learned(port_of[key]) || item.error)
+        fail($sformatf("%s: read %s%s after the write-back", what, entry_text(seen_entry(item)),
+                       pick(item.error, " with error", "")));
+      reg_expect(pipe_count_address(p, COUNT_CORRECTED), '1, 32'(corrected_last[p]),
+                 $sformatf("%s, corrected words after the write-back", what));
+    end else begin
+      expect_all(key, ABSENT, what);
+      expect_all(partner, ABSENT, what);
+      buckets.clear_bucket(s, own[s]);
+      count_read(REG_DELETE_COUNT, deletes_last);
+      if (deletes_last == expected_deletes) fail($sformatf("%s: no recovery delete", what));
+      expected_deletes = deletes_last;
+    end
+    foreach (blockers[i]) expect_all(blockers[i], learned(port_of[blockers[i]]), what);
+    read_pipe_counts(COUNT_CORRECTED, corrected_last);
+    read_pipe_counts(COUNT_UNCORRECTABLE, uncorrectable_last);
+    for (int r = 0; r < 4; r++) begin
+      bit rose_corrected;
+      bit rose_uncorrectable;
+      rose_corrected = corrected_last[r] != corrected_first[r];
+      rose_uncorrectable = uncorrectable_last[r] != uncorrectable_first[r];
+      if (rose_corrected != (r == p && kind == 1) || rose_uncorrectable != (r == p && kind != 1))
+        fail($sformatf("%s: pipe %0d counted %0d corrected and %0d uncorrectable words", what, r,
+                       corrected_last[r] - corrected_first[r], uncorrectable_last[r] - uncorrectable_first[r]));
+    end
+  endtask
+
+  // Errors that no lookup reads are found by the scrub, which passes every
+  // bucket in 1,024 frames without a broadcast. The second unreadable bucket
+  // is found after the recovery of the first has been broadcast.
+  task automatic scrub_case(input int p);
+    key_t keys [4];
+    int kinds [4] = '{2, 3, 2, 1};
+    int corrected_first [4];
+    int corrected_last [4];
+    int uncorrectable_first [4];
+    int uncorrectable_last [4];
+    int deletes_first;
+    int deletes_last;
+    string what;
+    what = $sformatf("errors found by the scrub in pipe %0d", p);
+    read_pipe_counts(COUNT_CORRECTED, corrected_first);
+    read_pipe_counts(COUNT_UNCORRECTABLE, uncorrectable_first);
+    count_read(REG_DELETE_COUNT, deletes_first);
+    foreach (keys[i]) begin
+      keys[i] = fresh_key();
+      if (kinds[i] != 1) model.make_tolerant(keys[i]);
+      arm_inject(kinds[i], p);
+      control_expect(COMMAND_INSERT, keys[i], learned(9'(60 + i)), RESULT_DONE, what);
+    end
+    wait_cycles(8 * 1024 + 400);
+
+    count_read(REG_DELETE_COUNT, deletes_last);
+    read_pipe_counts(COUNT_CORRECTED, corrected_last);
+    read_pipe_counts(COUNT_UNCORRECTABLE, uncorrectable_last);
+    if (deletes_last - deletes_first != 3)
+      fail($sformatf("%s: DELETE_COUNT rose by %0d in a scrub pass, expected 3", what, deletes_last - deletes_first));
+    for (int r = 0; r < 4; r++)
+      if ((corrected_last[r] != corrected_first[r]) != (r == p) ||
+          (uncorrectable_last[r] != uncorrectable_first[r]) != (r == p))
+        fail($sformatf("%s: pipe %0d counted %0d corrected and %0d uncorrectable words in a scrub pass", what, r,
+                       corrected_last[r] - corrected_first[r], uncorrectable_last[r] - uncorrectable_first[r]));
+    for (int i = 0; i < 3; i++) expect_all(keys[i], ABSENT, what);
+    expect_all(keys[3], learned(9'd63), what);
+
+    // the scrub wrote the corrected word back
+    read_pipe_counts(COUNT_CORRECTED, corrected_first);
+    expect_all(keys[3], learned(9'd63), what);
+    reg_expect(pipe_count_address(p, COUNT_CORRECTED), '1, 32'(corrected_first[p]), what);
+    count_read(REG_DELETE_COUNT, expected_deletes);
+  endtask
+
+  task automatic test_codes();
+    errors_allowed = 1;
+    mix_strict = 1;
+    build_full_set();
+    for (int s = 0; s < 4; s++)
+      for (int kind = 1; kind <= 3; kind++) begin
+        plant_case(s, kind, 0);
+        plant_case(s, kind, 1 + (s + kind) % 3);
+      end
+    scrub_case(0);
+    reg_expect(REG_STATUS, 32'hf, 32'h1, "STATUS after the planted errors");
+  endtask

@@ -6,7 +6,7 @@ TB_RTL := rtl/fdb_pkg.sv rtl/fdb_code_pkg.sv \
   $(filter-out %_pkg.sv,$(TB_RTL_ALL))
 TB_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv
 TB_FILES := $(TB_RTL) $(TB_MODELS) tb/fdb_tb_pkg.sv tb/fdb_tb.sv
-TB_RUNS := workload learn_latency registers learning capacity errors resets model_cases mix
+TB_RUNS := workload learn_latency registers learning capacity errors resets model_cases mix placement codes
 TB_PERIOD_NS ?= 0.888
 TB_BIN := $(TB_BUILD)/obj/fdb_tb
 
