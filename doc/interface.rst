@@ -244,8 +244,10 @@ from the four pipes and the control port are served round-robin.
   ``DUPLICATE_COUNT``, and the next source lookup from the other port is a
   move.
 - A learn request is dropped while a learn of the same key waits, and when an
-  insert of the same key lands between its lookup and its own turn. A
-  delete of the key does not drop it.
+  insert of the same key lands between its lookup and its own turn. A move
+  is dropped in that case only when the insert writes the move's own port,
+  so a move to another port still updates the entry. A delete of the key
+  drops neither.
 - Each pipe holds a small queue of learn requests. When it is full, a new
   learn or move is dropped and counted (``LEARN_DROPPED``). Recovery
   deletes have four places of their own in each pipe (see Errors and
