@@ -16,6 +16,10 @@ arrival at an input, or the negated hold requirement of the receiver, at the
 fast corner. The core clock is 888 ps with 25 ps of setup and 10 ps of hold
 uncertainty. Every delay below carries the 5% derate of the constraints.
 
+The partition budgets in bold in the next sections are the first ones. The
+first flat run checked them, and the section Revision gives the budgets that
+the constraints hold now.
+
 Top-level budgets
 -----------------
 
@@ -183,19 +187,22 @@ Scan
 
 In functional mode the partition's ``scan_in`` and ``scan_out`` take the
 spine-edge maximum of 550 ps, and 0 as minimum. In shift mode every port of
-both levels takes 4500 ps outside, and the partition's north and south ports
-add the 30 and 50 ps of top wire and buffer found above.
+the top takes 4500 ps outside. The partition's north, south and scan ports add
+the top's own delay to it, as revised below.
 
 Partition budgets by context
 ----------------------------
 
 The constraints hold one budget for each group, the most demanding of the four
-contexts. The last column is for the outside delay that the flat run measures
-at the partition pins, against the partition's mean clock arrival, as worst
-maximum / least minimum. It is filled after the first flat run, which also
-decides the single revision of the spine-edge budgets.
+contexts. The tables give the revised budgets (see Revision) and, in the last
+column, the outside delay that the flat run measures against the partition's
+mean clock arrival, as worst maximum at SS and least minimum at FF. An input's
+maximum is read at the input of the top's cell that drives the pin, which the
+partition's constraints model as their driving cell, and an output's at the
+pin. Run top-09 on the views of run table-13 made these figures. The SRAM
+model is typical-only, so they are estimates.
 
-.. list-table:: Functional mode (ps)
+.. list-table:: Functional mode (ps), run top-09 on table-13
    :header-rows: 1
 
    * - group
@@ -206,156 +213,198 @@ decides the single revision of the spine-edge budgets.
      - flat max / min
    * - north in (``lkp_``)
      - ``u_pipe0`` outer
-     - 385
+     - 400
      - 0
      - top port budget
-     -
+     - 357.3 / 10.9
    * - north in (``lkp_``)
      - ``u_pipe1`` inner
-     - 385
+     - 400
      - 0
      - top port budget
-     -
+     - 357.8 / 16.6
    * - north in (``lkp_``)
      - ``u_pipe2`` inner, MY
-     - 385
+     - 400
      - 0
      - top port budget
-     -
+     - 357.8 / 16.6
    * - north in (``lkp_``)
      - ``u_pipe3`` outer, MY
-     - 385
+     - 400
      - 0
      - top port budget
-     -
+     - 357.1 / 11.0
    * - north out (``lkp_ready``)
      - ``u_pipe0`` outer
-     - 450
+     - 540
      - 0
      - top port budget
-     -
+     - 487.1 / 62.0
    * - north out (``lkp_ready``)
      - ``u_pipe1`` inner
-     - 450
+     - 540
      - 0
      - top port budget
-     -
+     - 482.5 / 57.4
    * - north out (``lkp_ready``)
      - ``u_pipe2`` inner, MY
-     - 450
+     - 540
      - 0
      - top port budget
-     -
+     - 473.2 / 62.7
    * - north out (``lkp_ready``)
      - ``u_pipe3`` outer, MY
-     - 450
+     - 540
      - 0
      - top port budget
-     -
+     - 487.1 / 61.9
    * - south out (``res_``)
      - ``u_pipe0`` outer
-     - 450
+     - 540
      - 0
      - top port budget
-     -
+     - 490.9 / 37.1
    * - south out (``res_``)
      - ``u_pipe1`` inner
-     - 450
+     - 540
      - 0
      - top port budget
-     -
+     - 499.6 / 37.6
    * - south out (``res_``)
      - ``u_pipe2`` inner, MY
-     - 450
+     - 540
      - 0
      - top port budget
-     -
+     - 491.8 / 42.8
    * - south out (``res_``)
      - ``u_pipe3`` outer, MY
-     - 450
+     - 540
      - 0
      - top port budget
-     -
+     - 491.3 / 36.9
    * - spine in (``wb_``, ``lrn_ready``)
      - ``u_pipe0`` outer
-     - 550
+     - 400
      - 0
      - maximum
-     -
+     - 303.8 / 38.1
    * - spine in (``wb_``, ``lrn_ready``)
      - ``u_pipe1`` inner
-     - 550
+     - 400
      - 0
      - minimum
-     -
+     - 153.8 / 44.1
    * - spine in (``wb_``, ``lrn_ready``)
      - ``u_pipe2`` inner, MY
-     - 550
+     - 400
      - 0
      - minimum
-     -
+     - 155.0 / 42.8
    * - spine in (``wb_``, ``lrn_ready``)
      - ``u_pipe3`` outer, MY
-     - 550
+     - 400
      - 0
      - maximum
-     -
+     - 261.6 / 38.4
    * - spine out (``lrn_``, ``sts_``)
      - ``u_pipe0`` outer
-     - 550
+     - 350
      - -40
      - maximum
-     -
+     - 309.3 / 10.6
    * - spine out (``lrn_``, ``sts_``)
      - ``u_pipe1`` inner
-     - 550
+     - 350
      - -40
      - minimum
-     -
+     - 132.7 / 0.9
    * - spine out (``lrn_``, ``sts_``)
      - ``u_pipe2`` inner, MY
-     - 550
+     - 350
      - -40
      - minimum
-     -
+     - 140.0 / -5.1
    * - spine out (``lrn_``, ``sts_``)
      - ``u_pipe3`` outer, MY
-     - 550
+     - 350
      - -40
      - maximum
-     -
+     - 271.1 / 12.1
    * - reset in (``rst_n``)
      - ``u_pipe0`` outer
-     - 300
+     - 200
      - 0
      - maximum
-     -
+     - 116.9 / 77.3
    * - reset in (``rst_n``)
      - ``u_pipe1`` inner
-     - 300
+     - 200
      - 0
      - minimum
-     -
+     - 109.6 / 74.6
    * - reset in (``rst_n``)
      - ``u_pipe2`` inner, MY
-     - 300
+     - 200
      - 0
      - minimum
-     -
+     - 88.6 / 58.2
    * - reset in (``rst_n``)
      - ``u_pipe3`` outer, MY
-     - 300
+     - 200
      - 0
      - maximum
-     -
-   * - scan (``scan_in``, ``scan_out``)
-     - every context
+     - 79.9 / 54.9
+   * - scan in (``scan_in``)
+     - ``u_pipe0`` outer
      - 550
      - 0
      - spine-edge maximum
-     -
+     - 207.0 / 37.3
+   * - scan in (``scan_in``)
+     - ``u_pipe1`` inner
+     - 550
+     - 0
+     - spine-edge maximum
+     - 103.3 / 18.6
+   * - scan in (``scan_in``)
+     - ``u_pipe2`` inner, MY
+     - 550
+     - 0
+     - spine-edge maximum
+     - 103.4 / 18.3
+   * - scan in (``scan_in``)
+     - ``u_pipe3`` outer, MY
+     - 550
+     - 0
+     - spine-edge maximum
+     - 190.9 / 42.7
+   * - scan out (``scan_out``)
+     - ``u_pipe0`` outer
+     - 550
+     - 0
+     - spine-edge maximum
+     - 356.7 / 116.8
+   * - scan out (``scan_out``)
+     - ``u_pipe1`` inner
+     - 550
+     - 0
+     - spine-edge maximum
+     - 207.1 / 36.0
+   * - scan out (``scan_out``)
+     - ``u_pipe2`` inner, MY
+     - 550
+     - 0
+     - spine-edge maximum
+     - 197.8 / 40.0
+   * - scan out (``scan_out``)
+     - ``u_pipe3`` outer, MY
+     - 550
+     - 0
+     - spine-edge maximum
+     - 507.7 / 104.7
 
-.. list-table:: Shift mode (ps), every context
+.. list-table:: Shift mode (ps), worst context, run top-09 on table-13
    :header-rows: 1
 
    * - group
@@ -363,25 +412,37 @@ decides the single revision of the spine-edge budgets.
      - budget min
      - flat max / min
    * - north in (``lkp_``)
-     - 4530
+     - 4545
      - 0
-     -
-   * - north out (``lkp_ready``) and south out (``res_``)
-     - 4550
+     - 4502.8 / 10.9
+   * - north out (``lkp_ready``)
+     - 4640
      - 0
-     -
-   * - spine in (``wb_``, ``lrn_ready``) and reset in (``rst_n``)
+     - 4587.1 / 57.4
+   * - south out (``res_``)
+     - 4640
+     - 0
+     - 4599.6 / 36.9
+   * - spine in (``wb_``, ``lrn_ready``)
      - 4500
      - 0
-     -
+     - 303.8 / 38.1
+   * - reset in (``rst_n``)
+     - 4500
+     - 0
+     - 116.9 / 54.9
    * - spine out (``lrn_``, ``sts_``)
      - 4500
      - -40
-     -
-   * - scan (``scan_in``, ``scan_out``)
-     - 4500
+     - 309.3 / -10.7
+   * - scan in (``scan_in``)
+     - 5000
      - 0
-     -
+     - 4607.0 / 18.3
+   * - scan out (``scan_out``)
+     - 5000
+     - 0
+     - 4907.7 / 36.0
 
 Exceptions
 ----------
@@ -465,6 +526,48 @@ typical-only, so these are estimates.
 Every group meets setup and hold flat. The spine edge keeps 200 ps or more of
 its maximum budget unused. The north and south edges and the outer reset use
 more than their budgets, because the top's core is as tall as the partitions
-and its port buffers stand up to 90 um from their ports. The one revision of
-the budgets waits for a top floorplan with rows above and below the
-partitions; until then the partition constraints stay as first set.
+and its port buffers stand up to 90 um from their ports.
+
+Revision
+--------
+
+Before revising we changed the top, so that the figures would show the
+design rather than the first floorplan (run top-08):
+
+- The top core has eight rows above and below the partitions, six of them
+  usable, and the port buffers now stand beside the partition pins.
+- The top's clock tree takes the partitions' LVT buffers. With RVT buffers the
+  spine's registers clocked 22 ps after the partitions' at SS and 11 ps before
+  them at FF, so inputs needed hold buffers in front of the partition pins.
+  With LVT buffers the offset is under 10 ps at both corners.
+- Hold repair on global routes no longer pads endpoints that meet hold. It had
+  put two or three buffers on each result port.
+- The flat script reads an input's outside delay at the input of the top's
+  driving cell, since the partition's constraints add that cell's delay into
+  the partition's own load. Read at the pin, the same delay was counted twice.
+
+Run top-08 then gave these worst figures at SS, in ps: north in 385.7, north
+out 517.2, south out 502.2, spine in 301.4, spine out 274.8, reset 107.2, scan
+out 361.2. The least minimum at FF was 8.0 on the north inputs, and -11.3 on
+the spine outputs at SS. In shift mode the partitions' scan outputs reached
+4908 ps, because the top's chains cross the band between partitions.
+
+We revised the budgets once, from these figures:
+
+- North inputs **400** ps, the top's 355 plus 45 for its port buffer and wire.
+- North and south outputs **540** ps, the top's 400 plus 140. The top's port
+  buffer sees the slow edge of a long partition net, and the final ECO pads
+  hold on some result ports.
+- Spine inputs **400** ps and spine outputs **350** ps, the outer context's
+  figures plus about 100 and 75 ps for later changes at the top. The inner
+  partitions thus keep 488 and 513 ps inside, where they had 313.
+- Reset **200** ps, the outer figure plus 93.
+- Shift mode: north inputs 4545, north and south outputs 4640, and scan ports
+  5000, which is the top's 4500 plus 500 for the chain wires.
+- Every minimum stays as first derived, since the flat minima lie above them.
+
+The constraints of the partition stay as revised. The tables above hold the
+flat figures of run top-09, which was built on the revised partition (run
+table-13). Every group lies within its revised budget in every context and
+both modes, the closest being the reset (116.9 against 200) and the south
+outputs (499.6 against 540).
