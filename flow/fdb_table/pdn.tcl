@@ -52,6 +52,9 @@ foreach inst [concat [macros_of $key_master] [macros_of $dest_master]] {
           continue
         }
         set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
         if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M4"} {
           continue
         }
