@@ -339,7 +339,10 @@ during reset, and the register would keep its power-up value (case R8).
 
 The crossing synchronizes single levels only, each through the two-flop
 wrapper ``fdb_sync``. They are the request, the acknowledge, the core's busy
-level and each domain's reset as seen by the other. Command fields and read
+level and each domain's reset as seen by the other. Each comes from a
+register, so none can glitch. The busy level is registered from the core's
+state and follows it one core cycle later, which is under a tenth of a
+management cycle. Command fields and read
 data cross as held registers and are bounded to one core period in the top's
 constraints.
 
@@ -655,7 +658,12 @@ remaining 420 um2 or so at about 14%.
 
 These are derivations for the top's first floorplan. The spine width is
 checked against the spine's placed density and the timing of its learn
-path.
+path. The floorplan script sizes the spine from the synthesized area and puts
+each copy on the top's M5 tracks, and it keeps a 2.16 um margin, so the die of
+run top-09 is 449.7 x 151.2 um with a 28.7 um spine. Rows end two rows short of
+a partition's north and south edges and 2 um short of its sides, so six rows of
+each strip hold port buffers, right beside the partition pins that they
+drive or are driven by.
 
 Top pins:
 
@@ -688,6 +696,12 @@ with short data wires and a clock that may arrive early, carries the hold
 risk that the partition's output minimum of -40 ps covers ("Nunivak-FDB port
 budgets, Spine edge"). ``clk_mgmt`` reaches only the management side at the
 spine's north end.
+
+The top's tree uses the same LVT buffers as the partition's. With RVT buffers
+at the top, the spine's registers clocked 22 ps after the partitions' at SS and
+11 ps before them at FF, because the two kinds of buffer slow down differently
+from the fast to the slow corner. Run top-09 keeps them within 10 ps at both
+corners.
 
 Power
 -----
@@ -728,7 +742,12 @@ available.
   M7 over the partitions, so their pitch must leave the tracks that the
   crossing spine buses need.
 
-The sign-off static IR analysis checks each level against its share.
+The sign-off static IR analysis checks each level against its share. The
+partition is fed over its M5 supply pins. The top is fed at points that stand
+for flip-chip bumps, which integration is asked to place over the band: one
+for each rail on every fifth M9 strap (54 um apart) and every 50.4 um up the
+band, with the VSS points 19 um from the VDD points. The sign-off
+configuration of the top lists them.
 
 Timing budgets
 --------------
@@ -743,10 +762,12 @@ the worst context:
   few um of wire. Mirroring moves these pins only along the edge, so the four
   contexts are alike there.
 - The spine edge is one register-to-register hop in each direction. The
-  outer context sets its maximum (550 ps outside the partition) and the inner
-  context its minimum.
-- The budgets were set before the first partition run and are revised once,
-  from the first flat run.
+  outer context sets its maximum and the inner context its minimum. It
+  started at 550 ps outside the partition each way.
+- The budgets were set before the first partition run and revised once, from
+  the first flat run on a top with port-buffer rows: north inputs 400 ps,
+  north and south outputs 540 ps, spine inputs 400 ps, spine outputs 350 ps
+  and the reset 200 ps.
 
 "Nunivak-FDB port budgets" holds the figures, the contexts and the flat
 result of each port group. Inside the levels, we watch these stages:

@@ -213,3 +213,35 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,197.0
      - fdb_top-03-final.rst
+   * - top-08
+     - fdb_top
+     - GDS with port-buffer rows, LVT clock tree, no hold padding on global routes (clock-tree hold
+       repair left out as a trial); decided the budget revision
+     - +67.6
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 2,182.0
+     - fdb_top-04-port-bands.rst
+   * - table-13
+     - fdb_table
+     - GDS on the revised budgets, SRAM pin-edge vias removed, pins 0.192 um apart, scan enable
+       slew repaired; whole sign-off: every check passes but mutants
+     - +49.0 (extracted; sign-off +73.1)
+     - 0
+     - +8.3 (sign-off +8.1)
+     - 0
+     - 0
+     - 2,901.8
+     - fdb_table-07-revision.rst
+   * - top-09
+     - fdb_top
+     - GDS on table-13's views, busy level registered; flat timing within the revised budgets
+     - +57.1
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 2,168.6
+     - fdb_top-04-port-bands.rst
