@@ -216,193 +216,193 @@ model is typical-only, so they are estimates.
      - 400
      - 0
      - top port budget
-     - 357.3 / 10.9
+     - 357.5 / 9.9
    * - north in (``lkp_``)
      - ``u_pipe1`` inner
      - 400
      - 0
      - top port budget
-     - 357.8 / 16.6
+     - 356.2 / 13.9
    * - north in (``lkp_``)
      - ``u_pipe2`` inner, MY
      - 400
      - 0
      - top port budget
-     - 357.8 / 16.6
+     - 356.2 / 13.9
    * - north in (``lkp_``)
      - ``u_pipe3`` outer, MY
      - 400
      - 0
      - top port budget
-     - 357.1 / 11.0
+     - 363.3 / 14.8
    * - north out (``lkp_ready``)
      - ``u_pipe0`` outer
      - 540
      - 0
      - top port budget
-     - 487.1 / 62.0
+     - 463.4 / 57.7
    * - north out (``lkp_ready``)
      - ``u_pipe1`` inner
      - 540
      - 0
      - top port budget
-     - 482.5 / 57.4
+     - 478.1 / 61.2
    * - north out (``lkp_ready``)
      - ``u_pipe2`` inner, MY
      - 540
      - 0
      - top port budget
-     - 473.2 / 62.7
+     - 478.2 / 55.6
    * - north out (``lkp_ready``)
      - ``u_pipe3`` outer, MY
      - 540
      - 0
      - top port budget
-     - 487.1 / 61.9
+     - 472.0 / 52.1
    * - south out (``res_``)
      - ``u_pipe0`` outer
      - 540
      - 0
      - top port budget
-     - 490.9 / 37.1
+     - 477.2 / 36.9
    * - south out (``res_``)
      - ``u_pipe1`` inner
      - 540
      - 0
      - top port budget
-     - 499.6 / 37.6
+     - 504.9 / 40.7
    * - south out (``res_``)
      - ``u_pipe2`` inner, MY
      - 540
      - 0
      - top port budget
-     - 491.8 / 42.8
+     - 493.5 / 34.9
    * - south out (``res_``)
      - ``u_pipe3`` outer, MY
      - 540
      - 0
      - top port budget
-     - 491.3 / 36.9
+     - 486.7 / 33.3
    * - spine in (``wb_``, ``lrn_ready``)
      - ``u_pipe0`` outer
      - 400
      - 0
      - maximum
-     - 303.8 / 38.1
+     - 284.1 / 40.3
    * - spine in (``wb_``, ``lrn_ready``)
      - ``u_pipe1`` inner
      - 400
      - 0
      - minimum
-     - 153.8 / 44.1
+     - 151.3 / 42.2
    * - spine in (``wb_``, ``lrn_ready``)
      - ``u_pipe2`` inner, MY
      - 400
      - 0
      - minimum
-     - 155.0 / 42.8
+     - 147.6 / 42.3
    * - spine in (``wb_``, ``lrn_ready``)
      - ``u_pipe3`` outer, MY
      - 400
      - 0
      - maximum
-     - 261.6 / 38.4
+     - 248.3 / 45.4
    * - spine out (``lrn_``, ``sts_``)
      - ``u_pipe0`` outer
      - 350
      - -40
      - maximum
-     - 309.3 / 10.6
+     - 249.0 / 5.2
    * - spine out (``lrn_``, ``sts_``)
      - ``u_pipe1`` inner
      - 350
      - -40
      - minimum
-     - 132.7 / 0.9
+     - 89.2 / 2.0
    * - spine out (``lrn_``, ``sts_``)
      - ``u_pipe2`` inner, MY
      - 350
      - -40
      - minimum
-     - 140.0 / -5.1
+     - 90.4 / 5.0
    * - spine out (``lrn_``, ``sts_``)
      - ``u_pipe3`` outer, MY
      - 350
      - -40
      - maximum
-     - 271.1 / 12.1
+     - 228.4 / 0.3
    * - reset in (``rst_n``)
      - ``u_pipe0`` outer
      - 200
      - 0
      - maximum
-     - 116.9 / 77.3
+     - 92.0 / 52.3
    * - reset in (``rst_n``)
      - ``u_pipe1`` inner
      - 200
      - 0
      - minimum
-     - 109.6 / 74.6
+     - 134.5 / 74.0
    * - reset in (``rst_n``)
      - ``u_pipe2`` inner, MY
      - 200
      - 0
      - minimum
-     - 88.6 / 58.2
+     - 107.6 / 66.5
    * - reset in (``rst_n``)
      - ``u_pipe3`` outer, MY
      - 200
      - 0
      - maximum
-     - 79.9 / 54.9
+     - 131.9 / 79.7
    * - scan in (``scan_in``)
      - ``u_pipe0`` outer
      - 550
      - 0
      - spine-edge maximum
-     - 207.0 / 37.3
+     - 231.2 / 36.1
    * - scan in (``scan_in``)
      - ``u_pipe1`` inner
      - 550
      - 0
      - spine-edge maximum
-     - 103.3 / 18.6
+     - 101.6 / 16.3
    * - scan in (``scan_in``)
      - ``u_pipe2`` inner, MY
      - 550
      - 0
      - spine-edge maximum
-     - 103.4 / 18.3
+     - 101.3 / 15.9
    * - scan in (``scan_in``)
      - ``u_pipe3`` outer, MY
      - 550
      - 0
      - spine-edge maximum
-     - 190.9 / 42.7
+     - 189.0 / 35.6
    * - scan out (``scan_out``)
      - ``u_pipe0`` outer
      - 550
      - 0
      - spine-edge maximum
-     - 356.7 / 116.8
+     - 364.7 / 112.5
    * - scan out (``scan_out``)
      - ``u_pipe1`` inner
      - 550
      - 0
      - spine-edge maximum
-     - 207.1 / 36.0
+     - 224.8 / 47.9
    * - scan out (``scan_out``)
      - ``u_pipe2`` inner, MY
      - 550
      - 0
      - spine-edge maximum
-     - 197.8 / 40.0
+     - 218.5 / 35.2
    * - scan out (``scan_out``)
      - ``u_pipe3`` outer, MY
      - 550
      - 0
      - spine-edge maximum
-     - 507.7 / 104.7
+     - 395.8 / 96.9
 
 .. list-table:: Shift mode (ps), worst context, run top-09 on table-13
    :header-rows: 1
@@ -414,35 +414,35 @@ model is typical-only, so they are estimates.
    * - north in (``lkp_``)
      - 4545
      - 0
-     - 4502.8 / 10.9
+     - 4508.3 / 9.9
    * - north out (``lkp_ready``)
      - 4640
      - 0
-     - 4587.1 / 57.4
+     - 4578.2 / 52.1
    * - south out (``res_``)
      - 4640
      - 0
-     - 4599.6 / 36.9
+     - 4604.9 / 33.3
    * - spine in (``wb_``, ``lrn_ready``)
      - 4500
      - 0
-     - 303.8 / 38.1
+     - 284.1 / 40.3
    * - reset in (``rst_n``)
      - 4500
      - 0
-     - 116.9 / 54.9
+     - 134.5 / 52.3
    * - spine out (``lrn_``, ``sts_``)
      - 4500
      - -40
-     - 309.3 / -10.7
+     - 249.0 / 0.3
    * - scan in (``scan_in``)
      - 5000
      - 0
-     - 4607.0 / 18.3
+     - 4631.2 / 15.9
    * - scan out (``scan_out``)
      - 5000
      - 0
-     - 4907.7 / 36.0
+     - 4795.8 / 35.2
 
 Exceptions
 ----------
@@ -569,5 +569,4 @@ We revised the budgets once, from these figures:
 The constraints of the partition stay as revised. The tables above hold the
 flat figures of run top-09, which was built on the revised partition (run
 table-13). Every group lies within its revised budget in every context and
-both modes, the closest being the reset (116.9 against 200) and the south
-outputs (499.6 against 540).
+both modes. The south outputs come closest, at 504.9 against 540 ps.
