@@ -234,7 +234,8 @@ flat-timing:
 	  if [ -s $$file ]; then cat $$file; else echo "$$run: no figures"; fi; done > $(FLAT_OUT)/flat_timing.rpt; \
 	  exit $$status
 
-# A copy of the constraints with the core period cut to 600 ps must fail.
+# A copy of the constraints with the core period cut to 600 ps must fail, and so must one in which
+# u_pipe0's clock tree is half as slow again, on that copy's clock offset.
 flat-timing-bad: FLAT_OUT := $(FLAT)/bad
 flat-timing-bad:
 	@mkdir -p $(FLAT_OUT)
@@ -244,3 +245,12 @@ flat-timing-bad:
 	  FLAT_SDC=$(FLAT_OUT)/fdb_top_short_period.sdc; then \
 	  echo "flat timing passed with a 600 ps period"; exit 1; fi; \
 	  echo "flat timing failed with a 600 ps period, as it must"
+	@{ cat $(TOP_SDC); \
+	  echo 'set_timing_derate -early 1.5 -cell_delay [get_cells u_pipe0/clkbuf*]'; \
+	  echo 'set_timing_derate -late 1.5 -cell_delay [get_cells u_pipe0/clkbuf*]'; } > $(FLAT_OUT)/fdb_top_slow_partition_tree.sdc
+	@if $(MAKE) --no-print-directory flat-timing FLAT_RUNS=func:FF FLAT_OUT=$(FLAT_OUT)/tree \
+	  FLAT_SDC=$(FLAT_OUT)/fdb_top_slow_partition_tree.sdc > $(FLAT_OUT)/tree.log 2>&1; then \
+	  echo "flat timing passed with u_pipe0's tree half as slow again"; exit 1; fi; \
+	  grep -h 'clock u_pipe0 .*OUTSIDE' $(FLAT_OUT)/tree/func_FF.log || \
+	  { echo "flat timing failed, but not on u_pipe0's clock offset"; tail -3 $(FLAT_OUT)/tree.log; exit 1; }; \
+	  echo "flat timing failed on u_pipe0's clock offset, as it must"

@@ -110,8 +110,12 @@ proc mean_arrival {inst} {
     if {[string match fakeram* $master] || [string match ICG* $master]} {
       continue
     }
-    set early_total [expr {$early_total + [get_property $pin arrival_min_rise]}]
-    set late_total [expr {$late_total + [get_property $pin arrival_max_rise]}]
+    set early_pin [get_property $pin arrival_min_rise]
+    set late_pin [get_property $pin arrival_max_rise]
+    set early_total [expr {$early_total + $early_pin}]
+    set late_total [expr {$late_total + $late_pin}]
+    set first [expr {$count == 0 ? $early_pin : min($first, $early_pin)}]
+    set last [expr {$count == 0 ? $late_pin : max($last, $late_pin)}]
     incr count
   }
   if {$count == 0} {
@@ -119,7 +123,7 @@ proc mean_arrival {inst} {
   }
   set early [expr {$early_total / $count}]
   set late [expr {$late_total / $count}]
-  return [list $early [expr {($early + $late) / 2.0}] $late]
+  return [list $early [expr {($early + $late) / 2.0}] $late $first $last]
 }
 
 # PORT GROUPS
@@ -240,8 +244,33 @@ foreach inst $instances {
   }
 }
 
+# CLOCK ACROSS THE HIERARCHY
+# Each level's port budgets count from its own mean clock arrival, so a partition copy whose mean
+# strays from the spine's moves every budget between them. Each copy must lie within the sign-off's
+# window for port registers on ASAP7 (30 ps) of the top's mean, and the spread of all register
+# arrivals is reported beside it.
+set skew_window 30.0
+lassign [mean_arrival top] top_early top_mean top_late top_first top_last
+set clock_lines {}
+set design_first $top_first
+set design_last $top_last
+foreach inst [concat top $instances] {
+  lassign [mean_arrival $inst] early mean late first last
+  set design_first [expr {min($design_first, $first)}]
+  set design_last [expr {max($design_last, $last)}]
+  set offset [expr {$mean - $top_mean}]
+  set verdict ok
+  if {abs($offset) > $skew_window} {
+    set verdict OUTSIDE
+    incr failures
+  }
+  lappend clock_lines [format "%-5s %-2s clock %-8s insertion %7.1f ps (registers %7.1f to %7.1f), offset from the top %6.1f ps  %s" \
+    $mode $corner $inst $mean $first $last $offset $verdict]
+}
+lappend clock_lines [format "%-5s %-2s clock spread over every register of both levels %.1f ps" $mode $corner \
+  [expr {$design_last - $design_first}]]
+
 # WHOLE DESIGN
-set top_mean [lindex [mean_arrival top] 1]
 set design_setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 set design_hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 if {$design_setup < 0 || $design_hold < 0} {
@@ -256,14 +285,16 @@ puts $channel [format "%-5s %-2s %-10s %-8s %-15s %8s %8s %8s %8s %8s %8s %8s  %
   mode corner group instance context setup hold arr_max arr_min clock out_max out_min verdict]
 puts $channel [join $lines "\n"]
 puts $channel [format "%-5s %-2s top registers: mean clock arrival %.1f ps" $mode $corner $top_mean]
+puts $channel [join $clock_lines "\n"]
 puts $channel [format "%-5s %-2s whole design: worst setup %.1f ps, worst hold %.1f ps, %s loaded nets without parasitics" \
   $mode $corner $design_setup $design_hold $unannotated]
 close $channel
 puts [join $lines "\n"]
+puts [join $clock_lines "\n"]
 puts [format "flat timing: %s %s whole design setup %.1f hold %.1f" $mode $corner $design_setup $design_hold]
 report_checks -path_delay max -group_path_count 3 -digits 1 > [file rootname $report].paths.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 >> [file rootname $report].paths.rpt
 if {$failures > 0} {
-  fail "$mode $corner: $failures negative slacks"
+  fail "$mode $corner: $failures negative slacks or clock offsets outside $skew_window ps"
 }
 puts "flat timing: $mode $corner met"
