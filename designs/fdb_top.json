@@ -80,7 +80,8 @@
       "+test=model_cases",
       "+test=mix",
       "+test=placement",
-      "+test=codes"
+      "+test=codes",
+      "+test=plants"
     ]
   },
   "spec": "doc/interface.rst",

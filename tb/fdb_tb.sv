@@ -1083,26 +1083,114 @@ module fdb_tb;
 
     $display("test %s seed %0d period %.3f ns", test_name, seed, period_ns);
     start_up();
-    case (test_name)
-      "workload": test_workload();
-      "learn_latency": test_learn_latency();
-      "registers": test_registers();
-      "learning": test_learning();
-      "capacity": test_capacity();
-      "errors": test_errors();
-      "resets": test_resets();
-      "model_cases": test_model_cases();
-      "mix": test_mix();
-      "placement": test_placement();
-      "codes": test_codes();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "learn_latency", "registers", "learning", "capacity", "errors", "resets",
+                            "model_cases", "mix", "placement", "codes", "plants"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_state = TEST_DONE;
+    end else begin
+      test_state = TEST_RUNNING;
+    end
+    wait (test_state == TEST_DONE);
     finish_checks();
     $display("FIGURE cycles %0d", cycle);
     $display("cycles %0d, errors %0d", cycle, report.errors);
     if (report.errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish(0);
+  end
+
+  // TESTS
+  // Each test runs in a process of its own. The simulator inlines a test's
+  // tasks into its process, and one process for all of them made a single
+  // function that took the C++ compiler minutes on its own.
+  localparam int TEST_WAITING = 0;
+  localparam int TEST_RUNNING = 1;
+  localparam int TEST_DONE = 2;
+  int test_state = TEST_WAITING;
+
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "workload") begin
+      test_workload();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "learn_latency") begin
+      test_learn_latency();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "registers") begin
+      test_registers();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "learning") begin
+      test_learning();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "capacity") begin
+      test_capacity();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "errors") begin
+      test_errors();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "resets") begin
+      test_resets();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "model_cases") begin
+      test_model_cases();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "mix") begin
+      test_mix();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "placement") begin
+      test_placement();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "codes") begin
+      test_codes();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "plants") begin
+      test_plants();
+      test_state = TEST_DONE;
+    end
   end
 
   // WATCHDOG

@@ -1,5 +1,74 @@
 `timescale 1ns/1ps
 
+// SRAM ERROR PLANT
+// The SRAM models take their planted errors from here, since the testbench
+// may not reach into the design.
+package fdb_tb_plant_pkg;
+
+  typedef struct {
+    int           pipe;
+    bit           dest;                   // destination SRAM, else key SRAM
+    int           subtable;
+    int           address;
+    logic [127:0] mask;                   // stored bits to invert
+  } flip_t;
+
+  flip_t flips [$];
+  int    attached [int];                  // models found, by model_id
+
+  function automatic int model_id(int pipe, bit dest, int subtable);
+    return 8 * pipe + 4 * int'(dest) + subtable;
+  endfunction
+
+  // A model finds its pipe and sub-table in its own instance path, which
+  // holds u_pipe<N> and g_table[<s>] in the RTL and in the netlists alike.
+  function automatic void attach(string path, bit dest, output int pipe, output int subtable);
+    pipe = -1;
+    subtable = -1;
+    for (int i = 0; i + 8 < path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_pipe") pipe = int'(path.getc(i + 6)) - 48;
+      if (path.substr(i, i + 7) == "g_table[") subtable = int'(path.getc(i + 8)) - 48;
+    end
+    if (pipe < 0 || pipe > 3 || subtable < 0 || subtable > 3) begin
+      pipe = -1;
+      subtable = -1;
+      return;
+    end
+    attached[model_id(pipe, dest, subtable)] = 1;
+  endfunction
+
+  // Inverts bits of one stored word at the model's next clock edge. A write
+  // of the word at that edge wins, and the word stays spoiled until written.
+  function automatic void flip(int pipe, bit dest, int subtable, int address, logic [127:0] mask);
+    flip_t item;
+    foreach (flips[i])
+      if (flips[i].pipe == pipe && flips[i].dest == dest && flips[i].subtable == subtable &&
+          flips[i].address == address) begin
+        flips[i].mask ^= mask;
+        return;
+      end
+    item.pipe = pipe;
+    item.dest = dest;
+    item.subtable = subtable;
+    item.address = address;
+    item.mask = mask;
+    flips.push_back(item);
+  endfunction
+
+  // Takes the next flip for one model, if any.
+  function automatic bit take(int pipe, bit dest, int subtable, output int address, output logic [127:0] mask);
+    foreach (flips[i])
+      if (flips[i].pipe == pipe && flips[i].dest == dest && flips[i].subtable == subtable) begin
+        address = flips[i].address;
+        mask = flips[i].mask;
+        flips.delete(i);
+        return 1;
+      end
+    return 0;
+  endfunction
+
+endpackage
+
 package fdb_tb_pkg;
 
   import fdb_code_pkg::*;

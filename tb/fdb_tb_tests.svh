@@ -549,6 +549,34 @@
       expect_all(key, fixed(9'(130 + trial)), "static insert after a learn");
     end
 
+    // A move whose lookup read the entry before a move of another pipe
+    // landed. Read behind that write, or entering while its frame record
+    // holds it, it still writes its own port, and both writes count. A move
+    // to the port that the write holds leaves that port. Its count is not
+    // checked: the spine's input stage drops learns alone, so such a move
+    // that reaches the spine after the grant of the first is written again.
+    for (int trial = 0; trial < 20; trial++) begin
+      key_t key;
+      logic [8:0] insert_port;
+      logic [8:0] move_port;
+      int learns;
+      string what;
+      what = $sformatf("move %0d cycles behind a move of the same key", 8 + trial % 16);
+      key = fresh_key();
+      insert_port = 9'(220 + trial);
+      move_port = trial < 16 ? 9'(250 + trial) : insert_port;
+      learn_key(key, 0, 9'(200 + trial), what);
+      count_read(REG_LEARN_COUNT, learns);
+      @(posedge clk);
+      void'(submit(1, key, 1'b1, insert_port));
+      wait_cycles(8 + trial % 16);
+      void'(submit(2, key, 1'b1, move_port));
+      wait_idle();
+      wait_cycles(60);
+      expect_all(key, learned(move_port), what);
+      if (move_port != insert_port) reg_expect(REG_LEARN_COUNT, '1, 32'(learns + 2), what);
+    end
+
     // a move right after a learn
     for (int trial = 0; trial < 3; trial++) begin
       key_t key;
@@ -2051,4 +2079,239 @@
       end
     scrub_case(0);
     reg_expect(REG_STATUS, 32'hf, 32'h1, "STATUS after the planted errors");
+  endtask
+
+  // ERRORS PLANTED IN THE SRAM MODELS
+  // Every bit of the key and destination words of each sub-table of pipe 0
+  // is inverted once in a stored word, then double and triple errors of
+  // chosen syndromes. Each site is a bucket of its own holding two keys.
+  localparam int SITE_CORRECTED = 0;
+  localparam int SITE_IGNORED = 1;        // unused bits
+  localparam int SITE_UNCORRECTABLE = 2;
+
+  typedef struct {
+    int           s;
+    logic [7:0]   index;
+    key_t         key;
+    key_t         partner;
+    bit           dest;
+    logic [127:0] mask;
+    int           kind;
+  } site_t;
+
+  key_t fillers [3];
+
+  function automatic logic [8:0] other_port(logic [8:0] port);
+    return port + 9'(1 + rng.below(511));
+  endfunction
+
+  function automatic site_t make_site(int s, bit dest, logic [127:0] mask, int kind);
+    site_t site;
+    site.s = s;
+    site.index = keys_made.unused_index(4'b0001 << s);
+    site.key = observer_key(s, site.index);
+    site.partner = observer_key(s, site.index);
+    site.dest = dest;
+    site.mask = mask;
+    site.kind = kind;
+    return site;
+  endfunction
+
+  function automatic logic [127:0] bits_of(int first, int second = -1, int third = -1);
+    logic [127:0] mask;
+    mask = '0;
+    mask[first] = 1'b1;
+    if (second >= 0) mask[second] = 1'b1;
+    if (third >= 0) mask[third] = 1'b1;
+    return mask;
+  endfunction
+
+  function automatic string site_text(site_t site);
+    return $sformatf("%s word %0h of sub-table %0d bucket %02h", pick(site.dest, "destination", "key"),
+                     site.mask, site.s, site.index);
+  endfunction
+
+  // Learns the keys of the sites from pipes 1 to 3, fifteen at a time, and
+  // reads each back in pipe 0.
+  task automatic learn_sites(input site_t sites [$]);
+    key_t keys [$];
+    int tags [$];
+    foreach (sites[i]) begin
+      keys.push_back(sites[i].key);
+      keys.push_back(sites[i].partner);
+    end
+    for (int first = 0; first < keys.size(); first += 15) begin
+      @(posedge clk);
+      for (int i = first; i < first + 15 && i < keys.size(); i++) begin
+        port_of[keys[i]] = random_port();
+        void'(submit(1 + i % 3, keys[i], 1'b1, port_of[keys[i]]));
+      end
+      wait_idle();
+      wait_cycles(8 * 15 + 40);
+      tags.delete();
+      for (int i = first; i < first + 15 && i < keys.size(); i++) tags.push_back(submit(0, keys[i], 1'b0, 9'd0));
+      wait_idle();
+      foreach (tags[i])
+        if (seen_entry(result_of[tags[i]]) != learned(port_of[keys[first + i]]))
+          fail($sformatf("site key %s read %s after its learn", key_text(keys[first + i]),
+                         entry_text(seen_entry(result_of[tags[i]]))));
+    end
+  endtask
+
+  // Up to fifteen sites with single-bit or unused-bit plants. Pipes 1 to 3
+  // each move a filler, then five keys of the sites, so that every frame
+  // from the plants to the last write carries a broadcast and the scrub
+  // never reads a planted word. Pipe 0 reads every key once, and the move's
+  // maintenance read reads it again before the write puts it back clean.
+  task automatic sweep_batch(input site_t sites [$], inout int corrected, inout int learns);
+    logic [8:0] old_port [$];
+    int tags [$];
+    outcome_t item;
+    wait_idle();
+    @(posedge clk);
+    for (int q = 0; q < 3; q++) begin
+      port_of[fillers[q]] = other_port(port_of[fillers[q]]);
+      void'(submit(q + 1, fillers[q], 1'b1, port_of[fillers[q]]));
+    end
+    foreach (sites[i]) begin
+      old_port.push_back(port_of[sites[i].key]);
+      port_of[sites[i].key] = other_port(old_port[i]);
+      void'(submit(1 + i % 3, sites[i].key, 1'b1, port_of[sites[i].key]));
+    end
+    learns += 3 + sites.size();
+
+    // the plants land behind the first filler's read
+    wait_cycles(20);
+    foreach (sites[i]) fdb_tb_plant_pkg::flip(0, sites[i].dest, sites[i].s, sites[i].index, sites[i].mask);
+    @(posedge clk);
+    foreach (sites[i]) tags.push_back(submit(0, sites[i].key, 1'b0, 9'd0));
+    wait_idle();
+    wait_cycles(8 * sites.size() + 80);
+
+    foreach (sites[i]) begin
+      bit unwritten;
+      item = result_of[tags[i]];
+      unwritten = item.hit && item.dest == old_port[i];
+      if (item.error || !item.hit || item.is_static || (!unwritten && item.dest != port_of[sites[i].key]))
+        fail($sformatf("%s: pipe 0 read %s%s, expected dest %0d or %0d", site_text(sites[i]),
+                       entry_text(seen_entry(item)), pick(item.error, " with error", ""), old_port[i],
+                       port_of[sites[i].key]));
+      if (sites[i].kind == SITE_CORRECTED) corrected += unwritten ? 2 : 1;
+    end
+    reg_expect(pipe_count_address(0, COUNT_CORRECTED), '1, 32'(corrected), "corrected words of a plant batch");
+    reg_expect(REG_LEARN_COUNT, '1, 32'(learns), "moves of a plant batch");
+
+    // the moves wrote every word back clean, the partner's entry too
+    foreach (sites[i]) begin
+      expect_all(sites[i].key, learned(port_of[sites[i].key]), site_text(sites[i]));
+      expect_all(sites[i].partner, learned(port_of[sites[i].partner]), site_text(sites[i]));
+    end
+    reg_expect(pipe_count_address(0, COUNT_CORRECTED), '1, 32'(corrected), "corrected words after the write-back");
+  endtask
+
+  // An uncorrectable word read by pipe 0: the bucket is cleared in every
+  // copy, and its keys come back at their next source lookup.
+  task automatic uncorrectable_site(input site_t site, inout int deletes, inout int uncorrectable,
+                                    inout int learns);
+    outcome_t item;
+    int taken;
+    int counted;
+    model.make_tolerant(site.key);
+    model.make_tolerant(site.partner);
+    spoiled[site.s][site.index] = 1'b1;
+    wait_idle();
+    fdb_tb_plant_pkg::flip(0, site.dest, site.s, site.index, site.mask);
+    @(posedge clk);
+    lookup(0, site.key, 1'b0, 9'd0, item);
+    if (item.hit || !item.error)
+      fail($sformatf("%s: pipe 0 read %s with error %0d, expected a miss with error", site_text(site),
+                     entry_text(seen_entry(item)), item.error));
+    wait_cycles(100);
+    expect_all(site.key, ABSENT, site_text(site));
+    expect_all(site.partner, ABSENT, site_text(site));
+
+    // The lookup found it. Whether the maintenance read of DELETE_BUCKET
+    // reads the bucket again is left open, so it may count once more.
+    deletes++;
+    reg_expect(REG_DELETE_COUNT, '1, 32'(deletes), site_text(site));
+    count_read(pipe_count_address(0, COUNT_UNCORRECTABLE), counted);
+    if (counted != uncorrectable + 1 && counted != uncorrectable + 2)
+      fail($sformatf("%s: pipe 0 counted %0d uncorrectable words", site_text(site), counted - uncorrectable));
+    uncorrectable = counted;
+
+    port_of[site.key] = random_port();
+    learns++;
+    lookup(2, site.key, 1'b1, port_of[site.key], item);
+    wait_seen(site.key, learned(port_of[site.key]), 200, site_text(site), taken);
+  endtask
+
+  task automatic test_plants();
+    site_t sites [$];
+    site_t batch [$];
+    int corrected;
+    int uncorrectable;
+    int deletes;
+    int learns;
+    int counts [4];
+    int wide;
+    errors_allowed = 1;
+    mix_strict = 1;
+    if (fdb_tb_plant_pkg::attached.num() != 32)
+      abort($sformatf("%0d of the 32 SRAM models of the pipes found", fdb_tb_plant_pkg::attached.num()));
+    build_full_set();
+    for (int q = 0; q < 3; q++) fillers[q] = fresh_key();
+    foreach (fillers[q]) learn_key(fillers[q], q + 1, 9'(q + 1), "fillers");
+    port_of[fillers[0]] = 9'd1;
+    port_of[fillers[1]] = 9'd2;
+    port_of[fillers[2]] = 9'd3;
+
+    // the one data column of weight 7 that leaves the unused syndromes fd and fe
+    wide = -1;
+    for (int d = 0; d < 118; d++) if (fdb_code_pkg::KEY_COLUMN[d] == 8'hfb) wide = d;
+    if (wide < 0) abort("no key data column fb");
+
+    for (int s = 0; s < 4; s++) begin
+      for (int b = 0; b < 128; b++) sites.push_back(make_site(s, 1'b0, bits_of(b), b < 126 ? SITE_CORRECTED : SITE_IGNORED));
+      for (int b = 0; b < 32; b++) sites.push_back(make_site(s, 1'b1, bits_of(b), b < 26 ? SITE_CORRECTED : SITE_IGNORED));
+      sites.push_back(make_site(s, 1'b0, bits_of(34, 118), SITE_UNCORRECTABLE));
+      sites.push_back(make_site(s, 1'b0, bits_of(100, 120), SITE_UNCORRECTABLE));
+      sites.push_back(make_site(s, 1'b0, bits_of(114, 125), SITE_UNCORRECTABLE));
+      sites.push_back(make_site(s, 1'b0, bits_of(7, 88), SITE_UNCORRECTABLE));
+      sites.push_back(make_site(s, 1'b0, bits_of(119, 123), SITE_UNCORRECTABLE));
+      sites.push_back(make_site(s, 1'b0, bits_of(wide, 119, 120), SITE_UNCORRECTABLE));
+      sites.push_back(make_site(s, 1'b0, bits_of(wide, 118, 120), SITE_UNCORRECTABLE));
+      sites.push_back(make_site(s, 1'b1, bits_of(6, 23), SITE_UNCORRECTABLE));
+      sites.push_back(make_site(s, 1'b1, bits_of(3, 15), SITE_UNCORRECTABLE));
+      sites.push_back(make_site(s, 1'b1, bits_of(21, 24), SITE_UNCORRECTABLE));
+    end
+    learn_sites(sites);
+
+    count_read(pipe_count_address(0, COUNT_CORRECTED), corrected);
+    count_read(pipe_count_address(0, COUNT_UNCORRECTABLE), uncorrectable);
+    count_read(REG_DELETE_COUNT, deletes);
+    count_read(REG_LEARN_COUNT, learns);
+    foreach (sites[i]) begin
+      if (sites[i].kind == SITE_UNCORRECTABLE) continue;
+      batch.push_back(sites[i]);
+      if (batch.size() == 15) begin
+        sweep_batch(batch, corrected, learns);
+        batch.delete();
+      end
+    end
+    if (batch.size() > 0) sweep_batch(batch, corrected, learns);
+    reg_expect(pipe_count_address(0, COUNT_UNCORRECTABLE), '1, 32'(uncorrectable), "single-bit plants");
+
+    foreach (sites[i])
+      if (sites[i].kind == SITE_UNCORRECTABLE) uncorrectable_site(sites[i], deletes, uncorrectable, learns);
+    reg_expect(REG_LEARN_COUNT, '1, 32'(learns), "learns after the plants");
+    reg_expect(pipe_count_address(0, COUNT_CORRECTED), '1, 32'(corrected), "corrected words after the plants");
+
+    // the other copies saw no error at all
+    for (int k = COUNT_CORRECTED; k <= COUNT_UNCORRECTABLE; k++) begin
+      read_pipe_counts(k, counts);
+      for (int p = 1; p < 4; p++)
+        if (counts[p] != 0) fail($sformatf("pipe %0d counted %0d words in class %0d", p, counts[p], k));
+    end
+    if (fdb_tb_plant_pkg::flips.size() != 0) fail("plants left unapplied");
+    reg_expect(REG_STATUS, 32'hf, 32'h1, "STATUS after the plants");
   endtask

@@ -27,8 +27,20 @@ module fakeram_256x128 (
         mem[i][j +: 32] = $urandom;
   end
 
+  // ERROR PLANT
+  int plant_pipe = -1;
+  int plant_table = -1;
+
+  initial fdb_tb_plant_pkg::attach($sformatf("%m"), 1'b0, plant_pipe, plant_table);
+
   // An unknown address or write enable spoils the whole array, as in the kit's model
   always @(posedge clk) begin
+    if (plant_pipe >= 0 && fdb_tb_plant_pkg::flips.size() != 0) begin
+      int address;
+      logic [127:0] mask;
+      while (fdb_tb_plant_pkg::take(plant_pipe, 1'b0, plant_table, address, mask))
+        mem[address] <= mem[address] ^ mask[BITS-1:0];
+    end
     if (ce_in) begin
       if ((^we_in === 1'bx) || (^addr_in === 1'bx)) begin
         for (int i = 0; i < WORD_DEPTH; i++) mem[i] <= 'x;
