@@ -13,7 +13,7 @@ FOURSTATE_RTL_ALL := $(wildcard rtl/*.sv)
 FOURSTATE_RTL := rtl/fdb_pkg.sv rtl/fdb_code_pkg.sv \
   $(filter-out rtl/fdb_pkg.sv rtl/fdb_code_pkg.sv,$(filter %_pkg.sv,$(FOURSTATE_RTL_ALL))) \
   $(filter-out %_pkg.sv,$(FOURSTATE_RTL_ALL))
-FOURSTATE_FILES := $(FOURSTATE_RTL) tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv \
+FOURSTATE_FILES := $(FOURSTATE_RTL) tb/fdb_tb_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv \
   tb/models/ICGx1_ASAP7_75t_R.sv tests/fourstate_tb.sv
 
 # $(call fourstate_run,NAME,PLUSARGS): the run's log and status stay in the check's folder.
