@@ -245,9 +245,11 @@ from the four pipes and the control port are served round-robin.
   move.
 - A learn request is dropped while a learn of the same key waits, and when an
   insert of the same key lands between its lookup and its own turn. A move
-  is dropped in that case only when the insert writes the move's own port,
-  so a move to another port still updates the entry. A delete of the key
-  drops neither.
+  waiting in its pipe is dropped in that case only when the insert writes
+  the move's own port, so a move to another port still updates the entry. A
+  move that the spine has already taken when the insert lands is not
+  dropped. It rewrites the entry, with the same port where the two agree,
+  and ``LEARN_COUNT`` counts it. A delete of the key drops neither.
 - Each pipe holds a small queue of learn requests. When it is full, a new
   learn or move is dropped and counted (``LEARN_DROPPED``). Recovery
   deletes have four places of their own in each pipe (see Errors and

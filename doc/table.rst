@@ -165,7 +165,7 @@ The decision at *f+5*:
      - no write; applied
      - no write; not applied
    * - DELETE_BUCKET
-     - clear the bucket whatever the read returned; applied
+     - clear the bucket whatever it holds, without reading it; applied
      -
      -
 
@@ -176,7 +176,8 @@ An INSERT writes only the spine's preferred bucket, which they write too,
 and an INSERT_ANY writes nothing, so its copy differs from theirs at most
 by the missing key until the DELETE_KEY lands.
 Every read that finds an unreadable bucket raises DELETE_BUCKET for the
-leftmost one (a maintenance read of a DELETE_BUCKET raises nothing). A
+leftmost one. A DELETE_BUCKET frame reads nothing, so it raises nothing and
+counts no error. A
 second unreadable bucket of the same key is raised by the next read that
 finds it. The new entry goes into the first invalid position of the target.
 
