@@ -76,29 +76,127 @@ from = ["u_spine.u_mgmt_core.response_data", "u_spine.u_mgmt_core.response_error
 reason = "held while the acknowledge is up; the management side copies them once its synchronized acknowledge is high"
 
 # SUPPLY BUMPS
-# Feed points stand for the bumps that integration is asked to place over the band: one a rail on every
-# fifth M9 strap (54 um) and every 50.4 um up the band, the two rails 19 um apart.
+# Feed points stand for the bumps that integration is asked to place over the band. They are printed
+# by scripts/feed_points.py from the top's DEF; that script gives the bump map.
 [power]
 sources.VDD = [
-  ["M9", 6.76, 25.2], ["M9", 60.76, 25.2], ["M9", 114.76, 25.2],
-  ["M9", 168.76, 25.2], ["M9", 222.76, 25.2], ["M9", 276.76, 25.2],
-  ["M9", 330.76, 25.2], ["M9", 384.76, 25.2], ["M9", 438.76, 25.2],
-  ["M9", 6.76, 75.6], ["M9", 60.76, 75.6], ["M9", 114.76, 75.6],
-  ["M9", 168.76, 75.6], ["M9", 222.76, 75.6], ["M9", 276.76, 75.6],
-  ["M9", 330.76, 75.6], ["M9", 384.76, 75.6], ["M9", 438.76, 75.6],
-  ["M9", 6.76, 126.0], ["M9", 60.76, 126.0], ["M9", 114.76, 126.0],
-  ["M9", 168.76, 126.0], ["M9", 222.76, 126.0], ["M9", 276.76, 126.0],
-  ["M9", 330.76, 126.0], ["M9", 384.76, 126.0], ["M9", 438.76, 126.0],
+  ["M9", 17.56, 17.2], ["M9", 17.56, 25.2], ["M9", 17.56, 33.2], ["M9", 12.16, 17.2],
+  ["M9", 12.16, 25.2], ["M9", 12.16, 33.2], ["M9", 6.76, 17.2], ["M9", 6.76, 25.2],
+  ["M9", 6.76, 33.2], ["M9", 17.56, 67.6], ["M9", 17.56, 75.6], ["M9", 17.56, 83.6],
+  ["M9", 12.16, 67.6], ["M9", 12.16, 75.6], ["M9", 12.16, 83.6], ["M9", 6.76, 67.6],
+  ["M9", 6.76, 75.6], ["M9", 6.76, 83.6], ["M9", 17.56, 118.0], ["M9", 17.56, 126.0],
+  ["M9", 17.56, 134.0], ["M9", 12.16, 118.0], ["M9", 12.16, 126.0], ["M9", 12.16, 134.0],
+  ["M9", 6.76, 118.0], ["M9", 6.76, 126.0], ["M9", 6.76, 134.0], ["M9", 71.56, 17.2],
+  ["M9", 71.56, 25.2], ["M9", 71.56, 33.2], ["M9", 66.16, 17.2], ["M9", 66.16, 25.2],
+  ["M9", 66.16, 33.2], ["M9", 60.76, 17.2], ["M9", 60.76, 25.2], ["M9", 60.76, 33.2],
+  ["M9", 71.56, 67.6], ["M9", 71.56, 75.6], ["M9", 71.56, 83.6], ["M9", 66.16, 67.6],
+  ["M9", 66.16, 75.6], ["M9", 66.16, 83.6], ["M9", 60.76, 67.6], ["M9", 60.76, 75.6],
+  ["M9", 60.76, 83.6], ["M9", 71.56, 118.0], ["M9", 71.56, 126.0], ["M9", 71.56, 134.0],
+  ["M9", 66.16, 118.0], ["M9", 66.16, 126.0], ["M9", 66.16, 134.0], ["M9", 60.76, 118.0],
+  ["M9", 60.76, 126.0], ["M9", 60.76, 134.0], ["M9", 120.16, 17.2], ["M9", 120.16, 25.2],
+  ["M9", 120.16, 33.2], ["M9", 114.76, 17.2], ["M9", 114.76, 25.2], ["M9", 114.76, 33.2],
+  ["M9", 109.36, 17.2], ["M9", 109.36, 25.2], ["M9", 109.36, 33.2], ["M9", 120.16, 67.6],
+  ["M9", 120.16, 75.6], ["M9", 120.16, 83.6], ["M9", 114.76, 67.6], ["M9", 114.76, 75.6],
+  ["M9", 114.76, 83.6], ["M9", 109.36, 67.6], ["M9", 109.36, 75.6], ["M9", 109.36, 83.6],
+  ["M9", 120.16, 118.0], ["M9", 120.16, 126.0], ["M9", 120.16, 134.0], ["M9", 114.76, 118.0],
+  ["M9", 114.76, 126.0], ["M9", 114.76, 134.0], ["M9", 109.36, 118.0], ["M9", 109.36, 126.0],
+  ["M9", 109.36, 134.0], ["M9", 168.76, 17.2], ["M9", 168.76, 25.2], ["M9", 168.76, 33.2],
+  ["M9", 163.36, 17.2], ["M9", 163.36, 25.2], ["M9", 163.36, 33.2], ["M9", 157.96, 17.2],
+  ["M9", 157.96, 25.2], ["M9", 157.96, 33.2], ["M9", 168.76, 67.6], ["M9", 168.76, 75.6],
+  ["M9", 168.76, 83.6], ["M9", 163.36, 67.6], ["M9", 163.36, 75.6], ["M9", 163.36, 83.6],
+  ["M9", 157.96, 67.6], ["M9", 157.96, 75.6], ["M9", 157.96, 83.6], ["M9", 168.76, 118.0],
+  ["M9", 168.76, 126.0], ["M9", 168.76, 134.0], ["M9", 163.36, 118.0], ["M9", 163.36, 126.0],
+  ["M9", 163.36, 134.0], ["M9", 157.96, 118.0], ["M9", 157.96, 126.0], ["M9", 157.96, 134.0],
+  ["M9", 222.76, 17.2], ["M9", 222.76, 25.2], ["M9", 222.76, 33.2], ["M9", 217.36, 17.2],
+  ["M9", 217.36, 25.2], ["M9", 217.36, 33.2], ["M9", 211.96, 17.2], ["M9", 211.96, 25.2],
+  ["M9", 211.96, 33.2], ["M9", 222.76, 67.6], ["M9", 222.76, 75.6], ["M9", 222.76, 83.6],
+  ["M9", 217.36, 67.6], ["M9", 217.36, 75.6], ["M9", 217.36, 83.6], ["M9", 211.96, 67.6],
+  ["M9", 211.96, 75.6], ["M9", 211.96, 83.6], ["M9", 222.76, 118.0], ["M9", 222.76, 126.0],
+  ["M9", 222.76, 134.0], ["M9", 217.36, 118.0], ["M9", 217.36, 126.0], ["M9", 217.36, 134.0],
+  ["M9", 211.96, 118.0], ["M9", 211.96, 126.0], ["M9", 211.96, 134.0], ["M9", 271.36, 17.2],
+  ["M9", 271.36, 25.2], ["M9", 271.36, 33.2], ["M9", 265.96, 17.2], ["M9", 265.96, 25.2],
+  ["M9", 265.96, 33.2], ["M9", 260.56, 17.2], ["M9", 260.56, 25.2], ["M9", 260.56, 33.2],
+  ["M9", 271.36, 67.6], ["M9", 271.36, 75.6], ["M9", 271.36, 83.6], ["M9", 265.96, 67.6],
+  ["M9", 265.96, 75.6], ["M9", 265.96, 83.6], ["M9", 260.56, 67.6], ["M9", 260.56, 75.6],
+  ["M9", 260.56, 83.6], ["M9", 271.36, 118.0], ["M9", 271.36, 126.0], ["M9", 271.36, 134.0],
+  ["M9", 265.96, 118.0], ["M9", 265.96, 126.0], ["M9", 265.96, 134.0], ["M9", 260.56, 118.0],
+  ["M9", 260.56, 126.0], ["M9", 260.56, 134.0], ["M9", 319.96, 17.2], ["M9", 319.96, 25.2],
+  ["M9", 319.96, 33.2], ["M9", 314.56, 17.2], ["M9", 314.56, 25.2], ["M9", 314.56, 33.2],
+  ["M9", 309.16, 17.2], ["M9", 309.16, 25.2], ["M9", 309.16, 33.2], ["M9", 319.96, 67.6],
+  ["M9", 319.96, 75.6], ["M9", 319.96, 83.6], ["M9", 314.56, 67.6], ["M9", 314.56, 75.6],
+  ["M9", 314.56, 83.6], ["M9", 309.16, 67.6], ["M9", 309.16, 75.6], ["M9", 309.16, 83.6],
+  ["M9", 319.96, 118.0], ["M9", 319.96, 126.0], ["M9", 319.96, 134.0], ["M9", 314.56, 118.0],
+  ["M9", 314.56, 126.0], ["M9", 314.56, 134.0], ["M9", 309.16, 118.0], ["M9", 309.16, 126.0],
+  ["M9", 309.16, 134.0], ["M9", 373.96, 17.2], ["M9", 373.96, 25.2], ["M9", 373.96, 33.2],
+  ["M9", 368.56, 17.2], ["M9", 368.56, 25.2], ["M9", 368.56, 33.2], ["M9", 363.16, 17.2],
+  ["M9", 363.16, 25.2], ["M9", 363.16, 33.2], ["M9", 373.96, 67.6], ["M9", 373.96, 75.6],
+  ["M9", 373.96, 83.6], ["M9", 368.56, 67.6], ["M9", 368.56, 75.6], ["M9", 368.56, 83.6],
+  ["M9", 363.16, 67.6], ["M9", 363.16, 75.6], ["M9", 363.16, 83.6], ["M9", 373.96, 118.0],
+  ["M9", 373.96, 126.0], ["M9", 373.96, 134.0], ["M9", 368.56, 118.0], ["M9", 368.56, 126.0],
+  ["M9", 368.56, 134.0], ["M9", 363.16, 118.0], ["M9", 363.16, 126.0], ["M9", 363.16, 134.0],
+  ["M9", 422.56, 17.2], ["M9", 422.56, 25.2], ["M9", 422.56, 33.2], ["M9", 417.16, 17.2],
+  ["M9", 417.16, 25.2], ["M9", 417.16, 33.2], ["M9", 411.76, 17.2], ["M9", 411.76, 25.2],
+  ["M9", 411.76, 33.2], ["M9", 422.56, 67.6], ["M9", 422.56, 75.6], ["M9", 422.56, 83.6],
+  ["M9", 417.16, 67.6], ["M9", 417.16, 75.6], ["M9", 417.16, 83.6], ["M9", 411.76, 67.6],
+  ["M9", 411.76, 75.6], ["M9", 411.76, 83.6], ["M9", 422.56, 118.0], ["M9", 422.56, 126.0],
+  ["M9", 422.56, 134.0], ["M9", 417.16, 118.0], ["M9", 417.16, 126.0], ["M9", 417.16, 134.0],
+  ["M9", 411.76, 118.0], ["M9", 411.76, 126.0], ["M9", 411.76, 134.0],
 ]
 sources.VSS = [
-  ["M9", 25.76, 25.2], ["M9", 79.76, 25.2], ["M9", 133.76, 25.2],
-  ["M9", 187.76, 25.2], ["M9", 241.76, 25.2], ["M9", 295.76, 25.2],
-  ["M9", 349.76, 25.2], ["M9", 403.76, 25.2], ["M9", 25.76, 75.6],
-  ["M9", 79.76, 75.6], ["M9", 133.76, 75.6], ["M9", 187.76, 75.6],
-  ["M9", 241.76, 75.6], ["M9", 295.76, 75.6], ["M9", 349.76, 75.6],
-  ["M9", 403.76, 75.6], ["M9", 25.76, 126.0], ["M9", 79.76, 126.0],
-  ["M9", 133.76, 126.0], ["M9", 187.76, 126.0], ["M9", 241.76, 126.0],
-  ["M9", 295.76, 126.0], ["M9", 349.76, 126.0], ["M9", 403.76, 126.0],
+  ["M9", 41.96, 17.2], ["M9", 41.96, 25.2], ["M9", 41.96, 33.2], ["M9", 36.56, 17.2],
+  ["M9", 36.56, 25.2], ["M9", 36.56, 33.2], ["M9", 41.96, 67.6], ["M9", 41.96, 75.6],
+  ["M9", 41.96, 83.6], ["M9", 36.56, 67.6], ["M9", 36.56, 75.6], ["M9", 36.56, 83.6],
+  ["M9", 41.96, 118.0], ["M9", 41.96, 126.0], ["M9", 41.96, 134.0], ["M9", 36.56, 118.0],
+  ["M9", 36.56, 126.0], ["M9", 36.56, 134.0], ["M9", 95.96, 17.2], ["M9", 95.96, 25.2],
+  ["M9", 95.96, 33.2], ["M9", 90.56, 17.2], ["M9", 90.56, 25.2], ["M9", 90.56, 33.2],
+  ["M9", 85.16, 17.2], ["M9", 85.16, 25.2], ["M9", 85.16, 33.2], ["M9", 95.96, 67.6],
+  ["M9", 95.96, 75.6], ["M9", 95.96, 83.6], ["M9", 90.56, 67.6], ["M9", 90.56, 75.6],
+  ["M9", 90.56, 83.6], ["M9", 85.16, 67.6], ["M9", 85.16, 75.6], ["M9", 85.16, 83.6],
+  ["M9", 95.96, 118.0], ["M9", 95.96, 126.0], ["M9", 95.96, 134.0], ["M9", 90.56, 118.0],
+  ["M9", 90.56, 126.0], ["M9", 90.56, 134.0], ["M9", 85.16, 118.0], ["M9", 85.16, 126.0],
+  ["M9", 85.16, 134.0], ["M9", 144.56, 17.2], ["M9", 144.56, 25.2], ["M9", 144.56, 33.2],
+  ["M9", 139.16, 17.2], ["M9", 139.16, 25.2], ["M9", 139.16, 33.2], ["M9", 133.76, 17.2],
+  ["M9", 133.76, 25.2], ["M9", 133.76, 33.2], ["M9", 144.56, 67.6], ["M9", 144.56, 75.6],
+  ["M9", 144.56, 83.6], ["M9", 139.16, 67.6], ["M9", 139.16, 75.6], ["M9", 139.16, 83.6],
+  ["M9", 133.76, 67.6], ["M9", 133.76, 75.6], ["M9", 133.76, 83.6], ["M9", 144.56, 118.0],
+  ["M9", 144.56, 126.0], ["M9", 144.56, 134.0], ["M9", 139.16, 118.0], ["M9", 139.16, 126.0],
+  ["M9", 139.16, 134.0], ["M9", 133.76, 118.0], ["M9", 133.76, 126.0], ["M9", 133.76, 134.0],
+  ["M9", 193.16, 17.2], ["M9", 193.16, 25.2], ["M9", 193.16, 33.2], ["M9", 187.76, 17.2],
+  ["M9", 187.76, 25.2], ["M9", 187.76, 33.2], ["M9", 193.16, 67.6], ["M9", 193.16, 75.6],
+  ["M9", 193.16, 83.6], ["M9", 187.76, 67.6], ["M9", 187.76, 75.6], ["M9", 187.76, 83.6],
+  ["M9", 193.16, 118.0], ["M9", 193.16, 126.0], ["M9", 193.16, 134.0], ["M9", 187.76, 118.0],
+  ["M9", 187.76, 126.0], ["M9", 187.76, 134.0], ["M9", 247.16, 17.2], ["M9", 247.16, 25.2],
+  ["M9", 247.16, 33.2], ["M9", 241.76, 17.2], ["M9", 241.76, 25.2], ["M9", 241.76, 33.2],
+  ["M9", 236.36, 17.2], ["M9", 236.36, 25.2], ["M9", 236.36, 33.2], ["M9", 247.16, 67.6],
+  ["M9", 247.16, 75.6], ["M9", 247.16, 83.6], ["M9", 241.76, 67.6], ["M9", 241.76, 75.6],
+  ["M9", 241.76, 83.6], ["M9", 236.36, 67.6], ["M9", 236.36, 75.6], ["M9", 236.36, 83.6],
+  ["M9", 247.16, 118.0], ["M9", 247.16, 126.0], ["M9", 247.16, 134.0], ["M9", 241.76, 118.0],
+  ["M9", 241.76, 126.0], ["M9", 241.76, 134.0], ["M9", 236.36, 118.0], ["M9", 236.36, 126.0],
+  ["M9", 236.36, 134.0], ["M9", 295.76, 17.2], ["M9", 295.76, 25.2], ["M9", 295.76, 33.2],
+  ["M9", 290.36, 17.2], ["M9", 290.36, 25.2], ["M9", 290.36, 33.2], ["M9", 284.96, 17.2],
+  ["M9", 284.96, 25.2], ["M9", 284.96, 33.2], ["M9", 295.76, 67.6], ["M9", 295.76, 75.6],
+  ["M9", 295.76, 83.6], ["M9", 290.36, 67.6], ["M9", 290.36, 75.6], ["M9", 290.36, 83.6],
+  ["M9", 284.96, 67.6], ["M9", 284.96, 75.6], ["M9", 284.96, 83.6], ["M9", 295.76, 118.0],
+  ["M9", 295.76, 126.0], ["M9", 295.76, 134.0], ["M9", 290.36, 118.0], ["M9", 290.36, 126.0],
+  ["M9", 290.36, 134.0], ["M9", 284.96, 118.0], ["M9", 284.96, 126.0], ["M9", 284.96, 134.0],
+  ["M9", 344.36, 17.2], ["M9", 344.36, 25.2], ["M9", 344.36, 33.2], ["M9", 338.96, 17.2],
+  ["M9", 338.96, 25.2], ["M9", 338.96, 33.2], ["M9", 344.36, 67.6], ["M9", 344.36, 75.6],
+  ["M9", 344.36, 83.6], ["M9", 338.96, 67.6], ["M9", 338.96, 75.6], ["M9", 338.96, 83.6],
+  ["M9", 344.36, 118.0], ["M9", 344.36, 126.0], ["M9", 344.36, 134.0], ["M9", 338.96, 118.0],
+  ["M9", 338.96, 126.0], ["M9", 338.96, 134.0], ["M9", 398.36, 17.2], ["M9", 398.36, 25.2],
+  ["M9", 398.36, 33.2], ["M9", 392.96, 17.2], ["M9", 392.96, 25.2], ["M9", 392.96, 33.2],
+  ["M9", 387.56, 17.2], ["M9", 387.56, 25.2], ["M9", 387.56, 33.2], ["M9", 398.36, 67.6],
+  ["M9", 398.36, 75.6], ["M9", 398.36, 83.6], ["M9", 392.96, 67.6], ["M9", 392.96, 75.6],
+  ["M9", 392.96, 83.6], ["M9", 387.56, 67.6], ["M9", 387.56, 75.6], ["M9", 387.56, 83.6],
+  ["M9", 398.36, 118.0], ["M9", 398.36, 126.0], ["M9", 398.36, 134.0], ["M9", 392.96, 118.0],
+  ["M9", 392.96, 126.0], ["M9", 392.96, 134.0], ["M9", 387.56, 118.0], ["M9", 387.56, 126.0],
+  ["M9", 387.56, 134.0], ["M9", 446.96, 17.2], ["M9", 446.96, 25.2], ["M9", 446.96, 33.2],
+  ["M9", 441.56, 17.2], ["M9", 441.56, 25.2], ["M9", 441.56, 33.2], ["M9", 436.16, 17.2],
+  ["M9", 436.16, 25.2], ["M9", 436.16, 33.2], ["M9", 446.96, 67.6], ["M9", 446.96, 75.6],
+  ["M9", 446.96, 83.6], ["M9", 441.56, 67.6], ["M9", 441.56, 75.6], ["M9", 441.56, 83.6],
+  ["M9", 436.16, 67.6], ["M9", 436.16, 75.6], ["M9", 436.16, 83.6], ["M9", 446.96, 118.0],
+  ["M9", 446.96, 126.0], ["M9", 446.96, 134.0], ["M9", 441.56, 118.0], ["M9", 441.56, 126.0],
+  ["M9", 441.56, 134.0], ["M9", 436.16, 118.0], ["M9", 436.16, 126.0], ["M9", 436.16, 134.0],
 ]
 
 [[inserted]]

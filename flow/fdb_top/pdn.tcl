@@ -15,10 +15,22 @@ define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.5
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2.0 -extend_to_boundary
+
+# PORT BANDS
+# The rows above and below the partitions lie under no M8 strap of one of the nets, and their M2
+# rails alone would carry the current 100 um from the channels. A pair of M6 straps runs along each
+# band, within its rows, and joins every M5 strap that it crosses.
+lassign [master_size $partition_master] partition_width partition_height
+set band_rows [expr {$port_band - 0.54}]
+foreach band_offset [list 0.3 [expr {$partition_height + $port_band + 0.54 + 0.1}]] {
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.3 -pitch $band_rows -offset $band_offset \
+    -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
