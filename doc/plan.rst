@@ -740,14 +740,22 @@ available.
 - The top carries its grid on M8 and M9, with via stacks down to the
   partitions' M5 straps and to the top's own rails. The stacks pass M6 and
   M7 over the partitions, so their pitch must leave the tracks that the
-  crossing spine buses need.
+  crossing spine buses need. The straps are 1.6 um wide, each net's every
+  5.4 um. At twice that pitch the top dropped 3.1% on VDD.
+- The port-buffer rows above and below the partitions lie under an M8 strap
+  of one net only, and their M2 rails are 18 nm wide. Each strip therefore
+  has a VDD and a VSS strap on M6 (0.288 um) that joins every M5 strap it
+  crosses, in the strip and in the channels. Without them the north strip
+  dropped 7.8% on VSS.
 
 The sign-off static IR analysis checks each level against its share. The
 partition is fed over its M5 supply pins. The top is fed at points that stand
 for flip-chip bumps, which integration is asked to place over the band: one
-for each rail on every fifth M9 strap (54 um apart) and every 50.4 um up the
-band, with the VSS points 19 um from the VDD points. The sign-off
-configuration of the top lists them.
+for each rail every 50.4 um along the band and every 50.4 um up it, with the
+two rails' bumps 25.2 um apart along the band. Each bump is
+taken as a 16 um pad, so its feed points lie on the rail's M9 straps under
+the pad, every 8 um along each strap. ``scripts/feed_points.py`` prints them
+from the top's DEF into the top's sign-off configuration.
 
 Timing budgets
 --------------
