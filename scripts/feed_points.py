@@ -3,7 +3,7 @@
 
 Each bump is a 16 um pad. Its feed points lie on the rail's M9 straps under the pad, every 8 um
 along each strap. Bumps of one rail stand 50.4 um apart both ways, and the two rails are offset
-by 25.2 um across the band.
+by 25.2 um along the band.
 """
 import re
 import sys
