@@ -5,15 +5,15 @@ fdb_table,bench_lookup_latency_cycles,8
 fdb_table,bench_lookup_latency_spread_cycles,0
 fdb_table,bench_lookups_per_kcycle,750
 fdb_table,bench_writes_per_kcycle,125
-fdb_table,cell_area_um2,2937.77
+fdb_table,cell_area_um2,2901.83
 fdb_table,core_area_um2,13889.5
 fdb_table,die_area_um2,14411.1
 fdb_table,excepted_endpoints,0
 fdb_table,exceptions,2
-fdb_table,hold_slack_ns,0.01315
+fdb_table,hold_slack_ns,0.008131
 fdb_table,period_ns,0.888
-fdb_table,power_mw,44.5091
-fdb_table,setup_slack_ns,0.046175
-fdb_table,synth_cells,14468
+fdb_table,power_mw,44.3842
+fdb_table,setup_slack_ns,0.073066
+fdb_table,synth_cells,14541
 fdb_table,timed_endpoints,16316
-fdb_table,wire_length_um,156795
+fdb_table,wire_length_um,157329
