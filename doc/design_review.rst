@@ -162,3 +162,31 @@ went into the plan and the RTL, and the test or run that covers it.
      - The spine never drops a learn as full; each partition decides from
        its own read.
      - bench run ``test=model_cases``; pipeline model
+   * - S4
+     - The management side synchronizes the core's busy level, which was a
+       decode of the core's state. On the change from command to
+       acknowledge three state bits change at once, and the decode can
+       pass through idle, so the management side may see the core quiet
+       for one sample.
+     - medium
+     - The busy level comes from a register (reset high), one core cycle
+       after the state.
+     - crossings check of the top's sign-off (the level now has a single
+       register source); bench run ``test=registers``
+   * - S5
+     - The bench's mutants showed that a move which the spine took before
+       another pipe's insert of the same key landed is broadcast again,
+       while the interface said such a move is dropped.
+     - low
+     - None in the design: the move rewrites the entry with the port that
+       it carries, and ``LEARN_COUNT`` counts it. The interface says so now.
+     - bench run ``test=learning`` (timed moves against an insert)
+   * - S6
+     - From the learn queue's RTL, two recovery deletes raised in one cycle
+       both read as oldest when one of them takes reserved place 3, so a
+       later DELETE_BUCKET can be dropped without a count. It takes five
+       recovery deletes in one pipe within a frame.
+     - low
+     - Not fixed. The dropped bucket is raised again by the next read that
+       finds it unreadable, as for any dropped DELETE_BUCKET.
+     - not covered: surviving mutant 26 of the partition's draw
