@@ -23,9 +23,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.4 -offset 2
 # rails alone would carry the current 100 um from the channels. A pair of M6 straps runs along each
 # band, within its rows, and joins every M5 strap that it crosses.
 lassign [master_size $partition_master] partition_width partition_height
-set band_rows [expr {$port_band - 0.54}]
+set band_pitch [expr {2 * $port_band}]
 foreach band_offset [list 0.3 [expr {$partition_height + $port_band + 0.54 + 0.1}]] {
-  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.3 -pitch $band_rows -offset $band_offset \
+  add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.3 -pitch $band_pitch -offset $band_offset \
     -number_of_straps 1
 }
 add_pdn_connect -grid core -layers {M1 M2}
