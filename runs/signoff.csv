@@ -17,3 +17,22 @@ fdb_table,setup_slack_ns,0.073066
 fdb_table,synth_cells,14541
 fdb_table,timed_endpoints,16316
 fdb_table,wire_length_um,157329
+fdb_top,bench_cycles,16773
+fdb_top,bench_learn_latency_cycles,23
+fdb_top,bench_lookup_latency_cycles,8
+fdb_top,bench_lookup_latency_spread_cycles,0
+fdb_top,bench_lookups_per_kcycle,750
+fdb_top,bench_writes_per_kcycle,125
+fdb_top,cell_area_um2,2171.59
+fdb_top,core_area_um2,65419.2
+fdb_top,die_area_um2,67996.5
+fdb_top,excepted_endpoints,364
+fdb_top,exceptions,10
+fdb_top,hold_slack_ns,0.007889
+fdb_top,max_delays_ns,0.888
+fdb_top,period_ns,0.888
+fdb_top,power_mw,180.028
+fdb_top,setup_slack_ns,0.115059
+fdb_top,synth_cells,11202
+fdb_top,timed_endpoints,12726
+fdb_top,wire_length_um,148499
