@@ -199,10 +199,10 @@ column, the outside delay that the flat run measures against the partition's
 mean clock arrival, as worst maximum at SS and least minimum at FF. An input's
 maximum is read at the input of the top's cell that drives the pin, which the
 partition's constraints model as their driving cell, and an output's at the
-pin. Run top-09 on the views of run table-13 made these figures. The SRAM
+pin. Run top-10 on the views of run table-13 made these figures. The SRAM
 model is typical-only, so they are estimates.
 
-.. list-table:: Functional mode (ps), run top-09 on table-13
+.. list-table:: Functional mode (ps), run top-10 on table-13
    :header-rows: 1
 
    * - group
@@ -216,195 +216,195 @@ model is typical-only, so they are estimates.
      - 400
      - 0
      - top port budget
-     - 357.5 / 9.9
+     - 366.4 / 13.7
    * - north in (``lkp_``)
      - ``u_pipe1`` inner
      - 400
      - 0
      - top port budget
-     - 356.2 / 13.9
+     - 357.1 / 13.2
    * - north in (``lkp_``)
      - ``u_pipe2`` inner, MY
      - 400
      - 0
      - top port budget
-     - 356.2 / 13.9
+     - 357.5 / 13.4
    * - north in (``lkp_``)
      - ``u_pipe3`` outer, MY
      - 400
      - 0
      - top port budget
-     - 363.3 / 14.8
+     - 366.9 / 14.1
    * - north out (``lkp_ready``)
      - ``u_pipe0`` outer
      - 540
      - 0
      - top port budget
-     - 463.4 / 57.7
+     - 472.4 / 62.1
    * - north out (``lkp_ready``)
      - ``u_pipe1`` inner
      - 540
      - 0
      - top port budget
-     - 478.1 / 61.2
+     - 460.9 / 53.6
    * - north out (``lkp_ready``)
      - ``u_pipe2`` inner, MY
      - 540
      - 0
      - top port budget
-     - 478.2 / 55.6
+     - 474.5 / 53.3
    * - north out (``lkp_ready``)
      - ``u_pipe3`` outer, MY
      - 540
      - 0
      - top port budget
-     - 472.0 / 52.1
+     - 472.1 / 52.7
    * - south out (``res_``)
      - ``u_pipe0`` outer
      - 540
      - 0
      - top port budget
-     - 477.2 / 36.9
+     - 498.0 / 52.0
    * - south out (``res_``)
      - ``u_pipe1`` inner
      - 540
      - 0
      - top port budget
-     - 504.9 / 40.7
+     - 492.5 / 43.7
    * - south out (``res_``)
      - ``u_pipe2`` inner, MY
      - 540
      - 0
      - top port budget
-     - 493.5 / 34.9
+     - 501.2 / 43.4
    * - south out (``res_``)
      - ``u_pipe3`` outer, MY
      - 540
      - 0
      - top port budget
-     - 486.7 / 33.3
+     - 511.5 / 42.6
    * - spine in (``wb_``, ``lrn_ready``)
      - ``u_pipe0`` outer
      - 400
      - 0
      - maximum
-     - 284.1 / 40.3
+     - 276.2 / 50.5
    * - spine in (``wb_``, ``lrn_ready``)
      - ``u_pipe1`` inner
      - 400
      - 0
      - minimum
-     - 151.3 / 42.2
+     - 151.5 / 46.5
    * - spine in (``wb_``, ``lrn_ready``)
      - ``u_pipe2`` inner, MY
      - 400
      - 0
      - minimum
-     - 147.6 / 42.3
+     - 154.7 / 42.9
    * - spine in (``wb_``, ``lrn_ready``)
      - ``u_pipe3`` outer, MY
      - 400
      - 0
      - maximum
-     - 248.3 / 45.4
+     - 346.2 / 50.4
    * - spine out (``lrn_``, ``sts_``)
      - ``u_pipe0`` outer
      - 350
      - -40
      - maximum
-     - 249.0 / 5.2
+     - 226.8 / 3.4
    * - spine out (``lrn_``, ``sts_``)
      - ``u_pipe1`` inner
      - 350
      - -40
      - minimum
-     - 89.2 / 2.0
+     - 94.3 / -2.7
    * - spine out (``lrn_``, ``sts_``)
      - ``u_pipe2`` inner, MY
      - 350
      - -40
      - minimum
-     - 90.4 / 5.0
+     - 89.3 / -3.0
    * - spine out (``lrn_``, ``sts_``)
      - ``u_pipe3`` outer, MY
      - 350
      - -40
      - maximum
-     - 228.4 / 0.3
+     - 223.6 / -0.5
    * - reset in (``rst_n``)
      - ``u_pipe0`` outer
      - 200
      - 0
      - maximum
-     - 92.0 / 52.3
+     - 105.7 / 56.3
    * - reset in (``rst_n``)
      - ``u_pipe1`` inner
      - 200
      - 0
      - minimum
-     - 134.5 / 74.0
+     - 156.4 / 80.2
    * - reset in (``rst_n``)
      - ``u_pipe2`` inner, MY
      - 200
      - 0
      - minimum
-     - 107.6 / 66.5
+     - 112.4 / 64.2
    * - reset in (``rst_n``)
      - ``u_pipe3`` outer, MY
      - 200
      - 0
      - maximum
-     - 131.9 / 79.7
+     - 142.8 / 78.4
    * - scan in (``scan_in``)
      - ``u_pipe0`` outer
      - 550
      - 0
      - spine-edge maximum
-     - 231.2 / 36.1
+     - 198.6 / 34.5
    * - scan in (``scan_in``)
      - ``u_pipe1`` inner
      - 550
      - 0
      - spine-edge maximum
-     - 101.6 / 16.3
+     - 102.6 / 15.9
    * - scan in (``scan_in``)
      - ``u_pipe2`` inner, MY
      - 550
      - 0
      - spine-edge maximum
-     - 101.3 / 15.9
+     - 102.4 / 15.4
    * - scan in (``scan_in``)
      - ``u_pipe3`` outer, MY
      - 550
      - 0
      - spine-edge maximum
-     - 189.0 / 35.6
+     - 141.4 / 33.3
    * - scan out (``scan_out``)
      - ``u_pipe0`` outer
      - 550
      - 0
      - spine-edge maximum
-     - 364.7 / 112.5
+     - 379.8 / 119.5
    * - scan out (``scan_out``)
      - ``u_pipe1`` inner
      - 550
      - 0
      - spine-edge maximum
-     - 224.8 / 47.9
+     - 205.6 / 34.5
    * - scan out (``scan_out``)
      - ``u_pipe2`` inner, MY
      - 550
      - 0
      - spine-edge maximum
-     - 218.5 / 35.2
+     - 217.0 / 33.6
    * - scan out (``scan_out``)
      - ``u_pipe3`` outer, MY
      - 550
      - 0
      - spine-edge maximum
-     - 395.8 / 96.9
+     - 368.3 / 100.8
 
-.. list-table:: Shift mode (ps), worst context, run top-09 on table-13
+.. list-table:: Shift mode (ps), worst context, run top-10 on table-13
    :header-rows: 1
 
    * - group
@@ -414,35 +414,35 @@ model is typical-only, so they are estimates.
    * - north in (``lkp_``)
      - 4545
      - 0
-     - 4508.3 / 9.9
+     - 4511.9 / 13.2
    * - north out (``lkp_ready``)
      - 4640
      - 0
-     - 4578.2 / 52.1
+     - 4574.5 / 52.7
    * - south out (``res_``)
      - 4640
      - 0
-     - 4604.9 / 33.3
+     - 4611.5 / 42.6
    * - spine in (``wb_``, ``lrn_ready``)
      - 4500
      - 0
-     - 284.1 / 40.3
+     - 346.2 / 42.9
    * - reset in (``rst_n``)
      - 4500
      - 0
-     - 134.5 / 52.3
+     - 156.4 / 56.3
    * - spine out (``lrn_``, ``sts_``)
      - 4500
      - -40
-     - 249.0 / 0.3
+     - 226.8 / -3.0
    * - scan in (``scan_in``)
      - 5000
      - 0
-     - 4631.2 / 15.9
+     - 4598.6 / 15.4
    * - scan out (``scan_out``)
      - 5000
      - 0
-     - 4795.8 / 35.2
+     - 4779.8 / 33.6
 
 Exceptions
 ----------
@@ -567,6 +567,6 @@ We revised the budgets once, from these figures:
 - Every minimum stays as first derived, since the flat minima lie above them.
 
 The constraints of the partition stay as revised. The tables above hold the
-flat figures of run top-09, which was built on the revised partition (run
-table-13). Every group lies within its revised budget in every context and
-both modes. The south outputs come closest, at 504.9 against 540 ps.
+flat figures of run top-10, the signed-off top, built on the revised partition
+(run table-13). Every group lies within its revised budget in every context
+and both modes. The south outputs come closest, at 511.5 against 540 ps.

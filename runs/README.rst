@@ -245,3 +245,13 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,168.6
      - fdb_top-04-port-bands.rst
+   * - top-10
+     - fdb_top
+     - GDS with M8 and M9 at 5.4 um and M6 straps along the port rows; whole sign-off: SIGNOFF PASS
+     - +109.4 (extracted; sign-off +115.1)
+     - 0
+     - +7.6 (sign-off +7.9)
+     - 0
+     - 0
+     - 2,171.6
+     - fdb_top-05-signoff.rst
