@@ -947,7 +947,17 @@ These are derivations and are replaced when their runs exist:
 - the assignment of logic cells to regions at synthesis, which follows the
   registers that each cell feeds
 
-Still missing are the top's floorplan and placement, the cells' power from
-the sustained run, the static IR figures of both levels, and the first flat
-run with the single revision of the budgets. The region budget above also
-needs the congestion report of the partition's first global route.
+The runs have since replaced them. The top's floorplan has a 28.7 um spine
+(run top-09), the sustained run gives 44.4 mW a partition and 180 mW in all,
+the static drop is 0.35% in the partition and 1.70% at the top, and the
+budgets were revised once from the first flat run ("Nunivak-FDB port
+budgets, Revision"). The power and drop figures rest on the SRAMs' fixed
+powers and the top's on a bump map of our own, so they stay estimates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 93059c2, on which both levels signed off. A
+later change to the design is made as an ECO, a scripted stage on the routed
+database with its own sign-off configuration, and the frozen RTL and scripts
+stay as they are.
