@@ -3,8 +3,8 @@
 POPPY_BUILD := $(BUILD)/tb/poppy
 POPPY_THREADS ?= $(THREADS)
 
-.PHONY: sim-poppy
-sim-poppy:
+.PHONY: sim-four-state
+sim-four-state:
 	@mkdir -p $(POPPY_BUILD)
 	@printf '%s\n' -Itb $(TB_FILES) > $(POPPY_BUILD)/files.f
 	@failed=0; start=$$(date +%s.%N); \
