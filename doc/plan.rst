@@ -478,6 +478,43 @@ the 550 um2 of a channel would then fill 72% of it before repair. A larger
 design widens the key-pair channels by half the extra width, which is where
 the extra logic mostly goes.
 
+
+The specification gives its sizes as placed, so it also sets the outline
+from the placed cells, as a goal of at most 14,535 um2 of die. Run table-13
+placed 2,901.8 um2 of standard cells. At 52% of the placeable core these need
+5,580.4 um2, so the core is 13,843.4 um2 with the macros and halos. At 1.4:1
+that is 99.44 um wide and 139.21 um tall, which the site grid rounds up to
+99.792 x 140.40 um, and the 1.08 um margins make a die of 101.952 x 142.56 um
+(14,534.3 um2). The die of run table-13 is 101.088 x 142.56 um (14,411.1
+um2), 0.864 um narrower. The floorplan script sizes the core from the
+synthesized area, which puts it on the macros' floor, while the goal counts
+the placed cells with the buffers and resizing of repair. The outline is
+inside the goal, and the synthesized netlist still starts under 52% for the
+reasons above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - specification's estimate
+     - placed, final netlist
+     - run
+   * - partition ``fdb_table``
+     - 20,000 cells
+     - 18,756 cells
+     - table-13
+   * - spine and top logic
+     - 12,000 cells
+     - 14,433 cells
+     - top-10
+   * - whole block
+     - 92,000 cells
+     - 89,457 cells (4 x 18,756 + 14,433)
+     - table-13, top-10
+
+The counts are the final netlists' standard cells, without taps, fill and
+the SRAMs and partition instances. The top's count holds its port buffers,
+its clock tree and its repair buffers as well as the spine.
 Region budget
 ~~~~~~~~~~~~~
 

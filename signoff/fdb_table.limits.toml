@@ -23,3 +23,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                    # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.025]
+
+[[goal]]
+figure = "die_area_um2"
+max = 14535                         # 2,901.8 um2 of placed cells at 52% of the core outside SRAMs and halos, 1.4:1, on the site grid
