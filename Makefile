@@ -56,16 +56,17 @@ ci:
 # Both levels to GDS, the sign-off command at each level (partition first, since the top's
 # levels check reads its report), then the project's own checks.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := fourstate scan-shift slvt-top flat-timing
 
 .PHONY: signoff signoff-table signoff-top slvt-top figures
 signoff-table:
 	$(MAKE) --no-print-directory final-table views-table
-	signoff run signoff/fdb_table.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/fdb_table.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-table
 	$(MAKE) --no-print-directory final-top
-	signoff run signoff/fdb_top.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/fdb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 slvt-top:
 	python3 scripts/slvt_share.py $(BUILD)/fdb_top/final.v $(BUILD)/fdb_table/final.v
