@@ -7,7 +7,7 @@ THREADS ?= 4
 all: sim
 
 help:
-	@echo "make code-pkg | sim | model | synth | place | route | views | signoff | ci"
+	@echo "make code-pkg | sim | model | synth | place | route | views | signoff | handoff | ci"
 
 # GENERATED PACKAGE
 .PHONY: code-pkg
@@ -18,6 +18,7 @@ code-pkg:
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
+-include flow/handoff.mk
 -include tests/checks.mk
 
 # CONTINUOUS INTEGRATION

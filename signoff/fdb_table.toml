@@ -130,3 +130,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# COMMITTED VIEWS
+[[rebuilt]]
+committed = "views/fdb_table.lef"
+built = "build/fdb_table/fdb_table.lef"
+
+[[rebuilt]]
+committed = "views/fdb_table_*.lib"
+built = "build/fdb_table/fdb_table_*.lib"
+
+[[rebuilt]]
+committed = "views/fdb_table_pins_*.txt"
+built = "build/fdb_table/views/fdb_table_pins_*.txt"
