@@ -255,3 +255,13 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,171.6
      - fdb_top-05-signoff.rst
+
+Analyses
+--------
+
+These compare two analyses of databases that are already in the table, and build nothing:
+
+- fdb_table-08-setup-correlation.rst: the flow's setup on run table-13 against sign-off's, 24 ps apart
+  (16 ps joint switching in the router's timer, 8 ps between the two extractors)
+- fdb_top-06-flat-hold-correlation.rst: hold inside a partition in flat timing of run top-10 against the
+  partition alone, equal within 0.01 ps on every internal end
