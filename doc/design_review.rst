@@ -50,7 +50,9 @@ went into the plan and the RTL, and the test or run that covers it.
      - The partition corrects queued occupancies as writes land, and the
        spine adds only the grants still in flight.
      - bench runs ``test=workload`` and ``test=mix`` with all pipes
-       saturated; pipeline model
+       saturated; ``test=placement`` (adds, removes and bucket clears that
+       land as a learn enters the queue, waits in a place or leaves one);
+       pipeline model
    * - R5
      - A recovery delete is dropped as a duplicate, or skipped by the pipe
        whose read is unreadable, and one copy keeps a deleted key.
@@ -182,11 +184,14 @@ went into the plan and the RTL, and the test or run that covers it.
        it carries, and ``LEARN_COUNT`` counts it. The interface says so now.
      - bench run ``test=learning`` (timed moves against an insert)
    * - S6
-     - From the learn queue's RTL, two recovery deletes raised in one cycle
-       both read as oldest when one of them takes reserved place 3, so a
-       later DELETE_BUCKET can be dropped without a count. It takes five
-       recovery deletes in one pipe within a frame.
+     - Surviving mutant 26 of the partition's draw: two recovery deletes
+       raised in one cycle both read as oldest when one of them takes
+       reserved place 3, so their DELETE_BUCKET is dropped without a count.
+       It takes five or six recovery deletes in one pipe within ten cycles.
      - low
-     - Not fixed. The dropped bucket is raised again by the next read that
-       finds it unreadable, as for any dropped DELETE_BUCKET.
-     - not covered: surviving mutant 26 of the partition's draw
+     - None in the design, which gives the DELETE_BUCKET of the pair the
+       older age. With the mutant, the DELETE_KEY's read raises the bucket
+       again a frame late, so a learn that the recovery should hold meets
+       the unreadable bucket and is deleted.
+     - bench run ``test=placement`` (the pair in reserved place 0, 1 or 2 and
+       place 3, then a learn into the pair's bucket)

@@ -1526,6 +1526,7 @@
   int          expected_learns = 0;
   int          expected_full = 0;
   int          expected_deletes = 0;
+  int          held_dropped [4] = '{0, 0, 0, 0};  // learns dropped while their own pipe recovers
 
   function automatic logic [31:0] index_word(logic [7:0] index [4]);
     return {index[3], index[2], index[1], index[0]};
@@ -1586,7 +1587,7 @@
     reg_expect(REG_DUPLICATE_COUNT, '1, 0, what);
     reg_expect(REG_DELETE_COUNT, '1, 32'(expected_deletes), what);
     for (int p = 0; p < 4; p++)
-      reg_expect(pipe_count_address(p, COUNT_LEARN_DROPPED), '1, 32'(expected_full), what);
+      reg_expect(pipe_count_address(p, COUNT_LEARN_DROPPED), '1, 32'(expected_full + held_dropped[p]), what);
   endtask
 
   // A key that takes an empty bucket of sub-table 0, its others being full.
@@ -1897,6 +1898,7 @@
     for (int trial = 0; trial < 16; trial++) round_trial(trial);
     for (int trial = 0; trial < 18; trial++) pop_trial(trial);
     for (int trial = 0; trial < 12; trial++) clear_trial(trial);
+    queue_cases();
 
     // no word was ever written with a flipped bit
     for (int p = 0; p < 4; p++) begin
@@ -1904,6 +1906,338 @@
       reg_expect(pipe_count_address(p, COUNT_LOOKUP_DROPPED), '1, 0, "placement lookups dropped");
     end
     $display("placement: %0d learns, %0d dropped as full", expected_learns, expected_full);
+  endtask
+
+  // LEARN QUEUE
+  // A learn of pipe 0 waits in a chosen spot of its queue while a write
+  // lands in one of its buckets. The spine picks the learn's bucket from the
+  // occupancy that the queue hands over, so a count that takes the write
+  // wrongly moves the learn, and the observers of the bucket show it.
+  task automatic fill_bucket(input int s, input logic [7:0] index, input int count, input string what,
+                             output key_t keys [$]);
+    int placed;
+    keys.delete();
+    repeat (count) begin
+      keys.push_back(observer_key(s, index));
+      learn_placed(keys[$], 3, what, placed);
+      if (placed != s) fail($sformatf("%s: key placed in sub-table %0d, expected %0d", what, placed, s));
+    end
+  endtask
+
+  // A key of the full set in all but two sub-tables.
+  function automatic key_t set_key(int first, logic [7:0] first_index, int second, logic [7:0] second_index);
+    logic [7:0] chosen [4];
+    chosen = full_index;
+    chosen[first] = first_index;
+    chosen[second] = second_index;
+    return keys_made.at(index_word(chosen));
+  endfunction
+
+  // A key that takes an empty bucket of the sub-table with the most unused
+  // indexes, its others being full. Sub-table 0 runs short in this run.
+  function automatic key_t lone_key();
+    int best;
+    int most;
+    most = -1;
+    for (int t = 0; t < 4; t++) begin
+      int unused;
+      unused = 0;
+      for (int b = 0; b < 256; b++) if (keys_made.bucket_users[t][b] == 0) unused++;
+      if (unused > most) begin
+        most = unused;
+        best = t;
+      end
+    end
+    return observer_key(best, keys_made.unused_index(4'b0001 << best));
+  endfunction
+
+  // The sub-table in which a key leaves the full set, and its bucket there.
+  function automatic int lone_table(key_t key);
+    for (int t = 0; t < 4; t++) if (bucket_of(key, t) != full_index[t]) return t;
+    return 0;
+  endfunction
+
+  function automatic logic [7:0] lone_index(key_t key);
+    return bucket_of(key, lone_table(key));
+  endfunction
+
+  task automatic learns_served(input key_t keys [$], input string what);
+    int s;
+    foreach (keys[i]) begin
+      s = buckets.insert(keys[i]);
+      expected_learns++;
+      if (s < 0) expected_full++;
+    end
+    foreach (keys[i]) expect_all(keys[i], buckets.holds(keys[i]) ? learned(port_of[keys[i]]) : ABSENT, what);
+  endtask
+
+  // The lead, learned by pipe 3 from a lookup at phase 1, lands in the
+  // cycle in which the second learn of a pipe 0 pair begun 16 cycles later
+  // leaves queue place 0 for the lrn_ register.
+  task automatic pop_case(input key_t lead, input key_t dependent, input int s, input logic [7:0] index,
+                          input string what);
+    key_t served [$];
+    int start;
+    served = '{lead, lone_key(), dependent};
+    foreach (served[i]) port_of[served[i]] = random_port();
+    wait_idle();
+    wait_cycles(48);
+    while (frame_phase(cycle) != 1) @(posedge clk);
+    void'(submit(3, lead, 1'b1, port_of[lead]));
+    start = cycle;
+    while (cycle < start + 16) @(posedge clk);
+    for (int i = 1; i < 3; i++) void'(submit(0, served[i], 1'b1, port_of[served[i]]));
+    wait_idle();
+    wait_cycles(100);
+    learns_served(served, what);
+    check_bucket(s, index, what);
+    check_counts(what);
+  endtask
+
+  // The lead fills the learn's empty bucket of sub-table s. Its bucket of
+  // one entry in sub-table s + 1 is the spine's pick if the count of s
+  // comes out too high.
+  task automatic pop_add_case(input int s);
+    logic [7:0] empty;
+    logic [7:0] single;
+    key_t held [$];
+    string what;
+    what = $sformatf("add at the pop, sub-table %0d", s);
+    empty = keys_made.unused_index(4'b0001 << s);
+    single = keys_made.unused_index(4'b0001 << (s + 1));
+    fill_bucket(s + 1, single, 1, what, held);
+    pop_case(observer_key(s, empty), set_key(s, empty, s + 1, single), s, empty, what);
+  endtask
+
+  // The lead lands in another sub-table at the index of the learn's empty
+  // bucket in sub-table s, which must keep its count.
+  task automatic pop_index_case(input int s);
+    logic [7:0] index;
+    logic [7:0] other;
+    key_t held [$];
+    string what;
+    what = $sformatf("write at the pop beside sub-table %0d", s);
+    index = keys_made.unused_index();
+    if (s == 0) begin
+      other = keys_made.unused_index(4'b0010);
+      pop_case(observer_key(1, index), set_key(0, index, 1, other), 0, index, what);
+    end else begin
+      other = keys_made.unused_index(4'b0001);
+      fill_bucket(0, other, 1, what, held);
+      pop_case(observer_key(0, index), set_key(0, other, s, index), s, index, what);
+    end
+  endtask
+
+  // Pipe 1 reads a full bucket of sub-table s that is unreadable in its copy
+  // alone, and the DELETE_BUCKET lands 22 cycles after that lookup. The learn
+  // waits behind other learns of pipe 0, held by the recovery, so that the
+  // spine takes it only after the clear. Its delay from the read sets where
+  // the clear meets it: in a queue place, or as it enters (delays 17 and 18).
+  task automatic clear_case(input int s, input int ahead, input int delay, input string what);
+    logic [7:0] cleared;
+    logic [7:0] single;
+    int other;
+    int start;
+    int deletes;
+    key_t fillers [$];
+    key_t held [$];
+    key_t burst [$];
+    cleared = keys_made.unused_index(4'b0001 << s);
+    other = s == 0 ? 1 : 0;
+    single = keys_made.unused_index(4'b0001 << other);
+    fill_bucket(s, cleared, 2, what, fillers);
+    fill_bucket(other, single, 1, what, held);
+    for (int i = 0; i < ahead; i++) burst.push_back(lone_key());
+    burst.push_back(set_key(s, cleared, other, single));
+    foreach (burst[i]) port_of[burst[i]] = random_port();
+    foreach (fillers[i]) model.make_tolerant(fillers[i]);
+    spoiled[s][cleared] = 1'b1;
+
+    wait_idle();
+    wait_cycles(48);
+    while (frame_phase(cycle) != 1) @(posedge clk);
+    fdb_tb_plant_pkg::flip(1, 1'b0, s, cleared, bits_of(0, 1));
+    @(posedge clk);
+    start = cycle;
+    void'(submit(1, fillers[0], 1'b0, 9'd0));
+    wait_cycles(2);
+    for (int i = 0; i < ahead; i++) void'(submit(0, burst[i], 1'b1, port_of[burst[i]]));
+    while (cycle < start + delay) @(posedge clk);
+    void'(submit(0, burst[ahead], 1'b1, port_of[burst[ahead]]));
+    wait_idle();
+    wait_cycles(8 * ahead + 100);
+
+    // A scrub read of the bucket just before the clear raises it once more.
+    count_read(REG_DELETE_COUNT, deletes);
+    if (deletes == expected_deletes + 2) $display("%s: the scrub read the bucket too", what);
+    else if (deletes != expected_deletes + 1)
+      fail($sformatf("%s: DELETE_COUNT rose by %0d, expected 1", what, deletes - expected_deletes));
+    expected_deletes = deletes;
+    buckets.clear_bucket(s, cleared);
+    learns_served(burst, what);
+    foreach (fillers[i]) expect_all(fillers[i], ABSENT, what);
+    check_bucket(s, cleared, what);
+    check_counts(what);
+  endtask
+
+  // Pipe 1 cannot apply the learn of the doomed key, whose bucket of
+  // sub-table w is unreadable there, and deletes the key again. The doomed
+  // key shares the learn's bucket of sub-table s. The learn sits in queue
+  // place 0, behind two learns held for the recovery, when the DELETE_KEY
+  // takes the bucket from two entries back to one. The learn's other
+  // buckets make the spine's pick move whether that count comes out too
+  // high (single set) or too low.
+  task automatic remove_case(input int s, input bit single_right);
+    logic [7:0] shared;
+    logic [7:0] spare;
+    logic [7:0] single;
+    int w;
+    int start;
+    int deletes;
+    key_t held [$];
+    key_t fillers [$];
+    key_t burst [$];
+    key_t doomed;
+    key_t dependent;
+    string what;
+    what = $sformatf("remove in place 0, sub-table %0d%s", s, pick(single_right, ", one entry right of it", ""));
+    w = (s + 2) % 4;
+    shared = keys_made.unused_index(4'b0001 << s);
+    spare = keys_made.unused_index(4'b0001 << w);
+    fill_bucket(s, shared, 1, what, held);
+    fill_bucket(w, spare, 2, what, fillers);
+    doomed = set_key(s, shared, w, spare);
+
+    // the learn's other pick: one entry or an empty bucket right of s, or one entry left of it
+    if (single_right) begin
+      single = keys_made.unused_index(4'b0001 << (s + 1));
+      fill_bucket(s + 1, single, 1, what, held);
+      dependent = set_key(s, shared, s + 1, single);
+    end else if (s < 3) begin
+      dependent = set_key(s, shared, s + 1, keys_made.unused_index(4'b0001 << (s + 1)));
+    end else begin
+      single = keys_made.unused_index(4'b0001);
+      fill_bucket(0, single, 1, what, held);
+      dependent = set_key(0, single, s, shared);
+    end
+    burst = '{lone_key(), lone_key(), dependent};
+    foreach (burst[i]) port_of[burst[i]] = random_port();
+    port_of[doomed] = random_port();
+    model.make_tolerant(doomed);
+    foreach (fillers[i]) model.make_tolerant(fillers[i]);
+    spoiled[w][spare] = 1'b1;
+
+    wait_idle();
+    wait_cycles(48);
+    while (frame_phase(cycle) != 1) @(posedge clk);
+    fdb_tb_plant_pkg::flip(1, 1'b0, w, spare, bits_of(0, 1));
+    void'(submit(2, doomed, 1'b1, port_of[doomed]));
+    start = cycle;
+
+    // after the doomed key's write lands (23 cycles) and well before its DELETE_KEY
+    while (cycle < start + 30) @(posedge clk);
+    foreach (burst[i]) void'(submit(0, burst[i], 1'b1, port_of[burst[i]]));
+    wait_idle();
+    wait_cycles(200);
+
+    // The scrub may read the unreadable bucket too: its DELETE_BUCKET then
+    // lands once more, or first, and the doomed key's write goes through.
+    count_read(REG_DELETE_COUNT, deletes);
+    void'(buckets.insert(doomed));
+    if (deletes == expected_deletes + 1) $display("%s: the scrub cleared the bucket first", what);
+    else buckets.remove(doomed);
+    if (deletes == expected_deletes + 3) $display("%s: the scrub read the bucket too", what);
+    else if (deletes != expected_deletes + 1 && deletes != expected_deletes + 2)
+      fail($sformatf("%s: DELETE_COUNT rose by %0d, expected 2", what, deletes - expected_deletes));
+    expected_deletes = deletes;
+    buckets.clear_bucket(w, spare);
+    expected_learns++;
+    learns_served(burst, what);
+    expect_all(doomed, buckets.holds(doomed) ? learned(port_of[doomed]) : ABSENT, what);
+    foreach (fillers[i]) expect_all(fillers[i], ABSENT, what);
+    check_bucket(s, shared, what);
+    check_counts(what);
+  endtask
+
+  // The maintenance read of a learn of pipe 2, broadcast in frame F,
+  // finds the learned key's bucket of sub-table 2 unreadable in pipe 0. Its
+  // DELETE_BUCKET and DELETE_KEY enter pipe 0's queue together in cycle
+  // F+5 and take reserved place k and place 3. Lookups of pipe 0 around it
+  // read other unreadable buckets, and two learns of pipe 0 at the pins and
+  // in the spine hold the queue until the spine drops them for the
+  // recovery, so that the places free in the order that leaves k free. A
+  // learn of pipe 3 into the pair's bucket waits for the recovery. Were the
+  // pair's DELETE_BUCKET lost, the DELETE_KEY's read would raise it again
+  // too late to hold that learn, which would meet the unreadable bucket and
+  // be deleted.
+  task automatic age_case(input int k);
+    // lookup offsets from the learner's lookup at phase 1, so F is 15
+    int reader_offsets [3][$] = '{'{10, 11, 13}, '{6, 8, 11, 13}, '{10, 11, 13, 14}};
+    int holder_offsets [3][$] = '{'{8, 9}, '{3, 5}, '{}};
+    key_t readers [$];
+    key_t holders [$];
+    key_t learner;
+    key_t follower;
+    logic [7:0] shared;
+    int start;
+    string what;
+    what = $sformatf("recovery deletes, a pair into reserved places %0d and 3", k);
+    foreach (reader_offsets[k][i]) begin
+      readers.push_back(lone_key());
+      model.make_tolerant(readers[i]);
+      spoiled[lone_table(readers[i])][lone_index(readers[i])] = 1'b1;
+    end
+    foreach (holder_offsets[k][i]) begin
+      holders.push_back(lone_key());
+      port_of[holders[i]] = random_port();
+    end
+    shared = keys_made.unused_index(4'b0100);
+    learner = observer_key(2, shared);
+    follower = observer_key(2, shared);
+    port_of[learner] = random_port();
+    port_of[follower] = random_port();
+    model.make_tolerant(learner);
+    spoiled[2][shared] = 1'b1;
+
+    wait_idle();
+    wait_cycles(48);
+    while (frame_phase(cycle) != 1) @(posedge clk);
+    foreach (readers[i]) fdb_tb_plant_pkg::flip(0, 1'b0, lone_table(readers[i]), lone_index(readers[i]), bits_of(0, 1));
+    fdb_tb_plant_pkg::flip(0, 1'b0, 2, shared, bits_of(0, 1));
+    void'(submit(2, learner, 1'b1, port_of[learner]));
+    start = cycle;
+    for (int offset = 1; offset <= 24; offset++) begin
+      while (cycle < start + offset) @(posedge clk);
+      foreach (holder_offsets[k][i])
+        if (holder_offsets[k][i] == offset) void'(submit(0, holders[i], 1'b1, port_of[holders[i]]));
+      foreach (reader_offsets[k][i])
+        if (reader_offsets[k][i] == offset) void'(submit(0, readers[i], 1'b0, 9'd0));
+    end
+    void'(submit(3, follower, 1'b1, port_of[follower]));
+    wait_idle();
+    wait_cycles(200);
+
+    expected_learns += 2;
+    expected_deletes += readers.size() + 2;
+    held_dropped[0] += holders.size();
+    check_counts(what);
+    foreach (readers[i]) expect_all(readers[i], ABSENT, what);
+    foreach (holders[i]) expect_all(holders[i], ABSENT, what);
+    expect_all(learner, ABSENT, what);
+    expect_all(follower, learned(port_of[follower]), what);
+  endtask
+
+  task automatic queue_cases();
+    for (int s = 0; s < 3; s++) pop_add_case(s);
+    for (int s = 0; s < 4; s++) pop_index_case(s);
+    for (int s = 0; s < 4; s++) begin
+      clear_case(s, 3, 17, $sformatf("clear as the learn enters, sub-table %0d", s));
+      clear_case(s, 3, 18, $sformatf("clear as the learn enters a cycle later, sub-table %0d", s));
+      clear_case(s, 4, 12, $sformatf("clear in place 2, sub-table %0d", s));
+    end
+    for (int s = 0; s < 4; s++) remove_case(s, 1'b0);
+    for (int s = 0; s < 3; s++) remove_case(s, 1'b1);
+    for (int k = 0; k < 3; k++) age_case(k);
   endtask
 
   // ERROR CODES IN EVERY SUB-TABLE
