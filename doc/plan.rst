@@ -880,6 +880,30 @@ the RTL and on the netlists of both levels.
      - each reset alone, in mid-traffic and mid-transfer, with an access in
        the first cycle after it ends
      -
+   * - ``model_cases``
+     - each counterexample of the protocol models, at four phases
+     -
+   * - ``mix``
+     - lookups, moves, control commands and planted errors at random, every
+       result against the model
+     -
+   * - ``placement``
+     - bursts and round-robin of learns into chosen buckets, learns that
+       leave the queue as writes land, bucket clears, and writes that land as
+       a learn enters, waits in or leaves the learn queue, with the age order
+       of recovery deletes
+     -
+   * - ``codes``
+     - an error of each kind planted through ``INJECT`` in each sub-table
+       and pipe beside a second key, with a corrected read or a bucket
+       cleared in every copy, and a scrub pass
+     -
+   * - ``plants``
+     - errors planted in the SRAM models: every bit of the key and
+       destination words of each sub-table once, then double and triple
+       errors of chosen syndromes, against the correction and delete
+       counters
+     -
 
 The learn protocol is model-checked in Murphi before its RTL, at the
 smallest size at which requests collide. One model covers the messages
