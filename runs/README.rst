@@ -255,6 +255,27 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,171.6
      - fdb_top-05-signoff.rst
+   * - table-14
+     - fdb_table
+     - clean checkout of 4521797, DEF equal to table-13's; whole sign-off with the die-area goal and
+       the committed views: SIGNOFF PASS
+     - +49.0 (extracted; sign-off +73.1)
+     - 0
+     - +8.3 (sign-off +8.1)
+     - 0
+     - 0
+     - 2,901.8
+     - fdb_top-07-clean-signoff.rst
+   * - top-11
+     - fdb_top
+     - clean checkout of 4521797, DEF equal to top-10's; whole sign-off and own checks: SIGNOFF PASS
+     - +109.4 (extracted; sign-off +115.1)
+     - 0
+     - +7.6 (sign-off +7.9)
+     - 0
+     - 0
+     - 2,171.6
+     - fdb_top-07-clean-signoff.rst
 
 Analyses
 --------
