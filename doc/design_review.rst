@@ -51,8 +51,9 @@ went into the plan and the RTL, and the test or run that covers it.
        spine adds only the grants still in flight.
      - bench runs ``test=workload`` and ``test=mix`` with all pipes
        saturated; ``test=placement`` (adds, removes and bucket clears that
-       land as a learn enters the queue, waits in a place or leaves one);
-       pipeline model
+       land as a learn of any pipe enters the queue, waits in a place or
+       leaves one, and a learn read before a control insert into its bucket
+       lands); pipeline model
    * - R5
      - A recovery delete is dropped as a duplicate, or skipped by the pipe
        whose read is unreadable, and one copy keeps a deleted key.

@@ -1909,7 +1909,7 @@
   endtask
 
   // LEARN QUEUE
-  // A learn of pipe 0 waits in a chosen spot of its queue while a write
+  // A learn of pipe q waits in a chosen spot of its queue while a write
   // lands in one of its buckets. The spine picks the learn's bucket from the
   // occupancy that the queue hands over, so a count that takes the write
   // wrongly moves the learn, and the observers of the bucket show it.
@@ -1971,11 +1971,11 @@
     foreach (keys[i]) expect_all(keys[i], buckets.holds(keys[i]) ? learned(port_of[keys[i]]) : ABSENT, what);
   endtask
 
-  // The lead, learned by pipe 3 from a lookup at phase 1, lands in the
-  // cycle in which the second learn of a pipe 0 pair begun 16 cycles later
-  // leaves queue place 0 for the lrn_ register.
+  // The lead, learned by the pipe before q from a lookup at phase 1, lands
+  // in the cycle in which the second learn of a pipe q pair begun 16 cycles
+  // later leaves queue place 0 for the lrn_ register.
   task automatic pop_case(input key_t lead, input key_t dependent, input int s, input logic [7:0] index,
-                          input string what);
+                          input int q, input string what);
     key_t served [$];
     int start;
     served = '{lead, lone_key(), dependent};
@@ -1983,10 +1983,10 @@
     wait_idle();
     wait_cycles(48);
     while (frame_phase(cycle) != 1) @(posedge clk);
-    void'(submit(3, lead, 1'b1, port_of[lead]));
+    void'(submit((q + 3) % 4, lead, 1'b1, port_of[lead]));
     start = cycle;
     while (cycle < start + 16) @(posedge clk);
-    for (int i = 1; i < 3; i++) void'(submit(0, served[i], 1'b1, port_of[served[i]]));
+    for (int i = 1; i < 3; i++) void'(submit(q, served[i], 1'b1, port_of[served[i]]));
     wait_idle();
     wait_cycles(100);
     learns_served(served, what);
@@ -1997,43 +1997,43 @@
   // The lead fills the learn's empty bucket of sub-table s. Its bucket of
   // one entry in sub-table s + 1 is the spine's pick if the count of s
   // comes out too high.
-  task automatic pop_add_case(input int s);
+  task automatic pop_add_case(input int s, input int q);
     logic [7:0] empty;
     logic [7:0] single;
     key_t held [$];
     string what;
-    what = $sformatf("add at the pop, sub-table %0d", s);
+    what = $sformatf("add at the pop, pipe %0d, sub-table %0d", q, s);
     empty = keys_made.unused_index(4'b0001 << s);
     single = keys_made.unused_index(4'b0001 << (s + 1));
     fill_bucket(s + 1, single, 1, what, held);
-    pop_case(observer_key(s, empty), set_key(s, empty, s + 1, single), s, empty, what);
+    pop_case(observer_key(s, empty), set_key(s, empty, s + 1, single), s, empty, q, what);
   endtask
 
   // The lead lands in another sub-table at the index of the learn's empty
   // bucket in sub-table s, which must keep its count.
-  task automatic pop_index_case(input int s);
+  task automatic pop_index_case(input int s, input int q);
     logic [7:0] index;
     logic [7:0] other;
     key_t held [$];
     string what;
-    what = $sformatf("write at the pop beside sub-table %0d", s);
+    what = $sformatf("write at the pop beside sub-table %0d, pipe %0d", s, q);
     index = keys_made.unused_index();
     if (s == 0) begin
       other = keys_made.unused_index(4'b0010);
-      pop_case(observer_key(1, index), set_key(0, index, 1, other), 0, index, what);
+      pop_case(observer_key(1, index), set_key(0, index, 1, other), 0, index, q, what);
     end else begin
       other = keys_made.unused_index(4'b0001);
       fill_bucket(0, other, 1, what, held);
-      pop_case(observer_key(0, index), set_key(0, other, s, index), s, index, what);
+      pop_case(observer_key(0, index), set_key(0, other, s, index), s, index, q, what);
     end
   endtask
 
-  // Pipe 1 reads a full bucket of sub-table s that is unreadable in its copy
-  // alone, and the DELETE_BUCKET lands 22 cycles after that lookup. The learn
-  // waits behind other learns of pipe 0, held by the recovery, so that the
+  // The pipe after q reads a full bucket of sub-table s that is unreadable in
+  // its copy alone, and the DELETE_BUCKET lands 22 cycles after that lookup.
+  // The learn waits behind other learns of pipe q, held by the recovery, so that the
   // spine takes it only after the clear. Its delay from the read sets where
   // the clear meets it: in a queue place, or as it enters (delays 17 and 18).
-  task automatic clear_case(input int s, input int ahead, input int delay, input string what);
+  task automatic clear_case(input int s, input int ahead, input int delay, input int q, input string what);
     logic [7:0] cleared;
     logic [7:0] single;
     int other;
@@ -2042,9 +2042,10 @@
     key_t fillers [$];
     key_t held [$];
     key_t burst [$];
-    cleared = keys_made.unused_index(4'b0001 << s);
+    // The single bucket has the index of the cleared one, which a clear of sub-table s must not touch.
     other = s == 0 ? 1 : 0;
-    single = keys_made.unused_index(4'b0001 << other);
+    cleared = keys_made.unused_index((4'b0001 << s) | (4'b0001 << other));
+    single = cleared;
     fill_bucket(s, cleared, 2, what, fillers);
     fill_bucket(other, single, 1, what, held);
     for (int i = 0; i < ahead; i++) burst.push_back(lone_key());
@@ -2056,14 +2057,14 @@
     wait_idle();
     wait_cycles(48);
     while (frame_phase(cycle) != 1) @(posedge clk);
-    fdb_tb_plant_pkg::flip(1, 1'b0, s, cleared, bits_of(0, 1));
+    fdb_tb_plant_pkg::flip((q + 1) % 4, 1'b0, s, cleared, bits_of(0, 1));
     @(posedge clk);
     start = cycle;
-    void'(submit(1, fillers[0], 1'b0, 9'd0));
+    void'(submit((q + 1) % 4, fillers[0], 1'b0, 9'd0));
     wait_cycles(2);
-    for (int i = 0; i < ahead; i++) void'(submit(0, burst[i], 1'b1, port_of[burst[i]]));
+    for (int i = 0; i < ahead; i++) void'(submit(q, burst[i], 1'b1, port_of[burst[i]]));
     while (cycle < start + delay) @(posedge clk);
-    void'(submit(0, burst[ahead], 1'b1, port_of[burst[ahead]]));
+    void'(submit(q, burst[ahead], 1'b1, port_of[burst[ahead]]));
     wait_idle();
     wait_cycles(8 * ahead + 100);
 
@@ -2080,14 +2081,18 @@
     check_counts(what);
   endtask
 
-  // Pipe 1 cannot apply the learn of the doomed key, whose bucket of
-  // sub-table w is unreadable there, and deletes the key again. The doomed
-  // key shares the learn's bucket of sub-table s. The learn sits in queue
-  // place 0, behind two learns held for the recovery, when the DELETE_KEY
-  // takes the bucket from two entries back to one. The learn's other
+  // The pipe after q cannot apply the learn of the doomed key, whose bucket
+  // of sub-table w is unreadable there, and deletes the key again. The
+  // doomed key shares the learn's bucket of sub-table s. The learn of pipe q
+  // waits behind the learns ahead of it, held for the recovery, when the
+  // DELETE_KEY takes the bucket from two entries back to one. With two ahead
+  // and the burst 30 cycles after the doomed lookup it sits in place 0, and
+  // with four ahead in place 2. Alone, 42 or 43 cycles after the doomed
+  // lookup, it enters the queue as the DELETE_KEY lands. The learn's other
   // buckets make the spine's pick move whether that count comes out too
   // high (single set) or too low.
-  task automatic remove_case(input int s, input bit single_right);
+  task automatic remove_case(input int s, input bit single_right, input int q, input int ahead, input int delay,
+                             input string where);
     logic [7:0] shared;
     logic [7:0] spare;
     logic [7:0] single;
@@ -2100,7 +2105,7 @@
     key_t doomed;
     key_t dependent;
     string what;
-    what = $sformatf("remove in place 0, sub-table %0d%s", s, pick(single_right, ", one entry right of it", ""));
+    what = $sformatf("remove %s, pipe %0d, sub-table %0d%s", where, q, s, pick(single_right, ", one entry right of it", ""));
     w = (s + 2) % 4;
     shared = keys_made.unused_index(4'b0001 << s);
     spare = keys_made.unused_index(4'b0001 << w);
@@ -2120,7 +2125,8 @@
       fill_bucket(0, single, 1, what, held);
       dependent = set_key(0, single, s, shared);
     end
-    burst = '{lone_key(), lone_key(), dependent};
+    for (int i = 0; i < ahead; i++) burst.push_back(lone_key());
+    burst.push_back(dependent);
     foreach (burst[i]) port_of[burst[i]] = random_port();
     port_of[doomed] = random_port();
     model.make_tolerant(doomed);
@@ -2130,13 +2136,13 @@
     wait_idle();
     wait_cycles(48);
     while (frame_phase(cycle) != 1) @(posedge clk);
-    fdb_tb_plant_pkg::flip(1, 1'b0, w, spare, bits_of(0, 1));
-    void'(submit(2, doomed, 1'b1, port_of[doomed]));
+    fdb_tb_plant_pkg::flip((q + 1) % 4, 1'b0, w, spare, bits_of(0, 1));
+    void'(submit((q + 2) % 4, doomed, 1'b1, port_of[doomed]));
     start = cycle;
 
-    // after the doomed key's write lands (23 cycles) and well before its DELETE_KEY
-    while (cycle < start + 30) @(posedge clk);
-    foreach (burst[i]) void'(submit(0, burst[i], 1'b1, port_of[burst[i]]));
+    // after the doomed key's write lands (23 cycles)
+    while (cycle < start + delay) @(posedge clk);
+    foreach (burst[i]) void'(submit(q, burst[i], 1'b1, port_of[burst[i]]));
     wait_idle();
     wait_cycles(200);
 
@@ -2228,16 +2234,67 @@
   endtask
 
   task automatic queue_cases();
-    for (int s = 0; s < 3; s++) pop_add_case(s);
-    for (int s = 0; s < 4; s++) pop_index_case(s);
+    for (int s = 0; s < 3; s++) pop_add_case(s, 0);
+    for (int s = 0; s < 4; s++) pop_index_case(s, 0);
     for (int s = 0; s < 4; s++) begin
-      clear_case(s, 3, 17, $sformatf("clear as the learn enters, sub-table %0d", s));
-      clear_case(s, 3, 18, $sformatf("clear as the learn enters a cycle later, sub-table %0d", s));
-      clear_case(s, 4, 12, $sformatf("clear in place 2, sub-table %0d", s));
+      clear_case(s, 3, 17, 0, $sformatf("clear as the learn enters, pipe 0, sub-table %0d", s));
+      clear_case(s, 3, 18, 0, $sformatf("clear as the learn enters a cycle later, pipe 0, sub-table %0d", s));
+      clear_case(s, 4, 12, 0, $sformatf("clear in place 2, pipe 0, sub-table %0d", s));
     end
-    for (int s = 0; s < 4; s++) remove_case(s, 1'b0);
-    for (int s = 0; s < 3; s++) remove_case(s, 1'b1);
+    for (int s = 0; s < 4; s++) remove_case(s, 1'b0, 0, 2, 30, "in place 0");
+    for (int s = 0; s < 3; s++) remove_case(s, 1'b1, 0, 2, 30, "in place 0");
+    for (int s = 0; s < 4; s++) remove_case(s, s == 1, 0, 4, 30, "in place 2");
+    remove_case(0, 1'b0, 0, 0, 42, "as the learn enters");
+    remove_case(1, 1'b1, 0, 0, 43, "as the learn enters a cycle later");
+
+    // Bucket indexes of sub-table 0 run short, so the other pipes take a
+    // smaller set that keeps out of it where it can.
+    for (int q = 1; q < 4; q++) begin
+      clear_case(1, 3, 17, q, $sformatf("clear as the learn enters, pipe %0d, sub-table 1", q));
+      clear_case(1, 4, 12, q, $sformatf("clear in place 2, pipe %0d, sub-table 1", q));
+      remove_case(1, 1'b0, q, 4, 30, "in place 2");
+      remove_case(1, 1'b1, q, 4, 30, "in place 2");
+      remove_case(1, 1'b0, q, 0, 42, "as the learn enters");
+      remove_case(1, 1'b1, q, 0, 43, "as the learn enters a cycle later");
+      remove_case(1, 1'b0, q, 0, 44, "just after the learn enters");
+    end
+    for (int offset = 12; offset < 16; offset++) charge_case(offset, 1);
     for (int k = 0; k < 3; k++) age_case(k);
+  endtask
+
+  // A control insert and a learn read before it lands share a bucket of
+  // sub-table 0, which the spine must charge with the insert while the
+  // learn waits. The insert's other buckets are full but one of sub-table 2,
+  // and the learn's but one of sub-table 1, all empty, so whichever is
+  // served first, the shared bucket ends with exactly one entry. Control
+  // keys with bit 26 low run through every hash bit of the command path.
+  task automatic charge_case(input int offset, input int q);
+    logic [7:0] chosen [4];
+    logic [7:0] shared;
+    key_t inserted;
+    key_t learner;
+    int result;
+    string what;
+    what = $sformatf("learn beside a control insert, offset %0d", offset);
+    shared = keys_made.unused_index(4'b0001);
+    chosen = full_index;
+    chosen[0] = shared;
+    chosen[2] = keys_made.unused_index(4'b0100);
+    do inserted = keys_made.at(index_word(chosen)); while (inserted[26]);
+    learner = set_key(0, shared, 1, keys_made.unused_index(4'b0010));
+    port_of[learner] = random_port();
+    command_beside_lookup(COMMAND_INSERT, inserted, fixed(9'd300), q, learner, port_of[learner], offset, result);
+    if (result != RESULT_DONE) fail($sformatf("%s: insert ended with result %0d", what, result));
+    wait_cycles(100);
+    expect_all(inserted, fixed(9'd300), what);
+    expect_all(learner, learned(port_of[learner]), what);
+
+    // the model serves the insert first, which differs only in the buckets left empty
+    void'(buckets.insert(inserted));
+    void'(buckets.insert(learner));
+    expected_learns++;
+    check_bucket(0, shared, what);
+    check_counts(what);
   endtask
 
   // ERROR CODES IN EVERY SUB-TABLE
