@@ -276,6 +276,28 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,171.6
      - fdb_top-07-clean-signoff.rst
+   * - table-15
+     - fdb_table
+     - release 1.0: clean checkout of 0e31c26, DEF equal to table-13's; sign-off with its release bars:
+       SIGNOFF PASS
+     - +49.0 (extracted; sign-off +73.1)
+     - 0
+     - +8.3 (sign-off +8.1)
+     - 0
+     - 0
+     - 2,901.8
+     - fdb_top-08-release.rst
+   * - top-12
+     - fdb_top
+     - release 1.0: clean checkout of 0e31c26, DEF equal to top-10's; sign-off with its release bars,
+       own checks and the hand-off package: SIGNOFF PASS
+     - +109.4 (extracted; sign-off +115.1)
+     - 0
+     - +7.6 (sign-off +7.9)
+     - 0
+     - 0
+     - 2,171.6
+     - fdb_top-08-release.rst
 
 Analyses
 --------
