@@ -196,3 +196,18 @@ went into the plan and the RTL, and the test or run that covers it.
        the unreadable bucket and is deleted.
      - bench run ``test=placement`` (the pair in reserved place 0, 1 or 2 and
        place 3, then a learn into the pair's bucket)
+   * - S7
+     - A core reset pulse of 2 cycles (``rst_n`` low for 2 cycles) in the
+       middle of lookup traffic made the top-level testbench fail on the
+       unchanged RTL, because a lookup accepted in the cycles after
+       ``rst_n`` fell gave no result. The case was tried to catch surviving
+       mutant 108 of the top's draw, which leaves a copy's lookup slot
+       register out of the core reset.
+     - not judged
+     - None yet. It has not been judged whether the testbench or the RTL is
+       at fault. "Nunivak-FDB interface, Resets" does not say what becomes
+       of a lookup that was accepted while the reset travels to the
+       partitions. Because the bench run with the pulse failed, the case
+       was not added to the testbench.
+     - open, for the next change of the reset behaviour; the bench run with
+       the pulse was not recorded

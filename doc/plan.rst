@@ -10,7 +10,7 @@ per frame, and broadcasts it as a write that lands in all four copies in the
 same cycle. The copies therefore stay identical, and deletes raised by
 uncorrectable reads bring them back together after a soft error.
 
-We harden the table once, as the partition ``fdb_table``, and place it four
+The table is hardened once, as the partition ``fdb_table``, and placed four
 times in the top level ``fdb_top``. West to east the band holds ``u_pipe0``
 (outer), ``u_pipe1`` (inner), the spine ``u_spine``, ``u_pipe2`` (inner) and
 ``u_pipe3`` (outer). The two instances east of the spine are mirrored about
@@ -20,8 +20,8 @@ frame counter and the core reset distribution, and it holds the event
 counters and the management port with its clock-domain crossing.
 
 The clock is 0.888 ns (1.125 GHz) at the SS corner (0.63 V, 100 C), and hold
-is checked at the FF corner as well. Other notes own the detail, and we do not
-repeat their tables here:
+is checked at the FF corner as well. Other notes own the detail, and their
+tables are not repeated here:
 
 - "Nunivak-FDB interface" gives what is seen at the ports and registers of
   both levels.
@@ -406,7 +406,7 @@ north-south. The floorplan follows from this:
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-We define utilisation as the synthesized standard-cell area over the
+Utilisation is defined as the synthesized standard-cell area over the
 placeable core, which is the core less each macro and its 1 um halo. The
 macros with their halos block
 
@@ -471,8 +471,8 @@ tracks, so every copy at the top, mirrored or not, keeps its pins on track.
 The first synthesis came in under the architecture's planning figure of
 2,800 um2, so the outline sits at its least size and the partition starts at
 40.5% instead of the specification's 52%. Below about 2,820 um2 of cells the
-width sits at its floor, and below about 2,980 um2 the height does too. We
-keep the floor. Reaching 52% would take key-pair channels of about 11 um with
+width sits at its floor, and below about 2,980 um2 the height does too. The
+floor is kept. Reaching 52% would take key-pair channels of about 11 um with
 a band of about 6 um, narrower than the channels that failed in case R9, and
 the 550 um2 of a channel would then fill 72% of it before repair. A larger
 design widens the key-pair channels by half the extra width, which is where
@@ -518,8 +518,8 @@ its clock tree and its repair buffers as well as the spine.
 Region budget
 ~~~~~~~~~~~~~
 
-The key-pair channels are the tight spot (case R9). We budget every region
-from the first synthesis and check the placed density map against it. The
+The key-pair channels are the tight spot (case R9). Every region is budgeted
+from the first synthesis, and the placed density map is checked against it. The
 aim is at most 70% in every region after placement.
 
 The synthesized area is assigned by module. Registers go to the region of
@@ -663,12 +663,12 @@ All four partitions' spine pins arrive in the south 53 um of the band. The
 spine's learn path (input, check and broadcast registers, the pick and the
 grant) therefore sits in the spine's south end beside them, and the counters
 and the management port sit in its north end, where the control port enters.
-We size the spine from its first synthesis, 10,452 cells and 1,416 um2.
+The spine is sized from its first synthesis, 10,452 cells and 1,416 um2.
 The learn path holds about 1,750 of its 2,676 registers and most of its
-logic, so we take it as about 1,000 um2 (an estimate). At 60% in the south
+logic, so it is taken as about 1,000 um2 (an estimate). At 60% in the south
 53 um, which leaves room for the repeaters and the 820 spine-edge signals of
-the four partitions, it needs a width of 1,000 / 0.6 / 53 = 31.4 um. We make
-the spine 32 um wide. Its north end, about 90 um tall, then holds the
+the four partitions, it needs a width of 1,000 / 0.6 / 53 = 31.4 um. The
+spine is made 32 um wide. Its north end, about 90 um tall, then holds the
 remaining 420 um2 or so at about 14%.
 
 .. list-table::
@@ -744,7 +744,7 @@ Power
 -----
 
 The static drop is at most 3% of the supply on each rail, and the drops of
-the two levels add, so we share it as 1% inside the partition and 2% at the
+the two levels add, so it is shared as 1% inside the partition and 2% at the
 top.
 
 .. list-table::
@@ -815,7 +815,7 @@ the worst context:
   and the reset 200 ps.
 
 "Nunivak-FDB port budgets" holds the figures, the contexts and the flat
-result of each port group. Inside the levels, we watch these stages:
+result of each port group. Inside the levels, these stages are watched:
 
 - L4, the SRAM access with its typical-only timing and the check trees
 - L5, the syndrome decode, correction and 58-bit compares, about 13 levels
@@ -917,8 +917,8 @@ testbench case. ``make model`` runs them outside continuous integration.
 The sign-off command checks each level, the partition first. It runs the
 testbench on the RTL and the netlists with coverage and mutants, and checks
 equivalence, the clock-domain crossings, timing in both modes at both
-corners, the physical rules and the static IR drop. Our own scripts cover
-what it does not measure:
+corners, the physical rules and the static IR drop. The project's own scripts
+cover what it does not measure:
 
 - a scan shift simulation through every chain of both levels (4 in the
   partition, 18 at the top) in ``shift`` mode
@@ -960,7 +960,7 @@ rate either way.
      - 6
      - 24
 
-We keep 4. The figures from synthesis so far:
+The plan keeps 4. The figures from synthesis so far:
 
 .. list-table::
    :header-rows: 1
@@ -980,7 +980,7 @@ We keep 4. The figures from synthesis so far:
 
 Both levels came in under their estimates, the partition by 28% in cells
 (its count includes the eight macros) and 19% in area, and the spine by 13%.
-The count gives no reason to leave 4, so the choice stays at 4. We would
+The count gives no reason to leave 4, so the choice stays at 4. The plan would
 take 3 only if the partition at 4 could not close its timing at 0.888 ns or
 outgrew its limit of 40,000 cells. The spine always works on four
 sub-tables, and a partition built with three reports the fourth bucket as
@@ -1013,7 +1013,7 @@ The runs have since replaced them. The top's floorplan has a 28.7 um spine
 the static drop is 0.35% in the partition and 1.70% at the top, and the
 budgets were revised once from the first flat run ("Nunivak-FDB port
 budgets, Revision"). The power and drop figures rest on the SRAMs' fixed
-powers and the top's on a bump map of our own, so they stay estimates.
+powers and the top's on the project's own bump map, so they stay estimates.
 
 RTL freeze
 ----------

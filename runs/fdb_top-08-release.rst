@@ -1,11 +1,11 @@
 Both levels 08: release 1.0
 ============================
 
-Release 1.0 is commit 0e31c26. We cloned it into a new folder with an empty build folder and ran
-``make signoff SIGNOFF_FLAGS=--release``, which rebuilt both levels from synthesis to GDS and ran the
-sign-off command with its release bars on the partition and then on the top, followed by the
-project's own checks. ``make handoff`` and ``make handoff-bad`` followed in the same checkout. The
-sign-off part took 1,781 s and exited 0, and both hand-off targets exited 0.
+Release 1.0 is commit 0e31c26. The release run cloned it into a new folder with an empty build
+folder and ran ``make signoff SIGNOFF_FLAGS=--release``, which rebuilt both levels from synthesis to
+GDS and ran the sign-off command with its release bars on the partition and then on the top,
+followed by the project's own checks. ``make handoff`` and ``make handoff-bad`` followed in the same
+checkout. The sign-off part took 1,781 s and exited 0, and both hand-off targets exited 0.
 
 Lines from the run::
 
