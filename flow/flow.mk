@@ -1,6 +1,6 @@
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth synth-table synth-top floorplan-table floorplan-top place-table place-top place \
-  cts-table grt-table route-table final-table cts-top route-top final-top flat-timing flat-timing-bad \
+  cts-table route-table final-table cts-top route-top final-top flat-timing flat-timing-bad \
   views-table ci-flow equiv-table check-floorplan check-floorplan-top check-floorplan-bad ci-checks-table ci-checks-top
 
 # KIT
@@ -89,8 +89,7 @@ $(eval $(call layout_step,TABLE,floorplan,$(TABLE)/synth.v))
 $(eval $(call layout_step,TABLE,pdn,$(TABLE)/floorplan.odb))
 $(eval $(call layout_step,TABLE,place,$(TABLE)/pdn.odb))
 $(eval $(call layout_step,TABLE,cts,$(TABLE)/place.odb flow/lib/closing.tcl))
-$(eval $(call layout_step,TABLE,grt,$(TABLE)/cts.odb flow/lib/closing.tcl))
-$(eval $(call layout_step,TABLE,route,$(TABLE)/grt.odb flow/lib/closing.tcl))
+$(eval $(call layout_step,TABLE,route,$(TABLE)/cts.odb flow/lib/closing.tcl))
 $(eval $(call layout_step,TABLE,eco,$(TABLE)/route.odb flow/lib/closing.tcl))
 $(eval $(call layout_step,TABLE,final,$(TABLE)/eco.odb flow/lib/closing.tcl))
 $(eval $(call layout_step,TOP,floorplan,$(TOP)/synth.v $(TOP_MACRO_LEFS)))
@@ -105,7 +104,6 @@ floorplan-table: $(TABLE)/pdn.odb
 floorplan-top: $(TOP)/pdn.odb
 place-table: $(TABLE)/place.odb $(TABLE)/place.png
 cts-table: $(TABLE)/cts.odb
-grt-table: $(TABLE)/grt.odb
 route-table: $(TABLE)/eco.odb
 final-table: $(TABLE)/final.gds $(TABLE)/final.png
 place-top: $(TOP)/place.odb $(TOP)/place.png

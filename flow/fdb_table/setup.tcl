@@ -6,15 +6,12 @@ set_thread_count $::env(FLOW_THREADS)
 set design fdb_table
 
 # OUTLINE
-# Trials of the floorplan may set another start utilisation or destination arrangement through the
-# environment; the defaults are the partition's.
-set target_utilisation [expr {[info exists ::env(FLOW_UTILISATION)] ? $::env(FLOW_UTILISATION) : 0.52}]
-set dest_arrangement [expr {[info exists ::env(FLOW_DEST_ARRANGEMENT)] ? $::env(FLOW_DEST_ARRANGEMENT) : "middle_pair"}]
+set target_utilisation 0.52
 set aspect_ratio 1.4
 set macro_halo 1.0
-set dest_channel [expr {[info exists ::env(FLOW_DEST_CHANNEL)] ? $::env(FLOW_DEST_CHANNEL) : 8.0}]
-set dest_shift [expr {[info exists ::env(FLOW_DEST_SHIFT)] ? $::env(FLOW_DEST_SHIFT) : 0.0}]
-set south_corridor [expr {[info exists ::env(FLOW_SOUTH_CORRIDOR)] ? $::env(FLOW_SOUTH_CORRIDOR) : 0.0}]
+set least_key_channel 14.0
+set least_band 10.0
+set dest_channel 8.0
 
 # MACROS
 set key_master fakeram_256x128
