@@ -298,6 +298,296 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,171.6
      - fdb_top-08-release.rst
+   * - table-16
+     - fdb_table
+     - column topology, under_keys, 51.7%, global route after the tree, stopped
+     - +27.4
+     - 0
+     - +8.2
+     - 13,445
+     -
+     - 2,960.7
+     - fdb_table-09-floorplan-trials.rst
+   * - table-17
+     - fdb_table
+     - column topology, east pair back to back, west pair under its key SRAMs, 51.7%, global route, stopped
+     - +22.9
+     - 0
+     - +8.0
+     - 15,911
+     -
+     - 2,960.1
+     - fdb_table-09-floorplan-trials.rst
+   * - table-18
+     - fdb_table
+     - as table-17 at 47.9% (97.2 x 133.92 um), global route, stopped
+     - +19.5
+     - 0
+     - +8.1
+     - 7,041
+     -
+     - 2,912.6
+     - fdb_table-09-floorplan-trials.rst
+   * - table-19
+     - fdb_table
+     - column topology, middle_pair (west pair at the west edge), 51.7%, global route, stopped
+     - +24.8
+     - 0
+     - +8.4
+     - 6,390
+     -
+     - 2,900.7
+     - fdb_table-09-floorplan-trials.rst
+   * - table-20
+     - fdb_table
+     - as table-19 at 45.9%, global route, stopped
+     - +17.6
+     - 0
+     - +8.2
+     - 1,098
+     -
+     - 2,928.6
+     - fdb_table-09-floorplan-trials.rst
+   * - table-21
+     - fdb_table
+     - as table-19 at 44.0%, global route, stopped
+     - +21.8
+     - 0
+     - +8.0
+     - 192
+     -
+     - 2,904.7
+     - fdb_table-09-floorplan-trials.rst
+   * - table-22
+     - fdb_table
+     - as table-20 with no cells in the corridor over the destination row, global route, stopped
+     - +19.1
+     - 0
+     - +8.2
+     - 1,309
+     -
+     - 2,886.3
+     - fdb_table-09-floorplan-trials.rst
+   * - table-23
+     - fdb_table
+     - as table-21 with no cells in the corridor, global route, stopped
+     - +17.5
+     - 0
+     - +8.0
+     - 57
+     -
+     - 2,867.5
+     - fdb_table-09-floorplan-trials.rst
+   * - table-24
+     - fdb_table
+     - as table-19 at 42.1%, global route, stopped
+     - +19.7
+     - 0
+     - +8.1
+     - 69
+     -
+     - 2,878.9
+     - fdb_table-09-floorplan-trials.rst
+   * - table-25
+     - fdb_table
+     - as table-24 with no cells in the corridor, global route, stopped
+     - +23.2
+     - 0
+     - +8.1
+     - 7
+     -
+     - 2,872.3
+     - fdb_table-09-floorplan-trials.rst
+   * - table-26
+     - fdb_table
+     - as table-23 with a 10 um east destination channel, global route, stopped
+     - +27.4
+     - 0
+     - +8.3
+     - 648
+     -
+     - 2,897.8
+     - fdb_table-09-floorplan-trials.rst
+   * - table-27
+     - fdb_table
+     - as table-26 at 43.1%, global route, stopped
+     - +23.1
+     - 0
+     - +8.0
+     - 503
+     -
+     - 2,901.8
+     - fdb_table-09-floorplan-trials.rst
+   * - table-28
+     - fdb_table
+     - as table-26 with a 2.16 um strip under the destination row, global route, stopped
+     - +25.4
+     - 0
+     - +8.1
+     - 1,291
+     -
+     - 2,890.1
+     - fdb_table-09-floorplan-trials.rst
+   * - table-29
+     - fdb_table
+     - as table-23 with a 6 um east destination channel, global route, stopped
+     - +20.8
+     - 0
+     - +8.3
+     - 154
+     -
+     - 2,872.0
+     - fdb_table-09-floorplan-trials.rst
+   * - table-30
+     - fdb_table
+     - as table-23 with a 7 um east destination channel, global route, stopped
+     - +19.0
+     - 0
+     - +8.0
+     - 161
+     -
+     - 2,873.5
+     - fdb_table-09-floorplan-trials.rst
+   * - table-31
+     - fdb_table
+     - as table-29 with cells allowed in the corridor, global route, stopped
+     - +21.9
+     - 0
+     - +8.0
+     - 597
+     -
+     - 2,830.2
+     - fdb_table-09-floorplan-trials.rst
+   * - table-32
+     - fdb_table
+     - as table-23 at 43.1%, global route, stopped
+     - +23.0
+     - 0
+     - +8.0
+     - 171
+     -
+     - 2,893.4
+     - fdb_table-09-floorplan-trials.rst
+   * - table-33
+     - fdb_table
+     - as table-23 at 42.6%, global route, stopped; again with 200 router iterations and with the router's other engine, both unchanged
+     - +40.8
+     - 0
+     - +8.2
+     - 42
+     -
+     - 2,944.7
+     - fdb_table-09-floorplan-trials.rst
+   * - table-34
+     - fdb_table
+     - as table-23 with the cells of the east destination channel padded before global route, stopped; again with 200 iterations, unchanged
+     - +17.5
+     - 0
+     - +8.0
+     - 42
+     -
+     - 2,867.5
+     - fdb_table-09-floorplan-trials.rst
+   * - table-35
+     - fdb_table
+     - as table-25 with the east pair 0.216 um east; detailed route with the overflow left, stopped at 2,167 violations after eight passes
+     - +18.9
+     - 0
+     - +8.6
+     - 19
+     - 2,167
+     - 3,004.2
+     - fdb_table-09-floorplan-trials.rst
+   * - table-36
+     - fdb_table
+     - as table-25 with the east pair 0.432 um east, global route, stopped
+     - +32.3
+     - 0
+     - +8.0
+     - 166
+     -
+     - 2,922.3
+     - fdb_table-09-floorplan-trials.rst
+   * - table-37
+     - fdb_table
+     - as table-34 with the east pair 0.216 um east, global route, stopped
+     - +23.3
+     - 0
+     - +8.4
+     - 57
+     -
+     - 2,878.7
+     - fdb_table-09-floorplan-trials.rst
+   * - table-38
+     - fdb_table
+     - as table-34 with the east pair 0.432 um east, global route, stopped
+     - +22.2
+     - 0
+     - +8.2
+     - 73
+     -
+     - 2,917.5
+     - fdb_table-09-floorplan-trials.rst
+   * - table-39
+     - fdb_table
+     - as table-35 at 41.2% (99.792 x 138.24 um), global route, stopped
+     - +16.4
+     - 0
+     - +8.0
+     - 0, then 6 after repair
+     -
+     - 2,904.4
+     - fdb_table-09-floorplan-trials.rst
+   * - table-40
+     - fdb_table
+     - as table-25 at 41.2%, global route, stopped
+     - +27.1
+     - 0
+     - +8.2
+     - 0, then 10 after repair
+     -
+     - 2,894.3
+     - fdb_table-09-floorplan-trials.rst
+   * - table-41
+     - fdb_table
+     - band topology of release 1.0, 13.16 um key-pair channels, 10 um band, 42.3%, 1.444:1, placement, stopped
+     -
+     -
+     -
+     - 0 (placement)
+     -
+     - 2,645.6 (placed)
+     - fdb_table-09-floorplan-trials.rst
+   * - table-42
+     - fdb_table
+     - band topology, 12.51 um key-pair channels, 10 um band, 43.8%, 1.464:1, through the ECO stage
+     - +39.7 (extracted)
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 2,843.4
+     - fdb_table-09-floorplan-trials.rst
+   * - table-43
+     - fdb_table
+     - band topology, 13.16 um channels, 5.68 um band, 45.9%, 1.40:1, global route after the tree, stopped
+     - +25.7
+     - 0
+     - +8.1
+     - 901
+     -
+     - 2,869.3
+     - fdb_table-09-floorplan-trials.rst
+   * - table-44
+     - fdb_table
+     - band topology, 13.16 um channels, 7.84 um band, 44.0%, 1.422:1, global route after the tree, stopped
+     - +17.7
+     - 0
+     - +8.1
+     - 107
+     -
+     - 2,835.8
+     - fdb_table-09-floorplan-trials.rst
 
 Analyses
 --------
