@@ -515,6 +515,96 @@ reasons above.
 The counts are the final netlists' standard cells, without taps, fill and
 the SRAMs and partition instances. The top's count holds its port buffers,
 its clock tree and its repair buffers as well as the spine.
+
+Column topology, the third attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two attempts above share one topology: the key row in the north, a
+horizontal band, the destination row in the south-west and the logic in the
+south-east. The first sits on the macros' floor at 40.5%, and the second,
+with 12 um key-pair channels and an 8 um band, overflowed at global route. At
+52% and 1.4:1 no full-width band fits: the synthesized 2,278.9 um2 give a core
+of 94.608 x 133.92 um (51.7%, with the height snapped to 2.16 um and the width
+then keeping the area), the key row with its halos takes 86 um of the height,
+and the destination SRAMs with theirs take 44 um of the 47.92 um below it.
+
+The third attempt therefore lets each key-pair channel run the full height.
+Each destination SRAM faces the channel of its pair, so the lookup of a
+sub-table flows down one column: the address pins at the north end of the key
+SRAM, its read data at the south end, the compare and then the destination
+SRAM, whose address pins face the column at its north end. The west pair of
+destination SRAMs stands at the west edge and under key SRAM 1, which widens
+the west channel's lower end to about 18 um at 52%. The east pair stands back to back
+with it and faces an 8 um channel of its own. The south-east corner is then
+free of macros from the east key-pair channel to the spine edge, and it holds
+the learn queue, the slot registers, the broadcast and frame registers, the
+decision and the result registers (about 1,070 um2 synthesized) beside the
+spine pins, which need 21 um of the east edge. A second arrangement put each
+destination SRAM under its own key SRAM.
+
+The channels are sized from the wires that cross them. The SRAMs block M1 to
+M4 over their whole outline, so M5 is the only layer over them, and it runs
+north-south. A channel of 11.86 um, as the 52% outline gives, holds 329 M3
+and 247 M5 tracks, of which the straps take about 13% of M5, about 545
+vertical tracks in all. The nets that leave the west channel above the
+destination row number 343 (scripts/crossings.py on the synthesized netlist),
+so the channels hold their vertical wiring at about 63%. Across the
+destination row, M2 and M4 run only in three strips: over the key row,
+between the rows and under the destination row. At 52% they are 2.4, 5.52 and
+2.16 um tall. With six free M2 tracks in each 0.27 um row and an M4 track
+every 0.048 um they hold 43 tracks an um, 434 in all. The nets between
+everything west of the last destination SRAM and the rest number 444, so the
+outline cannot route at 52% in this topology, and every 2.16 um of height
+adds about 93 tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline (topology, start utilisation, core)
+     - global-route overflow (gcells)
+     - run
+   * - column, 51.7%, 94.608 x 133.92 um
+     - 6,390
+     - table-19
+   * - column, 45.9%, 97.2 x 136.08 um
+     - 1,098
+     - table-20
+   * - column, 44.0%, 97.2 x 138.24 um, corridor free of cells
+     - 57
+     - table-23
+   * - column, 42.1%, 98.928 x 138.24 um, corridor free of cells
+     - 7 to 19; detailed route not closing
+     - table-25, table-35
+   * - column, 41.2%, 99.792 x 138.24 um
+     - 6 and 10 after repair
+     - table-39, table-40
+   * - band, 44.0%, 97.2 x 138.24 um, 7.84 um band
+     - 107
+     - table-44
+   * - band, 43.8%, 95.904 x 140.40 um (1.464:1)
+     - 0; routed, +39.7 ps setup and +10.6 ps hold after the ECO stage
+     - table-42
+
+The overflow of the column outlines stays in the crossing of the destination
+row and in the east destination channel at every utilisation tried. The band
+topology needs its 10 um band, which fixes the height at 140.4 um. At that
+height 1.4:1 asks for a core 100.3 um wide, and release 1.0's 98.928 um
+(1.419:1) is already narrower. Within the specification's 1.4:1, release
+1.0's outline at 40.5% is therefore the highest start utilisation that routed,
+and the floorplan stays as it is. The 43.8% outline routes and meets timing,
+for a die 3.0% smaller, but only at 1.464:1. Runs table-16 to table-44 and
+their record (Partition 09: floorplan trials) give the details.
+
+The start utilisation stays an open item of the project: 40.5% against the
+specification's 52%, with the three attempts and the limit above. No check of
+the sign-off judges it, and the project's floorplan check passes it only
+because the outline sits on the macros' floor.
+
+Had the column outline been taken, the top would have needed a new band: the
+partitions shorter by 2.16 to 6.48 um and narrower by up to 4.3 um, the spine
+pins in the south 47 um of each partition instead of 53 um, a spine sized again from that
+height, the outer partitions' buses over the inner ones in that shorter
+stretch, and the feed points of the bump map placed again on the new straps.
 Region budget
 ~~~~~~~~~~~~~
 
