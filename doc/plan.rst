@@ -581,6 +581,9 @@ adds about 93 tracks.
    * - band, 44.0%, 97.2 x 138.24 um, 7.84 um band
      - 107
      - table-44
+   * - band, 42.1%, 98.928 x 138.24 um, 7.84 um band
+     - 173
+     - table-45
    * - band, 43.8%, 95.904 x 140.40 um (1.464:1)
      - 0; routed, +39.7 ps setup and +10.6 ps hold after the ECO stage
      - table-42
@@ -592,7 +595,7 @@ height 1.4:1 asks for a core 100.3 um wide, and release 1.0's 98.928 um
 (1.419:1) is already narrower. Within the specification's 1.4:1, release
 1.0's outline at 40.5% is therefore the highest start utilisation that routed,
 and the floorplan stays as it is. The 43.8% outline routes and meets timing,
-for a die 3.0% smaller, but only at 1.464:1. Runs table-16 to table-44 and
+for a die 3.0% smaller, but only at 1.464:1. Runs table-16 to table-46 and
 their record (Partition 09: floorplan trials) give the details.
 
 The start utilisation stays an open item of the project: 40.5% against the

@@ -588,6 +588,26 @@ runs that decided something are in the files named in the last column.
      -
      - 2,835.8
      - fdb_table-09-floorplan-trials.rst
+   * - table-45
+     - fdb_table
+     - band topology, 14.02 um channels, 7.84 um band, 42.1%, 1.397:1, global route after the tree, stopped
+     - +19.5
+     - 0
+     - +8.2
+     - 173
+     -
+     - 2,841.4
+     - fdb_table-09-floorplan-trials.rst
+   * - table-46
+     - fdb_table
+     - band topology, 13.81 um channels, 7.84 um band, 42.6%, 1.404:1, global route after the tree, stopped
+     - +23.7
+     - 0
+     - +8.0
+     - 95
+     -
+     - 2,861.6
+     - fdb_table-09-floorplan-trials.rst
 
 Analyses
 --------

@@ -2,8 +2,8 @@ Partition 09: floorplan trials towards 52% start utilisation
 =============================================================
 
 The partition of release 1.0 starts at 40.5% against the specification's 52%. Two outlines of the
-band topology had been tried before (Nunivak-FDB plan, Partition outline). Runs table-16 to table-44
-tried a third topology, and then stepped down from 52%, to find the highest start utilisation that
+band topology had been tried before (Nunivak-FDB plan, Partition outline). Runs table-16 to table-46
+tried a third topology and stepped down from 52%, to find the highest start utilisation that
 routes. All runs used the frozen RTL, the synthesized netlist of run table-13 (2,278.9 um2 of
 standard cells) and the partition constraints of release 1.0, unchanged. The column trials ran the
 scripts of commit 84798ee, with their settings given through the environment (FLOW_UTILISATION,
@@ -82,14 +82,16 @@ near 42%).
 Band topology
 -------------
 
-Runs table-41 to table-44 took the band topology of release 1.0 with narrower channels or band.
+Runs table-41 to table-46 took the band topology of release 1.0 with narrower channels or band.
 With the 10 um band and 12.51 um key-pair channels (table-42, 43.8%) the partition routed with no
 overflow and no violation, and after the ECO stage read +39.7 ps setup and +10.6 ps hold on
 extracted wires. Its core is 95.904 x 140.40 um, 1.464:1, because the height stays on the macros'
 floor (84 + 42 + 10 + 4 x 1 um) while the width shrinks. With an 8 um band (table-44, 44.0%, 1.422:1)
 global routing overflowed over the east end of the destination row (third picture). The router
 counted 525 nets across the edge of the west half against 580 tracks. With a 6 um band (table-43,
-45.9%, 1.40:1) the overflow was 901 gcells.
+45.9%, 1.40:1) the overflow was 901 gcells. The 7.84 um band overflowed also with key-pair channels
+of 14.02 and 13.81 um (table-45, 42.1%, 173 gcells, and table-46, 42.6%, 95 gcells), so the band's
+height, not the channels, sets the limit.
 
 Result
 ------
