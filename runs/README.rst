@@ -608,6 +608,27 @@ runs that decided something are in the files named in the last column.
      -
      - 2,861.6
      - fdb_table-09-floorplan-trials.rst
+   * - table-47
+     - fdb_table
+     - clean checkout of 51f7d45 (locked testbench, floorplan of release 1.0), DEF equal to
+       table-13's; whole sign-off: SIGNOFF PASS
+     - +49.0 (extracted; sign-off +73.1)
+     - 0
+     - +8.3 (sign-off +8.1)
+     - 0
+     - 0
+     - 2,901.8
+     -
+   * - top-13
+     - fdb_top
+     - clean checkout of 51f7d45, DEF equal to top-10's; whole sign-off and own checks: SIGNOFF PASS
+     - +109.4 (extracted; sign-off +115.1)
+     - 0
+     - +7.6 (sign-off +7.9)
+     - 0
+     - 0
+     - 2,171.6
+     -
 
 Analyses
 --------
