@@ -12,8 +12,8 @@ FLOW_DEST_SHIFT, FLOW_PAD_DEST_CHANNEL, FLOW_GRT_ITERATIONS, FLOW_GRT_CUGR). The
 the scripts of release 1.0 (0e31c26) with least_key_channel and least_band in
 flow/fdb_table/setup.tcl set as given. No trial went to sign-off. The runs used 4 threads
 (table-16 to table-34, table-43, table-44, and table-42 from the clock tree on) or 3 threads
-(table-35 to table-41, table-45, table-46, and table-42 up to placement), and the detailed route
-of table-35 used 8; a run repeats only with the same count.
+(table-35 to table-41, table-45, table-46, and table-42 up to placement), the rerun of table-33 with the
+router's other engine used 3, and the detailed route of table-35 used 8; a run repeats only with the same count.
 
 Column topology
 ---------------
