@@ -157,7 +157,9 @@ The table works in frames of eight cycles. In each frame, two cycles belong
 to the write path, so ``lkp_ready`` is low in two cycles of every eight, five
 cycles apart, and high in the other six once the table is ready. The pattern
 has the same phase in all four pipes. ``lkp_ready`` is low throughout a core
-reset and the table clear that follows it.
+reset and the table clear that follows it. A core reset does not cancel a
+lookup that was accepted before it: the lookup still gets ``res_valid``
+eight cycles after it was accepted (see Resets).
 
 A lookup reads the table three cycles after it is presented. A lookup
 presented in cycle *t* therefore sees every write that landed in cycle
@@ -279,6 +281,32 @@ DELETE_BUCKET is raised again by the scrub or by the next read of the
 bucket. A dropped DELETE_KEY is not, and the key can then read differently
 in the four pipes until it is next deleted.
 
+A learn request carries the occupancy of the key's four buckets as its
+lookup read them: the entries of each bucket (0 to 2), and 2 for a bucket
+that was unreadable. While the request waits in its pipe's queue, every
+write that lands in that pipe's copy updates the count of the bucket it
+wrote. A learn adds an entry, a delete removes one, and DELETE_BUCKET
+clears the bucket. A write that ``INJECT`` corrupted with a double-bit error
+leaves its bucket unreadable, so the bucket then counts 2, whatever the
+write did to its entries. The partition's ``lrn_occ`` shows these counts.
+
+Once the spine has taken the request, its occupancy is corrected only by
+the writes that the spine has broadcast and that had not landed by then
+(the spine's in-flight correction). There a write counts by the entry that
+it inserts, and a write corrupted by ``INJECT`` counts exactly as the same
+write without the error. It does not make the bucket count 2, because the
+spine's record of its grants holds no error kind. The learn's write may
+then be placed in that bucket. The pipe that holds the unreadable word does
+not apply it, and recovery follows as above: DELETE_BUCKET of the bucket and
+DELETE_KEY of the key, in all four copies. The key comes back at its next
+source lookup.
+
+A word that decays to a double-bit error while a request waits is not known
+until a read finds it, so neither the queue nor the spine counts it. The
+learn's write reads the bucket in every pipe before it writes. The pipe that
+finds the word unreadable does not apply the write, and the same recovery
+deletes follow.
+
 Management port
 ---------------
 
@@ -399,19 +427,93 @@ plants errors for tests without reaching inside the block.
 Resets
 ------
 
-``rst_n`` resets the core: the four tables are cleared (256 cycles, all
-SRAMs in parallel), learn requests and waiting commands are discarded, and
-counters are cleared. ``lkp_ready`` stays low and no result is given until
-the clear has ended, and ``STATUS`` bit 0 then rises. A management access
-that is in progress when the core reset is asserted completes with
-``mgmt_error`` high. A command already broadcast may or may not have
-written the table before the clear, and the clear removes it.
+``rst_n`` resets the core. It is asserted asynchronously into a
+synchronizer in the spine, and one register for each partition and one for
+the spine pass it on, so every part of the core enters and leaves reset in
+the same cycle. Cycle 0 below is the cycle after the first rising edge of
+``clk`` at which those registers sample the synchronizer's output low, and
+P is the number of rising edges at which ``rst_n`` itself is low. The
+partitions' ``rst_n`` pins are low in cycles 0 to P+1, and each
+partition's own reset register is low in cycles 1 to P+2. The partition is
+in reset in those cycles.
+
+A core reset clears the four tables (256 cycles, all SRAMs in parallel),
+discards learn requests and waiting commands, and clears the counters.
+Lookups that were accepted before it still get their results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - lookup and result ports, every pipe
+   * - 0
+     - ``lkp_ready`` as in normal operation; a lookup accepted now is the
+       last before the reset
+   * - 1
+     - ``lkp_ready`` low; the result of the lookup accepted in cycle -7
+       leaves as its read found the table
+   * - 2 to 8
+     - ``res_valid`` high in each cycle whose lookup was accepted eight
+       cycles earlier (cycles -6 to 0), as a miss: ``res_hit``,
+       ``res_dest``, ``res_static``, ``res_move``, ``res_learn`` and
+       ``res_error`` are 0, and no learn request is raised for it
+   * - 9 to P+260
+     - ``res_valid`` low and ``lkp_ready`` low; the clear writes the tables
+       in cycles P+4 to P+259
+   * - P+261
+     - ``lkp_ready`` high, the first cycle in which a lookup is accepted
+       again; the frame's two write cycles follow at P+262 and P+265, and
+       every eight cycles after them
+
+This holds at every frame phase in which ``rst_n`` can fall. The phase
+decides only which of cycles -6 to 0 had ``lkp_ready`` high, and so which
+of cycles 2 to 8 carry a result. The frame restarts with the reset, so the
+cycle of the first ``lkp_ready`` and the phase after it do not depend on
+the phase before it. A lookup in flight when the reset arrives is answered
+as a miss because its read, its hit decision and its learn are all cut off
+by the reset. The result fields are cleared, while the valid bits run on.
+
+A reset that falls during the table clear finds no lookup in flight,
+because ``lkp_ready`` is low throughout the clear. It restarts the clear,
+and the sequence above applies from its own cycle 0, with no result in
+cycles 2 to 8.
+
+After power-up, with ``rst_n`` low from the start, ``lkp_ready`` is known
+from cycle 1, the result fields from cycle 2, and ``res_valid`` from
+cycle 9. Before cycle 9, ``res_valid`` may be unknown, since its registers
+take no reset and are emptied by the reset's first eight cycles.
+
+The shortest ``rst_n`` pulse for which the table above holds is low at one
+rising edge of ``clk`` (P = 1). A pulse that falls and rises between two
+edges still resets the synchronizer, and the core then behaves as with
+P = 0, provided that it lasts the reset pin's minimum pulse width (about
+40 ps in the kit's slow view). A still shorter pulse can leave the
+synchronizer partly reset, and the registers that pass it on can then
+disagree, so it must not be given.
+
+The management side sees the core reset through a synchronizer on
+``clk_mgmt``, which sees it for certain only when ``rst_n`` is low for at
+least one ``clk_mgmt`` period and a margin (12 cycles of ``clk``). A
+shorter pulse resets the core fully but may pass unseen there. An access in
+progress then still ends with ``mgmt_error`` high and no effect, because
+the core's side answers a request that is still up 32 cycles after its
+reset with an error. Only an access whose acknowledge had already reached
+the management side before the reset ends as performed, and the reset then
+clears what it wrote.
+
+A management access that is in progress when the core reset is asserted
+completes with ``mgmt_error`` high. A command already broadcast may or may
+not have written the table before the clear, and the clear removes it.
+``STATUS`` bit 0 rises when the clear has ended.
 
 ``rst_mgmt_n`` resets the management side only. The table, the lookups and
 a command already started in the core go on. The core discards the
 acknowledge of an access that the reset cut off. After the reset, the
 management side takes no new request until the core has finished the
-earlier one, so the first access after the reset waits for it.
+earlier one, so the first access after the reset waits for it. Its
+synchronizer takes any pulse that lasts the reset pin's minimum width, and
+the core sees every such pulse, since ``clk`` is much faster than
+``clk_mgmt``.
 
 Order between requests
 ----------------------
@@ -439,6 +541,22 @@ Order between requests
    * - a control command and a recovery delete still to land
      - the command is repeated after the delete, and ends as done only if
        no recovery is left then
+   * - a lookup and a core reset
+     - a lookup accepted in cycle 0 or earlier gets ``res_valid`` eight
+       cycles later; results due in cycles 2 to 8 are misses with no learn,
+       and ``lkp_ready`` is low from cycle 1 (see Resets)
+   * - a waiting learn request and a write that leaves one of its buckets
+       unreadable (``INJECT``, double-bit)
+     - in the partition's queue the bucket counts 2 from the write on; a
+       request that the spine has already taken counts the write as the
+       same write without the error, and its own write then leads to
+       recovery in the pipe that holds the bad word
+   * - a waiting learn request and a word of one of its buckets that decays
+     - not counted; the learn's write finds the word and is not applied in
+       that pipe, and recovery follows
+   * - a management access and a core reset shorter than 12 cycles
+     - the access ends with ``mgmt_error`` high, unless its acknowledge had
+       already reached the management side
    * - a lookup in the first cycle after either reset
      - after ``rst_n``: not accepted until ``lkp_ready`` rises; after
        ``rst_mgmt_n``: unaffected
@@ -454,7 +572,8 @@ Partition ports
 those of the top without the ``pipeN_`` prefix, and ``scan_in`` and
 ``scan_out`` are 4 bits wide. ``rst_n`` is the core reset as distributed by
 the spine: synchronous, and released in the same cycle in all four
-partitions.
+partitions. The cycles of Resets hold at the partition's pins too, with
+cycle 0 the first cycle in which its ``rst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +609,8 @@ partitions.
      - out
      - 8
      - entries held in each of the four buckets (0 to 2) at bits 2s+1:2s;
-       an uncorrectable bucket counts 2
+       an uncorrectable bucket counts 2, and so does one that a corrupted
+       write made unreadable while the request waited
    * - ``lrn_table``
      - out
      - 2

@@ -313,8 +313,9 @@ logic behind it is in reset or clearing its table:
 
 - ``rst_n`` alone clears the four tables (256 cycles), discards every request
   and the command in progress, and clears the counters. ``lkp_ready`` stays
-  low until the clear has ended. A management access in progress ends with
-  ``mgmt_error``.
+  low until the clear has ended, and every lookup accepted before the reset
+  still gets its result, as a miss where the reset cut it off. A management
+  access in progress ends with ``mgmt_error``.
 - ``rst_mgmt_n`` alone resets the management side of the crossing. The
   table, the lookups and a command already started in the core go on, and
   the first access after the reset waits until the core has finished the one
@@ -1107,6 +1108,54 @@ the static drop is 0.35% in the partition and 1.70% at the top, and the
 budgets were revised once from the first flat run ("Nunivak-FDB port
 budgets, Revision"). The power and drop figures rest on the SRAMs' fixed
 powers and the top's on the project's own bump map, so they stay estimates.
+
+Release 1.1 changes
+-------------------
+
+Release 1.1 changes two rules at the ports, and the structure behind them
+lies in the partition alone. The spine is unchanged.
+
+Lookups across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the partition's reset register cleared the slot pipeline
+(``slot_lookup``) and the result stages two edges after the spine's
+distribution register fell, so the lookups accepted in the seven cycles
+before and the one cycle after lost their results. In 1.1 the result's valid
+bit has a pipeline of its own:
+
+- ``slot_accepted[5:2]`` follows ``slot_lookup_next`` beside ``slot_lookup``
+  and takes no reset. ``result_valid[8:6]`` takes it on and takes no reset
+  either, so every accepted lookup reaches ``res_valid`` eight cycles later.
+- ``slot_lookup`` and the result fields keep their reset. A lookup caught by
+  the reset therefore reaches the decision stage as no lookup at all, so it
+  raises no learn, no recovery delete and no error count, and its result
+  fields are 0 (a miss).
+- ``lkp_ready`` has the partition's ``rst_n`` pin as a second reset term, so
+  it falls in the first cycle in which the partition's own reset register is
+  low, and no lookup is accepted that the input registers would then drop.
+
+These are four new flip-flops and three that lose their reset. The rst_n
+input's budget (200 ps outside the partition) leaves the new term a path of
+one gate into ``lkp_ready``. With no reset on the valid bits, ``res_valid``
+is unknown after power-up until the reset's first eight cycles have emptied
+the pipeline, which "Nunivak-FDB interface, Resets" states.
+
+Occupancy of a bucket made unreadable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The queue updates the occupancy of each waiting request from the frame's
+write decision (``update_kind``, ``write_table``, ``write_index``). A
+write that carries a double-bit error from ``INJECT`` makes its bucket
+unreadable whatever its kind, so the decision registers ``write`` and
+``write_inject`` give a second update term, ``update_bad``, which sets that
+bucket's count to 2 in every waiting request and in ``lrn_occ``. It joins
+the same frame cycles as the other updates, so no new register is needed.
+
+The spine's in-flight correction is left as it is. Its history registers
+hold the charge of each grant and no error kind, and an injected write goes
+to one pipe only, where the partition's recovery already deals with a write
+into an unreadable bucket. The interface note states the rule at both places.
 
 RTL freeze
 ----------
