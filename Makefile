@@ -14,11 +14,18 @@ help:
 code-pkg:
 	python3 scripts/gen_code_pkg.py > rtl/fdb_code_pkg.sv
 
+# ECO
+# The ECO's modules in eco/ replace the frozen modules of their names in simulation and in the ECO's
+# synthesis; ECO= gives the frozen RTL alone, as release 1.0 had it.
+ECO ?= eco
+eco_sources = $(foreach file,$(1),$(if $(and $(ECO),$(wildcard $(ECO)/$(notdir $(file)))),$(ECO)/$(notdir $(file)),$(file)))
+
 -include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/patch_table.mk
 -include tests/checks.mk
 
 # CONTINUOUS INTEGRATION
