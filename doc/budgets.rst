@@ -65,7 +65,7 @@ them.
      - bound 888
      - BUFx2
 
-The scan ports carry nothing in functional mode. We still give them a delay
+The scan ports carry nothing in functional mode. They still get a delay
 there, so that the chain ends are timed like any other port and need no
 exception. The 100 ps leaves the top up to about 450 ps of wire between a scan
 port and a partition's scan pins, which reach the 550 ps spine-edge budget of
@@ -77,7 +77,7 @@ them is bounded to one core period instead (see Exceptions).
 Cell and wire figures
 ---------------------
 
-We take these from the kit's RVT Liberty and the platform's layer RC. They are
+These come from the kit's RVT Liberty and the platform's layer RC. They are
 the only figures that the derivation uses.
 
 .. list-table::
@@ -117,7 +117,7 @@ partition pin.
 
 - Lookup inputs: 355 ps at the top port, 2 ps for the outside driver into
   the top's port buffer, 24 ps for that buffer (23 ps before the derate), and
-  under 1 ps of wire give 382 ps, which we round to **385 ps**. At the
+  under 1 ps of wire give 382 ps, rounded to **385 ps**. At the
   partition the same buffer is its driving cell, whose delay into the
   partition's own load the timer adds.
 - Outputs (``lkp_ready`` and ``res_``): the top's port buffer drives the 4 fF
@@ -142,8 +142,8 @@ with repeaters only in the 6 um channels, so the outer context sets the
 maximum. The inner instances are one channel away from the spine, so they set
 the minimum.
 
-We start the maximum at **550 ps** outside the partition in both directions,
-and check it against the outer context at SS:
+The maximum starts at **550 ps** outside the partition in both directions,
+and is checked against the outer context at SS:
 
 - Outputs (``u_pipe0`` to the spine input register): a BUFx4 in the
   outer channel drives 105 um across ``u_pipe1`` (88 ps with the wire), a
@@ -158,8 +158,8 @@ measures. The partition keeps 888 - 25 - 550 = 313 ps on its side of the hop,
 for a register, an output buffer and the wire to its east edge, or for an
 input buffer, the wire and setup.
 
-The minimum comes from the inner context at FF. We take the spine's port
-registers to clock within 30 ps of the top's mean clock arrival, which the
+The minimum comes from the inner context at FF. The spine's port registers
+are taken to clock within 30 ps of the top's mean clock arrival, which the
 first flat run checks:
 
 - Inputs: the spine register's 29 ps of clock to output (31 ps less the early
@@ -174,7 +174,7 @@ The partition's ``rst_n`` comes from its own register among the spine's five
 reset registers, and reaches every register of the partition through their
 synchronous resets. After synthesis that fan-out takes about 310 ps from the
 pin to the farthest register, before the buffer tree that layout adds, which
-the 313 ps of a spine-edge hop cannot hold. We therefore give ``rst_n`` a
+the 313 ps of a spine-edge hop cannot hold. ``rst_n`` therefore has a
 budget of its own, **300 ps** outside. In the outer context the reset register
 sits in the spine's south end and its path across ``u_pipe1`` takes about
 195 ps, like a broadcast bit, which leaves about 100 ps for the clock offset.
@@ -531,7 +531,7 @@ and its port buffers stand up to 90 um from their ports.
 Revision
 --------
 
-Before revising we changed the top, so that the figures would show the
+Before the revision the top was changed, so that the figures would show the
 design rather than the first floorplan (run top-08):
 
 - The top core has eight rows above and below the partitions, six of them
@@ -552,7 +552,7 @@ out 361.2. The least minimum at FF was 8.0 on the north inputs, and -11.3 on
 the spine outputs at SS. In shift mode the partitions' scan outputs reached
 4908 ps, because the top's chains cross the band between partitions.
 
-We revised the budgets once, from these figures:
+The budgets were revised once, from these figures:
 
 - North inputs **400** ps, the top's 355 plus 45 for its port buffer and wire.
 - North and south outputs **540** ps, the top's 400 plus 140. The top's port

@@ -105,8 +105,8 @@ In-flight correction
 
 The occupancy in a request counts the writes that landed before the cycle c
 in which the spine took it. A broadcast in cycle f lands at f+8, so the
-spine must add the grants of cycles c-8 and later. We keep two history
-registers: A, the latest grant, and B, the one before it. Both hold the key,
+spine must add the grants of cycles c-8 and later. Two history registers
+hold them: A, the latest grant, and B, the one before it. Both hold the key,
 the four bucket indexes and the charge of each sub-table. In the input stage
 (cycle c+1) a request adds:
 
