@@ -288,7 +288,12 @@ write that lands in that pipe's copy updates the count of the bucket it
 wrote. A learn adds an entry, a delete removes one, and DELETE_BUCKET
 clears the bucket. A write that ``INJECT`` corrupted with a double-bit error
 leaves its bucket unreadable, so the bucket then counts 2, whatever the
-write did to its entries. The partition's ``lrn_occ`` shows these counts.
+write did to its entries. The partition's ``lrn_occ`` shows these counts,
+and the spine therefore prefers another bucket for the learn. This rule
+decides only where the learn is placed. In the pipe that holds the
+unreadable word, the learn's write still reads all four of the key's
+buckets, finds one unreadable and reports the write not applied, so the
+recovery deletes above follow in either case.
 
 Once the spine has taken the request, its occupancy is corrected only by
 the writes that the spine has broadcast and that had not landed by then
@@ -547,10 +552,11 @@ Order between requests
        and ``lkp_ready`` is low from cycle 1 (see Resets)
    * - a waiting learn request and a write that leaves one of its buckets
        unreadable (``INJECT``, double-bit)
-     - in the partition's queue the bucket counts 2 from the write on; a
-       request that the spine has already taken counts the write as the
-       same write without the error, and its own write then leads to
-       recovery in the pipe that holds the bad word
+     - in the partition's queue the bucket counts 2 from the write on, and
+       the spine prefers another bucket; a request that the spine has
+       already taken counts the write as the same write without the error;
+       in both cases the learn's write is not applied in the pipe that
+       holds the bad word, and recovery follows
    * - a waiting learn request and a word of one of its buckets that decays
      - not counted; the learn's write finds the word and is not applied in
        that pipe, and recovery follows
