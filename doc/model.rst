@@ -30,17 +30,20 @@ Results
    * - messages
      - 1,870,999
      - 13,251,585
-     - 83 s
+     - 54 s
      - no error
    * - pipeline
-     - 738,655
-     - 5,981,312
-     - 82 s
+     - 867,201
+     - 7,019,196
+     - 61 s
      - no error
 
-These figures are for the models with the repairs listed under Findings.
-With a repair switched off (the constants at the top of each model), or
-with fewer reserved places, the models fail as below.
+These figures are for the models with the repairs listed under Findings
+and the release 1.1 occupancy rule. Before the injected write was added
+the pipeline model took 738,655 states (47 s on the same machine). The
+message model is unchanged. With a repair switched off (the constants at
+the top of each model), or with fewer reserved places, the models fail as
+below.
 
 .. list-table::
    :header-rows: 1
@@ -73,6 +76,10 @@ with fewer reserved places, the models fail as below.
      - pipeline
      - recovery delete found no reserved place
      - 37,776
+   * - ``INJECT_COUNTS_FULL`` false
+     - pipeline
+     - bucket known unreadable in the partition not counted full
+     - 296,891
 
 Two switches change nothing at this size. ``DELETE_FOLLOWING`` false
 passes the message model (1,509,943 states), because here every key shares
@@ -80,6 +87,32 @@ the unreadable bucket, so the write behind a failed insert fails in the
 same pipe as well. ``HOLD_INSERTS`` false passes the pipeline model, which
 has one requesting pipe, and that pipe's recovery deletes leave ahead of
 its learns.
+
+``INJECT_COUNTS_FULL`` false gives release 1.0's partition, which counts
+an injected write by its entries. The failing run is repeated by setting
+the constant to false in ``model/fdb_pipeline.m`` and running ``make
+model-pipeline``. The trace (4 s) begins as follows:
+
+.. code-block:: text
+
+   bucket known unreadable in the partition not counted full
+
+   Startstate "reset" fired.
+   Rule "clock", use: true, k: key_t_1, d: port_t_1 fired.
+   lookup[0].kind:K_LEARN
+   lookup[0].key:key_t_1
+   ...
+   Rule "control delete", k: key_t_1, inject: true fired.
+
+A learn of key 1 lands in sub-table 0. The control delete of key 1, with
+the error armed, lands in the next frame and leaves bucket 0 empty and
+unreadable in copy 0. A lookup of key 0 read that bucket in the phase
+before, so its request is in the lookup pipeline when the write lands, and
+the 1.0 partition sets its count of bucket 0 to 0. The spine grants it in
+the next frame with both buckets at 0 and prefers bucket 0, in the same
+cycle in which the scrub raises the DELETE_BUCKET. With the two new checks
+removed, the 1.0 variant passes (866,389 states), so at this size the rule
+shows only in the occupancy check (see Findings).
 
 Message model
 -------------
@@ -108,6 +141,12 @@ Properties:
 - from every state the control port can still get its acknowledge
   (liveness), and no state is stuck.
 
+The injected control write is not added here. The planted error may
+strike at any step, so it already strikes right after a control write
+lands in pipe 1, which is the state an injected write leaves, and this
+model's spine has no occupancy correction to which the release 1.1 rule
+could apply.
+
 Left out: lookups in pipe 1 (its errors are found by scrub and by its
 maintenance reads, and its own learns are not generated), destination
 lookups, the queue's order (requests leave in any order), the partition
@@ -129,15 +168,38 @@ the status one cycle later.
 
 Lookups read at phase 4 (the last read before the write) and phase 7 (the
 last read whose request still makes the next grant), one at a time, at most
-three in a run, with two control commands and one planted error. Control
-commands arrive at phase 0 and errors at phases 0, 5 and 6, which covers
-each window between a read and the write. Each of these limits was needed
-to finish within five minutes. Without them the model runs past 13 M states.
+three in a run, with two control commands and one uncorrectable word.
+Control commands arrive at phase 0 and decayed words at phases 0, 5 and 6,
+which covers each window between a read and the write. Each of these
+limits was needed to finish within five minutes. Without them the model
+runs past 13 M states.
 
-It checks the same properties as the message model, and at every grant of a
-learn that its corrected occupancy is at least the table's occupancy after
-every earlier write, and that no learn is dropped as full beside a free
-place. The design review's cases are covered as follows:
+The uncorrectable word is either a decay (a planted error with no write)
+or a control command's write with ``INJECT`` armed. A control insert or
+delete may take the error when it arrives. Its first grant carries the
+error to copy 0, and if that write stores a word, the bucket is unreadable
+from its landing on. A replay carries no error, and a write of nothing
+plants nothing.
+
+It checks the same properties as the message model, and that no learn is
+dropped as full beside a free place. At every grant of a learn it checks
+its corrected occupancy bucket by bucket:
+
+- a readable bucket counts at least its entries;
+- a bucket that the partition knew to be unreadable while it held the
+  request (read as unreadable, or made so by an injected write that landed
+  in the meantime) counts full while it is still unreadable;
+- a bucket that an injected write made unreadable after the spine took
+  the request counts at least its entries, as the same write without the
+  error would;
+- a decayed bucket is not checked, because no one counts it until a read
+  finds it.
+
+The second check fails with release 1.0's partition rule (see Results).
+The third was seen to fail once, with the spine's charge skipped for an
+injected grant (4,677 states).
+
+The design review's cases are covered as follows:
 
 - R1, a move of a key whose buckets are full, goes to its own sub-table and
   is never dropped as full.
@@ -157,8 +219,10 @@ place. The design review's cases are covered as follows:
 
 Left out: lookups at phases 1 to 3 and 6 (they behave as phase 4 or 7 with
 respect to the write and the grant), more than one lookup in flight, the
-other three requesters' round-robin, the partition's four learn places, and
-the exact cycle of the spine's history registers.
+other three requesters' round-robin, the partition's four learn places,
+the exact cycle of the spine's history registers, a decayed and an
+injected word in one run, and the single-bit ``INJECT`` kind, which the
+read corrects.
 
 Decisions taken in the models
 -----------------------------
@@ -182,11 +246,18 @@ Decisions taken in the models
 - The spine holds control commands while a recovery delete waits in the
   partition or in the spine's own registers (S3), judged on the
   state before the grant edge.
-- The partition corrects the occupancy of a waiting request exactly at each
-  write that lands after its read, and the spine adds every grant that has
-  not landed when the request enters its input register, and every grant
-  while it waits. This is equivalent in intent to the spine notes' two
-  history registers, whose cycle boundaries are not modelled.
+- The partition corrects the occupancy of a waiting request at each write
+  that lands in copy 0 after its read, in the bucket that the write wrote
+  only, to that bucket's entries. A bucket that an injected write made
+  unreadable counts full (2 in the block), which is the release 1.1 rule,
+  and a decayed bucket is left at its count. The spine adds every grant
+  that has not landed when the request enters its input register, and
+  every grant while it waits, by its charge and without the error. This is
+  equivalent in intent to the spine notes' two history registers, whose
+  cycle boundaries are not modelled.
+- There is one uncorrectable word per run, decayed or injected, so the two
+  kinds never meet in one run. Several bad buckets at once are not
+  modelled (see Also noted).
 - A learn is charged +1 on its preferred bucket, a control insert +1 on all
   four, and moves and deletes nothing, as in the spine notes.
 - The partition offers recovery deletes ahead of learns, and a requester
@@ -277,6 +348,15 @@ Also noted:
   when all four are full, which breaks the rule that recovery deletes are
   never dropped. It cannot happen with one bad bucket at a time, and the
   count of places needed for several bad buckets at once is not modelled.
+- The release 1.1 rule changes which bucket a learn is written to, not
+  whether recovery follows. A learn whose buckets include the unreadable
+  one does not find its key beside it, so the pipe with the bad word
+  reports it not applied and raises DELETE_KEY and DELETE_BUCKET whichever
+  bucket the learn prefers, as the partition's decision stage does for an
+  insert with an unreadable bucket. This holds whether the partition or
+  the spine held the request when the injected write landed. The
+  "Nunivak-FDB interface" (Errors and recovery, and the new row of Order
+  between requests) gives the recovery for the second case only.
 
 Differences from the partition and spine notes
 ----------------------------------------------

@@ -6,7 +6,7 @@ const
   KEYS: 2;
   PORTS: 2;
   RECOVERY_PLACES: 3;
-  ERRORS: 1;
+  ERRORS: 1;             -- uncorrectable words in one run, decayed or injected
   LOOKUPS: 3;            -- source lookups in one run
   COMMANDS: 2;           -- control commands in one run
   LOOKUP_DEPTH: 3;       -- read to request register
@@ -16,6 +16,7 @@ const
   RECHECK_AT_END: true;
   SPINE_FULL_DROP: false; -- the spine drops a learn whose corrected buckets are all full
   DELETE_FOLLOWING: true;
+  INJECT_COUNTS_FULL: true; -- false counts an injected write by its entries, as release 1.0 did
 
 type
   phase_t: 0..7;
@@ -53,6 +54,7 @@ type
     table: table_t;
     occ: array [table_t] of occ_t;
     bad: array [table_t] of boolean;
+    marked: array [table_t] of boolean;
   end;
 
   request_t: record
@@ -63,6 +65,7 @@ type
     port: port_t;
     table: table_t;
     occ: array [table_t] of occ_t;
+    marked: array [table_t] of boolean;  -- known unreadable while in the partition
   end;
 
   broadcast_t: record
@@ -73,6 +76,7 @@ type
     static: boolean;
     table: table_t;
     control: boolean;
+    inject: boolean;     -- double-bit error in copy 0
   end;
 
   command_t: record
@@ -81,6 +85,7 @@ type
     key: key_t;
     dest: port_t;
     replay: boolean;
+    inject: boolean;
     status: array [copy_t] of status_t;
   end;
 
@@ -102,6 +107,7 @@ var
   acked: array [key_t] of boolean;
   acked_dest: array [key_t] of port_t;
   excused: array [key_t] of boolean;
+  injected: array [table_t] of boolean;          -- unreadable from an injected write
   errors_left: 0..ERRORS;
   lookups_left: 0..LOOKUPS;
   commands_left: 0..COMMANDS;
@@ -162,6 +168,7 @@ begin
   undefine r.port;
   undefine r.table;
   undefine r.occ;
+  undefine r.marked;
 end;
 
 procedure clear_lookup(var l: lookup_t);
@@ -173,6 +180,7 @@ begin
   undefine l.table;
   undefine l.occ;
   undefine l.bad;
+  undefine l.marked;
 end;
 
 procedure clear_broadcast(var b: broadcast_t);
@@ -184,6 +192,7 @@ begin
   undefine b.static;
   undefine b.table;
   undefine b.control;
+  undefine b.inject;
 end;
 
 -- RECOVERY
@@ -261,7 +270,8 @@ begin
   return best;
 end;
 
-procedure apply_broadcast(c: copy_t; b: broadcast_t; var st: status_t; var placed: boolean);
+procedure apply_broadcast(c: copy_t; b: broadcast_t; var st: status_t; var placed: boolean;
+                          var written: boolean; var bucket: table_t);
 var found: boolean;
     where: table_t;
     target: table_t;
@@ -280,12 +290,16 @@ begin
   endif;
   st := ST_APPLIED;
   placed := false;
+  written := false;
+  undefine bucket;
 
   switch b.op
   case OP_INSERT, OP_INSERT_ANY:
     if found then
       if b.op = OP_INSERT_ANY | !t[where].entry[b.key].static then
         write_entry(t[where].entry[b.key], b.dest, b.static);
+        written := true;
+        bucket := where;
       endif;
     elsif !anybad then
       if b.op = OP_INSERT & occupancy(t[b.table]) < ENTRIES then
@@ -296,6 +310,8 @@ begin
       if occupancy(t[target]) < ENTRIES then
         write_entry(t[target].entry[b.key], b.dest, b.static);
         placed := true;
+        written := true;
+        bucket := target;
       else
         st := ST_FULL;
       endif;
@@ -303,6 +319,8 @@ begin
       if b.op = OP_INSERT & !t[b.table].bad & occupancy(t[b.table]) < ENTRIES then
         write_entry(t[b.table].entry[b.key], b.dest, b.static);
         placed := true;
+        written := true;
+        bucket := b.table;
       endif;
       raise_key(c, b.key);
       st := ST_NOT_APPLIED;
@@ -314,6 +332,8 @@ begin
   case OP_DELETE_KEY:
     if found then
       clear_entry(t[where].entry[b.key]);
+      written := true;
+      bucket := where;
     elsif anybad then
       st := ST_NOT_APPLIED;
     endif;
@@ -326,6 +346,8 @@ begin
     for k: key_t do
       clear_entry(t[b.table].entry[k]);
     endfor;
+    written := true;
+    bucket := b.table;
   endswitch;
   endalias;
 end;
@@ -373,6 +395,7 @@ begin
   clear_request(learn);
   for s: table_t do
     delete_bucket[s] := false;
+    injected[s] := false;
   endfor;
   for k: key_t do
     delete_key[k] := false;
@@ -390,6 +413,7 @@ begin
   undefine command.key;
   undefine command.dest;
   undefine command.replay;
+  undefine command.inject;
   undefine command.status;
   undefine status;
   status_control := false;
@@ -413,34 +437,39 @@ ruleset s: table_t do
   end;
 endruleset;
 
-ruleset k: key_t; d: port_t do
+-- an armed INJECT takes the run's one uncorrectable word
+ruleset k: key_t; d: port_t; inject: boolean do
   rule "control insert"
-    command.state = CMD_IDLE & phase = 0 & commands_left > 0
+    command.state = CMD_IDLE & phase = 0 & commands_left > 0 & (inject -> errors_left > 0)
   ==>
   begin
     commands_left := commands_left - 1;
+    if inject then errors_left := errors_left - 1; endif;
     command.state := CMD_WAITING;
     command.op := OP_INSERT_ANY;
     command.key := k;
     command.dest := d;
     command.replay := false;
+    command.inject := inject;
     acked[k] := false;
     undefine acked_dest[k];
     excused[k] := false;
   end;
 endruleset;
 
-ruleset k: key_t do
+ruleset k: key_t; inject: boolean do
   rule "control delete"
-    command.state = CMD_IDLE & phase = 0 & commands_left > 0
+    command.state = CMD_IDLE & phase = 0 & commands_left > 0 & (inject -> errors_left > 0)
   ==>
   begin
     commands_left := commands_left - 1;
+    if inject then errors_left := errors_left - 1; endif;
     command.state := CMD_WAITING;
     command.op := OP_DELETE_KEY;
     command.key := k;
     undefine command.dest;
     command.replay := false;
+    command.inject := inject;
     acked[k] := false;
     undefine acked_dest[k];
     excused[k] := false;
@@ -472,6 +501,7 @@ begin
     undefine command.key;
     undefine command.dest;
     undefine command.replay;
+    undefine command.inject;
   endif;
 end;
 
@@ -492,6 +522,10 @@ ruleset use: boolean; k: key_t; d: port_t do
       full: boolean;
       placed: boolean;
       ignore: boolean;
+      written: boolean;
+      bucket: table_t;
+      other: table_t;
+      count: occ_t;
       held: boolean;
   begin
     -- the spine sees the recovery state from before this edge
@@ -524,6 +558,7 @@ ruleset use: boolean; k: key_t; d: port_t do
       for s: table_t do
         l.occ[s] := read_occupancy(table[0][s]);
         l.bad[s] := table[0][s].bad;
+        l.marked[s] := table[0][s].bad;
         if !table[0][s].bad & table[0][s].entry[k].present then
           found := true;
           where := s;
@@ -562,6 +597,7 @@ ruleset use: boolean; k: key_t; d: port_t do
           learn.port := done.port;
           if done.kind = K_MOVE then learn.table := done.table; endif;
           learn.occ := done.occ;
+          learn.marked := done.marked;
         endif;
       endif;
     endif;
@@ -569,26 +605,48 @@ ruleset use: boolean; k: key_t; d: port_t do
     -- MAINTENANCE WRITE AT PHASE 5
     if phase = 5 then
       if maintenance.valid then
-        apply_broadcast(0, maintenance, st, placed);
+        apply_broadcast(0, maintenance, st, placed, written, bucket);
         status[0] := st;
         if suspect & placed then delete_key[maintenance.key] := true; endif;
         suspect := DELETE_FOLLOWING & st = ST_NOT_APPLIED;
-        apply_broadcast(1, maintenance, st, ignore);
+
+        -- an injected write stores a word that fails its check, a write of nothing plants nothing
+        if written & maintenance.inject then
+          table[0][bucket].bad := true;
+          injected[bucket] := true;
+          for k: key_t do
+            if table[0][bucket].entry[k].present then excused[k] := true; endif;
+          endfor;
+        endif;
+
+        apply_broadcast(1, maintenance, st, ignore, ignore, other);
         status[1] := st;
         check_places();
         status_control := maintenance.control;
 
-        -- requests read before this write learn its outcome exactly
-        for s: table_t do
-          if learn.valid then learn.occ[s] := read_occupancy(table[0][s]); endif;
+        -- requests read before this write update the bucket it wrote
+        if written then
+          if table[0][bucket].bad & INJECT_COUNTS_FULL then
+            count := ENTRIES;
+          else
+            count := occupancy(table[0][bucket]);
+          endif;
+          if learn.valid then
+            learn.occ[bucket] := count;
+            learn.marked[bucket] := table[0][bucket].bad;
+          endif;
           for i: stage_t do
-            if lookup[i].valid then lookup[i].occ[s] := read_occupancy(table[0][s]); endif;
+            if lookup[i].valid then
+              lookup[i].occ[bucket] := count;
+              lookup[i].marked[bucket] := table[0][bucket].bad;
+            endif;
           endfor;
-        endfor;
+        endif;
 
         -- requests read before a clear of their bucket are stale
         if maintenance.op = OP_DELETE_BUCKET then
           delete_bucket[maintenance.table] := false;
+          injected[maintenance.table] := false;
           for i: stage_t do
             if lookup[i].valid then lookup[i].bad[maintenance.table] := false; endif;
           endfor;
@@ -628,6 +686,7 @@ ruleset use: boolean; k: key_t; d: port_t do
           b.dest := check.port;
           b.static := false;
           b.control := false;
+          b.inject := false;
           if check.move then
             b.table := check.table;
           else
@@ -638,6 +697,13 @@ ruleset use: boolean; k: key_t; d: port_t do
               if check.occ[s] < ENTRIES then full := false; endif;
               if !table[0][s].bad & check.occ[s] < occupancy(table[0][s]) then
                 error "corrected occupancy missed a write";
+              endif;
+              if table[0][s].bad & check.marked[s] & check.occ[s] < ENTRIES then
+                error "bucket known unreadable in the partition not counted full";
+              endif;
+              -- taken by the spine before the injected write landed: counted as a clean write
+              if table[0][s].bad & injected[s] & !check.marked[s] & check.occ[s] < occupancy(table[0][s]) then
+                error "injected write missed by the in-flight correction";
               endif;
             endfor;
             b.table := best;
@@ -655,6 +721,7 @@ ruleset use: boolean; k: key_t; d: port_t do
         b.op := check.op;
         if b.op = OP_DELETE_KEY then b.key := check.key; else b.table := check.table; endif;
         b.control := false;
+        b.inject := false;
         clear_request(check);
       endif;
     endif;
@@ -667,6 +734,8 @@ ruleset use: boolean; k: key_t; d: port_t do
         b.static := true;
       endif;
       b.control := true;
+      b.inject := command.inject;
+      command.inject := false;
       command.state := CMD_ISSUED;
     endif;
 
