@@ -285,8 +285,9 @@ A learn request carries the occupancy of the key's four buckets as its
 lookup read them: the entries of each bucket (0 to 2), and 2 for a bucket
 that was unreadable. While the request waits in its pipe's queue, every
 write that lands in that pipe's copy updates the count of the bucket it
-wrote. A learn adds an entry, a delete removes one, and DELETE_BUCKET
-clears the bucket. A write that ``INJECT`` corrupted with a double-bit error
+wrote. A write that places a new entry adds one, a delete that removes an
+entry takes one away, and DELETE_BUCKET clears the bucket. A write that
+rewrites a present key, and a scrub's write-back, change no count. A write that ``INJECT`` corrupted with a double-bit error
 leaves its bucket unreadable, so the bucket then counts 2, whatever the
 write did to its entries. The partition's ``lrn_occ`` shows these counts,
 and the spine therefore prefers another bucket for the learn. This rule
@@ -297,9 +298,10 @@ recovery deletes above follow in either case.
 
 Once the spine has taken the request, its occupancy is corrected only by
 the writes that the spine has broadcast and that had not landed by then
-(the spine's in-flight correction). There a write counts by the entry that
-it inserts, and a write corrupted by ``INJECT`` counts exactly as the same
-write without the error. It does not make the bucket count 2, because the
+(the spine's in-flight correction). It charges a learn to its preferred
+bucket, a control insert to all four of its buckets, and a delete to none.
+``INJECT`` can corrupt only a control insert or delete, and such a write is
+charged exactly as the same write without the error. It does not make the bucket count 2, because the
 spine's record of its grants holds no error kind. The learn's write may
 then be placed in that bucket. The pipe that holds the unreadable word does
 not apply it, and recovery follows as above: DELETE_BUCKET of the bucket and
@@ -434,13 +436,14 @@ Resets
 
 ``rst_n`` resets the core. It is asserted asynchronously into a
 synchronizer in the spine, and one register for each partition and one for
-the spine pass it on, so every part of the core enters and leaves reset in
-the same cycle. Cycle 0 below is the cycle after the first rising edge of
+the spine pass it on, so the four partitions enter and leave reset in the
+same cycle. Cycle 0 below is the cycle after the first rising edge of
 ``clk`` at which those registers sample the synchronizer's output low, and
 P is the number of rising edges at which ``rst_n`` itself is low. The
 partitions' ``rst_n`` pins are low in cycles 0 to P+1, and each
 partition's own reset register is low in cycles 1 to P+2. The partition is
-in reset in those cycles.
+in reset in those cycles. The spine's registers hold their reset values in
+cycles 1 to P+2, and the partitions' in cycles 2 to P+3.
 
 A core reset clears the four tables (256 cycles, all SRAMs in parallel),
 discards learn requests and waiting commands, and clears the counters.
@@ -474,27 +477,40 @@ This holds at every frame phase in which ``rst_n`` can fall. The phase
 decides only which of cycles -6 to 0 had ``lkp_ready`` high, and so which
 of cycles 2 to 8 carry a result. The frame restarts with the reset, so the
 cycle of the first ``lkp_ready`` and the phase after it do not depend on
-the phase before it. A lookup in flight when the reset arrives is answered
-as a miss because its read, its hit decision and its learn are all cut off
-by the reset. The result fields are cleared, while the valid bits run on.
+the phase before it. The result fields are cleared by the reset while the
+valid bits run on, so every result due from cycle 2 on is a miss. The
+lookups accepted in cycles -3 to 0 reach the decision stage in cycle 2 or
+later, when the reset has already cut them off, so they raise no learn
+request, recovery delete or error count anywhere. Those accepted in cycles
+-6 to -4 have been decided by then. At the partition's pins they can still
+show a learn request (``lrn_valid`` in cycles 0 and 1) and status events,
+but the spine is in reset from cycle 1 and discards them, so no learn is
+raised at the block's ports and their ``res_learn`` is 0.
 
-A reset that falls during the table clear finds no lookup in flight,
-because ``lkp_ready`` is low throughout the clear. It restarts the clear,
-and the sequence above applies from its own cycle 0, with no result in
-cycles 2 to 8.
+A reset that falls during the table clear restarts the clear, and the
+sequence above applies from its own cycle 0. No lookup has been accepted
+since the earlier reset's cycle 0, because ``lkp_ready`` is low throughout
+the clear. The results of the earlier reset's cycles 2 to 8 still leave in
+those cycles, as misses, even where they fall after the second reset's
+cycle 0, since every accepted lookup keeps its eight cycles.
 
 After power-up, with ``rst_n`` low from the start, ``lkp_ready`` is known
 from cycle 1, the result fields from cycle 2, and ``res_valid`` from
 cycle 9. Before cycle 9, ``res_valid`` may be unknown, since its registers
-take no reset and are emptied by the reset's first eight cycles.
+take no reset and are emptied by the reset's first eight cycles. After a
+scan load the same holds: ``res_valid`` follows whatever the load left
+until cycle 9 of the next reset.
 
-The shortest ``rst_n`` pulse for which the table above holds is low at one
-rising edge of ``clk`` (P = 1). A pulse that falls and rises between two
-edges still resets the synchronizer, and the core then behaves as with
-P = 0, provided that it lasts the reset pin's minimum pulse width (about
-40 ps in the kit's slow view). A still shorter pulse can leave the
-synchronizer partly reset, and the registers that pass it on can then
-disagree, so it must not be given.
+The table holds for every P of 0 or more. A pulse that falls and rises
+between two edges (P = 0) still resets the synchronizer, and the shortest
+pulse that the block takes is the one that lasts the synchronizer's
+minimum reset pulse width (about 40 ps in the kit's slow view, with sharp
+edges). A still shorter pulse can leave the synchronizer partly reset, and
+the registers that pass it on can then disagree, so it must not be given.
+
+Lookups presented while the partition is in reset are not counted as
+dropped, since the reset holds the counters at 0. Those presented during the
+rest of the clear are.
 
 The management side sees the core reset through a synchronizer on
 ``clk_mgmt``, which sees it for certain only when ``rst_n`` is low for at
@@ -502,9 +518,12 @@ least one ``clk_mgmt`` period and a margin (12 cycles of ``clk``). A
 shorter pulse resets the core fully but may pass unseen there. An access in
 progress then still ends with ``mgmt_error`` high and no effect, because
 the core's side answers a request that is still up 32 cycles after its
-reset with an error. Only an access whose acknowledge had already reached
-the management side before the reset ends as performed, and the reset then
-clears what it wrote.
+reset with an error. So does an access raised soon after such a pulse
+(seen up to about cycle P+34), because it reaches the core during those 32
+cycles. An access whose acknowledge was already on its way to the
+management side when the reset fell ends as performed, with ``mgmt_ack``
+up to two ``clk_mgmt`` edges after the reset, and the reset then clears
+what it wrote.
 
 A management access that is in progress when the core reset is asserted
 completes with ``mgmt_error`` high. A command already broadcast may or may
@@ -561,14 +580,16 @@ Order between requests
      - not counted; the learn's write finds the word and is not applied in
        that pipe, and recovery follows
    * - a management access and a core reset shorter than 12 cycles
-     - the access ends with ``mgmt_error`` high, unless its acknowledge had
-       already reached the management side
+     - an access in progress, or raised until about cycle P+34, ends with
+       ``mgmt_error`` high, unless its acknowledge was already on its way
+       to the management side
    * - a lookup in the first cycle after either reset
      - after ``rst_n``: not accepted until ``lkp_ready`` rises; after
        ``rst_mgmt_n``: unaffected
    * - a management access in the first cycle after either reset
-     - after ``rst_n``: performed, or with a command held until the table
-       is ready; after ``rst_mgmt_n``: performed once the core has
+     - after ``rst_n`` of 12 cycles or more: performed, or with a command
+       held until the table is ready (after a shorter pulse see the row
+       above); after ``rst_mgmt_n``: performed once the core has
        finished any access that the reset cut off
 
 Partition ports

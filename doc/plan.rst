@@ -1127,17 +1127,21 @@ bit has a pipeline of its own:
 - ``slot_accepted[5:2]`` follows ``slot_lookup_next`` beside ``slot_lookup``
   and takes no reset. ``result_valid[8:6]`` takes it on and takes no reset
   either, so every accepted lookup reaches ``res_valid`` eight cycles later.
-- ``slot_lookup`` and the result fields keep their reset. A lookup caught by
-  the reset therefore reaches the decision stage as no lookup at all, so it
-  raises no learn, no recovery delete and no error count, and its result
-  fields are 0 (a miss).
+- ``slot_lookup`` and the result fields keep their reset. A lookup that
+  reaches the decision stage after the reset has cleared ``slot_lookup``
+  arrives there as no lookup at all, so it raises no learn, no recovery
+  delete and no error count. Those decided just before the reset may offer a
+  learn at the partition's pins, which the spine, already in reset, discards.
+  Every result due from the first cleared cycle on has its fields at 0 (a
+  miss).
 - ``lkp_ready`` has the partition's ``rst_n`` pin as a second reset term, so
   it falls in the first cycle in which the partition's own reset register is
   low, and no lookup is accepted that the input registers would then drop.
 
-These are four new flip-flops and three that lose their reset. The rst_n
-input's budget (200 ps outside the partition) leaves the new term a path of
-one gate into ``lkp_ready``. With no reset on the valid bits, ``res_valid``
+These are four new flip-flops and three that lose their reset. The new
+term is a path from the ``rst_n`` pin (east edge, 200 ps budget outside)
+across the partition to ``lkp_ready``'s register at the north edge, which
+the ECO's timing must show. With no reset on the valid bits, ``res_valid``
 is unknown after power-up until the reset's first eight cycles have emptied
 the pipeline, which "Nunivak-FDB interface, Resets" states.
 
