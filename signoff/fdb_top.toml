@@ -2,16 +2,19 @@ include = "signoff/fdb_top.limits.toml"
 design = "designs/fdb_top.json"
 patience = 3
 
+# RELEASE 1.1
+# The spine is unchanged, so the top is release 1.0's routed database with the ECO partition's views
+# and GDS.
 [files]
 synth = "build/fdb_top/synth.v"
-def = "build/fdb_top/final.def"
-gds = "build/fdb_top/final.gds"
+def = "build/fdb_top/patch.def"
+gds = "build/fdb_top/patch.gds"
 
 [[macro]]
 name = "fdb_table"
-lef = "build/fdb_table/fdb_table.lef"
-gds = "build/fdb_table/final.gds"
-lib = { slow = "build/fdb_table/fdb_table_SS.lib", typical = "build/fdb_table/fdb_table_TT.lib", fast = "build/fdb_table/fdb_table_FF.lib" }
+lef = "build/fdb_table/patch_views/fdb_table.lef"
+gds = "build/fdb_table/patch.gds"
+lib = { slow = "build/fdb_table/patch_views/fdb_table_SS.lib", typical = "build/fdb_table/patch_views/fdb_table_TT.lib", fast = "build/fdb_table/patch_views/fdb_table_FF.lib" }
 report = "build/signoff/fdb_table/report.json"
 
 [[macro]]
@@ -204,3 +207,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# ECO ON RELEASE 1.0
+[frozen]
+start = "build/fdb_top/final.def"
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline", "base_layers"]
+reason = "release 1.1 changes the partition only; the top's routed database is release 1.0's, cell for cell and wire for wire"
