@@ -1,7 +1,7 @@
 # RELEASE 1.1 AT THE TOP
 # The partition's views are written from the ECO's database, and the top's routed database of release
 # 1.0 is timed again with them. Release 1.0's views and top stages stay as they were.
-.PHONY: patch-views-table patch-top
+.PHONY: patch-views-table patch-top patch-top-bad
 
 # PARTITION VIEWS OF THE ECO
 # views.tcl reads final.odb and final.spef of its build folder, so the ECO's database and wires are
@@ -34,10 +34,24 @@ $(TOP)/patch.hash: FORCE $(TOP)/final.odb $(PATCH_VIEWS)/fdb_table_SS.lib $(PATC
 	  $(PATCH_VIEWS)/fdb_table_FF.lib $(TOP_SDC) $(FLOW_SCRIPTS) flow/fdb_top/setup.tcl flow/fdb_top/patch.tcl \
 	  flow/lib/top_flow.tcl tools/top_layout.tcl tools/flow.mk,$(THREADS))
 
+# The stage edits nothing, so its DEF must be release 1.0's byte for byte.
+same_layout = if cmp -s $(1) $(2); then echo "patch-top: $(2) equals $(1)"; \
+  else echo "patch-top: $(2) differs from $(1)"; exit 1; fi
+
 $(TOP)/patch.odb: $(TOP)/patch.hash
 	@echo layout: $@
 	@$(call layout_env,TOP) $(PATCH_TOP_MACROS) $(call layout,flow/fdb_top/patch.tcl,$(TOP)/patch.log) || \
 	  { grep -h '^Error' $(TOP)/patch.log; exit 1; }
+	@($(call same_layout,$(TOP)/final.def,$(TOP)/patch.def)) || { rm -f $@; exit 1; }
+
+# A copy of the DEF with one cell moved must fail the comparison.
+patch-top-bad: $(TOP)/patch.odb
+	@mkdir -p $(TOP)/patch_bad
+	@awk '/^COMPONENTS/ { inside = 1 } inside && !done && /PLACED \( [0-9]+ / { \
+	  sub(/PLACED \( [0-9]+ /, "PLACED ( 0 "); done = 1 } { print }' $(TOP)/patch.def > $(TOP)/patch_bad/patch.def
+	@if ($(call same_layout,$(TOP)/final.def,$(TOP)/patch_bad/patch.def)); then \
+	  echo "patch-top-bad: a DEF with a moved cell passed"; exit 1; \
+	else echo "patch-top-bad: the DEF with a moved cell failed the comparison, as it must"; fi
 
 $(TOP)/patch.v $(TOP)/patch.def $(TOP)/patch.spef: $(TOP)/patch.odb
 	@test -s $@

@@ -4,7 +4,8 @@ patience = 3
 
 # RELEASE 1.1
 # The spine is unchanged, so the top is release 1.0's routed database with the ECO partition's views
-# and GDS.
+# and GDS. Its DEF is release 1.0's byte for byte, which make patch-top checks; the frozen check takes
+# no start that equals the final layout, so it has nothing to compare here.
 [files]
 synth = "build/fdb_top/synth.v"
 def = "build/fdb_top/patch.def"
@@ -207,9 +208,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
-
-# ECO ON RELEASE 1.0
-[frozen]
-start = "build/fdb_top/final.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline", "base_layers"]
-reason = "release 1.1 changes the partition only; the top's routed database is release 1.0's, cell for cell and wire for wire"
