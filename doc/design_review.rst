@@ -211,3 +211,18 @@ went into the plan and the RTL, and the test or run that covers it.
        was not added to the testbench.
      - open, for the next change of the reset behaviour; the bench run with
        the pulse was not recorded
+   * - S8
+     - With release 1.1 the result valid bits take no reset, so ``res_valid``
+       is unknown after power-up until cycle 9 of the reset. The four-state
+       run checked it from the ninth clock edge on and drove the lookup
+       inputs unknown from the cycle in which ``rst_n`` fell, so it reported
+       it at power-up and eight cycles after its mid-run core reset.
+     - low
+     - The run checks ``res_valid`` from cycle 9 of the power-up reset on, as
+       "Nunivak-FDB interface, Resets" gives it, and then in every cycle,
+       through the later core reset too, where it used to pause for eight
+       cycles. The lookup inputs stay known until ``lkp_ready`` has fallen.
+       This is not a weakening: power-up loses only the three cycles that
+       the interface leaves unknown, and cycles 0 to 7 of the later reset,
+       which were not checked before, now are.
+     - ``make fourstate``; ``make fourstate-bad``

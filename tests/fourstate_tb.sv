@@ -10,6 +10,11 @@ module fourstate_tb;
   localparam int CORE_SETTLE_CYCLES = 8;
   localparam int MGMT_SETTLE_CYCLES = 3;
 
+  // res_valid takes no reset, so after power-up it is known from cycle 9 of the reset on. With rst_n
+  // low from the start the synchronizer resets at edge 1 and the partitions see it at edge 2, so
+  // cycle 9 ends at edge 12. A later core reset leaves it known throughout.
+  localparam int RESULT_FIRST_SAMPLE = 12;
+
   localparam int CLEAR_LIMIT_CYCLES = 400;
   localparam int TRAFFIC_CYCLES = 300;
   localparam int ACK_LIMIT_CYCLES = 200;
@@ -163,9 +168,11 @@ module fourstate_tb;
       core_cycles_checked++;
       for (int pipe = 0; pipe < 4; pipe++) begin
         if ($isunknown(lkp_ready[pipe])) report_unknown($sformatf("pipe%0d_lkp_ready", pipe), $sformatf("%b", lkp_ready[pipe]));
-        if ($isunknown(res_valid[pipe])) report_unknown($sformatf("pipe%0d_res_valid", pipe), $sformatf("%b", res_valid[pipe]));
       end
     end
+    if (cycle >= RESULT_FIRST_SAMPLE)
+      for (int pipe = 0; pipe < 4; pipe++)
+        if ($isunknown(res_valid[pipe])) report_unknown($sformatf("pipe%0d_res_valid", pipe), $sformatf("%b", res_valid[pipe]));
     if (mgmt_checked) begin
       mgmt_cycles_checked++;
       if ($isunknown(mgmt_ack)) report_unknown("mgmt_ack", $sformatf("%b", mgmt_ack));
@@ -224,8 +231,16 @@ module fourstate_tb;
     @(negedge clk);
     #(CORE_PERIOD_NS / 4.0);
     rst_n = 1'b0;
-    core_inputs_unknown = 1;
     core_checked = 0;
+
+    // A lookup accepted in cycle 0 is still answered, so the inputs stay known until lkp_ready falls.
+    fork
+      begin
+        @(negedge clk);
+        while (lkp_ready !== 4'h0) @(negedge clk);
+        if (rst_n === 1'b0) core_inputs_unknown = 1;
+      end
+    join_none
     fork
       begin
         core_cycles(CORE_SETTLE_CYCLES);
