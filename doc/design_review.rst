@@ -198,19 +198,19 @@ went into the plan and the RTL, and the test or run that covers it.
        place 3, then a learn into the pair's bucket)
    * - S7
      - A core reset pulse of 2 cycles (``rst_n`` low for 2 cycles) in the
-       middle of lookup traffic made the top-level testbench fail on the
-       unchanged RTL, because a lookup accepted in the cycles after
-       ``rst_n`` fell gave no result. The case was tried to catch surviving
-       mutant 108 of the top's draw, which leaves a copy's lookup slot
-       register out of the core reset.
-     - not judged
-     - None yet. It has not been judged whether the testbench or the RTL is
-       at fault. "Nunivak-FDB interface, Resets" does not say what becomes
-       of a lookup that was accepted while the reset travels to the
-       partitions. Because the bench run with the pulse failed, the case
-       was not added to the testbench.
-     - open, for the next change of the reset behaviour; the bench run with
-       the pulse was not recorded
+       middle of lookup traffic made the top-level testbench fail on release
+       1.0's RTL, because a lookup accepted in the cycles after ``rst_n``
+       fell gave no result. The case was tried to catch surviving mutant 108
+       of the top's draw, which leaves a copy's lookup slot register out of
+       the core reset.
+     - high
+     - The RTL was at fault. Release 1.1 gives every accepted lookup its
+       result across a core reset, as a miss where the reset cut it off,
+       and lowers ``lkp_ready`` from the first cycle in which the partition
+       is in reset ("Nunivak-FDB interface, Resets").
+     - bench run ``test=reset_rule`` (pulses of 1, 2, 3, 4 and 300 cycles at
+       every frame phase, and one during the clear), which fails on release
+       1.0's RTL
    * - S8
      - With release 1.1 the result valid bits take no reset, so ``res_valid``
        is unknown after power-up until cycle 9 of the reset. The four-state
@@ -226,3 +226,89 @@ went into the plan and the RTL, and the test or run that covers it.
        the interface leaves unknown, and cycles 0 to 7 of the later reset,
        which were not checked before, now are.
      - ``make fourstate``; ``make fourstate-bad``
+
+Release 1.1 change
+------------------
+
+The two rules of release 1.1 ("Nunivak-FDB interface", Resets and Errors and
+recovery) and the RTL behind them were reviewed in the same way before the
+layout work, with small simulations of each case. No fault was found in normal
+use. Cycle numbers follow the note's Resets section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - A second reset falls in cycle 5 of a first one with P = 1, during
+       the clear. ``res_valid`` is high in the second reset's cycles 0 to
+       2, because the first reset's lookups are still answered through its
+       own cycle 8. The note said that such a reset finds no lookup in
+       flight.
+     - medium
+     - The note now says that the earlier reset's results of its cycles 2 to
+       8 still leave in those cycles, as misses. The RTL is right.
+     - bench run ``test=reset_rule`` (a pulse during the clear of another)
+   * - V2
+     - After a core reset shorter than 12 cycles the management side never
+       sees the core in reset, so a read raised just after it reaches the
+       core during its 32-cycle flush and ends with ``mgmt_error`` (7 of 8
+       ``clk_mgmt`` phases at P = 1). The note said that an access in the
+       first cycle after the reset is performed.
+     - medium
+     - The note now limits that rule to pulses of 12 cycles or more and says
+       that an access raised until about cycle P+34 after a shorter one ends
+       with ``mgmt_error``. Listed as a weakness of the block.
+     - review simulation only; no bench run
+   * - V3
+     - Lookups accepted in cycles -6 to -4 are decided before the reset cuts
+       ``slot_lookup``, so at the partition's pins they can raise a learn
+       request in cycles 0 and 1 and status events. The note said that no
+       learn is raised for them.
+     - medium
+     - The note now says so. The spine is in reset from cycle 1 and discards
+       them, so nothing reaches the block's ports or the table.
+     - bench run ``test=reset_rule`` (no broadcast and no table entry of a
+       cut-off lookup; learns at the partition's pins only from cycles -6 to
+       -4, in cycles 0 and 1)
+   * - V4
+     - The note said that every part of the core enters and leaves reset in
+       the same cycle; the spine's registers are cleared one cycle before
+       the partitions'.
+     - low
+     - The note gives both.
+     - bench run ``test=reset_rule`` (the partitions' ``rst_n`` pins)
+   * - V5
+     - The note called P = 1 the shortest pulse and then described P = 0.
+     - low
+     - The table holds for P of 0 or more; the shortest pulse is the
+       synchronizer's minimum reset width.
+     - review simulation at P = 0; the bench does not drive P = 0
+   * - V6
+     - A read whose acknowledge was in the management side's synchronizer
+       when a P = 1 reset fell ends as performed; "already reached the
+       management side" had no bound.
+     - low
+     - The note bounds it: ``mgmt_ack`` up to two ``clk_mgmt`` edges after
+       the reset.
+     - review simulation only
+   * - V7
+     - The count wording said that a learn adds an entry, which does not hold
+       for a write that rewrites a present key, and that the spine counts a
+       write by its entry, where it charges a control insert to all four
+       buckets and a delete to none.
+     - low
+     - The note states the count by write kind and the spine's charge.
+     - bench run ``test=occupancy``; pipeline model
+   * - V8
+     - Lookups presented while the partition is in reset are not counted as
+       dropped, and after a scan load ``res_valid`` follows what the load
+       left until cycle 9 of the next reset.
+     - low
+     - The note states both.
+     - not covered by a bench run
