@@ -59,12 +59,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=learn_latency",
-      "+test=registers",
+      "+test=learn_latency +then=survivors",
+      "+test=registers +then=occupancy",
       "+test=learning",
       "+test=capacity",
       "+test=errors",
-      "+test=resets",
+      "+test=resets +then=reset_rule",
       "+test=model_cases",
       "+test=mix",
       "+test=placement",

@@ -127,6 +127,7 @@ module fdb_tb;
 
   // BENCH STATE
   string test_name = "workload";
+  string then_name = "";                  // a second test in the same run, after the first
   int seed = 1;
   bench_report report = new();
   random_source rng;
@@ -1065,6 +1066,8 @@ module fdb_tb;
   endtask
 
   `include "fdb_tb_tests.svh"
+  `include "fdb_tb_survivors.svh"
+  `include "fdb_tb_rules.svh"
 
   // RUN
   initial begin
@@ -1076,6 +1079,7 @@ module fdb_tb;
       lkp_port[p] = '0;
     end
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("seed=%d", seed));
     rng = new(64'(seed) * 64'h1000_0001 + 64'(test_name.len()));
     model = new();
@@ -1084,13 +1088,21 @@ module fdb_tb;
     $display("test %s seed %0d period %.3f ns", test_name, seed, period_ns);
     start_up();
     if (!(test_name inside {"workload", "learn_latency", "registers", "learning", "capacity", "errors", "resets",
-                            "model_cases", "mix", "placement", "codes", "plants"})) begin
+                            "model_cases", "mix", "placement", "codes", "plants", "survivors", "reset_rule",
+                            "occupancy"})) begin
       fail($sformatf("unknown test %s", test_name));
+      test_state = TEST_DONE;
+    end else if (!(then_name inside {"", "survivors", "reset_rule", "occupancy"})) begin
+      fail($sformatf("test %s cannot follow another", then_name));
       test_state = TEST_DONE;
     end else begin
       test_state = TEST_RUNNING;
     end
     wait (test_state == TEST_DONE);
+    if (then_name != "" && report.errors == 0) begin
+      test_state = TEST_THEN;
+      wait (test_state == TEST_DONE);
+    end
     finish_checks();
     $display("FIGURE cycles %0d", cycle);
     $display("cycles %0d, errors %0d", cycle, report.errors);
@@ -1103,9 +1115,12 @@ module fdb_tb;
   // Each test runs in a process of its own. The simulator inlines a test's
   // tasks into its process, and one process for all of them made a single
   // function that took the C++ compiler minutes on its own.
+  // The survivors, reset_rule and occupancy tests can also follow another test in its run
+  // (+then=NAME), which keeps the sign-off's list within twelve runs.
   localparam int TEST_WAITING = 0;
   localparam int TEST_RUNNING = 1;
   localparam int TEST_DONE = 2;
+  localparam int TEST_THEN = 3;
   int test_state = TEST_WAITING;
 
   initial begin
@@ -1189,6 +1204,39 @@ module fdb_tb;
     wait (test_state == TEST_RUNNING);
     if (test_name == "plants") begin
       test_plants();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "survivors") begin
+      test_survivors();
+      test_state = TEST_DONE;
+    end else if (then_name == "survivors") begin
+      wait (test_state == TEST_THEN);
+      test_survivors();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "reset_rule") begin
+      test_reset_rule();
+      test_state = TEST_DONE;
+    end else if (then_name == "reset_rule") begin
+      wait (test_state == TEST_THEN);
+      test_reset_rule();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "occupancy") begin
+      test_occupancy();
+      test_state = TEST_DONE;
+    end else if (then_name == "occupancy") begin
+      wait (test_state == TEST_THEN);
+      test_occupancy();
       test_state = TEST_DONE;
     end
   end

@@ -69,6 +69,31 @@ package fdb_tb_plant_pkg;
 
 endpackage
 
+// PARTITION PINS
+// The monitor bound into the top copies the pipes' pins here. The sign-off's
+// build leaves it out, and bound then stays 0.
+package fdb_tb_pins_pkg;
+
+  bit          bound [4];
+  logic        rst_n [4];
+  logic        lrn_valid [4];
+  logic [1:0]  lrn_op [4];
+  logic [57:0] lrn_key [4];               // {fid, mac}
+  logic [8:0]  lrn_port [4];
+  logic [7:0]  lrn_occ [4];
+  logic        lrn_ready [4];
+  logic        wb_valid [4];
+  logic        wb_frame [4];
+  logic [1:0]  wb_op [4];
+  logic [57:0] wb_key [4];                // {fid, mac}
+  logic [1:0]  wb_table [4];
+  logic [7:0]  wb_index [4];
+  logic [1:0]  wb_inject [4];
+  logic [8:0]  wb_dest [4];
+  logic        sts_applied [4];
+
+endpackage
+
 package fdb_tb_pkg;
 
   import fdb_code_pkg::*;

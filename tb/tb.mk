@@ -5,15 +5,16 @@ TB_RTL := $(call eco_sources,rtl/fdb_pkg.sv rtl/fdb_code_pkg.sv \
   $(filter-out rtl/fdb_pkg.sv rtl/fdb_code_pkg.sv,$(filter %_pkg.sv,$(TB_RTL_ALL))) \
   $(filter-out %_pkg.sv,$(TB_RTL_ALL)))
 TB_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv
-TB_FILES := $(TB_RTL) tb/fdb_tb_pkg.sv $(TB_MODELS) tb/fdb_tb.sv
-TB_RUNS := workload learn_latency registers learning capacity errors resets model_cases mix placement codes plants
+TB_FILES := $(TB_RTL) tb/fdb_tb_pkg.sv $(TB_MODELS) tb/fdb_tb.sv tb/fdb_tb_pins.sv
+TB_RUNS := workload learn_latency registers learning capacity errors resets model_cases mix placement codes plants \
+  survivors reset_rule occupancy
 TB_PERIOD_NS ?= 0.888
 TB_BIN := $(TB_BUILD)/obj/fdb_tb
 
 .PHONY: sim sim-build
 sim-build: $(TB_BIN)
 
-$(TB_BIN): $(TB_FILES) tb/fdb_tb_tests.svh
+$(TB_BIN): $(TB_FILES) tb/fdb_tb_tests.svh tb/fdb_tb_survivors.svh tb/fdb_tb_rules.svh
 	mkdir -p $(TB_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
 	  --top-module fdb_tb -Itb -Mdir $(TB_BUILD)/obj -o fdb_tb $(TB_FILES) > $(TB_BUILD)/build.log 2>&1 \
