@@ -629,6 +629,52 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,171.6
      -
+   * - table-48
+     - fdb_table
+     - release 1.1 ECO (make patch-table) on release 1.0's routed database, rebuilt byte-equal;
+       whole sign-off: FAIL frozen (288 removed and 10 clock-tree changes, then excepted) and
+       record (figures moved from release 1.0's)
+     - +22.4 (extracted; sign-off +40.2)
+     - 0
+     - +8.0 (sign-off +7.7)
+     - 0
+     - 0
+     - 2,920.6
+     - fdb_table-10-functional-eco.rst
+   * - top-14
+     - fdb_top
+     - release 1.0's routed top with the ECO partition's views (make patch-top, no edit, DEF equal to
+       top-13's); whole sign-off: FAIL levels (partition not yet passed) and ERROR frozen (start equal
+       to the final layout, table removed)
+     - +109.4 (extracted; sign-off +115.1)
+     - 0
+     - +7.6 (sign-off +7.9)
+     - 0
+     - 0
+     - 2,171.6
+     - fdb_table-10-functional-eco.rst
+   * - table-49
+     - fdb_table
+     - release 1.1 at commit df1d246, ECO stage as table-48 (DEF equal), the frozen check's except
+       list in; whole sign-off with --record: SIGNOFF PASS
+     - +22.4 (extracted; sign-off +40.2)
+     - 0
+     - +8.0 (sign-off +7.7)
+     - 0
+     - 0
+     - 2,920.6
+     - fdb_table-10-functional-eco.rst
+   * - top-15
+     - fdb_top
+     - release 1.1 at commit df1d246, top as top-14 (DEF equal to release 1.0's), no [frozen] table;
+       whole sign-off with --record and own checks: SIGNOFF PASS
+     - +109.4 (extracted; sign-off +115.1)
+     - 0
+     - +7.6 (sign-off +7.9)
+     - 0
+     - 0
+     - 2,171.6
+     - fdb_table-10-functional-eco.rst
 
 Analyses
 --------

@@ -5,18 +5,18 @@ fdb_table,bench_lookup_latency_cycles,8
 fdb_table,bench_lookup_latency_spread_cycles,0
 fdb_table,bench_lookups_per_kcycle,750
 fdb_table,bench_writes_per_kcycle,125
-fdb_table,cell_area_um2,2901.83
+fdb_table,cell_area_um2,2920.59
 fdb_table,core_area_um2,13889.5
 fdb_table,die_area_um2,14411.1
 fdb_table,excepted_endpoints,0
 fdb_table,exceptions,2
-fdb_table,hold_slack_ns,0.008131
+fdb_table,hold_slack_ns,0.007726
 fdb_table,period_ns,0.888
-fdb_table,power_mw,44.3842
-fdb_table,setup_slack_ns,0.073066
-fdb_table,synth_cells,14541
-fdb_table,timed_endpoints,16316
-fdb_table,wire_length_um,157329
+fdb_table,power_mw,44.4365
+fdb_table,setup_slack_ns,0.040221
+fdb_table,synth_cells,14629
+fdb_table,timed_endpoints,16332
+fdb_table,wire_length_um,161251
 fdb_top,bench_cycles,16773
 fdb_top,bench_learn_latency_cycles,23
 fdb_top,bench_lookup_latency_cycles,8
@@ -31,7 +31,7 @@ fdb_top,exceptions,10
 fdb_top,hold_slack_ns,0.007889
 fdb_top,max_delays_ns,0.888
 fdb_top,period_ns,0.888
-fdb_top,power_mw,180.028
+fdb_top,power_mw,180.238
 fdb_top,setup_slack_ns,0.115059
 fdb_top,synth_cells,11202
 fdb_top,timed_endpoints,12726
