@@ -199,10 +199,12 @@ column, the outside delay that the flat run measures against the partition's
 mean clock arrival, as worst maximum at SS and least minimum at FF. An input's
 maximum is read at the input of the top's cell that drives the pin, which the
 partition's constraints model as their driving cell, and an output's at the
-pin. Run top-10 on the views of run table-13 made these figures. The SRAM
+pin. Release 1.1's databases made these figures (``make flat-timing`` on run
+top-15, whose partition is the ECO of run table-49); release 1.0's (run top-10
+on table-13) differ by 15 ps at most. The budgets are unchanged. The SRAM
 model is typical-only, so they are estimates.
 
-.. list-table:: Functional mode (ps), run top-10 on table-13
+.. list-table:: Functional mode (ps), release 1.1, run top-15 on table-49
    :header-rows: 1
 
    * - group
@@ -216,195 +218,195 @@ model is typical-only, so they are estimates.
      - 400
      - 0
      - top port budget
-     - 366.4 / 13.7
+     - 364.7 / 12.8
    * - north in (``lkp_``)
      - ``u_pipe1`` inner
      - 400
      - 0
      - top port budget
-     - 357.1 / 13.2
+     - 355.5 / 12.3
    * - north in (``lkp_``)
      - ``u_pipe2`` inner, MY
      - 400
      - 0
      - top port budget
-     - 357.5 / 13.4
+     - 355.8 / 12.6
    * - north in (``lkp_``)
      - ``u_pipe3`` outer, MY
      - 400
      - 0
      - top port budget
-     - 366.9 / 14.1
+     - 365.2 / 13.2
    * - north out (``lkp_ready``)
      - ``u_pipe0`` outer
      - 540
      - 0
      - top port budget
-     - 472.4 / 62.1
+     - 471.7 / 52.7
    * - north out (``lkp_ready``)
      - ``u_pipe1`` inner
      - 540
      - 0
      - top port budget
-     - 460.9 / 53.6
+     - 473.9 / 62.2
    * - north out (``lkp_ready``)
      - ``u_pipe2`` inner, MY
      - 540
      - 0
      - top port budget
-     - 474.5 / 53.3
+     - 464.7 / 56.4
    * - north out (``lkp_ready``)
      - ``u_pipe3`` outer, MY
      - 540
      - 0
      - top port budget
-     - 472.1 / 52.7
+     - 471.4 / 52.4
    * - south out (``res_``)
      - ``u_pipe0`` outer
      - 540
      - 0
      - top port budget
-     - 498.0 / 52.0
+     - 497.3 / 42.7
    * - south out (``res_``)
      - ``u_pipe1`` inner
      - 540
      - 0
      - top port budget
-     - 492.5 / 43.7
+     - 500.8 / 56.6
    * - south out (``res_``)
      - ``u_pipe2`` inner, MY
      - 540
      - 0
      - top port budget
-     - 501.2 / 43.4
+     - 491.4 / 46.5
    * - south out (``res_``)
      - ``u_pipe3`` outer, MY
      - 540
      - 0
      - top port budget
-     - 511.5 / 42.6
+     - 510.8 / 42.3
    * - spine in (``wb_``, ``lrn_ready``)
      - ``u_pipe0`` outer
      - 400
      - 0
      - maximum
-     - 276.2 / 50.5
+     - 273.0 / 48.9
    * - spine in (``wb_``, ``lrn_ready``)
      - ``u_pipe1`` inner
      - 400
      - 0
      - minimum
-     - 151.5 / 46.5
+     - 148.4 / 44.9
    * - spine in (``wb_``, ``lrn_ready``)
      - ``u_pipe2`` inner, MY
      - 400
      - 0
      - minimum
-     - 154.7 / 42.9
+     - 151.5 / 41.3
    * - spine in (``wb_``, ``lrn_ready``)
      - ``u_pipe3`` outer, MY
      - 400
      - 0
      - maximum
-     - 346.2 / 50.4
+     - 343.1 / 48.7
    * - spine out (``lrn_``, ``sts_``)
      - ``u_pipe0`` outer
      - 350
      - -40
      - maximum
-     - 226.8 / 3.4
+     - 229.7 / 5.2
    * - spine out (``lrn_``, ``sts_``)
      - ``u_pipe1`` inner
      - 350
      - -40
      - minimum
-     - 94.3 / -2.7
+     - 97.1 / -1.0
    * - spine out (``lrn_``, ``sts_``)
      - ``u_pipe2`` inner, MY
      - 350
      - -40
      - minimum
-     - 89.3 / -3.0
+     - 92.2 / -1.2
    * - spine out (``lrn_``, ``sts_``)
      - ``u_pipe3`` outer, MY
      - 350
      - -40
      - maximum
-     - 223.6 / -0.5
+     - 226.2 / 1.3
    * - reset in (``rst_n``)
      - ``u_pipe0`` outer
      - 200
      - 0
      - maximum
-     - 105.7 / 56.3
+     - 102.5 / 54.8
    * - reset in (``rst_n``)
      - ``u_pipe1`` inner
      - 200
      - 0
      - minimum
-     - 156.4 / 80.2
+     - 153.3 / 78.8
    * - reset in (``rst_n``)
      - ``u_pipe2`` inner, MY
      - 200
      - 0
      - minimum
-     - 112.4 / 64.2
+     - 109.3 / 62.7
    * - reset in (``rst_n``)
      - ``u_pipe3`` outer, MY
      - 200
      - 0
      - maximum
-     - 142.8 / 78.4
+     - 139.7 / 77.1
    * - scan in (``scan_in``)
      - ``u_pipe0`` outer
      - 550
      - 0
      - spine-edge maximum
-     - 198.6 / 34.5
+     - 196.9 / 33.6
    * - scan in (``scan_in``)
      - ``u_pipe1`` inner
      - 550
      - 0
      - spine-edge maximum
-     - 102.6 / 15.9
+     - 101.0 / 15.1
    * - scan in (``scan_in``)
      - ``u_pipe2`` inner, MY
      - 550
      - 0
      - spine-edge maximum
-     - 102.4 / 15.4
+     - 100.7 / 14.5
    * - scan in (``scan_in``)
      - ``u_pipe3`` outer, MY
      - 550
      - 0
      - spine-edge maximum
-     - 141.4 / 33.3
+     - 139.7 / 32.5
    * - scan out (``scan_out``)
      - ``u_pipe0`` outer
      - 550
      - 0
      - spine-edge maximum
-     - 379.8 / 119.5
+     - 379.1 / 105.6
    * - scan out (``scan_out``)
      - ``u_pipe1`` inner
      - 550
      - 0
      - spine-edge maximum
-     - 205.6 / 34.5
+     - 213.9 / 43.1
    * - scan out (``scan_out``)
      - ``u_pipe2`` inner, MY
      - 550
      - 0
      - spine-edge maximum
-     - 217.0 / 33.6
+     - 202.9 / 36.7
    * - scan out (``scan_out``)
      - ``u_pipe3`` outer, MY
      - 550
      - 0
      - spine-edge maximum
-     - 368.3 / 100.8
+     - 367.6 / 100.5
 
-.. list-table:: Shift mode (ps), worst context, run top-10 on table-13
+.. list-table:: Shift mode (ps), worst context, release 1.1, run top-15 on table-49
    :header-rows: 1
 
    * - group
@@ -414,35 +416,35 @@ model is typical-only, so they are estimates.
    * - north in (``lkp_``)
      - 4545
      - 0
-     - 4511.9 / 13.2
+     - 4510.2 / 12.3
    * - north out (``lkp_ready``)
      - 4640
      - 0
-     - 4574.5 / 52.7
+     - 4573.9 / 52.4
    * - south out (``res_``)
      - 4640
      - 0
-     - 4611.5 / 42.6
+     - 4610.8 / 42.3
    * - spine in (``wb_``, ``lrn_ready``)
      - 4500
      - 0
-     - 346.2 / 42.9
+     - 343.1 / 41.3
    * - reset in (``rst_n``)
      - 4500
      - 0
-     - 156.4 / 56.3
+     - 153.3 / 54.8
    * - spine out (``lrn_``, ``sts_``)
      - 4500
      - -40
-     - 226.8 / -3.0
+     - 229.7 / -1.2
    * - scan in (``scan_in``)
      - 5000
      - 0
-     - 4598.6 / 15.4
+     - 4596.9 / 14.5
    * - scan out (``scan_out``)
      - 5000
      - 0
-     - 4779.8 / 33.6
+     - 4779.1 / 36.7
 
 Exceptions
 ----------
@@ -567,6 +569,7 @@ The budgets were revised once, from these figures:
 - Every minimum stays as first derived, since the flat minima lie above them.
 
 The constraints of the partition stay as revised. The tables above hold the
-flat figures of run top-10, the signed-off top, built on the revised partition
-(run table-13). Every group lies within its revised budget in every context
-and both modes. The south outputs come closest, at 511.5 against 540 ps.
+flat figures of release 1.1 (run top-15 on the ECO partition of run
+table-49). Every group lies within its revised budget in every context and
+both modes, as it did in release 1.0 (run top-10). The south outputs come
+closest, at 510.8 against 540 ps.
