@@ -675,6 +675,28 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,171.6
      - fdb_table-10-functional-eco.rst
+   * - table-50
+     - fdb_table
+     - release 1.1: clean checkout of 8ec2a68 (tag v1.1), DEFs equal to table-49's; whole sign-off with
+       the release bars: SIGNOFF PASS
+     - +22.4 (extracted; sign-off +40.2)
+     - 0
+     - +8.0 (sign-off +7.7)
+     - 0
+     - 0
+     - 2,920.6
+     - fdb_table-11-release.rst
+   * - top-16
+     - fdb_top
+     - release 1.1: clean checkout of 8ec2a68, DEF equal to release 1.0's; whole sign-off with the
+       release bars and own checks: SIGNOFF PASS; make handoff
+     - +109.4 (extracted; sign-off +115.1)
+     - 0
+     - +7.6 (sign-off +7.9)
+     - 0
+     - 0
+     - 2,171.6
+     - fdb_table-11-release.rst
 
 Analyses
 --------
