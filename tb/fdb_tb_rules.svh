@@ -405,12 +405,17 @@
   offer_t     occupancy_offers [$];
   broadcast_t occupancy_broadcasts [$];
   logic [3:0] occupancy_applied [int];
+  int         occupancy_shown [key_t];    // first cycle of each request of the pipe at the pins
+  int         occupancy_taken [key_t];
 
   function automatic void occupancy_sample();
     int p;
     p = occupancy_pipe;
     if (pin_lrn_valid[p] === 1'b1 && pin_lrn_key[p] == occupancy_learner && pin_lrn_op[p] == 2'd0)
       occupancy_offers.push_back('{cycle: cycle, occ: pin_lrn_occ[p], ready: pin_lrn_ready[p] === 1'b1});
+    if (pin_lrn_valid[p] === 1'b1 && !occupancy_shown.exists(pin_lrn_key[p])) occupancy_shown[pin_lrn_key[p]] = cycle;
+    if (pin_lrn_valid[p] === 1'b1 && pin_lrn_ready[p] === 1'b1 && !occupancy_taken.exists(pin_lrn_key[p]))
+      occupancy_taken[pin_lrn_key[p]] = cycle;
     if (pin_wb_valid[0] === 1'b1 && pin_wb_frame[0] === 1'b1) begin
       broadcast_t item;
       item.cycle = cycle;
@@ -433,6 +438,8 @@
     occupancy_offers.delete();
     occupancy_broadcasts.delete();
     occupancy_applied.delete();
+    occupancy_shown.delete();
+    occupancy_taken.delete();
     occupancy_watch = pins_bound;
   endfunction
 
@@ -477,6 +484,50 @@
                        occupancy_text(occupancy_offers[i].occ), occupancy_offers[i].cycle,
                        pick(bad_from >= 0, $sformatf("in %0d", bad_from), "by no write"), take, occupancy_text(expected)));
     end
+  endfunction
+
+  // The learner's place in its pipe's queue, replayed from the cycle in which
+  // each request entered (its lookup's cycle plus 5) and the cycle in which
+  // the spine took it. The requests are given in order, the learner last, and
+  // the queue is empty before the first. Returns -1 for the output register,
+  // 0 to 3 for a normal place, 4 for a drop.
+  function automatic int occupancy_place(int entered [$], key_t keys [$]);
+    int shown;
+    int held [4];
+    int last;
+    shown = -1;
+    held = '{-1, -1, -1, -1};
+    last = entered.size() - 1;
+    for (int c = entered[0]; c <= entered[last]; c++) begin
+      bit taken;
+      bit free;
+      int oldest;
+      int arriving;
+      int chosen;
+      taken = shown >= 0 && occupancy_taken.exists(keys[shown]) && occupancy_taken[keys[shown]] == c - 1;
+      free = shown < 0 || taken;
+      oldest = -1;
+      for (int q = 0; q < 4; q++) if (held[q] >= 0 && (oldest < 0 || held[q] < held[oldest])) oldest = q;
+      arriving = -1;
+      foreach (entered[k]) if (entered[k] == c) arriving = k;
+      if (arriving >= 0 && free && oldest < 0) begin
+        if (arriving == last) return -1;
+        shown = arriving;
+        continue;
+      end
+      chosen = 4;
+      if (arriving >= 0)
+        for (int q = 3; q >= 0; q--) if (held[q] < 0 || (free && q == oldest)) chosen = q;
+      if (arriving == last) return chosen;
+      if (free && oldest >= 0) begin
+        shown = held[oldest];
+        held[oldest] = -1;
+      end else if (taken) begin
+        shown = -1;
+      end
+      if (arriving >= 0 && chosen < 4) held[chosen] = arriving;
+    end
+    return 4;
   endfunction
 
   // The learn's write into the unreadable bucket: not applied in pipe p
@@ -551,13 +602,22 @@
   endtask
 
   // kind: 0 held in the queue, 1 taken by the spine, 2 taken before the
-  // insert's broadcast, 3 read after the insert landed
-  task automatic occupancy_case(input int p, input int ahead, input int offset, input int inject, output int kind);
+  // insert's broadcast, 3 read after the insert landed. The other pipes each
+  // learn busy keys alongside, and held gives where a learner of kind 0 was
+  // as the insert landed: 0 in the output register, 3 in normal place 3,
+  // else -1.
+  task automatic occupancy_case(input int p, input int ahead, input int offset, input int inject, input int busy,
+                                output int kind, output int held);
     logic [7:0] own [4];
     key_t learner;
     key_t control_key;
     key_t fillers [3];
     key_t burst [$];
+    key_t crowd [$];
+    int crowd_pipe [$];
+    int tags [$];
+    int entered [$];
+    int place;
     int tag;
     int result;
     int take;
@@ -573,8 +633,10 @@
     entry_t common;
     outcome_t item;
     outcome_t probes [4];
-    what = $sformatf("occupancy, INJECT kind %0d, pipe %0d, %0d ahead, offset %0d", inject, p, ahead, offset);
+    what = $sformatf("occupancy, INJECT kind %0d, pipe %0d, %0d ahead, offset %0d%s", inject, p, ahead, offset,
+                     pick(busy > 0, $sformatf(", %0d learns in each other pipe", busy), ""));
     kind = -1;
+    held = -1;
     occupancy_setup(what, own, learner, fillers);
     control_key = observer_key(0, own[0]);
     model.make_tolerant(control_key);
@@ -582,6 +644,12 @@
       burst.push_back(lone_key());
       port_of[burst[i]] = random_port();
     end
+    for (int q = 0; q < 4; q++)
+      for (int i = 0; i < busy && q != p; i++) begin
+        crowd.push_back(lone_key());
+        crowd_pipe.push_back(q);
+        port_of[crowd[$]] = random_port();
+      end
     wait_idle();
     wait_cycles(40);
     occupancy_counts(deletes_first, bad_first);
@@ -594,12 +662,13 @@
       begin
         wait_command_clk();
         wait_cycles(offset);
-        foreach (burst[i]) void'(submit(p, burst[i], 1'b1, port_of[burst[i]]));
+        foreach (crowd[i]) void'(submit(crowd_pipe[i], crowd[i], 1'b1, port_of[crowd[i]]));
+        foreach (burst[i]) tags.push_back(submit(p, burst[i], 1'b1, port_of[burst[i]]));
         tag = submit(p, learner, 1'b1, port_of[learner]);
       end
     join
     wait_idle();
-    wait_cycles(300);
+    wait_cycles(300 + 40 * busy);
 
     // where the requests met
     item = result_of[tag];
@@ -632,6 +701,24 @@
           fail($sformatf("%s: the learn went to sub-table %0d, expected %0d", what, occupancy_broadcasts[write].subtable,
                          kind == 0 ? 1 : 0));
         if (kind == 1) occupancy_check_unapplied(write, p, what);
+      end
+
+      // where the learner waited as the insert landed
+      if (busy > 0 && kind == 0) begin
+        foreach (tags[i]) entered.push_back(result_of[tags[i]].cycle + 5);
+        entered.push_back(item.cycle + 5);
+        burst.push_back(learner);
+        if (ahead > 0 && (!occupancy_shown.exists(burst[0]) || occupancy_shown[burst[0]] != entered[0] + 1))
+          fail($sformatf("%s: the first request at the pins in cycle %0d, expected %0d after its lookup in %0d", what,
+                         occupancy_shown.exists(burst[0]) ? occupancy_shown[burst[0]] : -1, entered[0] + 1,
+                         entered[0] - 5));
+        place = occupancy_place(entered, burst);
+        if (occupancy_offers[0].cycle <= landed) held = 0;
+        else if (place == 3 && entered[$] < landed && occupancy_offers[0].cycle > landed + 1) held = 3;
+        $display("%s: learner entered in %0d to %s, first at the pins in %0d, %s as the insert landed", what, entered[$],
+                 pick(place < 0, "the output register", pick(place < 4, $sformatf("place %0d", place), "no place")),
+                 occupancy_offers[0].cycle,
+                 pick(held == 0, "in the output register", pick(held == 3, "in place 3", "elsewhere")));
       end
     end
 
@@ -720,19 +807,35 @@
   task automatic test_occupancy();
     int made [4] = '{0, 0, 0, 0};
     int decays [2] = '{0, 0};
+    int held_output;
+    int held_place;
     int trial;
     int kind;
+    int held;
     bit decayed;
     pins_bound = pins_present({"the occupancy checks of lrn_occ, the learn's sub-table, sts_applied, the control insert's ",
                                "wb_inject, the DELETE_KEY and DELETE_BUCKET broadcasts, the learner's result and deletion, ",
-                               "the control key's exact entry, and of every case being made (the decay cases included)"});
+                               "the control key's exact entry, and of every case being made (the decay cases, the ",
+                               "output register and place 3 included)"});
     errors_allowed = 1;
     build_full_set();
     trial = 0;
     for (int ahead = 0; ahead <= 2; ahead++)
       for (int offset = 6 + 4 * (2 - ahead); offset <= 26; offset += 2) begin
-        occupancy_case(trial % 4, ahead, offset, 2 + trial / 4 % 2, kind);
+        occupancy_case(trial % 4, ahead, offset, 2 + trial / 4 % 2, 0, kind, held);
         if (kind >= 0) made[kind]++;
+        trial++;
+      end
+
+    // other pipes busy, learner held in the output register or in place 3
+    held_output = 0;
+    held_place = 0;
+    for (int ahead = 1; ahead <= 5; ahead += 4)
+      for (int offset = 0; offset <= 36; offset += 3) begin
+        occupancy_case(trial % 4, ahead, offset, 2 + trial / 4 % 2, 5, kind, held);
+        if (kind >= 0) made[kind]++;
+        if (held == 0) held_output++;
+        if (held == 3) held_place++;
         trial++;
       end
     for (int p = 0; p < 4; p++)
@@ -743,7 +846,11 @@
     if (pins_bound) begin
       $display("occupancy: %0d held in the queue, %0d taken by the spine, %0d taken before the insert, %0d read after it; decay %0d in the queue, %0d in the spine",
                made[0], made[1], made[2], made[3], decays[0], decays[1]);
+      $display("occupancy: %0d held in the output register and %0d in place 3 as the insert landed", held_output,
+               held_place);
       if (made[0] == 0 || made[1] == 0 || decays[0] == 0 || decays[1] == 0)
         fail("occupancy: a case was never made");
+      if (held_output == 0 || held_place == 0)
+        fail("occupancy: the output register or place 3 case was never made");
     end
   endtask
