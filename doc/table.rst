@@ -284,7 +284,9 @@ the spine takes it. The decision at *f+5* gives the change of the frame's
 write (one bucket +1, -1, or cleared). The output register and the waiting
 places take it at edge *f+9*. A request entering at *f+9* or *f+10* read
 before the write, so it takes the change as it enters. Counts saturate at 0
-and 2.
+and 2. From release 1.1 on, a write that carried a double-bit error from
+``INJECT`` (the decision registers ``write`` and ``write_inject``) sets its
+bucket's count to 2 in the same edges, whatever its kind.
 
 Clear, reset and clock gating
 -----------------------------
@@ -297,7 +299,12 @@ of all eight SRAMs in parallel (256 cycles). ``lkp_ready`` and
 ``sts_ready`` stay low until the clear has ended and the frame counter has
 locked, which puts ``sts_ready`` 258 cycles after the release of ``rst_n``
 and ``lkp_ready`` at the first lookup slot after that. A reset discards
-every request, slot and record. All resets are synchronous. Registers that load on an enable sit behind
+every request, slot and record. From release 1.1 on, ``lkp_ready`` also
+falls on the ``rst_n`` pin itself, a cycle before the reset register, and a
+second valid pipeline without reset (``slot_accepted``, then
+``result_valid``) carries every accepted lookup to ``res_valid``, while the
+reset clears ``slot_lookup`` and the result fields, so that a lookup caught
+by the reset is answered as a miss. All resets are synchronous. Registers that load on an enable sit behind
 ``fdb_clock_gate``. Those with a reset value gate on the enable OR the
 reset, because the reset would otherwise never reach them. ``scan_en`` is
 the gates' test enable only. ``scan_out`` is tied low and ``scan_in`` is
