@@ -119,7 +119,10 @@ The charge counts on a sub-table whose bucket index equals the request's,
 and the sum saturates at 2. Grants after c reach the request in the check
 register: in phase 0 every valid check entry adds A's charge. Each grant is
 therefore counted exactly once, and the pick in phase 7 sees the occupancy
-of every write before its own.
+of every write before its own. The history holds no error kind, so a write that
+``INJECT`` corrupted is charged as the same write without the error; the
+partition's own count of a waiting request is the one that takes such a
+bucket as full ("Nunivak-FDB interface", Errors and recovery).
 
 Duplicates
 ~~~~~~~~~~
