@@ -127,6 +127,112 @@
     check_counts(what);
   endtask
 
+  // LEARN BEHIND A RECOVERY POP
+  // Pipe 0 reads a bucket of sub-table s that it cannot correct, and a source
+  // lookup of a missing key follows gap + 1 cycles later. Both requests reach
+  // the queue from the same stage, so with no gap the learn enters in the
+  // cycle in which the DELETE_BUCKET leaves its reserved place for the lrn_
+  // register. The learn must then wait in a normal place, and it is either
+  // served after the delete or dropped and counted by the recovery hold. A
+  // learn that went to the register beside the delete would be lost without
+  // a count. Pipe 1 probes the key meanwhile. A learn with nothing ahead of
+  // it lands by 23 cycles after its lookup and is seen from 21 on, so a
+  // later landing shows that the delete went first.
+  localparam int POP_PROBES = 60;
+  localparam int POP_UNHINDERED = 21;
+
+  task automatic recovery_pop_case(input int s, input int gap);
+    key_t reader;
+    key_t newcomer;
+    logic [7:0] index;
+    int phase;
+    int reader_tag;
+    int learner_tag;
+    int dropped_before;
+    int dropped_after;
+    int deletes;
+    outcome_t item;
+    outcome_t items [4];
+    int taken;
+    bit absent;
+    int probes [$];
+    int first_hit;
+    string what;
+    what = $sformatf("learn %0d cycles behind an unreadable read, pipe 0, sub-table %0d", gap, s);
+    reader = fresh_key();
+    newcomer = fresh_key();
+    index = bucket_of(reader, s);
+    port_of[newcomer] = random_port();
+    model.make_tolerant(reader);
+    spoiled[s][index] = 1'b1;
+
+    // both lookups must fall on cycles with lkp_ready high
+    phase = gap == 3 ? 2 : 1;
+    wait_idle();
+    wait_cycles(48);
+    count_read(pipe_count_address(0, COUNT_LEARN_DROPPED), dropped_before);
+    while (frame_phase(cycle) != phase) @(posedge clk);
+    fdb_tb_plant_pkg::flip(0, 1'b0, s, index, bits_of(0, 1));
+    reader_tag = submit(0, reader, 1'b0, 9'd0);
+    wait_cycles(gap + 1);
+    learner_tag = submit(0, newcomer, 1'b1, port_of[newcomer]);
+    repeat (POP_PROBES) probes.push_back(submit(1, newcomer, 1'b0, 9'd0));
+    wait_idle();
+    wait_cycles(200);
+
+    if (result_of[learner_tag].cycle - result_of[reader_tag].cycle != gap + 1)
+      fail($sformatf("%s: lookups accepted in cycles %0d and %0d, expected %0d apart", what,
+                     result_of[reader_tag].cycle, result_of[learner_tag].cycle, gap + 1));
+    if (result_of[reader_tag].hit || !result_of[reader_tag].error)
+      fail($sformatf("%s: pipe 0 read %s with error %0d, expected a miss with error", what,
+                     entry_text(seen_entry(result_of[reader_tag])), result_of[reader_tag].error));
+    if (result_of[learner_tag].hit || !result_of[learner_tag].learn)
+      fail($sformatf("%s: source lookup of new key %s hit or raised no learn", what, key_text(newcomer)));
+
+    // the maintenance read may find the bucket again
+    count_read(REG_DELETE_COUNT, deletes);
+    if (deletes < expected_deletes + 1)
+      fail($sformatf("%s: DELETE_COUNT rose by %0d, expected at least 1", what, deletes - expected_deletes));
+    expected_deletes = deletes;
+    buckets.clear_bucket(s, index);
+
+    // Every learn of the case is either served or dropped and counted.
+    count_read(pipe_count_address(0, COUNT_LEARN_DROPPED), dropped_after);
+    probe_all(newcomer, items);
+    absent = !items[0].hit;
+    first_hit = -1;
+    foreach (probes[i])
+      if (first_hit < 0 && result_of[probes[i]].hit)
+        first_hit = result_of[probes[i]].cycle - result_of[learner_tag].cycle;
+    $display("%s: LEARN_DROPPED of pipe 0 rose by %0d, key %s, first seen %0d cycles after its lookup", what,
+             dropped_after - dropped_before, pick(absent, "absent", "learned"), first_hit);
+    if (absent) begin
+      check_all(items, newcomer, ABSENT, what);
+      if (dropped_after - dropped_before != 1)
+        fail($sformatf("%s: learn of %s lost, LEARN_DROPPED of pipe 0 rose by %0d, expected 1", what,
+                       key_text(newcomer), dropped_after - dropped_before));
+      held_dropped[0] += dropped_after - dropped_before;
+
+      // the key comes back at its next source lookup
+      lookup(0, newcomer, 1'b1, port_of[newcomer], item);
+      if (item.hit || !item.learn)
+        fail($sformatf("%s: second source lookup of %s hit or raised no learn", what, key_text(newcomer)));
+      wait_seen(newcomer, learned(port_of[newcomer]), 400, what, taken);
+    end else begin
+      check_all(items, newcomer, learned(port_of[newcomer]), what);
+      if (first_hit >= 0 && first_hit <= POP_UNHINDERED)
+        fail($sformatf("%s: pipe 1 read %s %0d cycles after its lookup, so no delete went ahead of the learn", what,
+                       key_text(newcomer), first_hit));
+      if (dropped_after != dropped_before)
+        fail($sformatf("%s: %s learned, yet LEARN_DROPPED of pipe 0 rose by %0d", what, key_text(newcomer),
+                       dropped_after - dropped_before));
+      held_dropped[0] += dropped_after - dropped_before;
+    end
+    void'(buckets.insert(newcomer));
+    expected_learns++;
+    check_counts(what);
+  endtask
+
   task automatic test_survivors();
     int dropped;
     errors_allowed = 1;
@@ -149,5 +255,6 @@
     for (int s = 0; s < 4; s++) emptying_case(s, 0, 5, "in place 3");
     for (int s = 0; s < 4; s++) unread_case(s, 0);
     for (int p = 1; p < 4; p++) unread_case(1, p);
+    for (int gap = 0; gap < 4; gap++) recovery_pop_case(gap, gap);
     $display("survivors: %0d learns, %0d deletes", expected_learns, expected_deletes);
   endtask
