@@ -160,8 +160,10 @@ module fdb_table #(
     end
   end
 
+  // Low from the first cycle in which the reset register is low, so that no lookup is accepted
+  // once the partition is in reset: rst_n itself is a term, one cycle ahead of reset_n.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || !rst_n) begin
       lkp_ready <= 1'b0;
     end else begin
       lkp_ready <= table_ready && frame_cycle != 3'd7 && frame_cycle != 3'd4;
@@ -293,6 +295,7 @@ module fdb_table #(
 
   // SLOT PIPELINE, T+2 TO T+5
   logic [5:2]        slot_lookup;
+  logic [5:2]        slot_accepted;    // every accepted lookup, kept through a reset for its result
   logic [5:2]        slot_maint;
   logic [5:2]        slot_learn;
   logic [5:2][57:0]  slot_key;
@@ -308,6 +311,7 @@ module fdb_table #(
       slot_lookup <= {slot_lookup[4:2], slot_lookup_next};
       slot_maint <= {slot_maint[4:2], maint_slot};
     end
+    slot_accepted <= {slot_accepted[4:2], slot_lookup_next};
     slot_learn <= {slot_learn[4:2], lookup_learn && slot_lookup_next};
     slot_key <= {slot_key[4:2], hash_key};
     slot_port <= {slot_port[4:2], lookup_port};
@@ -529,12 +533,17 @@ module fdb_table #(
   end
 
   // LEARN QUEUE
+  logic update_bad;
   logic update_places;
   logic update_entering;
   logic queue_dropped;
 
-  assign update_places = table_ready && frame_cycle == 3'd0 && update_kind != UPDATE_NONE;
-  assign update_entering = table_ready && (frame_cycle == 3'd0 || frame_cycle == 3'd1) && update_kind != UPDATE_NONE;
+  // A write that planted a double-bit error has left its bucket unreadable: waiting requests
+  // count that bucket as 2, as the read of a lookup would.
+  assign update_bad = write && (write_inject == INJECT_KEY_DOUBLE || write_inject == INJECT_DEST_DOUBLE);
+  assign update_places = table_ready && frame_cycle == 3'd0 && (update_kind != UPDATE_NONE || update_bad);
+  assign update_entering = table_ready && (frame_cycle == 3'd0 || frame_cycle == 3'd1)
+                           && (update_kind != UPDATE_NONE || update_bad);
 
   fdb_table_queue u_queue (
     .clk                 (clk),
@@ -562,6 +571,7 @@ module fdb_table #(
     .update_places       (update_places),
     .update_entering     (update_entering),
     .update_kind         (update_kind),
+    .update_bad          (update_bad),
     .update_table        (write_table),
     .update_index        (write_index),
     .lrn_valid           (lrn_valid),
@@ -578,6 +588,9 @@ module fdb_table #(
   );
 
   // RESULT, T+6 TO T+8
+  // The valid bits follow the accepted lookups and take no reset, so that every accepted lookup
+  // gets res_valid eight cycles later; a reset clears the result fields and slot_lookup, so a
+  // lookup caught by it is answered as a miss that raised no learn.
   logic [8:6]       result_valid;
   logic [8:6]       result_hit_stage;
   logic [8:6][8:0]  result_dest_stage;
@@ -587,8 +600,8 @@ module fdb_table #(
   logic [8:6]       result_error_stage;
 
   always_ff @(posedge clk) begin
+    result_valid <= {result_valid[7:6], slot_accepted[5]};
     if (!reset_n) begin
-      result_valid <= '0;
       result_hit_stage <= '0;
       result_dest_stage <= '0;
       result_static_stage <= '0;
@@ -596,7 +609,6 @@ module fdb_table #(
       result_learn_stage <= '0;
       result_error_stage <= '0;
     end else begin
-      result_valid <= {result_valid[7:6], slot_lookup[5]};
       result_hit_stage <= {result_hit_stage[7:6], slot_lookup[5] && result_hit};
       result_dest_stage <= {result_dest_stage[7:6], slot_lookup[5] ? result_dest : 9'd0};
       result_static_stage <= {result_static_stage[7:6], slot_lookup[5] && result_static};

@@ -31,6 +31,7 @@ module fdb_table_queue (
   input  logic        update_places,
   input  logic        update_entering,
   input  logic [1:0]  update_kind,
+  input  logic        update_bad,
   input  logic [1:0]  update_table,
   input  logic [7:0]  update_index,
 
@@ -61,12 +62,15 @@ module fdb_table_queue (
     input logic [7:0]  occ,
     input logic [31:0] index,
     input logic [1:0]  kind,
+    input logic        bad,
     input logic [1:0]  changed_table,
     input logic [7:0]  changed_index
   );
     updated = occ;
     for (int subtable = 0; subtable < 4; subtable++) begin
-      if (changed_table == 2'(subtable) && index[8*subtable +: 8] == changed_index) begin
+      if (changed_table == 2'(subtable) && index[8*subtable +: 8] == changed_index && bad) begin
+        updated[2*subtable +: 2] = 2'd2;
+      end else if (changed_table == 2'(subtable) && index[8*subtable +: 8] == changed_index) begin
         case (kind)
           UPDATE_ADD: updated[2*subtable +: 2] = (occ[2*subtable +: 2] == 2'd2) ? 2'd2 : occ[2*subtable +: 2] + 2'd1;
           UPDATE_REMOVE: updated[2*subtable +: 2] = (occ[2*subtable +: 2] == 2'd0) ? 2'd0 : occ[2*subtable +: 2] - 2'd1;
@@ -262,7 +266,7 @@ module fdb_table_queue (
   // ENTERING OCCUPANCY
   logic [7:0] entering_occ;
 
-  assign entering_occ = update_entering ? updated(learn_occ, learn_index, update_kind, update_table, update_index) : learn_occ;
+  assign entering_occ = update_entering ? updated(learn_occ, learn_index, update_kind, update_bad, update_table, update_index) : learn_occ;
 
   // NORMAL PLACES
   for (genvar place = 0; place < 4; place++) begin : g_normal
@@ -302,7 +306,7 @@ module fdb_table_queue (
       if (normal_alloc[place]) begin
         occ_stored <= entering_occ;
       end else begin
-        occ_stored <= updated(occ_stored, index_stored, update_kind, update_table, update_index);
+        occ_stored <= updated(occ_stored, index_stored, update_kind, update_bad, update_table, update_index);
       end
     end
 
@@ -405,7 +409,7 @@ module fdb_table_queue (
         next_key = normal_key[place];
         next_port = normal_port[place];
         next_index = normal_index[place];
-        next_occ = update_places ? updated(normal_occ[place], normal_index[place], update_kind, update_table, update_index) : normal_occ[place];
+        next_occ = update_places ? updated(normal_occ[place], normal_index[place], update_kind, update_bad, update_table, update_index) : normal_occ[place];
         next_table = normal_table[place];
       end
     end
@@ -444,7 +448,7 @@ module fdb_table_queue (
       lrn_occ <= next_occ;
       lrn_table <= next_table;
     end else if (!lrn_op[1]) begin
-      lrn_occ <= updated(lrn_occ, lrn_index, update_kind, update_table, update_index);
+      lrn_occ <= updated(lrn_occ, lrn_index, update_kind, update_bad, update_table, update_index);
     end
   end
 

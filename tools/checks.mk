@@ -10,9 +10,9 @@ CHECK_SEED ?= 1
 
 # FOUR-STATE RUN AFTER RESET
 FOURSTATE_RTL_ALL := $(wildcard rtl/*.sv)
-FOURSTATE_RTL := $(call eco_sources,rtl/fdb_pkg.sv rtl/fdb_code_pkg.sv \
+FOURSTATE_RTL := rtl/fdb_pkg.sv rtl/fdb_code_pkg.sv \
   $(filter-out rtl/fdb_pkg.sv rtl/fdb_code_pkg.sv,$(filter %_pkg.sv,$(FOURSTATE_RTL_ALL))) \
-  $(filter-out %_pkg.sv,$(FOURSTATE_RTL_ALL)))
+  $(filter-out %_pkg.sv,$(FOURSTATE_RTL_ALL))
 FOURSTATE_FILES := $(FOURSTATE_RTL) tb/fdb_tb_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv \
   tb/models/ICGx1_ASAP7_75t_R.sv tests/fourstate_tb.sv
 
