@@ -14,19 +14,11 @@ help:
 code-pkg:
 	python3 scripts/gen_code_pkg.py > rtl/fdb_code_pkg.sv
 
-# ECO
-# The ECO's modules in eco/ replace the frozen modules of their names in simulation and in the ECO's
-# synthesis; ECO= gives the frozen RTL alone, as release 1.0 had it.
-ECO ?= eco
-eco_sources = $(foreach file,$(1),$(if $(and $(ECO),$(wildcard $(ECO)/$(notdir $(file)))),$(ECO)/$(notdir $(file)),$(file)))
-
 -include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
 -include flow/flow.mk
 -include flow/handoff.mk
--include flow/patch_table.mk
--include flow/patch_top.mk
 -include tests/checks.mk
 
 # CONTINUOUS INTEGRATION
@@ -63,23 +55,22 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Both levels to GDS, release 1.0's databases first and the ECO on them, the sign-off command at each
-# level (partition first, since the top's levels check reads its report), then the project's own checks.
+# Both levels to GDS, the sign-off command at each level (partition first, since the top's levels check reads its report), then the project's own checks.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := fourstate scan-shift slvt-top flat-timing
 
 .PHONY: signoff signoff-table signoff-top slvt-top figures
 signoff-table:
-	$(MAKE) --no-print-directory final-table views-table patch-table patch-views-table
+	$(MAKE) --no-print-directory final-table views-table
 	signoff run signoff/fdb_table.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-table
-	$(MAKE) --no-print-directory final-top patch-top
+	$(MAKE) --no-print-directory final-top
 	signoff run signoff/fdb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 slvt-top:
-	python3 scripts/slvt_share.py $(BUILD)/fdb_top/patch.v $(BUILD)/fdb_table/patch.v
+	python3 scripts/slvt_share.py $(BUILD)/fdb_top/final.v $(BUILD)/fdb_table/final.v
 
 signoff: signoff-top
 	@failed=0; for check in $(OWN_CHECKS); do \
@@ -88,6 +79,6 @@ signoff: signoff-top
 	done; exit $$failed
 
 # Pictures for the documents, scaled from the flow's own.
-figures: $(BUILD)/fdb_table/patch.png $(BUILD)/fdb_top/patch.png
-	convert $(BUILD)/fdb_table/patch.png -resize 400x doc/figures/fdb_table.png
-	convert $(BUILD)/fdb_top/patch.png -resize 800x doc/figures/fdb_top.png
+figures: $(BUILD)/fdb_table/final.png $(BUILD)/fdb_top/final.png
+	convert $(BUILD)/fdb_table/final.png -resize 400x doc/figures/fdb_table.png
+	convert $(BUILD)/fdb_top/final.png -resize 800x doc/figures/fdb_top.png

@@ -13,8 +13,8 @@
     "rtl/fdb_table_bucket.sv",
     "rtl/fdb_table_decide.sv",
     "rtl/fdb_table_merge.sv",
-    "eco/fdb_table_queue.sv",
-    "eco/fdb_table.sv"
+    "rtl/fdb_table_queue.sv",
+    "rtl/fdb_table.sv"
   ],
   "inc": [
     "tb"

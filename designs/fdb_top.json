@@ -23,11 +23,11 @@
     "rtl/fdb_sram_dest.sv",
     "rtl/fdb_sram_key.sv",
     "rtl/fdb_sync.sv",
-    "eco/fdb_table.sv",
+    "rtl/fdb_table.sv",
     "rtl/fdb_table_bucket.sv",
     "rtl/fdb_table_decide.sv",
     "rtl/fdb_table_merge.sv",
-    "eco/fdb_table_queue.sv",
+    "rtl/fdb_table_queue.sv",
     "rtl/fdb_top.sv"
   ],
   "inc": [

@@ -213,10 +213,10 @@ $(TOP)/final.png: $(TOP)/final.odb
 # Each mode and corner is timed in a session of its own, and the run fails if any of them fails.
 FLAT := $(BUILD)/flat
 FLAT_SDC ?= $(TOP_SDC)
-FLAT_TOP_NETLIST ?= $(TOP)/patch.v
-FLAT_TABLE_NETLIST ?= $(TABLE)/patch.v
-FLAT_TOP_SPEF ?= $(TOP)/patch.spef
-FLAT_TABLE_SPEF ?= $(TABLE)/patch.spef
+FLAT_TOP_NETLIST ?= $(TOP)/final.v
+FLAT_TABLE_NETLIST ?= $(TABLE)/final.v
+FLAT_TOP_SPEF ?= $(TOP)/final.spef
+FLAT_TABLE_SPEF ?= $(TABLE)/final.spef
 FLAT_RUNS ?= func:SS func:FF shift:SS shift:FF
 FLAT_OUT ?= $(FLAT)
 

@@ -22,33 +22,33 @@ MODES_NOTE = ("one file for modes func and shift, read with the environment vari
 # PACKAGE CONTENTS
 # Package path, origin ("build" files are relative to the build folder), level, stage, and what it is.
 ITEMS = [
-    ("partition/fdb_table.odb", "build", "fdb_table/patch.odb", "fdb_table", "patch",
-     "routed partition database after the ECO of release 1.1"),
-    ("partition/fdb_table.gds", "build", "fdb_table/patch.gds", "fdb_table", "patch",
+    ("partition/fdb_table.odb", "build", "fdb_table/final.odb", "fdb_table", "final",
+     "routed partition database"),
+    ("partition/fdb_table.gds", "build", "fdb_table/final.gds", "fdb_table", "final",
      "partition GDS, SRAM macros as black boxes drawn by their pins"),
-    ("partition/fdb_table.lef", "build", "fdb_table/patch_views/fdb_table.lef", "fdb_table", "patch_views/views",
+    ("partition/fdb_table.lef", "build", "fdb_table/fdb_table.lef", "fdb_table", "views",
      "abstract LEF"),
-    ("partition/fdb_table_SS.lib", "build", "fdb_table/patch_views/fdb_table_SS.lib", "fdb_table", "patch_views/views",
+    ("partition/fdb_table_SS.lib", "build", "fdb_table/fdb_table_SS.lib", "fdb_table", "views",
      "Liberty timing model at SS"),
-    ("partition/fdb_table_TT.lib", "build", "fdb_table/patch_views/fdb_table_TT.lib", "fdb_table", "patch_views/views",
+    ("partition/fdb_table_TT.lib", "build", "fdb_table/fdb_table_TT.lib", "fdb_table", "views",
      "Liberty timing model at TT"),
-    ("partition/fdb_table_FF.lib", "build", "fdb_table/patch_views/fdb_table_FF.lib", "fdb_table", "patch_views/views",
+    ("partition/fdb_table_FF.lib", "build", "fdb_table/fdb_table_FF.lib", "fdb_table", "views",
      "Liberty timing model at FF"),
-    ("partition/fdb_table.v", "build", "fdb_table/patch.v", "fdb_table", "patch",
+    ("partition/fdb_table.v", "build", "fdb_table/final.v", "fdb_table", "final",
      "final netlist without taps and fillers"),
-    ("partition/fdb_table.spef", "build", "fdb_table/patch.spef", "fdb_table", "patch",
+    ("partition/fdb_table.spef", "build", "fdb_table/final.spef", "fdb_table", "final",
      "extracted parasitics for SS and FF (ASAP7 has one set of extraction rules, so one SPEF)"),
-    ("partition/fdb_table_pins_R0.txt", "build", "fdb_table/patch_views/views/fdb_table_pins_R0.txt", "fdb_table", "patch_views/views",
+    ("partition/fdb_table_pins_R0.txt", "build", "fdb_table/views/fdb_table_pins_R0.txt", "fdb_table", "views",
      "pin map, orientation R0"),
-    ("partition/fdb_table_pins_MY.txt", "build", "fdb_table/patch_views/views/fdb_table_pins_MY.txt", "fdb_table", "patch_views/views",
+    ("partition/fdb_table_pins_MY.txt", "build", "fdb_table/views/fdb_table_pins_MY.txt", "fdb_table", "views",
      "pin map, orientation MY"),
     ("partition/fdb_table.sdc", "source", "constraints/fdb_table.sdc", "fdb_table", None,
      "partition constraints as signed off, " + MODES_NOTE),
-    ("top/fdb_top.gds", "build", "fdb_top/patch.gds", "fdb_top", "patch",
+    ("top/fdb_top.gds", "build", "fdb_top/final.gds", "fdb_top", "final",
      "top GDS merged with the partition GDS"),
-    ("top/fdb_top.v", "build", "fdb_top/patch.v", "fdb_top", "patch",
+    ("top/fdb_top.v", "build", "fdb_top/final.v", "fdb_top", "final",
      "final top netlist without taps and fillers"),
-    ("top/fdb_top.spef", "build", "fdb_top/patch.spef", "fdb_top", "patch",
+    ("top/fdb_top.spef", "build", "fdb_top/final.spef", "fdb_top", "final",
      "extracted top parasitics for SS and FF (one set of extraction rules)"),
     ("top/fdb_top.sdc", "source", "constraints/fdb_top.sdc", "fdb_top", None,
      "top constraints, " + MODES_NOTE),
@@ -156,8 +156,8 @@ def pack(arguments):
     if os.path.isdir(out):
         shutil.rmtree(out)
     reports = read_reports(arguments.signoff)
-    table_final = stamp(build, "fdb_table", "patch")
-    top_final = stamp(build, "fdb_top", "patch")
+    table_final = stamp(build, "fdb_table", "final")
+    top_final = stamp(build, "fdb_top", "final")
     rows = []
     for path, origin, source, level, stage, item in ITEMS:
         target = os.path.join(out, path)
@@ -171,7 +171,7 @@ def pack(arguments):
                 raise SystemExit(f"handoff: {origin_path} was not built")
             shutil.copyfile(origin_path, target)
         if stage == "flat":
-            run = f"{build} flat-timing on fdb_top patch {top_final}, fdb_table patch {table_final}"
+            run = f"{build} flat-timing on fdb_top final {top_final}, fdb_table final {table_final}"
         elif stage is not None:
             run = f"{build} {level} {stage} {stamp(build, level, stage)}"
         else:

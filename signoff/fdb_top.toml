@@ -2,20 +2,16 @@ include = "signoff/fdb_top.limits.toml"
 design = "designs/fdb_top.json"
 patience = 3
 
-# RELEASE 1.1
-# The spine is unchanged, so the top is release 1.0's routed database with the ECO partition's views
-# and GDS. Its DEF is release 1.0's byte for byte, which make patch-top checks; the frozen check takes
-# no start that equals the final layout, so it has nothing to compare here.
 [files]
 synth = "build/fdb_top/synth.v"
-def = "build/fdb_top/patch.def"
-gds = "build/fdb_top/patch.gds"
+def = "build/fdb_top/final.def"
+gds = "build/fdb_top/final.gds"
 
 [[macro]]
 name = "fdb_table"
-lef = "build/fdb_table/patch_views/fdb_table.lef"
-gds = "build/fdb_table/patch.gds"
-lib = { slow = "build/fdb_table/patch_views/fdb_table_SS.lib", typical = "build/fdb_table/patch_views/fdb_table_TT.lib", fast = "build/fdb_table/patch_views/fdb_table_FF.lib" }
+lef = "build/fdb_table/fdb_table.lef"
+gds = "build/fdb_table/final.gds"
+lib = { slow = "build/fdb_table/fdb_table_SS.lib", typical = "build/fdb_table/fdb_table_TT.lib", fast = "build/fdb_table/fdb_table_FF.lib" }
 report = "build/signoff/fdb_table/report.json"
 
 [[macro]]

@@ -1,14 +1,14 @@
 # TESTBENCH
 TB_BUILD := $(BUILD)/tb
 TB_RTL_ALL := $(wildcard rtl/*.sv)
-TB_RTL := $(call eco_sources,rtl/fdb_pkg.sv rtl/fdb_code_pkg.sv \
+TB_RTL := rtl/fdb_pkg.sv rtl/fdb_code_pkg.sv \
   $(filter-out rtl/fdb_pkg.sv rtl/fdb_code_pkg.sv,$(filter %_pkg.sv,$(TB_RTL_ALL))) \
-  $(filter-out %_pkg.sv,$(TB_RTL_ALL)))
+  $(filter-out %_pkg.sv,$(TB_RTL_ALL))
 TB_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv
 TB_FILES := $(TB_RTL) tb/fdb_tb_pkg.sv $(TB_MODELS) tb/fdb_tb.sv tb/fdb_tb_pins.sv
 TB_RUNS := workload learn_latency registers learning capacity errors resets model_cases mix placement codes plants \
   survivors reset_rule occupancy
-TB_PERIOD_NS ?= 0.888
+TB_PERIOD_NS ?= 0.800
 TB_BIN := $(TB_BUILD)/obj/fdb_tb
 
 .PHONY: sim sim-build
