@@ -9,7 +9,7 @@ if {$mode ni {func shift}} {
 
 # CORE CLOCK
 if {$mode eq "func"} {
-  set period 888
+  set period 800
 } else {
   set period 10000
 }
@@ -56,7 +56,7 @@ if {$mode eq "func"} {
   set spine_in_max 400          ;# one hop across the top, outer context
   set spine_out_max 350
   set reset_max 200             ;# spine reset register across the inner partition, outer context
-  set scan_max 550
+  set scan_max 450             ;# release 1.1 flat figures up to 379 (scan out), plus margin
 } else {
   set north_in_max 4545
   set north_out_max 4640

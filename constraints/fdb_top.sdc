@@ -9,7 +9,7 @@ if {$mode ni {func shift}} {
 
 # CORE CLOCK
 if {$mode eq "func"} {
-  set period 888
+  set period 800
 } else {
   set period 10000
 }
@@ -93,24 +93,24 @@ set_output_delay {*}$management -min 0 [get_ports {scan_out[17]}]
 
 # ASYNCHRONOUS RESETS
 # rst_n clears the core reset synchronizer at once, so its path is bounded to one core period.
-set_max_delay -ignore_clock_latency 888 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 800 -from [get_ports rst_n]
 # rst_n is released through that synchronizer, which stands in for a removal check.
 set_false_path -hold -from [get_ports rst_n]
 
 # rst_mgmt_n clears the management reset synchronizer at once, so its path is bounded to one core period.
-set_max_delay -ignore_clock_latency 888 -from [get_ports rst_mgmt_n]
+set_max_delay -ignore_clock_latency 800 -from [get_ports rst_mgmt_n]
 # rst_mgmt_n is released through that synchronizer, which stands in for a removal check.
 set_false_path -hold -from [get_ports rst_mgmt_n]
 
 # MANAGEMENT CROSSING
 # Paths into the core end at a synchronizer (request, reset) or at a command field that the management
 # side holds while the synchronized request crosses, so each is bounded to one core period.
-set_max_delay -ignore_clock_latency 888 -from [get_clocks clk_mgmt] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 800 -from [get_clocks clk_mgmt] -to [get_clocks clk]
 # The core samples the fields only after the synchronized request, so no hold check applies.
 set_false_path -hold -from [get_clocks clk_mgmt] -to [get_clocks clk]
 
 # Paths out of the core end at a synchronizer (acknowledge, busy, reset) or at the response register,
 # which the core holds while the synchronized acknowledge crosses, so each is bounded to one core period.
-set_max_delay -ignore_clock_latency 888 -from [get_clocks clk] -to [get_clocks clk_mgmt]
+set_max_delay -ignore_clock_latency 800 -from [get_clocks clk] -to [get_clocks clk_mgmt]
 # The management side copies the response only after the synchronized acknowledge, so no hold check applies.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks clk_mgmt]

@@ -36,8 +36,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.888,
-      "target_ns": 0.888
+      "period_ns": 0.800,
+      "target_ns": 0.800
     },
     {
       "port": "clk_mgmt",
@@ -70,18 +70,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=learn_latency +then=survivors",
-      "+test=registers +then=occupancy",
-      "+test=learning",
-      "+test=capacity",
-      "+test=errors",
-      "+test=resets +then=reset_rule",
-      "+test=model_cases",
-      "+test=mix",
-      "+test=placement",
-      "+test=codes",
-      "+test=plants"
+      "+test=workload +period_ns=0.800",
+      "+test=learn_latency +then=survivors +period_ns=0.800",
+      "+test=registers +then=occupancy +period_ns=0.800",
+      "+test=learning +period_ns=0.800",
+      "+test=capacity +period_ns=0.800",
+      "+test=errors +period_ns=0.800",
+      "+test=resets +then=reset_rule +period_ns=0.800",
+      "+test=model_cases +period_ns=0.800",
+      "+test=mix +period_ns=0.800",
+      "+test=placement +period_ns=0.800",
+      "+test=codes +period_ns=0.800",
+      "+test=plants +period_ns=0.800"
     ]
   },
   "spec": "doc/interface.rst",

@@ -446,6 +446,61 @@ model is typical-only, so they are estimates.
      - 0
      - 4779.1 / 36.7
 
+Release 2.0 budgets at 800 ps
+-----------------------------
+
+Release 2.0 runs the same block at 800 ps, with the same uncertainties and
+derates. The top's port budgets are given in ns and do not move, and neither
+do the top's buffers and wires, so the north and south budgets stay at 400 ps
+in and 540 ps out. A spine-edge hop now has 775 ps in place of 863 ps, and
+the whole loss falls on the partition's side unless the budget moves.
+
+The spine-edge budgets for 2.0 were derived before the first 2.0 partition
+run, from release 1.1's flat figures (run top-15) and the partition's own
+paths in its sign-off at 888 ps (run table-49, slack less 88 ps for the
+shorter period):
+
+.. list-table:: First 2.0 budgets, functional mode (ps)
+   :header-rows: 1
+
+   * - group
+     - 1.1 outside, worst context
+     - 2.0 budget max / min
+     - partition keeps
+     - 1.1 partition path at 800 ps
+   * - spine in (``wb_``, ``lrn_ready``)
+     - 343.1
+     - 400 / 0
+     - 375
+     - +121 (``wb_static``)
+   * - spine out (``lrn_``, ``sts_``)
+     - 229.7
+     - 350 / -40
+     - 425
+     - +83 (``lrn_occ``)
+   * - reset in (``rst_n``)
+     - 153.3
+     - 200 / 0
+     - 575
+     - +287
+   * - scan in (``scan_in``)
+     - 196.9
+     - 450 / 0
+     - 325
+     - +108
+   * - scan out (``scan_out``)
+     - 379.1
+     - 450 / 0
+     - 325
+     - +136
+
+The spine and reset budgets keep their 1.1 values, since the partition's side
+of each hop still fits at 800 ps with more than 80 ps to spare. The scan ports
+carry nothing in functional mode, and at 550 ps their paths would have kept
+only 8 ps. They take 450 ps, which is still 71 ps above the worst flat figure.
+The minima do not depend on the period and stay as they were. Shift mode is
+unchanged at 10 ns.
+
 Exceptions
 ----------
 
@@ -454,7 +509,8 @@ functional mode, 1 in shift mode). All of its ports are synchronous to
 ``clk``.
 
 The top bounds every path that crosses between ``clk`` and ``clk_mgmt``, and
-every path from ``rst_n`` and ``rst_mgmt_n``, to 888 ps of data delay
+every path from ``rst_n`` and ``rst_mgmt_n``, to one core period of data delay
+(800 ps in release 2.0, 888 ps before)
 (``set_max_delay -ignore_clock_latency``) and drops their hold checks. The
 management side holds its command fields in registers while the synchronized
 request crosses, and the core holds its response register while the

@@ -239,7 +239,7 @@ flat-timing:
 flat-timing-bad: FLAT_OUT := $(FLAT)/bad
 flat-timing-bad:
 	@mkdir -p $(FLAT_OUT)
-	@sed -e 's/^  set period 888$$/  set period 600/' $(TOP_SDC) > $(FLAT_OUT)/fdb_top_short_period.sdc
+	@sed -e 's/^  set period 800$$/  set period 600/' $(TOP_SDC) > $(FLAT_OUT)/fdb_top_short_period.sdc
 	@! cmp -s $(TOP_SDC) $(FLAT_OUT)/fdb_top_short_period.sdc || { echo "the period was not cut"; exit 1; }
 	@if $(MAKE) --no-print-directory flat-timing FLAT_RUNS=func:SS FLAT_OUT=$(FLAT_OUT) \
 	  FLAT_SDC=$(FLAT_OUT)/fdb_top_short_period.sdc; then \

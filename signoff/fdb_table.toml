@@ -60,8 +60,8 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.550]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -2,7 +2,7 @@
 
 module fourstate_tb;
 
-  localparam real CORE_PERIOD_NS = 0.888;
+  localparam real CORE_PERIOD_NS = 0.800;
   localparam real MGMT_PERIOD_NS = 10.0;
 
   // A reset reaches the partitions through a synchronizer and one distribution stage, and a
