@@ -19,6 +19,7 @@ code-pkg:
 -include model/model.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+-include flow/grade.mk
 -include tests/checks.mk
 
 # CONTINUOUS INTEGRATION
