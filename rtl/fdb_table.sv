@@ -375,6 +375,7 @@ module fdb_table #(
   logic [3:0]            bad;
   logic [3:0]            corrected;
   logic [3:0][1:0][9:0]  entry_dest;
+  logic [3:0][1:0]       move_ok;
   logic [3:0][117:0]     hold_key_data;
   logic [3:0][7:0]       hold_key_syndrome;
   logic [3:0][1:0][7:0]  hold_key_partial;
@@ -411,12 +412,14 @@ module fdb_table #(
         .key_word           (key_word),
         .dest_word          (dest_word),
         .key                (slot_key[4]),
+        .port               (slot_port[4]),
         .hold_load          (slot_maint[4]),
         .match              (match[subtable]),
         .valid              (valid[subtable]),
         .bad                (bad[subtable]),
         .corrected          (corrected[subtable]),
         .entry_dest         (entry_dest[subtable]),
+        .move_ok            (move_ok[subtable]),
         .hold_key_data      (hold_key_data[subtable]),
         .hold_key_syndrome  (hold_key_syndrome[subtable]),
         .hold_key_partial   (hold_key_partial[subtable]),
@@ -430,6 +433,7 @@ module fdb_table #(
       assign bad[subtable] = 1'b0;
       assign corrected[subtable] = 1'b0;
       assign entry_dest[subtable] = '0;
+      assign move_ok[subtable] = '0;
       assign hold_key_data[subtable] = '0;
       assign hold_key_syndrome[subtable] = '0;
       assign hold_key_partial[subtable] = '0;
@@ -465,7 +469,6 @@ module fdb_table #(
     .slot_lookup         (slot_lookup[5]),
     .slot_maint          (slot_maint[5]),
     .slot_learn          (slot_learn[5]),
-    .slot_port           (slot_port[5]),
     .slot_index          (slot_index[5]),
     .slot_read           (slot_read[5]),
     .match               (match),
@@ -473,6 +476,7 @@ module fdb_table #(
     .bad                 (bad),
     .corrected           (corrected),
     .entry_dest          (entry_dest),
+    .move_ok             (move_ok),
     .record_active       (record_active),
     .record_scrub        (record_scrub),
     .record_op           (record_op),
@@ -554,6 +558,9 @@ module fdb_table #(
     .learn_key           (slot_key[5]),
     .learn_port          (slot_port[5]),
     .learn_index         (slot_index[5]),
+    .ahead_key           (slot_key[4]),
+    .ahead_port          (slot_port[4]),
+    .ahead_index         (slot_index[4]),
     .learn_occ           (learn_occ),
     .learn_table         (learn_table),
     .bucket_delete_valid (bucket_delete_valid),

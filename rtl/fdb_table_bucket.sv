@@ -9,6 +9,7 @@ module fdb_table_bucket (
 
   // SLOT OF CYCLE T+4
   input  logic [57:0]         key,
+  input  logic [8:0]          port,
   input  logic                hold_load,
 
   // CYCLE T+5
@@ -17,6 +18,7 @@ module fdb_table_bucket (
   output logic                bad,
   output logic                corrected,
   output logic [1:0][9:0]     entry_dest,      // {static, destination}
+  output logic [1:0]          move_ok,         // learned entry with another destination than port
 
   // MAINTENANCE HOLD, FROM T+5 OF THE MAINTENANCE SLOT
   output logic [117:0]        hold_key_data,
@@ -105,6 +107,7 @@ module fdb_table_bucket (
       match[entry] <= key_fixed[59*entry+58] && (key_fixed[59*entry +: 58] == key);
       valid[entry] <= key_fixed[59*entry+58];
       entry_dest[entry] <= dest_fixed[10*entry +: 10];
+      move_ok[entry] <= !dest_fixed[10*entry+9] && (dest_fixed[10*entry +: 9] != port);
     end
     bad <= key_uncorrectable | dest_uncorrectable;
     corrected <= key_corrected | dest_corrected;

@@ -10,7 +10,6 @@ module fdb_table_decide #(
   input  logic                 slot_lookup,
   input  logic                 slot_maint,
   input  logic                 slot_learn,
-  input  logic [8:0]           slot_port,
   input  logic [31:0]          slot_index,
   input  logic [3:0]           slot_read,
   input  logic [3:0][1:0]      match,
@@ -18,6 +17,7 @@ module fdb_table_decide #(
   input  logic [3:0]           bad,
   input  logic [3:0]           corrected,
   input  logic [3:0][1:0][9:0] entry_dest,
+  input  logic [3:0][1:0]      move_ok,
 
   // FRAME RECORD
   input  logic                 record_active,
@@ -93,12 +93,14 @@ module fdb_table_decide #(
   logic [1:0] found_table;
   logic       found_entry;
   logic [9:0] found_dest;
+  logic       found_move;
 
   always_comb begin
     found = 1'b0;
     found_table = 2'd0;
     found_entry = 1'b0;
     found_dest = 10'd0;
+    found_move = 1'b0;
     for (int subtable = 3; subtable >= 0; subtable--) begin
       for (int entry = 1; entry >= 0; entry--) begin
         if (hit[subtable][entry]) begin
@@ -106,6 +108,7 @@ module fdb_table_decide #(
           found_table = 2'(subtable);
           found_entry = 1'(entry);
           found_dest = entry_dest[subtable][entry];
+          found_move = move_ok[subtable][entry];
         end
       end
     end
@@ -127,7 +130,8 @@ module fdb_table_decide #(
   assign result_hit = found;
   assign result_dest = found_dest[8:0];
   assign result_static = found_dest[9];
-  assign result_move = slot_learn && found && !found_dest[9] && (found_dest[8:0] != slot_port);
+  // The destination compare is made a cycle early in each bucket, against the slot's port.
+  assign result_move = slot_learn && found && found_move;
   assign result_learn = slot_learn && (!found || result_move);
   assign result_error = any_bad;
   assign read_corrected = (slot_lookup || slot_maint) && |(corrected & slot_read & present);

@@ -19,6 +19,11 @@ module fdb_table_queue (
   input  logic [57:0] key_delete_key,
   input  logic [31:0] key_delete_index,
 
+  // SLOT OF CYCLE T+4, FOR THE COMPARES
+  input  logic [57:0] ahead_key,
+  input  logic [8:0]  ahead_port,
+  input  logic [31:0] ahead_index,
+
   // FRAME RECORD
   input  logic        record_active,
   input  logic [1:0]  record_op,
@@ -162,6 +167,12 @@ module fdb_table_queue (
   end
 
   // DUPLICATES AND MERGES
+  // The key, port and index compares come from registers loaded a cycle earlier, against the
+  // slot of cycle t+4 and what each place holds after that edge.
+  logic [3:0]      normal_equal;
+  logic [3:0]      reserve_key_equal;
+  logic [3:0][3:0] reserve_index_equal;   // [place][sub-table]
+  logic            output_equal;
   logic [3:0] learn_same;
   logic [3:0] bucket_delete_same;
   logic [3:0] key_delete_same;
@@ -173,18 +184,14 @@ module fdb_table_queue (
   assign output_key = {lrn_fid, lrn_mac};
 
   for (genvar place = 0; place < 4; place++) begin : g_same
-    assign learn_same[place] = normal_live[place] && normal_move[place] == learn_move
-                               && normal_key[place] == learn_key && normal_port[place] == learn_port;
+    assign learn_same[place] = normal_live[place] && normal_move[place] == learn_move && normal_equal[place];
     assign bucket_delete_same[place] = reserve_live[place] && !reserve_key_delete[place]
                                        && reserve_table[place] == bucket_delete_table
-                                       && reserve_index[place][7:0] == bucket_delete_index;
-    assign key_delete_same[place] = reserve_live[place] && reserve_key_delete[place]
-                                    && reserve_key[place] == key_delete_key;
+                                       && reserve_index_equal[place][bucket_delete_table];
+    assign key_delete_same[place] = reserve_live[place] && reserve_key_delete[place] && reserve_key_equal[place];
   end
 
-  assign learn_duplicate = (|learn_same)
-                           || (lrn_valid && lrn_op == {1'b0, learn_move} && output_key == learn_key
-                               && lrn_port == learn_port);
+  assign learn_duplicate = (|learn_same) || (lrn_valid && lrn_op == {1'b0, learn_move} && output_equal);
   // A recovery delete never merges with the request at the pins, which the spine may be taking,
   // so that sts_recovery stays high until the spine has the new one.
   assign bucket_delete_merged = |bucket_delete_same;
@@ -459,6 +466,65 @@ module fdb_table_queue (
     end else begin
       lrn_valid <= output_load || (lrn_valid && !taken);
       recovery <= (|reserve_valid) || (lrn_valid && lrn_op[1]);
+    end
+  end
+
+  // COMPARES FOR THE SLOT AHEAD
+  logic       slot_repeats;
+  logic       slot_key_repeats;
+  logic [3:0] normal_ahead_equal;
+  logic [3:0] reserve_ahead_key_equal;
+  logic       popped_equal;
+
+  assign slot_key_repeats = learn_key == ahead_key;
+  assign slot_repeats = slot_key_repeats && learn_port == ahead_port;
+
+  for (genvar place = 0; place < 4; place++) begin : g_next
+    assign normal_ahead_equal[place] = normal_key[place] == ahead_key && normal_port[place] == ahead_port;
+    assign reserve_ahead_key_equal[place] = reserve_key[place] == ahead_key;
+
+    always_ff @(posedge clk) begin
+      normal_equal[place] <= normal_alloc[place] ? slot_repeats : normal_ahead_equal[place];
+      if (key_delete_alloc[place]) begin
+        reserve_key_equal[place] <= slot_key_repeats;
+      end else if (bucket_delete_alloc[place]) begin
+        reserve_key_equal[place] <= ahead_key == 58'd0;
+      end else begin
+        reserve_key_equal[place] <= reserve_ahead_key_equal[place];
+      end
+      for (int subtable = 0; subtable < 4; subtable++) begin
+        if (key_delete_alloc[place]) begin
+          reserve_index_equal[place][subtable] <= key_delete_index[7:0] == ahead_index[8*subtable +: 8];
+        end else if (bucket_delete_alloc[place]) begin
+          reserve_index_equal[place][subtable] <= bucket_delete_index == ahead_index[8*subtable +: 8];
+        end else begin
+          reserve_index_equal[place][subtable] <= reserve_index[place][7:0] == ahead_index[8*subtable +: 8];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    popped_equal = slot_repeats;
+    for (int place = 0; place < 4; place++) begin
+      if (normal_pop[place]) begin
+        popped_equal = normal_ahead_equal[place];
+      end
+    end
+    for (int place = 0; place < 4; place++) begin
+      if (reserve_pop[place]) begin
+        popped_equal = reserve_ahead_key_equal[place] && ahead_port == 9'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_equal <= ahead_key == 58'd0 && ahead_port == 9'd0;
+    end else if (output_load) begin
+      output_equal <= popped_equal;
+    end else begin
+      output_equal <= output_key == ahead_key && lrn_port == ahead_port;
     end
   end
 
