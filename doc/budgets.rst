@@ -501,6 +501,60 @@ only 8 ps. They take 450 ps, which is still 71 ps above the worst flat figure.
 The minima do not depend on the period and stay as they were. Shift mode is
 unchanged at 10 ns.
 
+The first 2.0 flat run (``make flat-timing`` on run top-17, whose partition
+is run table-51 with release 1.1's RTL at 800 ps) gave these worst outside
+delays over the four contexts, against the first budgets. The SRAM model is
+typical-only, so these are estimates.
+
+.. list-table:: First 2.0 flat run, functional mode (ps)
+   :header-rows: 1
+
+   * - group
+     - outside max at SS (context)
+     - outside min at FF (context)
+     - budget max / min
+   * - north in
+     - 388.4 (``u_pipe3``)
+     - 9.9 (``u_pipe1``)
+     - 400 / 0
+   * - north out
+     - 467.4 (``u_pipe1``)
+     - 40.5 (``u_pipe0``)
+     - 540 / 0
+   * - south out
+     - 518.0 (``u_pipe0``)
+     - 36.9 (``u_pipe0``)
+     - 540 / 0
+   * - spine in
+     - 315.1 (``u_pipe0``)
+     - 41.8 (``u_pipe2``)
+     - 400 / 0
+   * - spine out
+     - 228.1 (``u_pipe0``)
+     - -5.3 (``u_pipe1``)
+     - 350 / -40
+   * - reset in
+     - 182.8 (``u_pipe3``)
+     - 57.6 (``u_pipe1``)
+     - 200 / 0
+   * - scan in
+     - 178.6 (``u_pipe3``)
+     - 12.9 (``u_pipe1``)
+     - 450 / 0
+   * - scan out
+     - 390.4 (``u_pipe0``)
+     - 53.3 (``u_pipe2``)
+     - 450 / 0
+
+The budgets were revised once, from this run, and the revision keeps every
+figure. Each group lies inside its budget in every context, the closest being
+the south outputs (22 ps under 540) and the north inputs (12 ps under 400),
+which the top's ns budgets fix. The spine edge keeps 85 ps or more of its
+maximum, and the inner partitions' spine outputs stay 35 ps above the
+minimum. The worst flat path of that run was inside the partitions (the
+learn request register, 0.0 ps), not on a port. The partition's constraints
+stay as they are to release 2.0.
+
 Exceptions
 ----------
 
