@@ -402,8 +402,60 @@ points under a 16 um pad. At twice the present strap pitch the top itself
 dropped 3.1% on VDD. A chip whose map differs needs its own feed points in
 the top's sign-off configuration and a new run of the top's drop check.
 
-At the sustained workload each partition takes 44.4 mW and the whole block
-180.2 mW in release 1.1 (sign-off of each level, runs table-49 and top-15).
+Power is measured by the sign-off at TT (0.7 V, 25 C) on the activity of the
+sustained workload at 0.888 ns. Each SRAM is counted in two parts. Its own
+Liberty charges 1.345 pJ on every edge of its clock pin, whether the macro is
+enabled or not, and adds 0.13 mW of leakage, so each macro takes about 3.2 mW
+at 0.888 ns whatever it does. The sign-off then adds the specification's
+figure to every copy, 2.0 mW for a key SRAM (``fakeram_256x128``) and 0.8 mW
+for a destination SRAM (``fakeram7_256x32``), as the partition's sign-off
+limits give them. The top counts each partition with the total of the
+partition's own sign-off, because the partition's timing views carry no
+power.
+
+``scripts/power_breakdown.py`` splits a sign-off's total by kind of instance
+and fails unless the parts add up to it. Sequential cells are told by cell
+name (flip-flops, latches and clock gates). The clock tree is the buffers
+that clock tree synthesis names ``clkbuf`` and ``clkload``, which are exactly
+the cells that the timer finds driving a clock, less the clock gates.
+
+.. list-table:: ``fdb_table``, run table-50
+   :header-rows: 1
+
+   * - part
+     - release 1.1 (mW)
+   * - SRAMs, own Liberty (8 macros)
+     - 25.48
+   * - SRAMs, added (4 x 2.0 + 4 x 0.8)
+     - 11.20
+   * - sequential cells (3,653 flip-flops, 22 clock gates)
+     - 3.51
+   * - clock tree (249 buffers)
+     - 1.43
+   * - other logic
+     - 2.82
+   * - total, as the sign-off reports it
+     - 44.44
+
+.. list-table:: ``fdb_top``, run top-16
+   :header-rows: 1
+
+   * - part
+     - release 1.1 (mW)
+   * - ``u_pipe0`` to ``u_pipe3``, 44.44 each
+     - 177.75
+   * - spine's sequential cells (2,823 flip-flops, 40 clock gates)
+     - 0.95
+   * - clock tree (349 buffers)
+     - 0.89
+   * - other logic
+     - 0.65
+   * - total, as the sign-off reports it
+     - 180.24
+
+The static drop of each level is judged at that same sum, instance by
+instance, with the added SRAM figures and each partition's total included.
+The figures rest on the SRAMs' typical-only model, so they are estimates.
 
 Resets
 ------
@@ -499,8 +551,9 @@ estimates:
   the SRAM inputs (derated by 10% instead of 5%), with every slack through
   the macros. This covers the partition's +40.2 ps of setup (run table-49)
   and the flat +16.3 ps setup and +8.0 ps hold (run top-15).
-- Power, which takes 2.0 mW for each key SRAM and 0.8 mW for each
-  destination SRAM, and so the 44.4 mW a partition and 180.2 mW in all.
+- Power, 44.4 mW a partition and 180.2 mW in all, of which the SRAMs' own
+  Liberty power and the specification's added figures make 36.7 mW in each
+  partition.
 - The static drop, 0.35% in the partition and 1.70% at the top, which rests
   on that power and, at the top, on the project's own bump map.
 
