@@ -227,8 +227,9 @@ cycle *t+23*. A write that lands in cycle *w* is seen by the lookups
 presented in cycle *w-2* or later, in every pipe.
 
 The spine takes one write per frame, so the block learns or deletes at most
-one key every eight cycles (140.6 million per second at 1.125 GHz). Requests
-from the four pipes and the control port are served round-robin.
+one key every eight cycles (140.8 million a second at 0.888 ns, 156.25
+million at 0.800 ns). Requests from the four pipes and the control port are
+served round-robin.
 
 - A learn of a key that is already present updates it in place, so a key
   is never held twice in one copy.

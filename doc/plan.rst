@@ -111,8 +111,11 @@ The spine owns the frame counter and sends the frame marker to the four
 partitions through registers of equal depth, so every pipe has the same
 phase. ``lkp_ready`` is low in the two cycles whose lookups would read at
 phases 0 and 5. A frame without a broadcast uses its two slots to scrub the
-next bucket in order. The scrub covers the 1,024 buckets of a pipe in 1,024
-idle frames (8,192 cycles, 7.3 us).
+next bucket in order, running through sub-table 0 indexes 0 to 255, then
+sub-table 1, and so on. A full pass over the 1,024 buckets of a pipe therefore
+takes 1,024 frames without a broadcast (8,192 cycles), which is 7.27 us at
+0.888 ns and 6.55 us at 0.800 ns. Every broadcast frame in between delays it
+by one frame.
 
 The rates follow from the frame. A write lands in all four copies, so the
 block as a whole takes one write per frame. The testbench goals are in
@@ -130,15 +133,33 @@ Verification.
    * - lookups per 1,000 cycles
      - 750
      - 3,000
-   * - lookups per second at 1.125 GHz
-     - 843.75 M
-     - 3,375 M
    * - learns, moves or deletes per 1,000 cycles
      -
      - 125
-   * - learns, moves or deletes per second at 1.125 GHz
-     -
-     - 140.6 M
+
+The rates per second follow from the period in the constraints. Release
+1.1's 0.888 ns is called 1.125 GHz, a rounded figure, and at exactly
+1.125 GHz one write per frame would be 140.6 M a second. Both periods meet the
+requirement of 140 M learns or deletes a second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - period
+     - frequency
+     - learns, moves or deletes per second
+     - lookups per second, each pipe
+     - lookups per second, block
+   * - 0.888 ns (release 1.1)
+     - 1.126 GHz
+     - 140.8 M
+     - 844.6 M
+     - 3,378 M
+   * - 0.800 ns (release 2.0)
+     - 1.250 GHz
+     - 156.25 M
+     - 937.5 M
+     - 3,750 M
 
 Latency
 -------
