@@ -290,6 +290,60 @@ does not change in those 32 cycles, which is longer than the management side
 takes to see the old acknowledge fall, so a copy in progress is never
 mixed.
 
+Synchronizer MTBF
+-----------------
+
+Each synchronizer is two flops on the receiving clock (``fdb_sync``, and
+``fdb_reset_sync`` for the resets). The first flop has one period to resolve,
+less its own clock-to-output and the second flop's setup, and the mean time
+between failures of each is estimated as::
+
+    MTBF = exp(t_r / tau) / (T0 x f_clk x f_data)
+
+ASAP7's Liberty has no metastability data, so tau and T0 are assumptions:
+tau = 10 ps and T0 = 20 ps, generic figures for a fast flop in a 7 nm-class
+process. The synchronizers' cells (DFFHQNx1, and DFFASRHQNx1 for the resets)
+take at most 100 ps from clock to output and 25 ps of setup in the SS
+Liberty, at 20 to 40 ps of clock slew and a light load, so t_r is the period
+less 125 ps. An access raises and drops the request once, and the next one
+cannot start before the acknowledge has crossed high and low again, which
+takes at least six management cycles. An f_data of 50 M changes a second
+therefore covers the request, acknowledge and busy levels. The resets are
+taken as one change a second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizers
+     - clock
+     - f_data
+     - t_r, MTBF at 0.888 ns (1.125 GHz)
+     - t_r, MTBF at 0.800 ns (1.25 GHz)
+   * - request into the core (``u_request_sync``)
+     - ``clk``
+     - 50 M/s
+     - 763 ps, 4 x 10^19 years
+     - 675 ps, 5 x 10^15 years
+   * - core reset (``u_reset``), management reset into the core
+       (``u_management_up_sync``)
+     - ``clk``
+     - 1/s
+     - 763 ps, 2 x 10^27 years
+     - 675 ps, 3 x 10^23 years
+   * - acknowledge, busy, core reset and management reset on the
+       management side
+     - ``clk_mgmt``
+     - 50 M/s
+     - 9,875 ps, over 10^400 years
+     - 9,875 ps, over 10^400 years
+
+These are estimates. The value of tau grows as the supply falls, and at SS
+(0.63 V) it may well exceed the assumed 10 ps. The request synchronizer
+keeps an MTBF of 1,000 years while tau stays below 20 ps at 0.888 ns and
+17.7 ps at 0.800 ns. The sign-off reads 752 ps of setup slack between the two
+flops of ``u_request_sync`` at SS and 0.888 ns (run top-16), after the 25 ps
+of uncertainty and the derates, which agrees with the t_r above.
+
 Registers and counters
 ----------------------
 
