@@ -2,19 +2,19 @@ fdb_table 08: setup of the flow against sign-off
 ================================================
 
 Run table-13's final stage reads the worst setup slack as +49.0 ps at SS and the worst hold slack
-as +8.3 ps at FF. Sign-off reads +73.1 ps and +8.1 ps on the same routed database. We ran sign-off's
-timing again on that database (``signoff run signoff/fdb_table.toml --only timing -j 4 --out
-build/signoff/corr_table``) and it gave the same figures::
+as +8.3 ps at FF. Sign-off reads +73.1 ps and +8.1 ps on the same routed database. Sign-off's timing
+was run again on that database (``signoff run signoff/fdb_table.toml --only timing -j 4 --out
+build/signoff/corr_table``) and gave the same figures::
 
     PASS  slack        36 of 36 items passed, 93 s
     PASS  corners      11 of 11 items passed, 93 s
             note: one set of RC rules serves the slow and the fast corner
     figures: period_ns=0.888 setup_slack_ns=0.073066 hold_slack_ns=0.008131 timed_endpoints=16316
 
-Both worst paths were then timed in our own sessions on build/fdb_table/final.odb with the
-partition's SDC. We started from the final stage's session (both corners, build/fdb_table/final.spef),
-which gave +49.0 again, and changed one input at a time until the session matched sign-off's. Sign-off's
-extraction, Liberty copies and timer then gave +73.1 again.
+Both worst paths were then timed in separate sessions on build/fdb_table/final.odb with the
+partition's SDC. The starting point was the final stage's session (both corners,
+build/fdb_table/final.spef), which gave +49.0 again, and one input was changed at a time until the
+session matched sign-off's. Sign-off's extraction, Liberty copies and timer then gave +73.1 again.
 
 Cause
 -----
@@ -129,12 +129,12 @@ off, and sign-off's session report it (fanout, load in fF, slew, delay and arriv
     joint off     2    1.4   26.4   35.4  489.0 ^ _17498_/Y (AO32x1_ASAP7_75t_L)
     sign-off      2    1.3   25.5   34.8  484.6 ^ _17498_/Y (AO32x1_ASAP7_75t_L)
 
-We recommend no change to the flow. On this partition, the flow's setup figure can be expected to
+No change to the flow is recommended. On this partition, the flow's setup figure can be expected to
 lie about 24 ps below sign-off. Of that, 16 ps is joint switching, which sign-off does not model, and
 8 ps is the difference between the two extractors. Repairs in the flow therefore keep that much margin.
 Sign-off's figure remains the one that decides.
 
-Not checked: setup ends other than the two worst paths were not compared. We did not check which
-extractor comes closer to the silicon, because there is no third reference. The joint-switching delay
+Not checked: setup ends other than the two worst paths were not compared. Which extractor comes closer
+to the silicon was not checked, because there is no third reference. The joint-switching delay
 of the three cells was not checked against a circuit simulation. Shift mode and the typical corner
 were not compared.
