@@ -29,6 +29,8 @@ CI_STEPS := \
   "function-top|$(CI_SIGNOFF) signoff/fdb_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_function_top" \
   "function-table|$(CI_SIGNOFF) signoff/fdb_table.toml --only lock,design,coverage,mutants --out $(BUILD)/signoff/ci_function_table" \
   "bench-pins|$(MAKE) --no-print-directory sim TB_RUNS='reset_rule occupancy'" \
+  "queue-lockstep|$(MAKE) --no-print-directory queue-lockstep" \
+  "queue-lockstep-bad|$(MAKE) --no-print-directory queue-lockstep-bad" \
   "flow-table|$(MAKE) --no-print-directory ci-flow" \
   "early-table|$(CI_SIGNOFF) signoff/fdb_table.toml --early $(BUILD)/fdb_table/place.def --out $(BUILD)/signoff/ci_early_table" \
   "early-top|$(MAKE) --no-print-directory views-table synth-top && $(CI_SIGNOFF) signoff/fdb_top.toml --early $(BUILD)/fdb_top/synth.v --out $(BUILD)/signoff/ci_early_top" \
