@@ -58,7 +58,9 @@ ci:
 	test $$failed -eq 0
 
 # SIGN-OFF
-# Both levels to GDS, the sign-off command at each level (partition first, since the top's levels check reads its report), then the project's own checks.
+# Both levels to GDS, the sign-off command at each level (partition first, since the top's levels check
+# reads its report), then the project's own checks. Every level and check is run, and the target fails
+# at the end if any of them failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := fourstate scan-shift slvt-top flat-timing
@@ -68,17 +70,17 @@ signoff-table:
 	$(MAKE) --no-print-directory final-table views-table
 	signoff run signoff/fdb_table.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-table
+signoff-top:
 	$(MAKE) --no-print-directory final-top
 	signoff run signoff/fdb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 slvt-top:
 	python3 scripts/slvt_share.py $(BUILD)/fdb_top/final.v $(BUILD)/fdb_table/final.v
 
-signoff: signoff-top
-	@failed=0; for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check LEVEL=fdb_top; then echo "PASS $$check"; \
-	  else echo "FAIL $$check"; failed=1; fi; \
+signoff:
+	@failed=0; for step in signoff-table signoff-top $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$step LEVEL=fdb_top; then echo "PASS $$step"; \
+	  else echo "FAIL $$step"; failed=1; fi; \
 	done; exit $$failed
 
 # Pictures for the documents, scaled from the flow's own.
