@@ -54,7 +54,7 @@ fourstate-bad:
 # The newest stitched netlist of the level is traced, and then shifted with scan_en high in Poppy with
 # the kit's cell models. A top level takes its partitions' netlists of the same stage.
 LEVEL ?= fdb_table
-SCAN_STAGES := patch final route cts place
+SCAN_STAGES := final route cts place
 SCAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELL_MODELS := $(wildcard $(SCAN_CELLS)/asap7sc7p5t_*_RVT_*.v) $(wildcard $(SCAN_CELLS)/empty.v)
 scan_stage = $(firstword $(foreach stage,$(SCAN_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage).v),$(stage))))
