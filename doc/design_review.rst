@@ -312,3 +312,57 @@ use. Cycle numbers follow the note's Resets section.
      - low
      - The note states both.
      - not covered by a bench run
+
+Release 2.0 speed grade
+-----------------------
+
+The plan for 1.25 GHz was reviewed before the RTL work. Each row gives the
+finding, what release 2.0 did, and what shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Registering the learn queue's compares before the ``lrn_`` bypass puts
+       an empty-queue learn on ``lrn_`` at t+7, and a lookup that reads at
+       phase 7 then misses its broadcast slot (write at t+25).
+     - high
+     - No stage added. The compares are made a cycle ahead on the slot of
+       t+4 and applied at the same edge; the bypass stays one cycle.
+     - bench run ``test=learn_latency`` (23 cycles); pipeline model;
+       ``make queue-lockstep``
+   * - F2
+     - A re-implementation from ``rtl/`` would rebuild release 1.0's
+       function, since release 1.1's modules stood in ``eco/``.
+     - high
+     - The two modules moved into ``rtl/``; the ECO stage and the frozen
+       check retired.
+     - bench runs ``test=reset_rule`` and ``test=occupancy`` at 0.800 ns
+   * - F3
+     - Counting a broadcast a cycle early in the partition double-counts it
+       in the spine's in-flight window.
+     - medium
+     - The edges at which the places and ``lrn_occ`` take a write are
+       unchanged, and the spine is unchanged.
+     - pipeline model; bench run ``test=placement``; ``make queue-lockstep``
+   * - F4
+     - Nothing held the 0.800 ns target, so a slower constraint set could
+       have signed off with nothing open.
+     - medium
+     - ``target_ns`` of ``clk`` is 0.800 in both design descriptions; the
+       crossing and reset bounds are 800 ps; the README states that 2.0 is
+       not signed off while the ``plants`` run fails.
+     - the sign-off's sdc check
+   * - F5
+     - The endpoint classes were counted at 128 ps, not at the 88 ps that
+       the shorter period takes.
+     - medium
+     - Recounted at 88 ps and at 800 ps; the RTL work went to the learn
+       queue, and L2 to L5 were left to placement.
+     - runs/fdb_table-12-grade-baseline.rst

@@ -1189,3 +1189,24 @@ The RTL is frozen at commit 93059c2, on which both levels signed off. A
 later change to the design is made as an ECO, a scripted stage on the routed
 database with its own sign-off configuration, and the frozen RTL and scripts
 stay as they are.
+
+Release 2.0
+-----------
+
+Release 2.0 is the same block at 0.800 ns (1.25 GHz) with 25 ps of setup and
+10 ps of hold uncertainty and the same derates. Function, with release 1.1's
+reset and count rules, ports, frame, latencies, rates per 1,000 cycles,
+the top's port delays in ns, scan shift, SLVT limit, drop shares, outline
+and names are unchanged. The constraints and both design descriptions give
+``clk`` 800 ps, and the management crossing and the asynchronous resets are
+bounded by one 800 ps period.
+
+The learn path keeps every stage. Its compares (the move check of a hit
+against the slot's port, and the queue's duplicate and merge checks against
+the normal places, the reserved places and the ``lrn_`` register) are made a
+cycle ahead on the slot of cycle t+4 and applied at the same edge as in
+release 1.1. The edges at which the places and ``lrn_occ`` take a broadcast
+do not move, so the spine's in-flight window stands. The floorplan, grid and
+pin order are release 1.1's, and the budgets for 800 ps are in
+doc/budgets.rst.
+

@@ -697,11 +697,58 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,171.6
      - fdb_table-11-release.rst
+   * - table-51
+     - fdb_table
+     - release 2.0 start: release 1.1's RTL in rtl/, synthesized and laid out at 800 ps on release 1.1's
+       floorplan; to GDS; sign-off timing only: +3.1 / +8.2
+     - 0.0 (extracted)
+     - 0
+     - +8.6
+     -
+     - 0
+     - 2,972.3
+     - fdb_table-13-speed-grade.rst
+   * - top-17
+     - fdb_top
+     - on table-51's views at 800 ps; to GDS; first 2.0 flat run 0.0 / +5.0 (learn request register in
+       every copy), from which the budgets were revised
+     - +49.1 (extracted)
+     - 0
+     - +5.2
+     -
+     - 0
+     - 2,167.1
+     - fdb_table-13-speed-grade.rst
+   * - table-52
+     - fdb_table
+     - compares of the learn path made a cycle ahead (bucket's move compare, queue's duplicate and merge
+       compares); to GDS; sign-off +52.9 / +11.2, open only on the plants run
+     - +42.4 (extracted)
+     - 0
+     - +11.2
+     - 84
+     - 0
+     - 3,062.6
+     - fdb_table-13-speed-grade.rst
+   * - top-18
+     - fdb_top
+     - on table-52's views; to GDS; flat +40.2 / +6.8, and +128.2 / +6.8 at 888 ps; sign-off +44.8 / +6.6,
+       drop 1.23%
+     - +40.2 (extracted)
+     - 0
+     - +5.1
+     - 2
+     - 0
+     - 2,217.6
+     - fdb_table-13-speed-grade.rst
 
 Analyses
 --------
 
 These compare two analyses of databases that are already in the table, and build nothing:
+
+- fdb_table-12-grade-baseline.rst: release 1.1's databases (table-50, top-16) timed at 0.800 ns, the
+  failing endpoints classed by cause
 
 - fdb_table-08-setup-correlation.rst: the flow's setup on run table-13 against sign-off's, 24 ps apart
   (16 ps joint switching in the router's timer, 8 ps between the two extractors)
