@@ -151,9 +151,9 @@ Pins and views
 --------------
 
 The partition's views are generated from the routed partition and committed
-under ``views/``. From release 1.1 on they come from the ECO's database
-(``make patch-views-table``); the LEF and both pin maps are those of release
-1.0, and only the timing views changed. They must not be edited by hand.
+under ``views/`` (``make views-table``). Release 2.0's come from run
+table-52; against release 1.1 its flow's pin placement moved ``clk`` 1.2 um
+south and reordered three ``lkp_port`` pins. They must not be edited by hand.
 
 .. list-table::
    :header-rows: 1
