@@ -37,7 +37,7 @@ Each pipe *N* (0 to 3, west to east) has its own lookup and result groups.
    * - ``clk``
      - in
      - 1
-     - core clock, 1.125 GHz
+     - core clock, 1.25 GHz (1.125 GHz in release 1.1)
    * - ``rst_n``
      - in
      - 1

@@ -19,7 +19,8 @@ spine. The spine is flat logic in the top. Besides the learn path it owns the
 frame counter and the core reset distribution, and it holds the event
 counters and the management port with its clock-domain crossing.
 
-The clock is 0.888 ns (1.125 GHz) at the SS corner (0.63 V, 100 C), and hold
+The clock is 0.800 ns (1.25 GHz) in release 2.0 and 0.888 ns (1.125 GHz) in
+release 1.1, at the SS corner (0.63 V, 100 C), and hold
 is checked at the FF corner as well. Other notes own the detail, and their
 tables are not repeated here:
 
@@ -317,7 +318,7 @@ Clocks, resets and modes
      - scan shift mode (``shift``)
      - reaches
    * - ``clk``
-     - 0.888 ns
+     - 0.800 ns (0.888 ns in release 1.1)
      - 10 ns
      - the four partitions and the spine
    * - ``clk_mgmt``
