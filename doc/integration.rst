@@ -403,7 +403,7 @@ dropped 3.1% on VDD. A chip whose map differs needs its own feed points in
 the top's sign-off configuration and a new run of the top's drop check.
 
 Power is measured by the sign-off at TT (0.7 V, 25 C) on the activity of the
-sustained workload at 0.888 ns. Each SRAM is counted in two parts. Its own
+sustained workload at the release's period (0.888 ns in 1.1, 0.800 ns in 2.0). Each SRAM is counted in two parts. Its own
 Liberty charges 1.345 pJ on every edge of its clock pin, whether the macro is
 enabled or not, and adds 0.13 mW of leakage, so each macro takes about 3.2 mW
 at 0.888 ns whatever it does. The sign-off then adds the specification's
@@ -419,39 +419,52 @@ name (flip-flops, latches and clock gates). The clock tree is the buffers
 that clock tree synthesis names ``clkbuf`` and ``clkload``, which are exactly
 the cells that the timer finds driving a clock, less the clock gates.
 
-.. list-table:: ``fdb_table``, run table-50
+.. list-table:: ``fdb_table``, runs table-50 and table-53
    :header-rows: 1
 
    * - part
-     - release 1.1 (mW)
+     - release 1.1 at 0.888 ns (mW)
+     - release 2.0 at 0.800 ns (mW)
    * - SRAMs, own Liberty (8 macros)
      - 25.48
+     - 28.16
    * - SRAMs, added (4 x 2.0 + 4 x 0.8)
      - 11.20
-   * - sequential cells (3,653 flip-flops, 22 clock gates)
+     - 11.20
+   * - sequential cells (1.1: 3,653 flip-flops, 22 clock gates; 2.0: 3,708 cells)
      - 3.51
-   * - clock tree (249 buffers)
+     - 3.98
+   * - clock tree (1.1: 249 buffers; 2.0: 365)
      - 1.43
+     - 1.84
    * - other logic
      - 2.82
+     - 3.70
    * - total, as the sign-off reports it
      - 44.44
+     - 48.88
 
-.. list-table:: ``fdb_top``, run top-16
+.. list-table:: ``fdb_top``, runs top-16 and top-19
    :header-rows: 1
 
    * - part
-     - release 1.1 (mW)
-   * - ``u_pipe0`` to ``u_pipe3``, 44.44 each
+     - release 1.1 at 0.888 ns (mW)
+     - release 2.0 at 0.800 ns (mW)
+   * - ``u_pipe0`` to ``u_pipe3`` (1.1: 44.44 each; 2.0: 48.88 each)
      - 177.75
-   * - spine's sequential cells (2,823 flip-flops, 40 clock gates)
+     - 195.51
+   * - spine's sequential cells (1.1: 2,823 flip-flops, 40 clock gates; 2.0: 2,863 cells)
      - 0.95
-   * - clock tree (349 buffers)
+     - 1.05
+   * - clock tree (1.1: 349 buffers; 2.0: 377)
      - 0.89
+     - 1.03
    * - other logic
      - 0.65
+     - 0.59
    * - total, as the sign-off reports it
      - 180.24
+     - 198.17
 
 The static drop of each level is judged at that same sum, instance by
 instance, with the added SRAM figures and each partition's total included.
@@ -549,30 +562,32 @@ estimates:
 
 - SRAM timing, that is the 218 ps clock-to-output and the setup and hold at
   the SRAM inputs (derated by 10% instead of 5%), with every slack through
-  the macros. This covers the partition's +40.2 ps of setup (run table-49)
-  and the flat +16.3 ps setup and +8.0 ps hold (run top-15).
-- Power, 44.4 mW a partition and 180.2 mW in all, of which the SRAMs' own
-  Liberty power and the specification's added figures make 36.7 mW in each
-  partition.
-- The static drop, 0.35% in the partition and 1.70% at the top, which rests
-  on that power and, at the top, on the project's own bump map.
+  the macros. In release 2.0 this covers the partition's +52.9 ps of setup
+  (run table-53) and the flat +40.2 ps setup and +6.8 ps hold (run top-18);
+  in release 1.1, +40.2 ps (run table-49) and +16.3 / +8.0 ps (run top-15).
+- Power, 48.9 mW a partition and 198.2 mW in all in release 2.0 (44.4 and
+  180.2 mW in 1.1), of which the SRAMs' own Liberty power and the
+  specification's added figures make 39.4 mW in each partition (36.7 in
+  1.1).
+- The static drop, 0.21% in the partition and 1.23% at the top in release
+  2.0 (0.35% and 1.70% in 1.1), which rests on that power and, at the top,
+  on the project's own bump map.
 
 These stay open ("Nunivak-FDB", Status):
 
-- The partition starts at 40.5% utilisation, not the specification's 52%.
+- Release 2.0 is not signed off at 1.25 GHz: the testbench's ``plants``
+  run fails at exactly 0.800 ns, on a second DELETE_BUCKET that the scrub
+  raises for a planted word, which the interface note allows. Coverage and
+  mutants are therefore not measured at 0.800 ns.
+- The partition starts at 42.0% utilisation, not the specification's 52%.
   The SRAMs and their channels set the outline's floor. Three floorplan
   topologies were tried, and none routed a smaller outline within 1.4:1
   (runs/fdb_table-09-floorplan-trials.rst).
-- Three of the partition's mutants survive. One is equivalent in
-  functional mode, one cannot be reached, and one shows only on the
-  partition's ``lrn_occ`` pins, which the top's bench cannot see. Six
-  survive in the top's draw, with the reason or the attempt for each in
-  the README.
-- A queued request keeps counting a bucket by its entries when a write
-  lands an uncorrectable word in it while the request waits. The request's
-  own write then finds the bucket unreadable and raises recovery.
-- The top's drop is judged from the project's own bump map, and the chip's real map
-  may differ.
+- The south outputs need up to 563.2 ps outside the partition against a
+  budget of 540 ps in three contexts, with flat setup +75.7 ps or more
+  (doc/budgets.rst, Release 2.0 record).
+- The top's drop is judged from the project's own bump map, and the chip's
+  real map may differ.
 
 Flat timing and the partition alone read the same hold inside a partition,
 within 0.01 ps on every internal end, because the clock reconvergence

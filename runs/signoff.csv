@@ -1,38 +1,38 @@
 name,figure,value
-fdb_table,bench_cycles,16773
+fdb_table,bench_cycles,16777
 fdb_table,bench_learn_latency_cycles,23
 fdb_table,bench_lookup_latency_cycles,8
 fdb_table,bench_lookup_latency_spread_cycles,0
 fdb_table,bench_lookups_per_kcycle,750
 fdb_table,bench_writes_per_kcycle,125
-fdb_table,cell_area_um2,2920.59
+fdb_table,cell_area_um2,3062.57
 fdb_table,core_area_um2,13889.5
 fdb_table,die_area_um2,14411.1
 fdb_table,excepted_endpoints,0
 fdb_table,exceptions,2
-fdb_table,hold_slack_ns,0.007726
-fdb_table,period_ns,0.888
-fdb_table,power_mw,44.4365
-fdb_table,setup_slack_ns,0.040221
-fdb_table,synth_cells,14629
-fdb_table,timed_endpoints,16332
-fdb_table,wire_length_um,161251
-fdb_top,bench_cycles,16773
+fdb_table,hold_slack_ns,0.011216
+fdb_table,period_ns,0.8
+fdb_table,power_mw,48.8781
+fdb_table,setup_slack_ns,0.052889
+fdb_table,synth_cells,15137
+fdb_table,timed_endpoints,16464
+fdb_table,wire_length_um,172863
+fdb_top,bench_cycles,16777
 fdb_top,bench_learn_latency_cycles,23
 fdb_top,bench_lookup_latency_cycles,8
 fdb_top,bench_lookup_latency_spread_cycles,0
 fdb_top,bench_lookups_per_kcycle,750
 fdb_top,bench_writes_per_kcycle,125
-fdb_top,cell_area_um2,2171.59
-fdb_top,core_area_um2,65419.2
-fdb_top,die_area_um2,67996.5
+fdb_top,cell_area_um2,2217.65
+fdb_top,core_area_um2,65482.6
+fdb_top,die_area_um2,68061.8
 fdb_top,excepted_endpoints,364
 fdb_top,exceptions,10
-fdb_top,hold_slack_ns,0.007889
-fdb_top,max_delays_ns,0.888
-fdb_top,period_ns,0.888
-fdb_top,power_mw,180.238
-fdb_top,setup_slack_ns,0.115059
-fdb_top,synth_cells,11202
+fdb_top,hold_slack_ns,0.006572
+fdb_top,max_delays_ns,0.8
+fdb_top,period_ns,0.8
+fdb_top,power_mw,198.172
+fdb_top,setup_slack_ns,0.044803
+fdb_top,synth_cells,11127
 fdb_top,timed_endpoints,12726
-fdb_top,wire_length_um,148499
+fdb_top,wire_length_um,147197
