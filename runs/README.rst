@@ -741,6 +741,28 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,217.6
      - fdb_table-13-speed-grade.rst
+   * - table-53
+     - fdb_table
+     - recorded sign-off of table-52's database at e9e7723 (make signoff --record): SIGNOFF OPEN, open
+       only on the plants run and the gate-level runs, coverage and mutants that it stops
+     - +42.4 (extracted; sign-off +52.9)
+     - 0
+     - +11.2 (sign-off +11.2)
+     - 84
+     - 0
+     - 3,062.6
+     - fdb_table-13-speed-grade.rst
+   * - top-19
+     - fdb_top
+     - recorded sign-off of top-18's database at e9e7723: SIGNOFF OPEN (the plants run, and levels on
+       the partition's OPEN); own checks pass
+     - +40.2 (extracted; sign-off +44.8)
+     - 0
+     - +5.1 (sign-off +6.6)
+     - 2
+     - 0
+     - 2,217.6
+     - fdb_table-13-speed-grade.rst
 
 Analyses
 --------
