@@ -763,6 +763,28 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,217.6
      - fdb_table-13-speed-grade.rst
+   * - table-54
+     - fdb_table
+     - release 2.0: clean checkout of b9ff79a (tag v2.0), DEF equal to table-52's; whole sign-off with the
+       release bars: SIGNOFF FAIL on the open plants items only, record 20 of 20
+     - +42.4 (extracted; sign-off +52.9)
+     - 0
+     - +11.2 (sign-off +11.2)
+     - 84
+     - 0
+     - 3,062.6
+     - fdb_table-13-speed-grade.rst
+   * - top-20
+     - fdb_top
+     - release 2.0: clean checkout of b9ff79a, DEF equal to top-18's; whole sign-off with the release bars:
+       SIGNOFF FAIL on the open plants items and levels only, record 21 of 21; own checks pass; make handoff
+     - +40.2 (extracted; sign-off +44.8)
+     - 0
+     - +5.1 (sign-off +6.6)
+     - 2
+     - 0
+     - 2,217.6
+     - fdb_table-13-speed-grade.rst
 
 Analyses
 --------

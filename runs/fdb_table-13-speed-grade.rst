@@ -128,3 +128,22 @@ Timing at 0.888 ns
 ``make grade-flat GRADE_PS=888`` on run top-18 reads +128.2 ps of setup and +6.8 ps of hold in
 functional mode at SS and FF, with shift mode met, so the 2.0 databases also serve the 1.125 GHz
 grade. These figures rest on the SRAMs' typical-only model and are estimates.
+
+Recorded and release runs
+-------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit e9e7723 (runs table-53 and top-19) gave
+``SIGNOFF OPEN`` at both levels, open only on the plants run, the gate-level runs, coverage and
+mutants that it stops, and at the top the partition's verdict. A clean checkout of b9ff79a (tag v2.0)
+with an empty build folder rebuilt both levels with DEFs equal to runs table-52 and top-18 byte for
+byte, and ``make signoff SIGNOFF_FLAGS=--release`` (1,563 s) gave ``SIGNOFF FAIL`` at both levels on
+those items alone (runs table-54 and top-20), with the record check within 2% on every figure. The
+own checks, ``make handoff`` and ``make handoff-bad`` passed, and ``make ci`` passed 15 of 15 steps on
+another clean checkout (905 s)::
+
+    SIGNOFF FAIL fdb_table (not signed off): 25 passed; failed: bench, coverage, mutants, gatesim;
+      not applicable: lock, frozen, antenna, levels, faults
+    SIGNOFF FAIL fdb_top (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, levels;
+      not applicable: lock, frozen, antenna, rebuilt, faults
+    handoff check: PASS, 21 files of commit b9ff79aed27c in build/handoff
+
