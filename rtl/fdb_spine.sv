@@ -94,6 +94,7 @@ module fdb_spine (
   request_t control_request;
   logic [REQUESTERS-1:0] input_valid;
   request_t [REQUESTERS-1:0] input_request;
+  logic [REQUESTERS-1:0] input_stale;
   logic [REQUESTERS-1:0] check_valid;
   request_t [REQUESTERS-1:0] check_request;
   logic [REQUESTERS-1:0] check_valid_next;
@@ -128,9 +129,12 @@ module fdb_spine (
     .lrn_ready        (lrn_ready),
     .control_issue    (control_issue),
     .control_request  (control_request),
+    .phase            (phase),
+    .history_b        (history_b),
     .check_valid_next (check_valid_next[3:0]),
     .input_valid      (input_valid),
-    .input_request    (input_request)
+    .input_request    (input_request),
+    .input_stale      (input_stale)
   );
 
   fdb_spine_check u_check (
@@ -144,6 +148,7 @@ module fdb_spine (
     .winner           (winner),
     .history_a        (history_a),
     .history_b        (history_b),
+    .input_stale      (input_stale),
     .hold             (recovery_hold),
     .recovery         (recovery),
     .check_valid      (check_valid),

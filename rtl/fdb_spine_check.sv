@@ -16,6 +16,7 @@ module fdb_spine_check
   input  logic [REQUESTERS-1:0]      winner,          // grant of the last phase 7, valid in phase 0
   input  grant_t                     history_a,       // grant of the latest phase 0
   input  grant_t                     history_b,       // grant of the phase 0 before
+  input  logic [REQUESTERS-1:0]      input_stale,     // taken after an identical bucket delete landed
 
   // RECOVERY
   input  logic                       hold,            // recovery waiting somewhere, registered
@@ -47,6 +48,11 @@ module fdb_spine_check
     return (kind == KIND_LEARN) || (kind == KIND_MOVE);
   endfunction
 
+  function automatic logic clears_bucket(grant_t granted, request_t request);
+    return granted.valid && (granted.kind == KIND_DELETE_BUCKET) && (granted.subtable == request.subtable)
+      && (granted.index[granted.subtable] == request.index[request.subtable]);
+  endfunction
+
   logic phase_zero;
   logic phase_early;                      // B has not landed for a request taken now
 
@@ -55,6 +61,8 @@ module fdb_spine_check
 
   // IN-FLIGHT CORRECTION OF ARRIVING REQUESTS
   request_t [REQUESTERS-1:0] corrected;
+  logic [REQUESTERS-1:0] drop_learn;
+  logic [REQUESTERS-1:0] drop_bucket;
   logic [REQUESTERS-1:0] drop_input;
 
   always_comb begin
@@ -68,9 +76,19 @@ module fdb_spine_check
       end
       corrected[r].bucket = input_request[r].index[input_request[r].subtable];
 
-      drop_input[r] = input_valid[r] && (input_request[r].kind == KIND_LEARN) && (r != CONTROL)
+      drop_learn[r] = input_valid[r] && (input_request[r].kind == KIND_LEARN) && (r != CONTROL)
         && ((history_a.valid && history_a.inserts && (history_a.key == input_request[r].key))
          || (phase_early && history_b.valid && history_b.inserts && (history_b.key == input_request[r].key)));
+
+      // A recovery delete read before an identical one landed is stale: that delete cleared the bucket.
+      drop_bucket[r] = 1'b0;
+      if (r != CONTROL) begin
+        drop_bucket[r] = input_valid[r] && (input_request[r].kind == KIND_DELETE_BUCKET)
+          && (input_stale[r] || clears_bucket(history_a, input_request[r])
+           || (phase_early && clears_bucket(history_b, input_request[r])));
+      end
+
+      drop_input[r] = drop_learn[r] || drop_bucket[r];
     end
   end
 
@@ -206,7 +224,7 @@ module fdb_spine_check
   always_comb begin
     recovery_waiting = 1'b0;
     for (int p = 0; p < 4; p++) begin
-      recovery_waiting |= input_valid[p] && is_delete(input_request[p].kind);
+      recovery_waiting |= input_valid[p] && is_delete(input_request[p].kind) && !drop_bucket[p];
       recovery_waiting |= check_valid[p] && is_delete(check_request[p].kind);
     end
   end
@@ -224,7 +242,7 @@ module fdb_spine_check
       held_drops <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
-        duplicate_mask[p] <= drop_input[p] || (drop_check[p] && is_learn(check_request[p].kind));
+        duplicate_mask[p] <= drop_learn[p] || (drop_check[p] && is_learn(check_request[p].kind));
       end
       held_mask <= drop_held[3:0] & ~drop_check[3:0];
       duplicate_drops <= 3'(duplicate_mask[0]) + 3'(duplicate_mask[1]) + 3'(duplicate_mask[2]) + 3'(duplicate_mask[3]);

@@ -230,6 +230,8 @@ module fdb_spine_grant
       learn_landed <= learn_granted;
       history_a.valid <= any_grant;
       history_a.inserts <= selected_inserts;
+      history_a.kind <= selected.kind;
+      history_a.subtable <= selected.subtable;
       history_a.key <= selected.key;
       history_a.index <= selected.index;
       history_a.charge <= selected_charge;

@@ -21,10 +21,15 @@ module fdb_spine_intake
   input  logic                       control_issue,
   input  request_t                   control_request,
 
+  // LANDINGS
+  input  logic [2:0]                 phase,
+  input  grant_t                     history_b,
+
   // CHECK STAGE
   input  logic [3:0]                 check_valid_next,
   output logic [REQUESTERS-1:0]      input_valid,
-  output request_t [REQUESTERS-1:0]  input_request
+  output request_t [REQUESTERS-1:0]  input_request,
+  output logic [REQUESTERS-1:0]      input_stale
 );
 
   logic [3:0] take;
@@ -42,6 +47,46 @@ module fdb_spine_intake
     end else begin
       lrn_ready <= ~take & ~check_valid_next;
       input_valid <= {control_issue, take};
+    end
+  end
+
+  // REQUESTS HELD AT THE PINS
+  // A request that waits at the pins while an identical DELETE_BUCKET lands was read before that
+  // landing. The grant history has moved on by its take, so each pipe keeps a stale flag: set in
+  // the landing cycle (phase 1, B's last) against a copy of the pins of the cycle before, and passed
+  // to the input stage with the take. The copy keeps the compare off the pins' paths.
+  logic [3:0] pin_waiting;
+  logic [3:0][1:0] pin_op;
+  logic [3:0][1:0] pin_table;
+  logic [3:0][31:0] pin_index;
+  logic [3:0] pin_stale;
+  logic [3:0] landed;
+  logic [3:0] stale;
+  logic landing;
+
+  assign landing = (phase == 3'd1) && history_b.valid && (history_b.kind == KIND_DELETE_BUCKET);
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      landed[p] = landing && pin_waiting[p] && (pin_op[p] == 2'(KIND_DELETE_BUCKET))
+        && (pin_table[p] == history_b.subtable)
+        && (pin_index[p][8 * pin_table[p] +: 8] == history_b.index[history_b.subtable]);
+      stale[p] = pin_stale[p] || landed[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_op <= lrn_op;
+    pin_table <= lrn_table;
+    pin_index <= lrn_index;
+    if (!reset_n) begin
+      pin_waiting <= '0;
+      pin_stale <= '0;
+      input_stale <= '0;
+    end else begin
+      pin_waiting <= lrn_valid & ~take;
+      pin_stale <= stale & lrn_valid & ~take;
+      input_stale <= {1'b0, stale & take};
     end
   end
 

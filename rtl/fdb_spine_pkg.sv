@@ -31,6 +31,8 @@ package fdb_spine_pkg;
   typedef struct packed {
     logic            valid;
     logic            inserts;
+    kind_t           kind;
+    logic [1:0]      subtable;
     logic [57:0]     key;
     logic [3:0][7:0] index;
     logic [3:0]      charge;
