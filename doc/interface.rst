@@ -275,12 +275,26 @@ next source lookup. A static key lost this way is reported by the control
 command that wrote it, as below.
 
 One uncorrectable word raises at most three recovery deletes in its pipe,
-which has four places for them. A recovery delete that finds the four
-places full, which takes several bad buckets in one pipe at once, is
-dropped and counted in that pipe's ``LEARN_DROPPED``. A dropped
-DELETE_BUCKET is raised again by the scrub or by the next read of the
-bucket. A dropped DELETE_KEY is not, and the key can then read differently
-in the four pipes until it is next deleted.
+which has four places for them: one DELETE_BUCKET and up to two DELETE_KEY.
+A recovery delete that finds the four places full, which takes several bad
+buckets in one pipe at once, is dropped and counted in that pipe's
+``LEARN_DROPPED``. A dropped DELETE_BUCKET is raised again by the scrub or
+by the next read of the bucket. A dropped DELETE_KEY is not, and the key
+can then read differently in the four pipes until it is next deleted.
+
+Every read of a bad bucket raises DELETE_BUCKET until the bucket is
+cleared: lookups in any pipe, the scrub and the reads of a write. Only one
+of them is broadcast. A DELETE_BUCKET whose read came before an identical
+one (same sub-table and bucket, from any pipe) landed in the reading copy
+is discarded wherever it waits when that delete lands or is granted: in
+the read pipeline, in a reserved place, at the ``lrn_`` pins, or in the
+spine. The discard is a merge and is counted nowhere. A DELETE_BUCKET of
+another sub-table, and a DELETE_KEY, are never discarded for it. A read
+after the landing that finds the bucket unreadable again is a new error and
+raises a DELETE_BUCKET that is broadcast. ``DELETE_COUNT`` therefore counts
+each bad bucket once for each time it is found bad after its last clear,
+plus every DELETE_KEY and control delete. It counts more only when a
+DELETE_BUCKET was dropped for lack of a place and raised again.
 
 A learn request carries the occupancy of the key's four buckets as its
 lookup read them: the entries of each bucket (0 to 2), and 2 for a bucket
@@ -566,6 +580,14 @@ Order between requests
    * - a control command and a recovery delete still to land
      - the command is repeated after the delete, and ends as done only if
        no recovery is left then
+   * - two reads of one bad bucket (lookups in any pipe, the scrub) before
+       its DELETE_BUCKET lands
+     - one DELETE_BUCKET is broadcast and counted; the later one is
+       discarded wherever it waits, also at the ``lrn_`` pins
+   * - a read of the bucket after that landing that finds a new error
+     - a new DELETE_BUCKET, broadcast and counted
+   * - bad buckets with the same index in two sub-tables
+     - two DELETE_BUCKETs, each broadcast and counted once
    * - a lookup and a core reset
      - a lookup accepted in cycle 0 or earlier gets ``res_valid`` eight
        cycles later; results due in cycles 2 to 8 are misses with no learn,

@@ -106,8 +106,9 @@ In-flight correction
 The occupancy in a request counts the writes that landed before the cycle c
 in which the spine took it. A broadcast in cycle f lands at f+8, so the
 spine must add the grants of cycles c-8 and later. Two history registers
-hold them: A, the latest grant, and B, the one before it. Both hold the key,
-the four bucket indexes and the charge of each sub-table. In the input stage
+hold them: A, the latest grant, and B, the one before it. Both hold the
+request kind, the sub-table, the key, the four bucket indexes and the charge
+of each sub-table. In the input stage
 (cycle c+1) a request adds:
 
 - A's charge, always, because A is at most seven cycles old and has not
@@ -143,6 +144,24 @@ it in phase 0 or 1, since those writes land after the lookup read. A control
 command is never dropped, and a delete never drops a learn, so a learn served
 after a delete of its key inserts it again. The spine counts dropped learns
 and moves in ``DUPLICATE_COUNT``.
+
+A recovery DELETE_BUCKET drops in the input stage when A, or B in phase 0
+or 1, is a DELETE_BUCKET of the same sub-table and bucket. Its read then
+came before that delete landed (the take is at the landing cycle at the
+latest), and the landing clears the bucket it found bad. The compare uses
+the kind and the sub-table, so that a DELETE_BUCKET never matches another
+sub-table's bucket of the same index, nor a DELETE_KEY of the all-zero key,
+whose indexes are all 0.
+
+A request at a pipe's ``lrn_`` pins does not change while it waits, and the
+pipe's input or check register can stay full for up to four grants of other
+requesters, so the request can outlast A and B. Each pipe therefore keeps a
+stale flag. It is set in phase 1, the last cycle in which B covers a take,
+when B is a DELETE_BUCKET identical to the request that waited at the pins
+in the cycle before, and it is passed to the input stage with the take,
+where it drops the request. The compare uses a register copy of the pins,
+so it adds nothing to the pins' paths. These drops are merges and are not
+counted.
 
 Pick and grant
 ~~~~~~~~~~~~~~

@@ -271,8 +271,9 @@ Rules, applied to the waiting places and to the request that enters:
   dropped DELETE_KEY is not raised again (see Known limits).
 - A DELETE_BUCKET whose bucket the frame record clears is discarded, in a
   place or entering. Its read preceded the clear. A request already at the
-  ``lrn_`` pins stays until taken, and the spine's recovery hold keeps a
-  control command from landing between the two clears.
+  ``lrn_`` pins stays until taken, and the spine discards it then, since
+  it compares each take with the deletes granted and landed while the
+  request waited ("Nunivak-FDB spine", Duplicates).
 - ``sts_recovery`` is high while a recovery delete is in a place or the
   output register.
 
