@@ -121,3 +121,68 @@ proc buffer_bare_inputs {clocks} {
     }
   }
 }
+
+# HOLD REPAIR
+# Hold repair also pads ends that already meet its margin. On the partitions' result and ready ports
+# it added two to four buffers a port (up to 140 ps at SS) where hold was met by 12 ps or more, and
+# the partitions' output budgets had to carry that delay. A chain from a partition pin through buffers
+# to an output port is therefore left out of the repair while its port meets the margin.
+proc repair_hold_sparing_outputs {margin} {
+  set spared {}
+  set ports 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$bterm getNet]
+    set chain {}
+    set from_partition 0
+    while {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
+      lappend chain $net
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      if {[[$driver getMaster] isBlock]} {
+        set from_partition 1
+        break
+      }
+      set inputs {}
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      if {[llength $inputs] != 1} {
+        break
+      }
+      lappend chain $driver
+      set net [[lindex $inputs 0] getNet]
+    }
+    if {!$from_partition} {
+      continue
+    }
+    set path [find_timing_paths -to [get_ports [$bterm getName]] -path_delay min]
+    if {$path ne "" && [get_property $path slack] >= $margin} {
+      foreach object $chain {
+        if {![$object isDoNotTouch]} {
+          lappend spared $object
+        }
+      }
+      incr ports
+    }
+  }
+  foreach object $spared {
+    $object setDoNotTouch 1
+  }
+  puts "hold repair: $ports partition outputs left out"
+  repair_timing -hold -hold_margin $margin
+  foreach object $spared {
+    $object setDoNotTouch 0
+  }
+}
