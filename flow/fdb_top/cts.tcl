@@ -36,6 +36,16 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -max_skew 30 -max_slew 60 -sink_clustering_size 24 -sink_clustering_max_diameter 40
 
+# PARTITION CLOCK PINS
+# After routing, the partitions' registers clocked 21 to 32 ps ahead of the spine's mean, against
+# the 30 ps window that the port budgets allow. One buffer at each partition's clock pin moves
+# them later by about one buffer delay.
+foreach pipe {0 1 2 3} {
+  set pin [get_pins u_pipe$pipe/clk]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin \
+    -buffer_name clock_pipe$pipe -net_name clock_pipe$pipe
+}
+
 # REPAIR AFTER THE TREE
 # Port delays now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
