@@ -54,7 +54,9 @@ module fdb_spine_intake
   // A request that waits at the pins while an identical DELETE_BUCKET lands was read before that
   // landing. The grant history has moved on by its take, so each pipe keeps a stale flag: set in
   // the landing cycle (phase 1, B's last) against a copy of the pins of the cycle before, and passed
-  // to the input stage with the take. The copy keeps the compare off the pins' paths.
+  // to the input stage with the take. The copy keeps the compare off the pins' paths. In the cycle
+  // after a take the pins still show the request taken, which must not mark the next one.
+  logic [3:0] took;
   logic [3:0] pin_waiting;
   logic [3:0][1:0] pin_op;
   logic [3:0][1:0] pin_table;
@@ -80,11 +82,13 @@ module fdb_spine_intake
     pin_table <= lrn_table;
     pin_index <= lrn_index;
     if (!reset_n) begin
+      took <= '0;
       pin_waiting <= '0;
       pin_stale <= '0;
       input_stale <= '0;
     end else begin
-      pin_waiting <= lrn_valid & ~take;
+      took <= take;
+      pin_waiting <= lrn_valid & ~take & ~took;
       pin_stale <= stale & lrn_valid & ~take;
       input_stale <= {1'b0, stale & take};
     end
