@@ -366,3 +366,39 @@ finding, what release 2.0 did, and what shows it.
      - Recounted at 88 ps and at 800 ps; the RTL work went to the learn
        queue, and L2 to L5 were left to placement.
      - runs/fdb_table-12-grade-baseline.rst
+
+Release 2.1 recovery deletes
+----------------------------
+
+The rule of one broadcast DELETE_BUCKET per bad bucket was reviewed before
+the RTL work. Each row gives the finding, what release 2.1 did, and what
+shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A DELETE_BUCKET held at a pipe's ``lrn_`` pins while its pipe's
+       spine entry waits for up to four grants outlasts history A and B, so
+       it is broadcast a second time after the first has landed.
+     - medium
+     - Each pipe keeps a stale flag, set when an identical DELETE_BUCKET
+       lands while its request waits at the pins, and the take passes it to
+       the input stage, which discards the request.
+     - recovery model (``PIN_RECORD`` false fails); bench run
+       ``test=recovery_window``
+   * - G2
+     - The grant history held no kind or sub-table, so a DELETE_BUCKET could
+       match another sub-table's bucket of the same index, or a DELETE_KEY
+       of the all-zero key.
+     - medium
+     - A and B hold the kind and the sub-table, and the compare uses kind,
+       sub-table and bucket.
+     - recovery model (``HISTORY_KIND`` false fails); bench run
+       ``test=recovery_window``

@@ -1,7 +1,7 @@
 Learn protocol models
 =====================
 
-Two Murphi models check the learn protocol of Nunivak-FDB before its RTL is
+Three Murphi models check the learn protocol of Nunivak-FDB before its RTL is
 trusted: a message model of the pipes, the spine and the control port, and a
 pipeline model of one partition's maintenance read-modify-write and the
 spine's input, check and broadcast stages, cycle by cycle. ``make model``
@@ -35,6 +35,11 @@ Results
    * - pipeline
      - 867,201
      - 7,019,196
+     - 61 s
+     - no error
+   * - recovery (release 2.1)
+     - 4,098,679
+     - 14,169,004
      - 61 s
      - no error
 
@@ -371,3 +376,86 @@ Differences from the partition and spine notes
 - The spine notes correct occupancy with two history registers and a phase
   test. The model uses its own accounting and so checks the rule, not
   those registers.
+
+Recovery model (release 2.1)
+----------------------------
+
+``model/fdb_recovery.m`` checks that one bad bucket is cleared by one
+broadcast DELETE_BUCKET ("Nunivak-FDB interface", Errors and recovery). It
+runs cycle by cycle like the pipeline model, with two pipes and their copies
+and two buckets of the same index in sub-tables 0 and 1. The first bucket is
+bad in pipe 0, the second in pipe 0 or pipe 1 (a start-state choice), and a
+new double-bit error may strike either bucket again at any cycle after its
+clear has landed.
+
+What it holds:
+
+- every SRAM edge of the frame: lookups in SRAM phases 1 to 4, 6 and 7, the
+  maintenance slot, the scrub in a frame with no broadcast, and the
+  maintenance read of a learn or DELETE_KEY, with three cycles from read
+  to queue;
+- the partition's reserved places, one normal place, the merge with places
+  but not with the pins, the frame-record discard from f+2 to f+9, the
+  ``lrn_`` output register that stays valid in the cycle after a take, and
+  ``sts_recovery``;
+- the spine's registered ``lrn_ready``, input and check entries, the
+  round-robin grant in phase 7, A and B with kind and sub-table, the merge
+  in phase 0, the recovery hold and the drop of a pipe's held learn;
+- the 2.1 rule: the input-stage discard against A, or B in phases 0 and 1,
+  and each pipe's record of a DELETE_BUCKET that lands while its request
+  waits at the pins.
+
+A ghost bit on every request marks that an identical DELETE_BUCKET landed
+after its read or was already on its way. The properties are that no
+marked DELETE_BUCKET is broadcast, that no unmarked one (a new error after
+the landing) is discarded anywhere, that the places never overflow and that
+a pipe holds one request in the spine. Covers, which fail the run when they
+are never reached, include a second read after the first raise in each SRAM
+phase, by the scrub and while the first delete is in flight, a request held
+at the pins through the landing (review G1), a DELETE_BUCKET of the other
+sub-table taken while the first is in flight (review G2), a discard by each
+of A, B and the pin record, and a new error broadcast after the landing.
+
+It leaves out control commands and ``INJECT`` (held in the window), learns
+beyond one, moves, occupancy, the counters, full-place drops, resets, pipes
+2 and 3 and the management clock; the other two models cover commands and
+occupancy. Reads are free choices, which over-approximates the scrub's walk
+and the hashes. A liveness property took 420 s and was left out; the cover
+of a new error broadcast after the landing stands in for it.
+
+``make model-bad`` builds five variants, each by setting constants in a copy
+of the model, and passes only if each stops on its named error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - constants
+     - error found
+     - case
+   * - release 2.0's rule
+     - ``RELEASE_21`` false
+     - DELETE_BUCKET broadcast after an identical one landed
+     - tests/cases/model_second_bucket_delete_after_grant.txt (the
+       ``plants`` case)
+   * - no record at the pins
+     - ``PIN_RECORD`` false
+     - the same
+     - tests/cases/model_bucket_delete_held_at_pins.txt (G1)
+   * - history without kind and sub-table
+     - ``HISTORY_KIND`` false, ``ZERO_KEY`` false
+     - DELETE_BUCKET of a new error discarded
+     - tests/cases/model_bucket_delete_other_subtable.txt (G2)
+   * - the same, with the all-zero key
+     - ``HISTORY_KIND`` false
+     - the same
+     - (G2)
+   * - record taken in the cycle after a take
+     - ``RECORD_AFTER_TAKE`` true
+     - the same
+     - tests/cases/model_bucket_delete_record_after_take.txt
+
+The last variant decided a point that the rule left open. In the cycle after
+a take the pins still show the request taken, with ``lrn_valid`` high, so a
+request counts as waiting only from the cycle after that. The first 2.1 RTL
+counted that cycle, and the spine was changed to match the model.
