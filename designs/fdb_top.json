@@ -75,7 +75,7 @@
       "+test=registers +then=occupancy +period_ns=0.800",
       "+test=learning +period_ns=0.800",
       "+test=capacity +period_ns=0.800",
-      "+test=errors +period_ns=0.800",
+      "+test=errors +then=recovery_window +period_ns=0.800",
       "+test=resets +then=reset_rule +period_ns=0.800",
       "+test=model_cases +period_ns=0.800",
       "+test=mix +period_ns=0.800",

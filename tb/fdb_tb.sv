@@ -1068,6 +1068,7 @@ module fdb_tb;
   `include "fdb_tb_tests.svh"
   `include "fdb_tb_survivors.svh"
   `include "fdb_tb_rules.svh"
+  `include "fdb_tb_recovery.svh"
 
   // RUN
   initial begin
@@ -1089,10 +1090,10 @@ module fdb_tb;
     start_up();
     if (!(test_name inside {"workload", "learn_latency", "registers", "learning", "capacity", "errors", "resets",
                             "model_cases", "mix", "placement", "codes", "plants", "survivors", "reset_rule",
-                            "occupancy"})) begin
+                            "occupancy", "recovery_window"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_state = TEST_DONE;
-    end else if (!(then_name inside {"", "survivors", "reset_rule", "occupancy"})) begin
+    end else if (!(then_name inside {"", "survivors", "reset_rule", "occupancy", "recovery_window"})) begin
       fail($sformatf("test %s cannot follow another", then_name));
       test_state = TEST_DONE;
     end else begin
@@ -1115,8 +1116,8 @@ module fdb_tb;
   // Each test runs in a process of its own. The simulator inlines a test's
   // tasks into its process, and one process for all of them made a single
   // function that took the C++ compiler minutes on its own.
-  // The survivors, reset_rule and occupancy tests can also follow another test in its run
-  // (+then=NAME), which keeps the sign-off's list within twelve runs.
+  // The survivors, reset_rule, occupancy and recovery_window tests can also follow another
+  // test in its run (+then=NAME), which keeps the sign-off's list within twelve runs.
   localparam int TEST_WAITING = 0;
   localparam int TEST_RUNNING = 1;
   localparam int TEST_DONE = 2;
@@ -1238,6 +1239,59 @@ module fdb_tb;
       wait (test_state == TEST_THEN);
       test_occupancy();
       test_state = TEST_DONE;
+    end
+  end
+
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "recovery_window") begin
+      test_recovery_window();
+      test_state = TEST_DONE;
+    end else if (then_name == "recovery_window") begin
+      wait (test_state == TEST_THEN);
+      test_recovery_window();
+      test_state = TEST_DONE;
+    end
+  end
+
+  // MANAGEMENT CLOCK PHASE OF THE PLANTS
+  // With +plant_phase, the first pipe 0 lookup accepted after each planted
+  // error prints where the last rising edge of clk_mgmt lies before the core
+  // edge of its request's cycle, six cycles after acceptance. The monitor
+  // only reads, and it runs only under the plusarg.
+  localparam real MGMT_RISE_NS = 6.7;     // first rising edge of clk_mgmt
+
+  initial begin : plant_phase_monitor
+    realtime core_period;
+    realtime first_edge;
+    realtime request_edge;
+    realtime phase;
+    int accepted;
+    int events;
+    bit armed;
+    if ($test$plusargs("plant_phase")) begin
+      @(posedge clk);
+      first_edge = $realtime;
+      @(posedge clk);
+      core_period = $realtime - first_edge;
+      armed = 0;
+      events = 0;
+      forever begin
+        @(negedge clk);
+        #(period_ns / 4.0);
+        if (armed && accepted_count[0] != accepted) begin
+          events++;
+          request_edge = first_edge + (cycle + 6 - 1) * core_period;
+          phase = request_edge - MGMT_RISE_NS - MGMT_PERIOD_NS * $floor((request_edge - MGMT_RISE_NS) / MGMT_PERIOD_NS);
+          $display("PLANT PHASE %0d lookup %0d request %0d core %.3f ns clk_mgmt rise %.3f ns before, %.3f core periods",
+                   events, cycle, cycle + 6, core_period, phase, phase / core_period);
+          armed = 0;
+        end
+        if (!armed && fdb_tb_plant_pkg::flips.size() != 0) begin
+          armed = 1;
+          accepted = accepted_count[0];
+        end
+      end
     end
   end
 

@@ -5,16 +5,16 @@ TB_RTL := rtl/fdb_pkg.sv rtl/fdb_code_pkg.sv \
   $(filter-out rtl/fdb_pkg.sv rtl/fdb_code_pkg.sv,$(filter %_pkg.sv,$(TB_RTL_ALL))) \
   $(filter-out %_pkg.sv,$(TB_RTL_ALL))
 TB_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv
-TB_FILES := $(TB_RTL) tb/fdb_tb_pkg.sv $(TB_MODELS) tb/fdb_tb.sv tb/fdb_tb_pins.sv
+TB_FILES := $(TB_RTL) tb/fdb_tb_pkg.sv $(TB_MODELS) tb/fdb_tb.sv tb/fdb_tb_pins.sv tb/fdb_tb_window_pins.sv
 TB_RUNS := workload learn_latency registers learning capacity errors resets model_cases mix placement codes plants \
-  survivors reset_rule occupancy
+  survivors reset_rule occupancy recovery_window
 TB_PERIOD_NS ?= 0.800
 TB_BIN := $(TB_BUILD)/obj/fdb_tb
 
 .PHONY: sim sim-build
 sim-build: $(TB_BIN)
 
-$(TB_BIN): $(TB_FILES) tb/fdb_tb_tests.svh tb/fdb_tb_survivors.svh tb/fdb_tb_rules.svh
+$(TB_BIN): $(TB_FILES) tb/fdb_tb_tests.svh tb/fdb_tb_survivors.svh tb/fdb_tb_rules.svh tb/fdb_tb_recovery.svh
 	mkdir -p $(TB_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
 	  --top-module fdb_tb -Itb -Mdir $(TB_BUILD)/obj -o fdb_tb $(TB_FILES) > $(TB_BUILD)/build.log 2>&1 \
@@ -31,3 +31,19 @@ sim: $(TB_BIN)
 	echo "runs took $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
 	grep -h '^FIGURE' $(addprefix $(TB_BUILD)/,$(addsuffix .log,$(TB_RUNS))); \
 	exit $$failed
+
+# PLANTS SWEEP
+# Core periods in steps of 2 ps, the finest that the bench's half-period
+# delays of 1 ps resolve. Plant 38 is the site of the case that failed at
+# 0.800 ns (sub-table 3, bucket 37), and its phase against clk_mgmt goes
+# once round the 10 ns over this range.
+SWEEP_FROM_PS ?= 690
+SWEEP_TO_PS ?= 910
+SWEEP_STEP_PS ?= 2
+SWEEP_EVENT ?= 38
+SWEEP_BIN_NS ?= 0.5
+
+.PHONY: plants-sweep
+plants-sweep: $(TB_BIN)
+	python3 tb/plants_sweep.py --bench $(TB_BIN) --logs $(TB_BUILD)/plants_sweep --from-ps $(SWEEP_FROM_PS) \
+	  --to-ps $(SWEEP_TO_PS) --step-ps $(SWEEP_STEP_PS) --event $(SWEEP_EVENT) --bin-ns $(SWEEP_BIN_NS) --jobs $(THREADS)
