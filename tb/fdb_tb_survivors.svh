@@ -233,6 +233,489 @@
     check_counts(what);
   endtask
 
+  // PARTITION PINS, WHERE BOUND
+  // Takes at one pipe's lrn_ pins, sampled late in each cycle: the DELETE_BUCKET
+  // takes, and the first take of one learn with its lrn_occ. The write
+  // broadcasts are kept as well.
+  bit         survey_on = 0;
+  int         survey_pipe = 0;
+  key_t       survey_key;
+  int         survey_bucket_takes = 0;
+  int         survey_take = -1;
+  logic [7:0] survey_occ = '0;
+  int         survey_write [key_t];       // first INSERT or INSERT_ANY of each key, by cycle
+  logic [1:0] survey_table [key_t];       // and its sub-table
+
+  bit         survey_pins = 0;            // the monitor is bound, as under make sim
+
+  function automatic bit survey_bound();
+    return survey_pins;
+  endfunction
+
+  function automatic void survey_start(int p, key_t key);
+    survey_pipe = p;
+    survey_key = key;
+    survey_bucket_takes = 0;
+    survey_take = -1;
+    survey_occ = '0;
+    survey_write.delete();
+    survey_table.delete();
+    survey_on = survey_bound();
+  endfunction
+
+  function automatic void survey_sample();
+    int p;
+    p = survey_pipe;
+    if (fdb_tb_pins_pkg::lrn_valid[p] === 1'b1 && fdb_tb_pins_pkg::lrn_ready[p] === 1'b1) begin
+      if (fdb_tb_pins_pkg::lrn_op[p] == 2'd3) survey_bucket_takes++;
+      if (survey_take < 0 && fdb_tb_pins_pkg::lrn_op[p] == 2'd0 && fdb_tb_pins_pkg::lrn_key[p] == survey_key) begin
+        survey_take = cycle;
+        survey_occ = fdb_tb_pins_pkg::lrn_occ[p];
+      end
+    end
+    if (fdb_tb_pins_pkg::wb_valid[0] === 1'b1 && fdb_tb_pins_pkg::wb_frame[0] === 1'b1 &&
+        fdb_tb_pins_pkg::wb_op[0] <= 2'd1 && !survey_write.exists(fdb_tb_pins_pkg::wb_key[0])) begin
+      survey_write[fdb_tb_pins_pkg::wb_key[0]] = cycle;
+      survey_table[fdb_tb_pins_pkg::wb_key[0]] = fdb_tb_pins_pkg::wb_table[0];
+    end
+  endfunction
+
+  initial begin : survey_sampler
+    forever begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+      if (survey_on) survey_sample();
+    end
+  end
+
+  // SCRUB POSITION
+  // The scrub reads the next bucket in every frame without a broadcast, from
+  // bucket 0 of sub-table 0 after the clear. Learns, moves and deletes are
+  // counted, and each control insert may have been broadcast twice, so the
+  // position is known within a span. A case that plants an error keeps its
+  // bucket out of that span for the frames it runs.
+  function automatic bit scrub_far(int s, logic [7:0] index, int frames);
+    int passed;
+    int last;
+    int first;
+    passed = (cycle - ready_cycle) / 8;
+    last = passed - expected_learns - expected_deletes + 2;
+    first = last - 2 * command_count - 4;
+    for (int k = first; k <= last + frames; k++)
+      if (((k % 1024) + 1024) % 1024 == 256 * s + int'(index)) return 0;
+    return 1;
+  endfunction
+
+  // An index that no key of this run uses in sub-table s and that the
+  // scrub does not reach in the coming frames.
+  function automatic logic [7:0] quiet_index(int s, int frames, logic [3:0] tables = 4'b0000);
+    logic [7:0] index;
+    tables[s] = 1'b1;
+    for (int tries = 0; tries < 1000; tries++) begin
+      bit used;
+      index = 8'(rng.below(256));
+      used = 0;
+      for (int t = 0; t < 4; t++) if (tables[t] && keys_made.bucket_users[t][index] != 0) used = 1;
+      if (!used && scrub_far(s, index, frames)) break;
+    end
+    for (int t = 0; t < 4; t++) if (tables[t]) keys_made.bucket_users[t][index]++;
+    return index;
+  endfunction
+
+  // A key of the full set that takes an empty bucket of a sub-table, placed
+  // where the scrub stays away.
+  function automatic key_t quiet_lone_key(int frames);
+    int s;
+    s = 1 + rng.below(3);
+    return observer_key(s, quiet_index(s, frames));
+  endfunction
+
+  function automatic string result_text(outcome_t item);
+    return $sformatf("%s move %0d learn %0d%s", entry_text(seen_entry(item)), item.move, item.learn,
+                     pick(item.error, " error", ""));
+  endfunction
+
+  // MOVES FROM EVERY ENTRY
+  // Two buckets of each sub-table hold a learned and a static key, one in
+  // each order, so that both entries of every sub-table hold one of each.
+  // In each round every pipe looks up another learned key as a source with
+  // a new port, which is a move, a static key with another port, which is
+  // not, and a learned key with its own port, which is not either. After
+  // eight rounds every pipe has moved every learned key once.
+  task automatic move_cases();
+    key_t learners [8];
+    key_t statics [8];
+    int placed;
+    string what;
+    what = "moves from every entry";
+    for (int s = 0; s < 4; s++)
+      for (int order = 0; order < 2; order++) begin
+        logic [7:0] index;
+        key_t keys [2];
+        index = keys_made.unused_index(4'b0001 << s);
+        keys[0] = observer_key(s, index);
+        keys[1] = observer_key(s, index);
+        for (int e = 0; e < 2; e++) begin
+          if (e == order) begin
+            learners[2 * s + e] = keys[e];
+            learn_placed(keys[e], s, what, placed);
+          end else begin
+            statics[2 * s + e] = keys[e];
+            port_of[keys[e]] = random_port();
+            control_expect(COMMAND_INSERT, keys[e], fixed(port_of[keys[e]]), RESULT_DONE, what);
+            placed = buckets.insert(keys[e]);
+          end
+          if (placed != s)
+            fail($sformatf("%s: %s placed in sub-table %0d, expected %0d", what, key_text(keys[e]), placed, s));
+        end
+      end
+
+    for (int round = 0; round < 8; round++) begin
+      int moved [4];
+      int fixed_tags [4];
+      int same_tags [4];
+      logic [8:0] ports [4];
+      int taken;
+      wait_idle();
+      for (int p = 0; p < 4; p++) begin
+        key_t key;
+        key = learners[(p + round) % 8];
+        ports[p] = other_port(port_of[key]);
+        moved[p] = submit(p, key, 1'b1, ports[p]);
+        fixed_tags[p] = submit(p, statics[(p + round) % 8], 1'b1, other_port(port_of[statics[(p + round) % 8]]));
+        same_tags[p] = submit(p, learners[(p + round + 4) % 8], 1'b1, port_of[learners[(p + round + 4) % 8]]);
+      end
+      wait_idle();
+      for (int p = 0; p < 4; p++) begin
+        key_t key;
+        outcome_t item;
+        key = learners[(p + round) % 8];
+        item = result_of[moved[p]];
+        if (seen_entry(item) != learned(port_of[key]) || !item.move || !item.learn || item.error)
+          fail($sformatf("%s: pipe %0d source lookup of %s in sub-table %0d entry %0d with port %0d reads %s, expected %s and a move",
+                         what, p, key_text(key), ((p + round) % 8) / 2, (p + round) % 2, ports[p], result_text(item),
+                         entry_text(learned(port_of[key]))));
+        key = statics[(p + round) % 8];
+        item = result_of[fixed_tags[p]];
+        if (seen_entry(item) != fixed(port_of[key]) || item.move || item.learn || item.error)
+          fail($sformatf("%s: pipe %0d source lookup of static %s in sub-table %0d entry %0d reads %s, expected %s and no move",
+                         what, p, key_text(key), ((p + round) % 8) / 2, (p + round) % 2, result_text(item),
+                         entry_text(fixed(port_of[key]))));
+        key = learners[(p + round + 4) % 8];
+        item = result_of[same_tags[p]];
+        if (seen_entry(item) != learned(port_of[key]) || item.move || item.learn || item.error)
+          fail($sformatf("%s: pipe %0d source lookup of %s with its own port reads %s, expected %s and no move",
+                         what, p, key_text(key), result_text(item), entry_text(learned(port_of[key]))));
+      end
+      for (int p = 0; p < 4; p++) begin
+        port_of[learners[(p + round) % 8]] = ports[p];
+        expected_learns++;
+      end
+      for (int p = 0; p < 4; p++)
+        wait_seen(learners[(p + round) % 8], learned(ports[p]), 400, what, taken);
+    end
+    check_counts(what);
+  endtask
+
+  // ONE DELETE FOR TWO READS
+  // Pipe q reads a bucket of sub-table s that it cannot correct in two
+  // cycles in a row, after ahead reads of other such buckets that hold the
+  // spine, the lrn_ register and the lower reserved places. The bucket's
+  // first DELETE_BUCKET then takes reserved place 0 (none or one ahead), 1
+  // (two ahead) or 2 (four ahead, from phase 6, across the frame's
+  // maintenance slot). The second finds the first still in its place and
+  // merges with it, so every bad bucket is taken, broadcast and counted once.
+  task automatic double_read_case(input int q, input int s, input int ahead);
+    key_t readers [$];
+    key_t key;
+    logic [7:0] index;
+    int tags [$];
+    int deletes;
+    string what;
+    what = $sformatf("two reads of one unreadable bucket, pipe %0d, sub-table %0d, %0d ahead", q, s, ahead);
+    for (int i = 0; i < ahead; i++) begin
+      readers.push_back(quiet_lone_key(40));
+      spoiled[lone_table(readers[i])][lone_index(readers[i])] = 1'b1;
+    end
+    index = quiet_index(s, 40);
+    key = observer_key(s, index);
+    spoiled[s][index] = 1'b1;
+    readers.push_back(key);
+    readers.push_back(key);
+
+    wait_idle();
+    wait_cycles(48);
+    while (frame_phase(cycle) != (ahead > 3 ? 6 : 1)) @(posedge clk);
+    for (int i = 0; i < ahead; i++)
+      fdb_tb_plant_pkg::flip(q, 1'b0, lone_table(readers[i]), lone_index(readers[i]), bits_of(0, 1));
+    fdb_tb_plant_pkg::flip(q, 1'b0, s, index, bits_of(0, 1));
+    survey_start(q, '0);
+    foreach (readers[i]) tags.push_back(submit(q, readers[i], 1'b0, 9'd0));
+    wait_idle();
+    wait_cycles(100 + 8 * ahead);
+    survey_on = 0;
+
+    foreach (tags[i])
+      if (result_of[tags[i]].hit || !result_of[tags[i]].error)
+        fail($sformatf("%s: read %0d in cycle %0d reads %s, expected a miss with error", what, i, result_of[tags[i]].cycle,
+                       result_text(result_of[tags[i]])));
+    if (result_of[tags[ahead + 1]].cycle != result_of[tags[ahead]].cycle + 1)
+      fail($sformatf("%s: the bucket read in cycles %0d and %0d, expected two in a row", what,
+                     result_of[tags[ahead]].cycle, result_of[tags[ahead + 1]].cycle));
+    count_read(REG_DELETE_COUNT, deletes);
+    if (deletes != expected_deletes + ahead + 1)
+      fail($sformatf("%s: DELETE_COUNT rose by %0d, expected %0d", what, deletes - expected_deletes, ahead + 1));
+    expected_deletes = deletes;
+    if (survey_bound() && survey_bucket_takes != ahead + 1)
+      fail($sformatf("%s: %0d DELETE_BUCKET taken at pipe %0d's pins, expected %0d", what, survey_bucket_takes, q,
+                     ahead + 1));
+    foreach (readers[i]) expect_all(readers[i], ABSENT, what);
+  endtask
+
+  // A BUSY SPINE
+  // A learn from pipe 3 makes it the requester granted last. The burst
+  // then starts at frame phase 1, and its learns reach the check stage in
+  // time for the grant at phase 7, thirteen cycles later. Pipes 0 to 2 hold
+  // one learn each for the first round, and the first few of them a second
+  // one for the next, so that the first round grants in cycles 14, 22, 30
+  // and 38 of the burst and gives the control port its turn in cycle 46.
+  task automatic prime_spine(input string what);
+    int placed;
+    learn_placed(quiet_lone_key(8), 3, what, placed);
+    wait_idle();
+    wait_cycles(48);
+  endtask
+
+  function automatic void busy_burst(input int second, ref key_t busy [$], ref int busy_pipe [$]);
+    for (int p = 0; p < 3; p++)
+      for (int i = 0; i < 1 + int'(p < second); i++) begin
+        busy.push_back(quiet_lone_key(30));
+        busy_pipe.push_back(p);
+        port_of[busy[$]] = random_port();
+      end
+  endfunction
+
+  // A CORRUPTED WRITE WHILE A LEARN WAITS
+  // A control insert that INJECT corrupts in pipe 3 lands while a learner of
+  // pipe 3 waits, either at the lrn_ pins behind a learn that the spine holds
+  // for its turn (two ahead) or in normal place 3 (five ahead). The command
+  // starts eight cycles into the burst, so that its request reaches the
+  // spine after the first grant and before the control port's turn. Starts
+  // of 0, 8 and 16 cycles all gave the grant in cycle 46.
+  // - Another sub-table: the insert lands in sub-table t at index a, and the
+  //   learner has an empty bucket at index a in sub-table k and another
+  //   bucket with room. Only the written bucket may count 2, so the learner
+  //   still takes sub-table k and reads clean in every copy. The insert's
+  //   bucket is read and cleared afterwards.
+  // - Its own bucket: the insert lands in the learner's empty bucket of
+  //   sub-table k, whose other buckets are full, and that bucket counts 2
+  //   at the pins. The learn's write finds it unreadable in pipe 3, so the
+  //   bucket and the learner are deleted in every copy whatever the spine
+  //   chose, and only the pins tell the counts apart.
+  localparam int INJECT_OTHER = 0;
+  localparam int INJECT_OWN = 1;
+
+  task automatic inject_case(input int k, input int target, input int ahead);
+    logic [7:0] a;
+    logic [7:0] b;
+    logic [7:0] expected;
+    int t;
+    int other;
+    key_t held [$];
+    key_t learner;
+    key_t control_key;
+    key_t burst [$];
+    key_t busy [$];
+    int busy_pipe [$];
+    key_t served [$];
+    int result;
+    int deletes;
+    int start;
+    outcome_t probes [4];
+    string what;
+    what = $sformatf("corrupted write %s, sub-table %0d, learner %s", pick(target == INJECT_OWN, "in the learner's bucket",
+                     "at the learner's index"), k, pick(ahead == 2, "at the pins", "in place 3"));
+    prime_spine(what);
+    expected = {2'd2, 2'd2, 2'd2, 2'd2};
+    if (target == INJECT_OWN) begin
+      t = k;
+      a = quiet_index(k, 60);
+      learner = observer_key(k, a);
+    end else begin
+      t = (k + 2) % 4;
+      other = k < 3 ? k + 1 : 0;
+      a = quiet_index(t, 60, 4'b0001 << k);
+      b = keys_made.unused_index(4'b0001 << other);
+      if (k == 3) fill_bucket(other, b, 1, what, held);
+      learner = set_key(k, a, other, b);
+      expected[2 * k +: 2] = 2'd0;
+      expected[2 * other +: 2] = k < 3 ? 2'd0 : 2'd1;
+    end
+    control_key = observer_key(t, a);
+    model.make_tolerant(control_key);
+    model.make_tolerant(learner);
+    spoiled[t][a] = 1'b1;
+    for (int i = 0; i < ahead; i++) burst.push_back(quiet_lone_key(60));
+    burst.push_back(learner);
+    foreach (burst[i]) port_of[burst[i]] = random_port();
+    busy_burst(2, busy, busy_pipe);
+    load_key(control_key, learned(9'd401));
+    arm_inject(2, 3);
+
+    survey_start(3, learner);
+    while (frame_phase(cycle) != 1) @(posedge clk);
+    start = cycle;
+    fork
+      begin
+        wait_cycles(8);
+        control(COMMAND_INSERT, control_key, learned(9'd401), result, 1'b0);
+      end
+      begin
+        foreach (busy[i]) void'(submit(busy_pipe[i], busy[i], 1'b1, port_of[busy[i]]));
+        foreach (burst[i]) void'(submit(3, burst[i], 1'b1, port_of[burst[i]]));
+      end
+    join
+    wait_idle();
+    wait_cycles(200 + 40 * ahead);
+    survey_on = 0;
+    if (result != RESULT_DONE) fail($sformatf("%s: insert ended with result %0d", what, result));
+    if (survey_bound()) begin
+      int landed;
+      landed = survey_write.exists(control_key) ? survey_write[control_key] + 8 : -1;
+      $display("%s: insert landed in cycle %0d of the burst, learner taken in %0d with lrn_occ %s", what,
+               landed - start, survey_take - start, occupancy_text(survey_occ));
+      if (landed < 0 || survey_take <= landed + 1)
+        fail($sformatf("%s: the insert did not land while the learner waited", what));
+      else if (survey_occ != expected)
+        fail($sformatf("%s: lrn_occ %s at the take, expected %s", what, occupancy_text(survey_occ), occupancy_text(expected)));
+    end
+
+    served = busy;
+    for (int i = 0; i < ahead; i++) served.push_back(burst[i]);
+    learns_served(served, what);
+    expected_learns++;
+    if (target == INJECT_OTHER) begin
+      void'(buckets.insert(learner, k));
+      expect_all(learner, learned(port_of[learner]), what);
+      probe_all(control_key, probes);
+      wait_cycles(100);
+    end else begin
+      expect_all(learner, ABSENT, what);
+    end
+    count_read(REG_DELETE_COUNT, deletes);
+    if (deletes != expected_deletes + 1 + target)
+      fail($sformatf("%s: DELETE_COUNT rose by %0d, expected %0d", what, deletes - expected_deletes, 1 + target));
+    expected_deletes = deletes;
+    expect_all(control_key, ABSENT, what);
+    if (target == INJECT_OTHER) begin
+      check_bucket(k, a, what);
+      check_bucket(other, b, what);
+    end
+    check_counts(what);
+  endtask
+
+  // AN ADD IN PLACE 1
+  // Pipe 0 raises four learns in a row, the learner last. The first goes to
+  // the spine and the second to the lrn_ register, so the learner waits in
+  // normal place 1 while a learn of pipe 1 from the same cycle lands in its
+  // empty bucket of sub-table s. The bucket then holds one entry, as does
+  // the learner's bucket of sub-table s + 1, so the learner takes sub-table
+  // s, the leftmost. A count that came out higher moves it to s + 1.
+  // In sub-table 3 the learner's other buckets are full, and the spine takes
+  // sub-table 3 whatever its count, so only the pins show that count.
+  task automatic place_add_case(input int s);
+    logic [7:0] shared;
+    logic [7:0] single;
+    key_t held [$];
+    key_t lead;
+    key_t learner;
+    key_t burst [$];
+    key_t served [$];
+    int placed;
+    string what;
+    what = $sformatf("add in place 1, sub-table %0d", s);
+    shared = keys_made.unused_index(4'b0001 << s);
+    lead = observer_key(s, shared);
+    if (s < 3) begin
+      single = keys_made.unused_index(4'b0001 << (s + 1));
+      fill_bucket(s + 1, single, 1, what, held);
+      learner = set_key(s, shared, s + 1, single);
+    end else begin
+      learner = observer_key(s, shared);
+    end
+    for (int i = 0; i < 3; i++) burst.push_back(quiet_lone_key(30));
+    burst.push_back(learner);
+    foreach (burst[i]) port_of[burst[i]] = random_port();
+    port_of[lead] = random_port();
+
+    // pipe 0 granted last, so the lead goes first
+    learn_placed(quiet_lone_key(8), 0, what, placed);
+    wait_idle();
+    wait_cycles(48);
+    survey_start(0, learner);
+    while (frame_phase(cycle) != 1) @(posedge clk);
+    void'(submit(1, lead, 1'b1, port_of[lead]));
+    foreach (burst[i]) void'(submit(0, burst[i], 1'b1, port_of[burst[i]]));
+    wait_idle();
+    wait_cycles(150);
+    survey_on = 0;
+    if (survey_bound()) begin
+      logic [7:0] expected;
+      expected = {2'd2, 2'd2, 2'd2, 2'd2};
+      expected[2 * s +: 2] = 2'd1;
+      if (s < 3) expected[2 * (s + 1) +: 2] = 2'd1;
+      if (survey_take < 0 || survey_occ != expected)
+        fail($sformatf("%s: learner taken in cycle %0d with lrn_occ %s, expected %s", what, survey_take,
+                       occupancy_text(survey_occ), occupancy_text(expected)));
+    end
+
+    served.push_back(lead);
+    foreach (burst[i]) served.push_back(burst[i]);
+    learns_served(served, what);
+    check_bucket(s, shared, what);
+    if (s < 3) check_bucket(s + 1, single, what);
+    check_counts(what);
+  endtask
+
+  // AN ADD AS THE LEARNER LEAVES PLACE 0, SUB-TABLE 3
+  // As the placement run's pop cases: the lead, learned by pipe 3 from a
+  // lookup at phase 1, lands in the learner's empty bucket of sub-table 3 in
+  // the cycle in which the learner, second of a pipe 0 pair begun 16 cycles
+  // later, leaves place 0 for the lrn_ register. Its other buckets are full,
+  // so the spine takes sub-table 3 whatever the count, and only the pins show
+  // the count of one.
+  task automatic pop_add_pins_case();
+    logic [7:0] shared;
+    key_t lead;
+    key_t learner;
+    key_t served [$];
+    int start;
+    string what;
+    what = "add as the learner leaves place 0, sub-table 3";
+    shared = keys_made.unused_index(4'b1000);
+    lead = observer_key(3, shared);
+    learner = observer_key(3, shared);
+    served = '{lead, quiet_lone_key(30), learner};
+    foreach (served[i]) port_of[served[i]] = random_port();
+    wait_idle();
+    wait_cycles(48);
+    survey_start(0, learner);
+    while (frame_phase(cycle) != 1) @(posedge clk);
+    void'(submit(3, lead, 1'b1, port_of[lead]));
+    start = cycle;
+    while (cycle < start + 16) @(posedge clk);
+    for (int i = 1; i < 3; i++) void'(submit(0, served[i], 1'b1, port_of[served[i]]));
+    wait_idle();
+    wait_cycles(100);
+    survey_on = 0;
+    if (survey_bound() && (survey_take < 0 || survey_occ != {2'd1, 2'd2, 2'd2, 2'd2}))
+      fail($sformatf("%s: learner taken in cycle %0d with lrn_occ %s, expected 2 2 2 1", what, survey_take,
+                     occupancy_text(survey_occ)));
+    learns_served(served, what);
+    check_bucket(3, shared, what);
+    check_counts(what);
+  endtask
+
   task automatic test_survivors();
     int dropped;
     errors_allowed = 1;
@@ -256,5 +739,22 @@
     for (int s = 0; s < 4; s++) unread_case(s, 0);
     for (int p = 1; p < 4; p++) unread_case(1, p);
     for (int gap = 0; gap < 4; gap++) recovery_pop_case(gap, gap);
+    survey_pins = pins_present({"the survivors' checks of DELETE_BUCKET takes and of lrn_occ at the take, and of every ",
+                                "corrupted write landing while its learner waits"});
+    move_cases();
+    for (int q = 0; q < 4; q++)
+      for (int s = 0; s < 4; s++) begin
+        double_read_case(q, s, 0);
+        double_read_case(q, s, 2);
+      end
+    for (int q = 0; q < 4; q++) double_read_case(q, 3 - q, 4);
+    for (int k = 0; k < 4; k++) inject_case(k, INJECT_OTHER, 2);
+    for (int k = 0; k < 4; k++) inject_case(k, INJECT_OWN, 2);
+    for (int k = 0; k < 4; k++) inject_case(k, INJECT_OWN, 5);
+    for (int s = 0; s < 4; s++) place_add_case(s);
+    for (int s = 0; s < 3; s++) pop_add_case(s, 1);
+    pop_add_pins_case();
+    for (int s = 0; s < 4; s++) remove_case(s, 1'b0, 0, 1, 40, "as the learner leaves place 0");
+    for (int s = 0; s < 3; s++) remove_case(s, 1'b1, 0, 1, 40, "as the learner leaves place 0");
     $display("survivors: %0d learns, %0d deletes", expected_learns, expected_deletes);
   endtask
