@@ -444,27 +444,33 @@ the cells that the timer finds driving a clock, less the clock gates.
      - 44.44
      - 48.88
 
-.. list-table:: ``fdb_top``, runs top-16 and top-19
+.. list-table:: ``fdb_top``, runs top-16, top-19 and top-25
    :header-rows: 1
 
    * - part
      - release 1.1 at 0.888 ns (mW)
      - release 2.0 at 0.800 ns (mW)
-   * - ``u_pipe0`` to ``u_pipe3`` (1.1: 44.44 each; 2.0: 48.88 each)
+     - release 2.1 at 0.800 ns (mW)
+   * - ``u_pipe0`` to ``u_pipe3`` (1.1: 44.44 each; 2.0 and 2.1: 48.88 each)
      - 177.75
      - 195.51
-   * - spine's sequential cells (1.1: 2,823 flip-flops, 40 clock gates; 2.0: 2,863 cells)
+     - 195.51
+   * - spine's sequential cells (1.1: 2,823 flip-flops, 40 clock gates; 2.0: 2,863 cells; 2.1: 3,033)
      - 0.95
      - 1.05
-   * - clock tree (1.1: 349 buffers; 2.0: 377)
+     - 1.28
+   * - clock tree (1.1: 349 buffers; 2.0: 377; 2.1: 389)
      - 0.89
      - 1.03
+     - 1.07
    * - other logic
      - 0.65
      - 0.59
+     - 0.55
    * - total, as the sign-off reports it
      - 180.24
      - 198.17
+     - 198.41
 
 The static drop of each level is judged at that same sum, instance by
 instance, with the added SRAM figures and each partition's total included.
@@ -562,30 +568,30 @@ estimates:
 
 - SRAM timing, that is the 218 ps clock-to-output and the setup and hold at
   the SRAM inputs (derated by 10% instead of 5%), with every slack through
-  the macros. In release 2.0 this covers the partition's +52.9 ps of setup
-  (run table-53) and the flat +40.2 ps setup and +6.8 ps hold (run top-18);
-  in release 1.1, +40.2 ps (run table-49) and +16.3 / +8.0 ps (run top-15).
-- Power, 48.9 mW a partition and 198.2 mW in all in release 2.0 (44.4 and
+  the macros. In release 2.1 this covers the partition's +52.9 ps of setup
+  (run table-55, the database of table-52) and the flat +42.4 ps setup and
+  +5.5 ps hold (run top-24); in release 1.1, +40.2 ps (run table-49) and
+  +16.3 / +8.0 ps (run top-15).
+- Power, 48.9 mW a partition and 198.4 mW in all in release 2.1 (44.4 and
   180.2 mW in 1.1), of which the SRAMs' own Liberty power and the
   specification's added figures make 39.4 mW in each partition (36.7 in
   1.1).
 - The static drop, 0.21% in the partition and 1.23% at the top in release
-  2.0 (0.35% and 1.70% in 1.1), which rests on that power and, at the top,
-  on the project's own bump map.
+  2.1 (0.35% and 1.70% in 1.1), which rests on that power and, at the top,
+  on the project's own bump map. From release 2.0 on the top's figure is the
+  VSS drop at ``u_pipe0``'s centre, set by the partitions; 1.1's was the
+  VDD drop in the north port band over ``u_pipe3``, set by the top's own
+  input buffers there (runs/fdb_top-10-drop-and-congestion.rst).
 
 These stay open ("Nunivak-FDB", Status):
 
-- Release 2.0 is not signed off at 1.25 GHz: the testbench's ``plants``
-  run fails at exactly 0.800 ns, on a second DELETE_BUCKET that the scrub
-  raises for a planted word, which the interface note allows. Coverage and
-  mutants are therefore not measured at 0.800 ns.
+- The ``plants`` run fails at 3 of the 111 core periods of
+  ``make plants-sweep``, on a race between its plant and the scrub's
+  write-back, not on a recovery delete.
 - The partition starts at 42.0% utilisation, not the specification's 52%.
   The SRAMs and their channels set the outline's floor. Three floorplan
   topologies were tried, and none routed a smaller outline within 1.4:1
   (runs/fdb_table-09-floorplan-trials.rst).
-- The south outputs need up to 563.2 ps outside the partition against a
-  budget of 540 ps in three contexts, with flat setup +75.7 ps or more
-  (doc/budgets.rst, Release 2.0 record).
 - The top's drop is judged from the project's own bump map, and the chip's
   real map may differ.
 

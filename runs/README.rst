@@ -785,11 +785,78 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,217.6
      - fdb_table-13-speed-grade.rst
+   * - top-21
+     - fdb_top
+     - release 2.1 spine (history with kind and sub-table, stale flag at the pins) on the 2.0 partition
+       (table-52, netlist and DEF equal); 2.0's scripts
+     - +51.5
+     - 0
+     - +9.7
+     -
+     - 0
+     - 2,312.7
+     - fdb_top-09-recovery-delete.rst
+   * - top-22
+     - fdb_top
+     - hold repair leaves out the chains from partition pins to ports that meet its margin; flat:
+       ``u_pipe3`` clocks 32.2 ps before the top's mean, outside the 30 ps window
+     - +52.7
+     - 0
+     - +9.8
+     -
+     - 0
+     - 2,300.8
+     - fdb_top-09-recovery-delete.rst
+   * - top-23
+     - fdb_top
+     - one buffer at each partition's clock pin: offsets -6.5 to +6.4 ps, every port group in budget
+     - +55.6
+     - 0
+     - +9.8
+     -
+     - 0
+     - 2,279.5
+     - fdb_top-09-recovery-delete.rst
+   * - top-24
+     - fdb_top
+     - stale flag counted from the cycle after that following a take (the model's case); the 2.1
+       database: flat +42.4 / +5.5, south outputs 442.1 ps of 540
+     - +51.5
+     - 0
+     - +5.5
+     - 7
+     - 0
+     - 2,311.1
+     - fdb_top-09-recovery-delete.rst
+   * - table-55
+     - fdb_table
+     - release 2.1: the database of table-52 (DEF equal) with the 2.1 spine in the bench; whole sign-off
+       with --record: SIGNOFF PASS, mutants 93.3% / 85%
+     - +42.4 (sign-off +52.9)
+     - 0
+     - +11.2 (sign-off)
+     - 84
+     - 0
+     - 3,062.6
+     - fdb_top-09-recovery-delete.rst
+   * - top-25
+     - fdb_top
+     - release 2.1: the database of top-24; whole sign-off with --record: SIGNOFF PASS, mutants 96.7% / 85%; own checks pass
+     - +51.5 (sign-off +56.8)
+     - 0
+     - +5.5 (sign-off +5.4)
+     - 7
+     - 0
+     - 2,311.1
+     - fdb_top-09-recovery-delete.rst
 
 Analyses
 --------
 
 These compare two analyses of databases that are already in the table, and build nothing:
+
+- fdb_top-10-drop-and-congestion.rst: the top's static drop of 1.1 (top-15) against 2.0 (top-20), and
+  the partition's global-route overflow of table-52 against 1.1's
 
 - fdb_table-12-grade-baseline.rst: release 1.1's databases (table-50, top-16) timed at 0.800 ns, the
   failing endpoints classed by cause

@@ -23,16 +23,16 @@ fdb_top,bench_lookup_latency_cycles,8
 fdb_top,bench_lookup_latency_spread_cycles,0
 fdb_top,bench_lookups_per_kcycle,750
 fdb_top,bench_writes_per_kcycle,125
-fdb_top,cell_area_um2,2217.65
-fdb_top,core_area_um2,65482.6
-fdb_top,die_area_um2,68061.8
+fdb_top,cell_area_um2,2311.08
+fdb_top,core_area_um2,65799.9
+fdb_top,die_area_um2,68388.4
 fdb_top,excepted_endpoints,364
 fdb_top,exceptions,10
-fdb_top,hold_slack_ns,0.006572
+fdb_top,hold_slack_ns,0.005401
 fdb_top,max_delays_ns,0.8
 fdb_top,period_ns,0.8
-fdb_top,power_mw,198.172
-fdb_top,setup_slack_ns,0.044803
-fdb_top,synth_cells,11127
-fdb_top,timed_endpoints,12726
-fdb_top,wire_length_um,147197
+fdb_top,power_mw,198.412
+fdb_top,setup_slack_ns,0.056778
+fdb_top,synth_cells,11667
+fdb_top,timed_endpoints,13406
+fdb_top,wire_length_um,160165

@@ -24,6 +24,7 @@ BUDGETS = {
 parser = argparse.ArgumentParser()
 parser.add_argument("report")
 parser.add_argument("--run", required=True)
+parser.add_argument("--release", default="2.0", help="release named in the caption")
 arguments = parser.parse_args()
 
 figures = {}
@@ -45,7 +46,7 @@ for mode in ("func", "shift"):
                 if (mode, corner, group, instance) not in figures:
                     sys.exit(f"budget-tables: no {mode} {corner} {group} {instance} line in {arguments.report}")
 
-print(f".. list-table:: Release 2.0, {arguments.run}, outside max at SS / min at FF (ps)")
+print(f".. list-table:: Release {arguments.release}, {arguments.run}, outside max at SS / min at FF (ps)")
 print("   :header-rows: 1")
 print()
 print("   * - group")
