@@ -1211,3 +1211,16 @@ do not move, so the spine's in-flight window stands. The floorplan, grid and
 pin order are release 1.1's, and the budgets for 800 ps are in
 doc/budgets.rst.
 
+Release 2.1
+-----------
+
+Release 2.1 keeps everything of release 2.0 and clears each bad bucket with
+one broadcast DELETE_BUCKET. A DELETE_BUCKET whose read came before an
+identical one landed in the reading copy is discarded wherever it waits when
+that delete is granted or lands: the partition's frame record covers the
+read pipeline and the reserved places, and the spine covers its input stage
+(grant history A and B, with kind and sub-table) and each pipe's ``lrn_``
+pins (a stale flag per pipe). A read after the landing that finds a new
+error is broadcast as before. No port, pin, stage or budget changes, and the
+partition's database is release 2.0's ("Nunivak-FDB interface", Errors and
+recovery; "Nunivak-FDB spine", Duplicates).
