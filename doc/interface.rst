@@ -266,7 +266,8 @@ Errors and recovery
 -------------------
 
 Every SRAM word carries SEC-DED. A single-bit error is corrected on every
-read and written back by the scrub. A word with a double-bit error is
+read and written back by the scrub, which writes no word that it read
+clean. A word with a double-bit error is
 uncorrectable: its bucket is cleared in all four copies (DELETE_BUCKET), and
 a key whose copies may now differ is deleted in all four (DELETE_KEY). A
 write that one pipe could not apply is such a case, and so is the next

@@ -185,8 +185,11 @@ A frame with no broadcast scrubs one bucket. The scrub pointer runs through
 sub-table 0 indexes 0 to 255, then sub-table 1, and so on, one step per
 scrub frame, and every pipe takes the same steps because they leave reset
 and the clear together and see the same broadcasts. The scrub reads only
-its own sub-table and writes the corrected word back. An uncorrectable word
-is not written and raises DELETE_BUCKET.
+its own sub-table and writes a word back only if it corrected it. A clean
+word is left as it is, so that an error arriving between the read and the
+frame's write slot is not overwritten by the word read before it; the next
+read of the bucket finds it. An uncorrectable word is not written and raises
+DELETE_BUCKET.
 
 The spine grants one more write before it sees the recovery of a broadcast
 that a partition could not apply (not applied with an unreadable bucket,

@@ -197,7 +197,9 @@ module fdb_table_decide #(
       decide_applied = 1'b1;
       decide_update = UPDATE_CLEAR;
     end else if (record_scrub) begin
-      decide_write = !unreadable[record_table];
+      // Only a corrected word is written back. A clean word is left as read, so that an error
+      // arriving between the read and the write is not overwritten with the word read before it.
+      decide_write = !unreadable[record_table] && corrected[record_table];
       decide_table = record_table;
     end else if (op_insert && found) begin
       decide_write = !(record_op == OP_INSERT && found_dest[9]);
