@@ -64,11 +64,14 @@ synth: synth-table synth-top
 layout_env = FLOW_BUILD=$($(1)) FLOW_NETLIST=$($(1))/synth.v FLOW_SDC=$($(1)_SDC) FLOW_THREADS=$(THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIBS_SS='$(LIBS_SS)' FLOW_LIBS_FF='$(LIBS_FF)' \
   FLOW_MACRO_LEFS='$($(1)_MACRO_LEFS)' FLOW_MACRO_LIBS_SS='$($(1)_MACRO_LIBS_SS)' \
-  FLOW_MACRO_LIBS_FF='$($(1)_MACRO_LIBS_FF)'
+  FLOW_MACRO_LIBS_FF='$($(1)_MACRO_LIBS_FF)' FLOW_HELD_PINS='$($(1)_HELD_PINS)'
 
 TABLE_MACRO_LEFS := $(SRAM_LEFS)
 TABLE_MACRO_LIBS_SS := $(SRAM_LIBS)
 TABLE_MACRO_LIBS_FF := $(SRAM_LIBS)
+# The partition's pins stay where its committed abstract has them; the top's are placed.
+TABLE_HELD_PINS ?= views/fdb_table.lef
+TOP_HELD_PINS :=
 TOP_MACRO_LEFS := $(TABLE)/fdb_table.lef
 TOP_MACRO_LIBS_SS := $(TABLE)/fdb_table_SS.lib
 TOP_MACRO_LIBS_FF := $(TABLE)/fdb_table_FF.lib
@@ -85,7 +88,7 @@ endef
 
 TABLE_DESIGN := fdb_table
 TOP_DESIGN := fdb_top
-$(eval $(call layout_step,TABLE,floorplan,$(TABLE)/synth.v))
+$(eval $(call layout_step,TABLE,floorplan,$(TABLE)/synth.v $(TABLE_HELD_PINS)))
 $(eval $(call layout_step,TABLE,pdn,$(TABLE)/floorplan.odb))
 $(eval $(call layout_step,TABLE,place,$(TABLE)/pdn.odb))
 $(eval $(call layout_step,TABLE,cts,$(TABLE)/place.odb flow/lib/closing.tcl))

@@ -70,23 +70,29 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # PINS
-# Lookups enter over the two key channels, results leave on the south edge beside the destination
-# SRAMs, and the spine edge runs up the east side as far as the key SRAMs.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-proc gap_between {west east dbu} {
-  set low [expr {[[$west getBBox] xMax] / double($dbu) + 0.5}]
-  set high [expr {[[$east getBBox] xMin] / double($dbu) - 0.5}]
-  return "top:$low-$high"
+# A partition that the top already places keeps its pins where the committed abstract has them, since
+# the pin placer's choice follows the netlist. Without an abstract, the pin placer sets them: lookups
+# over the two key channels, results on the south edge beside the destination SRAMs, and the spine
+# edge up the east side as far as the key SRAMs.
+if {$::env(FLOW_HELD_PINS) ne ""} {
+  hold_pins $::env(FLOW_HELD_PINS)
+} else {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  proc gap_between {west east dbu} {
+    set low [expr {[[$west getBBox] xMax] / double($dbu) + 0.5}]
+    set high [expr {[[$east getBBox] xMin] / double($dbu) - 0.5}]
+    return "top:$low-$high"
+  }
+  set north [ports_matching $north_ports]
+  set half [expr {[llength $north] / 2}]
+  set_io_pin_constraint -pin_names [lrange $north 0 [expr {$half - 1}]] \
+    -region [gap_between [lindex $keys 0] [lindex $keys 1] $dbu]
+  set_io_pin_constraint -pin_names [lrange $north $half end] \
+    -region [gap_between [lindex $keys 2] [lindex $keys 3] $dbu]
+  constrain_pins $east_ports "right:[expr {$margin + 1}]-[expr {$key_y - $macro_halo}]"
+  constrain_pins $south_ports "bottom:[expr {$dest_east + $macro_halo}]-[expr {$margin + $core_width - 1}]"
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 4 -min_distance_in_tracks
 }
-set north [ports_matching $north_ports]
-set half [expr {[llength $north] / 2}]
-set_io_pin_constraint -pin_names [lrange $north 0 [expr {$half - 1}]] \
-  -region [gap_between [lindex $keys 0] [lindex $keys 1] $dbu]
-set_io_pin_constraint -pin_names [lrange $north $half end] \
-  -region [gap_between [lindex $keys 2] [lindex $keys 3] $dbu]
-constrain_pins $east_ports "right:[expr {$margin + 1}]-[expr {$key_y - $macro_halo}]"
-constrain_pins $south_ports "bottom:[expr {$dest_east + $macro_halo}]-[expr {$margin + $core_width - 1}]"
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 4 -min_distance_in_tracks
 
 # SCAN FLOPS
 swap_scan_flops $scan_enable [excluded_paths $::env(FLOW_NETLIST) $scan_excluded_modules]

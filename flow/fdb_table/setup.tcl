@@ -33,6 +33,9 @@ set east_ports {clk rst_n lrn_* wb_* sts_* scan_*}
 set south_ports {res_*}
 set west_ports {}
 
+# PLACEMENT
+set passage_reach 2.5
+
 # SCAN
 set scan_chains {
   clk {{scan_in[0] scan_out[0]} {scan_in[1] scan_out[1]} {scan_in[2] scan_out[2]} {scan_in[3] scan_out[3]}}

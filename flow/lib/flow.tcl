@@ -57,6 +57,10 @@ proc compare_names {a b} {
   return [expr {[$a getName] eq [$b getName] ? 0 : ([lindex [lsort -dictionary [list [$a getName] [$b getName]]] 0] eq [$a getName] ? -1 : 1)}]
 }
 
+proc compare_east {a b} {
+  return [expr {[[$a getBBox] xMax] - [[$b getBBox] xMax]}]
+}
+
 proc master_size {master} {
   set cell [[ord::get_db] findMaster $master]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -112,6 +116,78 @@ proc constrain_pins {patterns region} {
 }
 
 # REPORTS
+# HELD PINS
+# Reads each signal pin's layer and rectangle from an abstract and places the pin there. Every port
+# must have exactly one rectangle, and the abstract no pin that the design lacks.
+proc abstract_pins {file} {
+  set channel [open $file r]
+  set pins [dict create]
+  set name ""
+  set signal 0
+  set layer ""
+  while {[gets $channel line] >= 0} {
+    set words [split [string trim [string map {";" ""} $line]]]
+    set words [lsearch -all -inline -not -exact $words ""]
+    switch -- [lindex $words 0] {
+      PIN { set name [lindex $words 1]; set signal 0; set layer "" }
+      USE { set signal [expr {[lindex $words 1] eq "SIGNAL"}] }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        if {$name ne "" && $signal} {
+          dict lappend pins $name [list $layer {*}[lrange $words 1 4]]
+        }
+      }
+      END { if {[lindex $words 1] eq $name} { set name "" } }
+    }
+  }
+  close $channel
+  return $pins
+}
+
+proc hold_pins {file} {
+  set pins [abstract_pins $file]
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      lappend ports [$bterm getName]
+    }
+  }
+  set missing [lmap port $ports {expr {[dict exists $pins $port] ? [continue] : $port}}]
+  set extra [lmap pin [dict keys $pins] {expr {$pin in $ports ? [continue] : $pin}}]
+  if {[llength $missing] || [llength $extra]} {
+    error "held pins: [llength $missing] ports without a pin in $file ([lrange $missing 0 4]),\
+      [llength $extra] pins of no port ([lrange $extra 0 4])"
+  }
+  foreach port $ports {
+    set rects [dict get $pins $port]
+    if {[llength $rects] != 1} {
+      error "held pins: $port has [llength $rects] rectangles in $file"
+    }
+    lassign [lindex $rects 0] layer x1 y1 x2 y2
+    place_pin -pin_name $port -layer $layer -placed_status \
+      -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+  }
+  # Each pin must land exactly on its rectangle.
+  set moved {}
+  foreach port $ports {
+    lassign [lindex [dict get $pins $port] 0] layer x1 y1 x2 y2
+    set want [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+    set pin [lindex [[$block findBTerm $port] getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set have [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$have ne $want || [[$box getTechLayer] getName] ne $layer} {
+      lappend moved $port
+    }
+  }
+  if {[llength $moved]} {
+    error "held pins: [llength $moved] pins off their rectangles in $file ([lrange $moved 0 4])"
+  }
+  puts "held pins: [llength $ports] pins placed from $file"
+}
+
 proc report_stage {name} {
   set file [stage_path $name.rpt]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -132,6 +208,17 @@ proc report_stage {name} {
 # PLACEMENT
 # A first placement gives the scan chains their order; timing-driven placement, repair and legalisation
 # follow, and a global route reports congestion.
+# BLOCKAGES
+# A soft placement blockage over a box (um) keeps the placer's cells out of it; the taps stay.
+proc block_placement {box} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $blockage setSoft
+  puts "soft placement blockage: $box um"
+}
+
 proc place_and_stitch {density chains} {
   global_placement -density $density -skip_io
   stitch_chains $chains
