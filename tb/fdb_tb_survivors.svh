@@ -716,6 +716,195 @@
     check_counts(what);
   endtask
 
+  // A CLEAN WORD LEFT AS READ
+  // The scrub writes back only a word that it corrected, so an error that
+  // reaches a bucket after the scrub read it clean must survive to the next
+  // read. Each trial plants one error in one pipe's copy of an unused bucket
+  // that the scrub is about to read, in the cycle before the read, where the
+  // scrub must find it, or 0 to 8 cycles after it. A write-back would land 5
+  // cycles after the read. Pipe p then reads the bucket twice and the other
+  // pipes once.
+  localparam int CLEAN_STEPS = 10;
+  localparam int CLEAN_LEAD = 4;          // frames from the choice of a bucket to its read
+  localparam int CLEAN_SPACING = 52;      // scrub steps between two trials, at least
+  localparam int CLEAN_LOOKUP = 40;       // cycles from the read frame to the lookups
+
+  typedef struct {
+    bit           dest;
+    logic [127:0] mask;
+    bit           uncorrectable;
+    string        text;
+  } clean_kind_t;
+
+  int clean_frame = 0;                    // the scrub's next frame without a broadcast
+  int clean_walk = 0;                     // its position then, counted on across passes
+  int clean_writes = 0;                   // broadcasts counted up to that frame
+  int clean_learns = 0;
+  int clean_trials [4][4];                // trials after the read, by pipe and sub-table
+
+  function automatic clean_kind_t clean_kind(int kind);
+    case (kind)
+      0: return '{dest: 1'b0, mask: bits_of(0, 1), uncorrectable: 1'b1, text: "double-bit key word"};
+      1: return '{dest: 1'b0, mask: bits_of(57), uncorrectable: 1'b0, text: "key data bit 57"};
+      2: return '{dest: 1'b1, mask: bits_of(6, 23), uncorrectable: 1'b1, text: "double-bit destination word"};
+      3: return '{dest: 1'b0, mask: bits_of(121), uncorrectable: 1'b0, text: "key check bit 121"};
+      4: return '{dest: 1'b1, mask: bits_of(12), uncorrectable: 1'b0, text: "destination data bit 12"};
+      default: return '{dest: 1'b1, mask: bits_of(24), uncorrectable: 1'b0, text: "destination check bit 24"};
+    endcase
+  endfunction
+
+  // Called while nothing waits anywhere, with the broadcasts counted so far.
+  function automatic void clean_follow(int writes);
+    int next_frame;
+    next_frame = window_frame(cycle) + 1;
+    clean_walk += (next_frame - clean_frame) - (writes - clean_writes);
+    clean_frame = next_frame;
+    clean_writes = writes;
+  endfunction
+
+  function automatic int clean_target(int from);
+    for (int position = from; position < from + 1024; position++)
+      if (keys_made.bucket_users[scrub_wrap(position) / 256][scrub_wrap(position) % 256] == 0) return position;
+    return -1;
+  endfunction
+
+  // scrub position, from a single-bit word in sub-table 0 that pipe 0 reads in every frame
+  task automatic clean_calibrate();
+    logic [7:0] index;
+    int deletes;
+    int found;
+    wait_idle();
+    wait_cycles(100);
+    count_read(REG_DELETE_COUNT, deletes);
+    count_read(REG_LEARN_COUNT, clean_learns);
+    index = quiet_index(0, 8);
+    scrub_measure(0, index, -1, 1026, found);
+    reg_expect(REG_DELETE_COUNT, '1, 32'(deletes), "clean scrub reads, calibration");
+    if (found < 0) abort($sformatf("clean scrub reads: sub-table 0 bucket %02h not scrubbed in 1,024 frames", index));
+    clean_frame = found;
+    clean_walk = int'(index);
+    clean_writes = deletes + clean_learns;
+  endtask
+
+  task automatic clean_scrub_case(input int p, input int step, input clean_kind_t kind, input int from,
+                                  output int position);
+    int s;
+    logic [7:0] index;
+    int start;
+    int counter;
+    int count_first;
+    int count_last;
+    int deletes_first;
+    int deletes_last;
+    int wanted;
+    bit after;
+    key_t key;
+    int tags [$];
+    string what;
+    string wrong;
+    after = step > 0;
+
+    // counts and the bucket that the scrub reads next
+    wait_idle();
+    counter = pipe_count_address(p, kind.uncorrectable ? COUNT_UNCORRECTABLE : COUNT_CORRECTED);
+    count_read(counter, count_first);
+    count_read(REG_DELETE_COUNT, deletes_first);
+    clean_follow(deletes_first + clean_learns);
+    position = clean_target(clean_walk + CLEAN_LEAD > from ? clean_walk + CLEAN_LEAD : from);
+    if (position < 0) begin
+      fail($sformatf("clean scrub read, pipe %0d: no unused bucket left on the scrub's walk", p));
+      position = from;
+      return;
+    end
+    s = scrub_wrap(position) / 256;
+    index = 8'(scrub_wrap(position) % 256);
+    key = observer_key(s, index);
+    spoiled[s][index] = 1'b1;
+    start = window_frame_cycle(clean_frame + position - clean_walk);
+    what = $sformatf("clean scrub read, pipe %0d, sub-table %0d bucket %02h, %s planted %0d cycles from the read", p, s,
+                     index, kind.text, step - 1);
+
+    // The scrub reads in cycle start + 3. A plant made at the falling edge
+    // is taken by the SRAM model at the next rising edge, whatever the period.
+    if (cycle >= start) fail($sformatf("%s: planned too late", what));
+    while (cycle < start + step + 1) @(posedge clk);
+    @(negedge clk);
+    fdb_tb_plant_pkg::flip(p, kind.dest, s, index, kind.mask);
+
+    // after the recovery delete of a plant that the scrub found has landed
+    while (cycle < start + CLEAN_LOOKUP) @(posedge clk);
+    for (int q = 0; q < 4; q++) tags.push_back(submit(q, key, 1'b0, 9'd0));
+    tags.push_back(submit(p, key, 1'b0, 9'd0));
+    wait_idle();
+    wait_cycles(40);
+    count_read(counter, count_last);
+    count_read(REG_DELETE_COUNT, deletes_last);
+
+    // the error seen at the ports where it survived, all faults of a trial in one line
+    wrong = "";
+    foreach (tags[i]) begin
+      int q;
+      bit expected;
+      q = i < 4 ? i : p;
+      expected = kind.uncorrectable && after && q == p;
+      if (!result_of.exists(tags[i])) wrong = {wrong, $sformatf("; no result for the pipe %0d lookup", q)};
+      else if (result_of[tags[i]].hit || result_of[tags[i]].error != expected)
+        wrong = {wrong, $sformatf("; pipe %0d lookup in cycle %0d reads %s, expected a miss%s", q, result_of[tags[i]].cycle,
+                                  result_text(result_of[tags[i]]), pick(expected, " with error", " without error"))};
+    end
+
+    // Two reads of a surviving word, or the scrub's alone. The maintenance
+    // read of a DELETE_BUCKET may count the bad word once more.
+    wanted = after ? 2 : 1;
+    if (count_last - count_first != wanted && !(kind.uncorrectable && count_last - count_first == wanted + 1))
+      wrong = {wrong, $sformatf("; pipe %0d counted %0d %s words, expected %0d", p, count_last - count_first,
+                                pick(kind.uncorrectable, "uncorrectable", "corrected"), wanted)};
+    if (deletes_last - deletes_first != int'(kind.uncorrectable))
+      wrong = {wrong, $sformatf("; DELETE_COUNT rose by %0d, expected %0d", deletes_last - deletes_first,
+                                int'(kind.uncorrectable))};
+    if (wrong != "") fail({what, ":", wrong.substr(1, wrong.len() - 1)});
+    expected_deletes = deletes_last;
+
+    // a single-bit word that survived is put back
+    if (after && !kind.uncorrectable && count_last - count_first == wanted) begin
+      @(negedge clk);
+      fdb_tb_plant_pkg::flip(p, kind.dest, s, index, kind.mask);
+    end
+    if (after) clean_trials[p][s]++;
+  endtask
+
+  // Every pipe takes every step once, in turn with the others, and the
+  // spacing carries the trials over at least two passes of the scrub.
+  task automatic clean_scrub_cases();
+    int from;
+    int position;
+    int first;
+    string table_text;
+    clean_calibrate();
+    from = 0;
+    first = -1;
+    for (int j = 0; j < 4 * CLEAN_STEPS; j++) begin
+      int p;
+      int step;
+      p = j % 4;
+      step = (j / 4 + 3 * p) % CLEAN_STEPS;
+      clean_scrub_case(p, step, clean_kind((step + p) % 6), from, position);
+      if (first < 0) first = position;
+      from = position + CLEAN_SPACING;
+    end
+    table_text = "";
+    for (int s = 0; s < 4; s++) begin
+      table_text = {table_text, $sformatf(" sub-table %0d:", s)};
+      for (int p = 0; p < 4; p++) table_text = {table_text, $sformatf(" %0d", clean_trials[p][s])};
+    end
+    $display("clean scrub reads: %0d trials over %0d scrub steps; trials after the read, pipes 0 to 3 in%s",
+             4 * CLEAN_STEPS, position - first, table_text);
+    for (int s = 0; s < 4; s++)
+      if (clean_trials[0][s] + clean_trials[1][s] + clean_trials[2][s] + clean_trials[3][s] == 0)
+        fail($sformatf("clean scrub reads: no trial after the read in sub-table %0d", s));
+    check_counts("clean scrub reads");
+  endtask
+
   task automatic test_survivors();
     int dropped;
     errors_allowed = 1;
@@ -756,5 +945,6 @@
     pop_add_pins_case();
     for (int s = 0; s < 4; s++) remove_case(s, 1'b0, 0, 1, 40, "as the learner leaves place 0");
     for (int s = 0; s < 3; s++) remove_case(s, 1'b1, 0, 1, 40, "as the learner leaves place 0");
+    clean_scrub_cases();
     $display("survivors: %0d learns, %0d deletes", expected_learns, expected_deletes);
   endtask
