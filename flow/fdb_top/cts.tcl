@@ -53,7 +53,7 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin 10
-repair_hold_sparing_outputs 5
+repair_hold_sparing_port_chains 5
 detailed_placement
 check_placement -verbose
 

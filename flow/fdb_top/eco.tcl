@@ -23,7 +23,7 @@ if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count
   repair_design
 }
 repair_timing -setup -skip_pin_swap
-repair_hold_sparing_outputs $hold_margin
+repair_hold_sparing_port_chains $hold_margin
 buffer_bare_inputs {clk clk_mgmt scan_en}
 detailed_placement
 check_placement -verbose

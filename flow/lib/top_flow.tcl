@@ -125,62 +125,78 @@ proc buffer_bare_inputs {clocks} {
 # HOLD REPAIR
 # Hold repair also pads ends that already meet its margin. On the partitions' result and ready ports
 # it added two to four buffers a port (up to 140 ps at SS) where hold was met by 12 ps or more, and
-# the partitions' output budgets had to carry that delay. A chain from a partition pin through buffers
-# to an output port is therefore left out of the repair while its port meets the margin.
-proc repair_hold_sparing_outputs {margin} {
+# on the lookup inputs up to two a pin (37 ps at SS), and the partitions' port budgets had to carry
+# that delay. A chain of buffers between a port and a partition pin is therefore left out of the
+# repair while its end, the output port or the partition pin, meets the margin.
+proc port_chain {bterm} {
+  set net [$bterm getNet]
+  set chain {}
+  set inward [expr {[$bterm getIoType] eq "INPUT"}]
+  while {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
+    lappend chain $net
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {$inward ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+        set next $iterm
+      }
+    }
+    if {$next eq ""} {
+      return {}
+    }
+    set inst [$next getInst]
+    if {[[$inst getMaster] isBlock]} {
+      return [list $chain "[$inst getName]/[[$next getMTerm] getName]"]
+    }
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        lappend outputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1 || [llength $outputs] != 1} {
+      return {}
+    }
+    lappend chain $inst
+    set net [[lindex [expr {$inward ? $outputs : $inputs}] 0] getNet]
+  }
+  return {}
+}
+
+proc repair_hold_sparing_port_chains {margin} {
   set spared {}
-  set ports 0
+  set counts [dict create INPUT 0 OUTPUT 0]
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
+    set direction [$bterm getIoType]
+    if {$direction ni {INPUT OUTPUT} || [$bterm getSigType] in {POWER GROUND}} {
       continue
     }
-    set net [$bterm getNet]
-    set chain {}
-    set from_partition 0
-    while {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
-      lappend chain $net
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq ""} {
-        break
-      }
-      if {[[$driver getMaster] isBlock]} {
-        set from_partition 1
-        break
-      }
-      set inputs {}
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal]} {
-          lappend inputs $iterm
-        }
-      }
-      if {[llength $inputs] != 1} {
-        break
-      }
-      lappend chain $driver
-      set net [[lindex $inputs 0] getNet]
-    }
-    if {!$from_partition} {
+    set found [port_chain $bterm]
+    if {$found eq ""} {
       continue
     }
-    set path [find_timing_paths -to [get_ports [$bterm getName]] -path_delay min]
+    lassign $found chain partition_pin
+    if {$direction eq "INPUT"} {
+      set end [get_pins $partition_pin]
+    } else {
+      set end [get_ports [$bterm getName]]
+    }
+    set path [find_timing_paths -to $end -path_delay min]
     if {$path ne "" && [get_property $path slack] >= $margin} {
       foreach object $chain {
         if {![$object isDoNotTouch]} {
           lappend spared $object
         }
       }
-      incr ports
+      dict incr counts $direction
     }
   }
   foreach object $spared {
     $object setDoNotTouch 1
   }
-  puts "hold repair: $ports partition outputs left out"
+  puts "hold repair: [dict get $counts OUTPUT] partition outputs and [dict get $counts INPUT] partition inputs left out"
   repair_timing -hold -hold_margin $margin
   foreach object $spared {
     $object setDoNotTouch 0
