@@ -78,8 +78,8 @@ TOP_MACRO_LIBS_FF := $(TABLE)/fdb_table_FF.lib
 
 # $(call layout_step,LEVEL,STEP,INPUT)
 define layout_step
-$$($(1))/$(2).hash: FORCE $(3)
-	$$(call content_stamp,$$@,$(3) $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS_SS) $$(FLOW_SCRIPTS) flow/$$($(1)_DESIGN)/setup.tcl flow/$$($(1)_DESIGN)/$(2).tcl tools/flow.mk,$$(THREADS))
+$$($(1))/$(2).hash: FORCE $(3) $$($(1)_MACRO_LIBS_SS) $$($(1)_MACRO_LIBS_FF)
+	$$(call content_stamp,$$@,$(3) $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS_SS) $$($(1)_MACRO_LIBS_FF) $$(FLOW_SCRIPTS) flow/$$($(1)_DESIGN)/setup.tcl flow/$$($(1)_DESIGN)/$(2).tcl tools/flow.mk,$$(THREADS))
 
 $$($(1))/$(2).odb: $$($(1))/$(2).hash
 	@echo layout: $$@
