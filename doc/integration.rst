@@ -153,7 +153,10 @@ Pins and views
 The partition's views are generated from the routed partition and committed
 under ``views/`` (``make views-table``). Release 2.0's come from run
 table-52; against release 1.1 its flow's pin placement moved ``clk`` 1.2 um
-south and reordered three ``lkp_port`` pins. They must not be edited by hand.
+south and reordered three ``lkp_port`` pins. Release 2.1's timing views come
+from run table-61, whose floorplan places every pin on its rectangle in the
+committed abstract, so its abstract and pin maps are release 2.0's, byte for
+byte. They must not be edited by hand.
 
 .. list-table::
    :header-rows: 1
@@ -419,50 +422,57 @@ name (flip-flops, latches and clock gates). The clock tree is the buffers
 that clock tree synthesis names ``clkbuf`` and ``clkload``, which are exactly
 the cells that the timer finds driving a clock, less the clock gates.
 
-.. list-table:: ``fdb_table``, runs table-50 and table-53
-   :header-rows: 1
-
-   * - part
-     - release 1.1 at 0.888 ns (mW)
-     - release 2.0 at 0.800 ns (mW)
-   * - SRAMs, own Liberty (8 macros)
-     - 25.48
-     - 28.16
-   * - SRAMs, added (4 x 2.0 + 4 x 0.8)
-     - 11.20
-     - 11.20
-   * - sequential cells (1.1: 3,653 flip-flops, 22 clock gates; 2.0: 3,708 cells)
-     - 3.51
-     - 3.98
-   * - clock tree (1.1: 249 buffers; 2.0: 365)
-     - 1.43
-     - 1.84
-   * - other logic
-     - 2.82
-     - 3.70
-   * - total, as the sign-off reports it
-     - 44.44
-     - 48.88
-
-.. list-table:: ``fdb_top``, runs top-16, top-19 and top-25
+.. list-table:: ``fdb_table``, runs table-50, table-53 and table-63
    :header-rows: 1
 
    * - part
      - release 1.1 at 0.888 ns (mW)
      - release 2.0 at 0.800 ns (mW)
      - release 2.1 at 0.800 ns (mW)
-   * - ``u_pipe0`` to ``u_pipe3`` (1.1: 44.44 each; 2.0 and 2.1: 48.88 each)
+   * - SRAMs, own Liberty (8 macros)
+     - 25.48
+     - 28.16
+     - 28.15
+   * - SRAMs, added (4 x 2.0 + 4 x 0.8)
+     - 11.20
+     - 11.20
+     - 11.20
+   * - sequential cells (1.1: 3,653 flip-flops, 22 clock gates; 2.0: 3,708 cells; 2.1: 3,708)
+     - 3.51
+     - 3.98
+     - 3.92
+   * - clock tree (1.1: 249 buffers; 2.0: 365; 2.1: 385)
+     - 1.43
+     - 1.84
+     - 1.77
+   * - other logic
+     - 2.82
+     - 3.70
+     - 3.57
+   * - total, as the sign-off reports it
+     - 44.44
+     - 48.88
+     - 48.61
+
+.. list-table:: ``fdb_top``, runs top-16, top-19 and top-29
+   :header-rows: 1
+
+   * - part
+     - release 1.1 at 0.888 ns (mW)
+     - release 2.0 at 0.800 ns (mW)
+     - release 2.1 at 0.800 ns (mW)
+   * - ``u_pipe0`` to ``u_pipe3`` (1.1: 44.44 each; 2.0: 48.88 each; 2.1: 48.61 each)
      - 177.75
      - 195.51
-     - 195.51
+     - 194.43
    * - spine's sequential cells (1.1: 2,823 flip-flops, 40 clock gates; 2.0: 2,863 cells; 2.1: 3,033)
      - 0.95
      - 1.05
-     - 1.28
-   * - clock tree (1.1: 349 buffers; 2.0: 377; 2.1: 389)
+     - 1.27
+   * - clock tree (1.1: 349 buffers; 2.0: 377; 2.1: 361)
      - 0.89
      - 1.03
-     - 1.07
+     - 1.05
    * - other logic
      - 0.65
      - 0.59
@@ -470,7 +480,7 @@ the cells that the timer finds driving a clock, less the clock gates.
    * - total, as the sign-off reports it
      - 180.24
      - 198.17
-     - 198.41
+     - 197.30
 
 The static drop of each level is judged at that same sum, instance by
 instance, with the added SRAM figures and each partition's total included.
@@ -568,15 +578,15 @@ estimates:
 
 - SRAM timing, that is the 218 ps clock-to-output and the setup and hold at
   the SRAM inputs (derated by 10% instead of 5%), with every slack through
-  the macros. In release 2.1 this covers the partition's +52.9 ps of setup
-  (run table-55, the database of table-52) and the flat +42.4 ps setup and
-  +5.5 ps hold (run top-24); in release 1.1, +40.2 ps (run table-49) and
+  the macros. In release 2.1 this covers the partition's +31.7 ps of setup
+  (run table-63, the database of table-61) and the flat +26.5 ps setup and
+  +5.2 ps hold (run top-27); in release 1.1, +40.2 ps (run table-49) and
   +16.3 / +8.0 ps (run top-15).
-- Power, 48.9 mW a partition and 198.4 mW in all in release 2.1 (44.4 and
+- Power, 48.6 mW a partition and 197.3 mW in all in release 2.1 (44.4 and
   180.2 mW in 1.1), of which the SRAMs' own Liberty power and the
   specification's added figures make 39.4 mW in each partition (36.7 in
   1.1).
-- The static drop, 0.21% in the partition and 1.23% at the top in release
+- The static drop, 0.37% in the partition and 1.22% at the top in release
   2.1 (0.35% and 1.70% in 1.1), which rests on that power and, at the top,
   on the project's own bump map. From release 2.0 on the top's figure is the
   VSS drop at ``u_pipe0``'s centre, set by the partitions; 1.1's was the
@@ -585,9 +595,9 @@ estimates:
 
 These stay open ("Nunivak-FDB", Status):
 
-- The ``plants`` run fails at 3 of the 111 core periods of
-  ``make plants-sweep``, on a race between its plant and the scrub's
-  write-back, not on a recovery delete.
+- The north inputs of ``u_pipe3`` need 413.3 ps outside the partition at
+  one pin (``lkp_fid[8]``) against the 400 ps budget, in flat timing of run
+  top-27, with setup met by 90 ps there.
 - The partition starts at 42.0% utilisation, not the specification's 52%.
   The SRAMs and their channels set the outline's floor. Three floorplan
   topologies were tried, and none routed a smaller outline within 1.4:1

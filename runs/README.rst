@@ -849,6 +849,126 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,311.1
      - fdb_top-09-recovery-delete.rst
+   * - table-56
+     - fdb_table
+     - 2.1 with the scrub's write-back rule; pins by the pin placer (292 of 300 moved, not kept); to GDS
+     - +34.7
+     - 0
+     - +13.6
+     - 1
+     - 0
+     - 3,043.2
+     - fdb_table-14-scrub-and-passage.rst
+   * - table-57
+     - fdb_table
+     - pins held at the committed abstract; to GDS; the passage still the tightest area
+     - +10.5
+     - 0
+     - +10.1
+     - 1
+     - not read
+     - 3,044.1
+     - fdb_table-14-scrub-and-passage.rst
+   * - table-58
+     - fdb_table
+     - the learn queue in a region east of 56 um; placement stopped (GPL-0301: 107.6% of the rows outside the region)
+     -
+     -
+     -
+     -
+     -
+     -
+     - fdb_table-14-scrub-and-passage.rst
+   * - table-59
+     - fdb_table
+     - the learn queue in a region at the east edge; placement only: 10.8% of the die over 100%
+     - -67.4
+     - -361.2
+     -
+     - 14
+     -
+     - 2,749.4
+     - fdb_table-14-scrub-and-passage.rst
+   * - table-60
+     - fdb_table
+     - soft placement blockage over the passage's mouth (44.0 to 56.0 um by 44.2 to 56.2 um); to GDS
+     - +41.7
+     - 0
+     - +10.8
+     - 4
+     - 0
+     - 3,007.4
+     - fdb_table-14-scrub-and-passage.rst
+   * - table-61
+     - fdb_table
+     - the blockage taken from the SRAMs' positions; to GDS; release 2.1's partition: sign-off +31.7 / +12.3
+     - +26.5
+     - 0
+     - +12.3
+     - 5
+     - 0
+     - 3,044.4
+     - fdb_table-14-scrub-and-passage.rst
+   * - top-26
+     - fdb_top
+     - on table-61's views; to GDS; flat +26.1 / +5.1, north inputs 412.6 ps of 400 in the outer copies
+     - +26.1
+     - 0
+     - +5.1
+     - not read
+     - not read
+     - 2,290.9
+     - fdb_table-14-scrub-and-passage.rst
+   * - top-27
+     - fdb_top
+     - hold repair spares input chains to partition pins; to GDS; flat +26.5 / +5.2, north inputs 357.3 to 358.1 ps, one pin of u_pipe3 413.3
+     - +27.2
+     - 0
+     - +3.1
+     - 1
+     - 0
+     - 2,281.3
+     - fdb_table-14-scrub-and-passage.rst
+   * - table-62
+     - fdb_table
+     - whole sign-off with --record of table-61's database: SIGNOFF PASS, mutants 93.3% / 85%, drop 0.37%
+     - +26.5 (sign-off +31.7)
+     - 0
+     - +12.3 (sign-off)
+     - 5
+     - 0
+     - 3,044.4
+     - fdb_table-14-scrub-and-passage.rst
+   * - top-28
+     - fdb_top
+     - whole sign-off with --record of top-27's database (DEF equal): SIGNOFF FAIL on levels alone, since a changed make stamp laid the partition out again (DEF equal, GDS rewritten with new dates) after its sign-off
+     - +27.2 (sign-off +33.1)
+     - 0
+     - +3.1 (sign-off +5.0)
+     - 1
+     - 0
+     - 2,281.3
+     - fdb_table-14-scrub-and-passage.rst
+   * - table-63
+     - fdb_table
+     - release 2.1: whole sign-off with --record at e550c82 of table-61's database, nothing rebuilt: SIGNOFF PASS, mutants 93.3% / 85%, drop 0.37%, 48.6 mW
+     - +26.5 (sign-off +31.7)
+     - 0
+     - +12.3 (sign-off)
+     - 5
+     - 0
+     - 3,044.4
+     - fdb_table-14-scrub-and-passage.rst
+   * - top-29
+     - fdb_top
+     - release 2.1: the same run at the top, on top-27's database (DEF equal): SIGNOFF PASS, mutants 96.7% / 85%, drop 1.22%, 197.3 mW; own checks pass
+     - +27.2 (sign-off +33.1)
+     - 0
+     - +3.1 (sign-off +5.0)
+     - 1
+     - 0
+     - 2,281.3
+     - fdb_table-14-scrub-and-passage.rst
 
 Analyses
 --------
