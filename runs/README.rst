@@ -969,6 +969,26 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,281.3
      - fdb_table-14-scrub-and-passage.rst
+   * - table-64
+     - fdb_table
+     - release 2.1: clean checkout of 084801f with an empty build folder, DEF equal to table-61's; whole sign-off with --release: SIGNOFF PASS, lock and records compared
+     - +26.5 (sign-off +31.7)
+     - 0
+     - +12.3 (sign-off)
+     - 5
+     - 0
+     - 3,044.4
+     - fdb_table-14-scrub-and-passage.rst
+   * - top-30
+     - fdb_top
+     - release 2.1: the same run at the top, DEF equal to top-27's: SIGNOFF PASS under the release bars; own checks, make handoff and make handoff-bad pass
+     - +27.2 (sign-off +33.1)
+     - 0
+     - +3.1 (sign-off +5.0)
+     - 1
+     - 0
+     - 2,281.3
+     - fdb_table-14-scrub-and-passage.rst
 
 Analyses
 --------

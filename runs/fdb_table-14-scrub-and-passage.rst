@@ -99,7 +99,7 @@ A region keeps the queue east but crowds the rest of the logic into the west cha
 blockage keeps every cell out of the mouth and lets the placer choose: the queue's cells west of 56 um
 fell from 139 to 72, and its centroid moved from (70.6, 31.7) to (78.6, 31.6) um. The passage no longer
 holds the tightest area; that is now in the north key channel between key SRAMs 2 and 3, where the
-lookup pins enter, as in release 1.1. The last global route overflows on 5 edges, release 1.1's figure,
+lookup pins enter. The last global route overflows on 5 edges, release 1.1's figure,
 and detailed routing ends with no marker. Table-61 is release 2.1's partition. The difference between
 table-60 and table-61 (15 ps of flow setup for a box 0.1 um apart) is the placer's, not the box's.
 
@@ -194,3 +194,16 @@ top's mean, 95,157 standard cells, SLVT 5.1%.
 At 0.888 ns (``make grade-table`` and ``make grade-flat GRADE_PS=888``): +114.5 ps in the partition,
 +114.5 ps setup and +5.2 ps hold flat, all 38,472 endpoints met, and shift mode met. These figures rest
 on the SRAMs' typical-only model and are estimates.
+
+Release run
+-----------
+
+A clean checkout of commit 084801f with an empty build folder (``make signoff
+SIGNOFF_FLAGS=--release``, 28 minutes; runs table-64 and top-30) rebuilt both levels to DEFs equal to
+those of the recorded run and gave ``SIGNOFF PASS`` at both levels under the release bars, the lock
+and the records compared (20 and 21 figures within 2%). The project's own checks passed, ``make
+handoff`` gathered its 21 files, and ``make handoff-bad`` failed both bad packages, as it must::
+
+    SIGNOFF PASS fdb_table: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS fdb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    handoff check: PASS, 21 files of commit 084801f327c9 in build/handoff
