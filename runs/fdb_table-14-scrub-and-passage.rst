@@ -140,7 +140,11 @@ output chains had been padded in release 2.0. The top's hold repair (``repair_ho
 in the top's flow library) now leaves out each chain of single-input cells from an input port to a
 partition pin whose pin meets the margin, as it did for output chains: 292 chains at the tree stage and
 291 at the ECO. In top-27 three copies need 357.3 to 358.1 ps. In ``u_pipe3`` the pin ``lkp_fid[8]``,
-which missed the 5 ps margin at the tree stage and was repaired there with two buffers, needs 413.3 ps.
+which the ECO's hold repair found under its 3 ps margin on extracted wires (it found one such end,
+and this pin's chain was the one not left out) and padded with two buffers, needs 413.3 ps. The commit that made the change put that repair
+at the tree stage; the databases show the two buffers first in the ECO's. The outer copies clock 15.6
+to 16.0 ps after the top's mean at FF, which the inputs' minimum budget of 0 ps does not allow for;
+that is a likely cause, not checked.
 That is 13.3 ps of the partition's input budget spent by the top at one pin, with setup met by 90 ps
 in flat timing; it is listed as open.
 
