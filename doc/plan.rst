@@ -1221,6 +1221,10 @@ that delete is granted or lands: the partition's frame record covers the
 read pipeline and the reserved places, and the spine covers its input stage
 (grant history A and B, with kind and sub-table) and each pipe's ``lrn_``
 pins (a stale flag per pipe). A read after the landing that finds a new
-error is broadcast as before. No port, pin, stage or budget changes, and the
-partition's database is release 2.0's ("Nunivak-FDB interface", Errors and
-recovery; "Nunivak-FDB spine", Duplicates).
+error is broadcast as before. The scrub writes back only a word that it
+corrected, so that an error arriving between its read and its write slot
+stays for the next read to find ("Nunivak-FDB table partition",
+Maintenance). No port, pin, stage or budget changes. The partition is laid
+out again on release 2.0's floorplan and grid, with its pins held at release
+2.0's positions ("Nunivak-FDB interface", Errors and recovery; "Nunivak-FDB
+spine", Duplicates).
