@@ -26,7 +26,7 @@ TOP_SDC ?= constraints/fdb_top.sdc
 
 TABLE := $(BUILD)/fdb_table
 TOP := $(BUILD)/fdb_top
-FLOW_SCRIPTS := flow/lib/flow.tcl flow/lib/checks.tcl $(sort $(wildcard flow/scan/*.tcl))
+FLOW_SCRIPTS := flow/lib/flow.tcl flow/lib/checks.tcl flow/lib/spares.tcl $(sort $(wildcard flow/scan/*.tcl))
 
 # CONTENT STAMPS
 # A stamp changes only when the content of its inputs or settings changes, so a step is redone for

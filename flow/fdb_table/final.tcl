@@ -4,6 +4,9 @@ source $flow_dir/lib/closing.tcl
 set corners {SS FF}
 load_built_stage eco $corners
 
+# SPARES
+check_spares [stage_path spares.positions] clk $scan_enable
+
 # HAND-OFF DATABASE
 # Written before extraction, which drops the router's patches.
 save_stage final

@@ -97,6 +97,38 @@ if {$::env(FLOW_HELD_PINS) ne ""} {
 # SCAN FLOPS
 swap_scan_flops $scan_enable [excluded_paths $::env(FLOW_NETLIST) $scan_excluded_modules]
 
+# BAND PASSAGE
+# The band between the SRAM rows is the one east-west passage on M2 and M4, and its mouth at the last
+# destination SRAM overflowed in global routing: the learn queue's registers, pulled west by their key
+# compares, sat there, and its key buses crossed it. A soft blockage over the mouth, from the SRAM's
+# west halo to 2.5 um east of it, keeps cells out and the queue east.
+set last_dest [lindex [lsort -command compare_east $dests] end]
+set first_key [lindex $keys 0]
+set dest_box [$last_dest getBBox]
+set key_bottom [um_of [[$first_key getBBox] yMin]]
+block_placement [list [expr {[um_of [$dest_box xMin]] - $macro_halo}] [um_of [$dest_box yMax]] \
+  [expr {[um_of [$dest_box xMax]] + $passage_reach}] $key_bottom]
+
+# SPARE CELLS
+# Regions from the macros: each key pair's channel (hashes, correction, compares), each destination
+# pair's channel, the band west of the passage's mouth, and the area east of the destination SRAMs
+# (learn queue, maintenance decision, write-back registers, south result registers). The grid of each
+# is derived from its size in the plan.
+set core [[ord::get_db_block] getCoreArea]
+lassign [list [um_of [$core xMin]] [um_of [$core yMin]] [um_of [$core xMax]] [um_of [$core yMax]]] cx1 cy1 cx2 cy2
+lassign [lmap inst $keys {um_box $inst}] k0 k1 k2 k3
+lassign [lmap inst $dests {um_box $inst}] d0 d1 d2 d3
+set key_low [expr {$key_bottom - $macro_halo}]
+set dest_high [expr {[lindex $d0 3] + $macro_halo}]
+set spare_regions [list \
+  keyw  [expr {[lindex $k0 2] + $macro_halo}] $key_low [expr {[lindex $k1 0] - $macro_halo}] $cy2 \
+  keye  [expr {[lindex $k2 2] + $macro_halo}] $key_low [expr {[lindex $k3 0] - $macro_halo}] $cy2 \
+  destw [expr {[lindex $d0 2] + $macro_halo}] $cy1 [expr {[lindex $d1 0] - $macro_halo}] $dest_high \
+  deste [expr {[lindex $d2 2] + $macro_halo}] $cy1 [expr {[lindex $d3 0] - $macro_halo}] $dest_high \
+  band  $cx1 $dest_high [expr {[lindex $d3 0] - $macro_halo}] $key_low \
+  east  [expr {[lindex $d3 2] + $macro_halo}] $cy1 $cx2 $key_low]
+insert_spares $spare_regions $spare_reach clk $scan_enable
+
 # FLOORPLAN RECORD
 set placeable [expr {$core_width * $core_height - $blocked_area}]
 set record [open [stage_path floorplan.settings] w]

@@ -1,6 +1,7 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/lib/flow.tcl
 source $flow_dir/lib/checks.tcl
+source $flow_dir/lib/spares.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 set design fdb_table
@@ -35,6 +36,11 @@ set west_ports {}
 
 # PLACEMENT
 set passage_reach 2.5
+
+# SPARE CELLS
+# No function cell farther than 15 um from a complete cluster; the grid is drawn for 14 um to the
+# cluster's centre, which leaves 1 um for its cells' spread about the site.
+set spare_reach 14.0
 
 # SCAN
 set scan_chains {

@@ -3,6 +3,9 @@ source $flow_dir/lib/top_flow.tcl
 
 load_clocked_stage eco
 
+# SPARES
+check_spares [stage_path spares.positions] clk $scan_enable
+
 # The database and its DEF are written before extraction, which drops the router's patches.
 save_stage final
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL

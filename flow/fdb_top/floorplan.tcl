@@ -13,7 +13,9 @@ lassign [master_size $partition_master] partition_width partition_height
 set spine_area [standard_cell_area]
 
 # SPINE WIDTH
-# The learn path's share of the spine area is taken as its share of the spine's registers.
+# The outline is held: the spine takes what the held die leaves between the inner partitions. Its
+# need is still taken from the synthesized area (the learn path's share of it as its share of the
+# spine's registers) and must fit what is left.
 set registers 0
 set learn_registers 0
 foreach inst [$block getInsts] {
@@ -37,9 +39,8 @@ foreach mterm [[[ord::get_db] findMaster $partition_master] getMTerms] {
     }
   }
 }
-set spine_width [expr {max($learn_area / ($learn_path_density * $pin_top),
-                           $spine_area / ($spine_density * $partition_height))}]
-set spine_width [expr {ceil($spine_width / 0.432) * 0.432}]
+set spine_need [expr {max($learn_area / ($learn_path_density * $pin_top),
+                          $spine_area / ($spine_density * $partition_height))}]
 
 # PARTITION POSITIONS
 # A copy's M5 pins fall on the top's tracks when its origin is a whole number of sites and, counted
@@ -58,24 +59,43 @@ proc on_track_x {target orient width} {
   }
 }
 
-set x $margin
-set positions {}
-foreach {name orient} $partitions {
-  set x [on_track_x $x $orient $partition_width]
-  dict set positions $name [list $x [expr {$x + $partition_width}]]
-  set x [expr {$x + $partition_width}]
-  if {$name in {u_pipe0 u_pipe2}} {
-    set x [expr {$x + $repeater_channel}]
-  } elseif {$name eq "u_pipe1"} {
-    set spine_west $x
-    set x [expr {$x + $spine_width}]
+proc on_track_x_below {limit orient width} {
+  set site 54
+  set pitch 48
+  set step [expr {int(floor($limit * 1000 / $site))}]
+  while {$step > 0} {
+    set x [expr {$step * $site}]
+    set origin [expr {$orient eq "MY" ? $x + round($width * 1000) - 24 : $x}]
+    if {$origin % $pitch == 0} {
+      return [expr {$x / 1000.0}]
+    }
+    incr step -1
   }
+  error "no on-track position below $limit"
 }
-set spine_east [lindex [dict get $positions u_pipe2] 0]
-set core_width [expr {ceil(($x - $margin) / 0.432) * 0.432}]
-set core_height [expr {$partition_height + 2 * $port_band}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+
+# The west pair from the west core edge, the east pair from the east one.
+lassign $held_die die_width die_height
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+if {abs($core_height - ($partition_height + 2 * $port_band)) > 0.001} {
+  error "held die height $die_height does not fit the partition and its port bands"
+}
+set positions {}
+set x [on_track_x $margin R0 $partition_width]
+dict set positions u_pipe0 [list $x [expr {$x + $partition_width}]]
+set x [on_track_x [expr {$x + $partition_width + $repeater_channel}] R0 $partition_width]
+dict set positions u_pipe1 [list $x [expr {$x + $partition_width}]]
+set spine_west [expr {$x + $partition_width}]
+set x [on_track_x_below [expr {$margin + $core_width - $partition_width}] MY $partition_width]
+dict set positions u_pipe3 [list $x [expr {$x + $partition_width}]]
+set x [on_track_x_below [expr {$x - $repeater_channel - $partition_width}] MY $partition_width]
+dict set positions u_pipe2 [list $x [expr {$x + $partition_width}]]
+set spine_east $x
+set spine_width [expr {$spine_east - $spine_west}]
+if {$spine_width < $spine_need} {
+  error "the spine needs [format %.3f $spine_need] um and the held die leaves [format %.3f $spine_width] um"
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$margin + $core_height}]]
@@ -90,7 +110,7 @@ foreach {name orient} $partitions {
 # Rows stop 2 um short of a partition's sides, as is usual, but only two rows short of its north and
 # south edges, so that the port bands keep rows for the port buffers.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 2.0 -halo_width_y 0.54
+  -halo_width_x $row_halo_x -halo_width_y $row_halo_y
 
 # PINS
 # Each pipe's lookups enter above its partition and its results leave below it; the management port
@@ -110,12 +130,29 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 # SCAN FLOPS
 swap_scan_flops $scan_enable [excluded_paths $::env(FLOW_NETLIST) $scan_excluded_modules]
 
+# SPARE CELLS
+# Regions from the partition outlines: the spine between the inner copies (input, check and grant
+# stages at its south end, counters and management port at its north end), the two repeater channels
+# between outer and inner copies, and the north and south port-buffer strips along every partition
+# edge. The grid of each is derived from its size in the plan.
+set core [$block getCoreArea]
+lassign [list [um_of [$core xMin]] [um_of [$core yMin]] [um_of [$core xMax]] [um_of [$core yMax]]] cx1 cy1 cx2 cy2
+lassign [lmap {name orient} $partitions {um_box [$block findInst $name]}] b0 b1 b2 b3
+set spare_regions [list \
+  spine [expr {[lindex $b1 2] + $row_halo_x}] $cy1 [expr {[lindex $b2 0] - $row_halo_x}] $cy2 \
+  chanw [expr {[lindex $b0 2] + $row_halo_x}] $cy1 [expr {[lindex $b1 0] - $row_halo_x}] $cy2 \
+  chane [expr {[lindex $b2 2] + $row_halo_x}] $cy1 [expr {[lindex $b3 0] - $row_halo_x}] $cy2 \
+  south $cx1 $cy1 $cx2 [expr {[lindex $b0 1] - $row_halo_y}] \
+  north $cx1 [expr {[lindex $b0 3] + $row_halo_y}] $cx2 $cy2]
+insert_spares $spare_regions $spare_reach clk $scan_enable
+
 # FLOORPLAN RECORD
 set placeable [expr {$core_width * $core_height - 4 * $partition_width * $partition_height}]
 set record [open [stage_path floorplan.settings] w]
 puts $record "die_um [format %.3f $die_width] [format %.3f $die_height]"
 puts $record "synthesized_cell_area_um2 [format %.1f $spine_area]"
 puts $record "spine_um [format %.3f $spine_west] [format %.3f $spine_east]"
+puts $record "spine_need_um [format %.3f $spine_need]"
 puts $record "learn_path_area_um2 [format %.1f $learn_area] beside spine pins up to [format %.1f $pin_top] um"
 puts $record "placeable_area_um2 [format %.1f $placeable]"
 puts $record "utilisation [format %.3f [expr {$spine_area / $placeable}]]"

@@ -1,9 +1,14 @@
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 source $flow_dir/lib/flow.tcl
 source $flow_dir/lib/checks.tcl
+source $flow_dir/lib/spares.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 set design fdb_top
+
+# OUTLINE
+# Held at release 2.1's die (um), which the chip reserves for the block.
+set held_die {452.736 151.200}
 
 # BAND
 set partition_master fdb_table
@@ -36,6 +41,13 @@ set north_ports {pipe*_lkp_* mgmt_* clk_mgmt rst_mgmt_n}
 set south_ports {pipe*_res_* clk rst_n scan_*}
 set east_ports {}
 set west_ports {}
+
+# SPARE CELLS
+# No function cell farther than 20 um from a complete cluster; the grid is drawn for 19 um to the
+# cluster's centre.
+set spare_reach 19.0
+set row_halo_x 2.0
+set row_halo_y 0.54
 
 # SCAN
 set scan_chains {

@@ -103,8 +103,11 @@ proc connect_chain {members in_port out_port} {
   set previous [[$block findBTerm $in_port] getNet]
   foreach inst $members {
     set si [$inst findITerm SI]
+    set fixed [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     $si disconnect
     $si connect $previous
+    $inst setDoNotTouch $fixed
     set previous [[$inst findITerm QN] getNet]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block "[$inst getName]_scan_out"]
