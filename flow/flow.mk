@@ -64,7 +64,8 @@ synth: synth-table synth-top
 layout_env = FLOW_BUILD=$($(1)) FLOW_NETLIST=$($(1))/synth.v FLOW_SDC=$($(1)_SDC) FLOW_THREADS=$(THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIBS_SS='$(LIBS_SS)' FLOW_LIBS_FF='$(LIBS_FF)' \
   FLOW_MACRO_LEFS='$($(1)_MACRO_LEFS)' FLOW_MACRO_LIBS_SS='$($(1)_MACRO_LIBS_SS)' \
-  FLOW_MACRO_LIBS_FF='$($(1)_MACRO_LIBS_FF)' FLOW_HELD_PINS='$($(1)_HELD_PINS)'
+  FLOW_MACRO_LIBS_FF='$($(1)_MACRO_LIBS_FF)' FLOW_HELD_PINS='$($(1)_HELD_PINS)' \
+  FLOW_PARTITION_SLACKS='$($(1)_PARTITION_SLACKS)'
 
 TABLE_MACRO_LEFS := $(SRAM_LEFS)
 TABLE_MACRO_LIBS_SS := $(SRAM_LIBS)
@@ -75,6 +76,9 @@ TOP_HELD_PINS :=
 TOP_MACRO_LEFS := $(TABLE)/fdb_table.lef
 TOP_MACRO_LIBS_SS := $(TABLE)/fdb_table_SS.lib
 TOP_MACRO_LIBS_FF := $(TABLE)/fdb_table_FF.lib
+# The top's hold repair keeps partition inputs within their budgets, from the partition's input slacks.
+TABLE_PARTITION_SLACKS :=
+TOP_PARTITION_SLACKS := $(TABLE)/final.input_slack.rpt
 
 # $(call layout_step,LEVEL,STEP,INPUT)
 define layout_step
@@ -98,9 +102,9 @@ $(eval $(call layout_step,TABLE,final,$(TABLE)/eco.odb flow/lib/closing.tcl))
 $(eval $(call layout_step,TOP,floorplan,$(TOP)/synth.v $(TOP_MACRO_LEFS)))
 $(eval $(call layout_step,TOP,pdn,$(TOP)/floorplan.odb))
 $(eval $(call layout_step,TOP,place,$(TOP)/pdn.odb))
-$(eval $(call layout_step,TOP,cts,$(TOP)/place.odb flow/lib/top_flow.tcl tools/top_layout.tcl))
+$(eval $(call layout_step,TOP,cts,$(TOP)/place.odb $(TOP_PARTITION_SLACKS) flow/lib/top_flow.tcl tools/top_layout.tcl))
 $(eval $(call layout_step,TOP,route,$(TOP)/cts.odb flow/lib/top_flow.tcl tools/top_layout.tcl))
-$(eval $(call layout_step,TOP,eco,$(TOP)/route.odb flow/lib/top_flow.tcl tools/top_layout.tcl))
+$(eval $(call layout_step,TOP,eco,$(TOP)/route.odb $(TOP_PARTITION_SLACKS) flow/lib/top_flow.tcl tools/top_layout.tcl))
 $(eval $(call layout_step,TOP,final,$(TOP)/eco.odb flow/lib/top_flow.tcl tools/top_layout.tcl))
 
 floorplan-table: $(TABLE)/pdn.odb
@@ -128,6 +132,9 @@ $(TABLE)/fdb_table_%.lib: $(TABLE)/views.hash
 	@echo views: $@
 	@$(call layout_env,TABLE) FLOW_CORNER=$* WRITE_VIEWS=1 FLOW_LIBS_TT='$(LIBS_TT)' FLOW_MACRO_LIBS_TT='$(SRAM_LIBS)' \
 	  $(call layout,flow/fdb_table/views.tcl,$(TABLE)/views_$*.log)
+
+$(TOP_PARTITION_SLACKS): $(TABLE)/final.odb
+	@test -s $@
 
 $(TABLE)/fdb_table.lef $(TABLE)/views/fdb_table_pins_R0.txt $(TABLE)/views/fdb_table_pins_MY.txt: $(TABLE)/fdb_table_SS.lib
 	@test -s $@

@@ -20,3 +20,4 @@ drt::check_drc -output_file [stage_path final.drc.rpt]
 extract_corners $corners [stage_path final.spef]
 report_port_registers [stage_path final.port_registers.rpt] 30
 report_closing final
+report_input_slacks [stage_path final.input_slack.rpt] SS

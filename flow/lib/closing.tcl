@@ -471,3 +471,22 @@ proc report_closing {name} {
   puts [read $channel]
   close $channel
 }
+
+# INPUT SLACKS
+# Each data input's worst setup slack at a corner with its full outside budget. The top's hold repair
+# may pad a partition input only while the top's own slack at the pin stays above this figure.
+proc report_input_slacks {file corner} {
+  set channel [open $file w]
+  puts $channel "# setup slack (ps) from each input with its budget, corner $corner"
+  foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
+    if {[get_property [get_ports $port] direction] ne "input"} {
+      continue
+    }
+    set path [find_timing_paths -from [get_ports $port] -path_delay max -scenes $corner]
+    if {$path eq ""} {
+      continue
+    }
+    puts $channel "$port [format %.1f [get_property $path slack]]"
+  }
+  close $channel
+}

@@ -197,8 +197,90 @@ proc repair_hold_sparing_port_chains {margin} {
     $object setDoNotTouch 1
   }
   puts "hold repair: [dict get $counts OUTPUT] partition outputs and [dict get $counts INPUT] partition inputs left out"
+  set padded [padded_partition_inputs $spared]
   repair_timing -hold -hold_margin $margin
   foreach object $spared {
     $object setDoNotTouch 0
+  }
+  keep_inputs_in_budget $padded $margin
+}
+
+# PARTITION INPUT BUDGETS
+# A partition input's outside budget is used up when the top's setup slack at the pin falls to the
+# partition's own slack from that input with its full budget, which the partition's final step lists.
+# Hold repair pads such an input only within its budget: buffers that it added beyond it are taken
+# out again, the last added first, and the pin is reported with what is left of budget and hold.
+proc partition_input_slacks {} {
+  set slacks {}
+  set channel [open $::env(FLOW_PARTITION_SLACKS)]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 2 && ![string match #* $line]} {
+      dict set slacks [lindex $line 0] [lindex $line 1]
+    }
+  }
+  close $channel
+  if {[dict size $slacks] == 0} {
+    error "no partition input slacks in $::env(FLOW_PARTITION_SLACKS)"
+  }
+  return $slacks
+}
+
+proc pin_slack {pin side scene} {
+  set path [find_timing_paths -to [get_pins $pin] -path_delay $side -scenes $scene]
+  if {$path eq ""} {
+    return ""
+  }
+  return [get_property $path slack]
+}
+
+# Inputs whose chain the repair may pad, with the cells the chain holds before it.
+proc padded_partition_inputs {spared} {
+  set padded {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set found [port_chain $bterm]
+    if {$found eq ""} {
+      continue
+    }
+    lassign $found chain pin
+    if {[lindex $chain 0] in $spared} {
+      continue
+    }
+    dict set padded [$bterm getName] [list $pin [lmap object $chain {expr {[string match *dbInst* $object] ? [$object getName] : [continue]}}]]
+  }
+  return $padded
+}
+
+proc keep_inputs_in_budget {padded margin} {
+  if {[dict size $padded] == 0} {
+    return
+  }
+  set slacks [partition_input_slacks]
+  dict for {port entry} $padded {
+    lassign $entry pin before
+    set partition_port [lindex [split $pin /] end]
+    if {![dict exists $slacks $partition_port]} {
+      error "hold repair: no budget slack for $partition_port"
+    }
+    set floor [dict get $slacks $partition_port]
+    set found [port_chain [[ord::get_db_block] findBTerm $port]]
+    set added {}
+    foreach object [lindex $found 0] {
+      if {[string match *dbInst* $object] && [$object getName] ni $before} {
+        lappend added $object
+      }
+    }
+    set removed 0
+    while {[llength $added] && [pin_slack $pin max SS] < $floor} {
+      remove_buffers [get_cells [[lindex $added end] getName]]
+      set added [lrange $added 0 end-1]
+      incr removed
+    }
+    set room [expr {[pin_slack $pin max SS] - $floor}]
+    set hold [pin_slack $pin min FF]
+    puts [format "hold repair: %s: %d buffers added, %d taken out, %.1f ps of budget left, hold %.1f ps (margin %.1f)" \
+      $pin [expr {[llength $added]}] $removed $room $hold $margin]
   }
 }
