@@ -16,11 +16,13 @@ CONTEXTS = {
 }
 FLAT_RUNS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 PORT_GROUPS = ["north_in", "north_out", "south_out", "spine_in", "spine_out", "reset_in", "scan_in", "scan_out"]
+SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 MODES_NOTE = ("one file for modes func and shift, read with the environment variable MODE set to the mode "
               "(func when unset), as the sign-off's [[mode]] vars set it")
 
 # PACKAGE CONTENTS
-# Package path, origin ("build" files are relative to the build folder), level, stage, and what it is.
+# Package path, origin ("build" files are relative to the build folder, "spares" lists are made from a
+# DEF there), level, stage, and what it is.
 ITEMS = [
     ("partition/fdb_table.odb", "build", "fdb_table/final.odb", "fdb_table", "final",
      "routed partition database"),
@@ -44,6 +46,8 @@ ITEMS = [
      "pin map, orientation MY"),
     ("partition/fdb_table.sdc", "source", "constraints/fdb_table.sdc", "fdb_table", None,
      "partition constraints as signed off, " + MODES_NOTE),
+    ("partition/fdb_table_spares.tsv", "spares", "fdb_table/final.def", "fdb_table", "final",
+     "spare cells for metal-only changes, each with its master, origin, orientation, cluster and clock leaf"),
     ("top/fdb_top.gds", "build", "fdb_top/final.gds", "fdb_top", "final",
      "top GDS merged with the partition GDS"),
     ("top/fdb_top.v", "build", "fdb_top/final.v", "fdb_top", "final",
@@ -52,6 +56,9 @@ ITEMS = [
      "extracted top parasitics for SS and FF (one set of extraction rules)"),
     ("top/fdb_top.sdc", "source", "constraints/fdb_top.sdc", "fdb_top", None,
      "top constraints, " + MODES_NOTE),
+    ("top/fdb_top_spares.tsv", "spares", "fdb_top/final.def", "fdb_top", "final",
+     "spare cells of the top for metal-only changes (those inside each partition copy are in "
+     "partition/fdb_table_spares.tsv)"),
     ("flat/flat_timing.rpt", "build", "flat/flat_timing.rpt", None, "flat",
      "flat timing across both levels, every mode, corner, port group and copy"),
 ] + [
@@ -132,6 +139,13 @@ def signoff_state(reports, build, level, origin, source, digest):
         return "not signed off in this build"
     inputs = report.get("inputs") or {}
     verdict = report.get("verdict", "no verdict")
+    if origin == "spares":
+        judged = judged_keys(inputs, "build", source)
+        if not judged:
+            return f"made from {source}, not a sign-off input ({level} {verdict})"
+        if all(inputs[key] == sha256(os.path.join(build, source)) for key in judged):
+            return f"made from the DEF judged ({level} {verdict}, {judged[0]})"
+        return f"made from a DEF that DIFFERS from the one judged ({level} {verdict}, {judged[0]})"
     judged = judged_keys(inputs, origin, source)
     if not judged:
         return f"not a sign-off input ({level} {verdict})"
@@ -165,6 +179,11 @@ def pack(arguments):
         if origin == "flat":
             with open(target, "w") as handle:
                 handle.write(split_flat(os.path.join(build, "flat", "flat_timing.rpt"), source))
+        elif origin == "spares":
+            listed = subprocess.run([sys.executable, os.path.join(SCRIPTS, "spare_list.py"),
+                                     os.path.join(build, source), "--out", target], capture_output=True, text=True)
+            if listed.returncode != 0:
+                raise SystemExit(f"handoff: no spare list, {(listed.stdout + listed.stderr).strip()}")
         else:
             origin_path = os.path.join(build, source) if origin == "build" else source
             if not os.path.isfile(origin_path):

@@ -11,6 +11,7 @@ STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ICG|DHL|DLL|ASYNC_DFF)")
 CLOCK_TREE = re.compile(r"^(clkbuf|clkload)")
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+SPARE = re.compile(r"^spare_.+_(inv1|inv4|buf2|buf4|nand2|nor2|and2|or2|xor2|ao22|flop0|flop1|tielo|tiehi)$")
 TOLERANCE_MW = 0.01
 REPOSITORY = Path(__file__).resolve().parent.parent
 
@@ -97,11 +98,14 @@ def breakdown(rows, added, blocks):
     # STANDARD CELLS
     # Clock buffers are known by the names that clock tree synthesis gives them. In both levels of
     # release 1.1 these are exactly the cells that the timer finds driving a clock, less the clock gates.
+    # Spare cells form a group of their own, their flops included.
     for instance, cell, milliwatts in rows:
         if not STANDARD_CELL.search(cell):
             continue
         if PHYSICAL.match(cell):
             count("fill and taps", milliwatts)
+        elif SPARE.match(leaf(instance)):
+            count("spares", milliwatts)
         elif SEQUENTIAL.match(cell):
             count("sequential", milliwatts)
         elif CLOCK_TREE.match(leaf(instance)):
@@ -146,7 +150,8 @@ def main():
     total = sum(milliwatts for _, milliwatts in groups.values())
 
     # TABLE
-    order = ["SRAM, Liberty", "SRAM, added", "other macros", "sequential", "clock tree", "other logic", "fill and taps"]
+    order = ["SRAM, Liberty", "SRAM, added", "other macros", "sequential", "clock tree", "other logic", "spares",
+             "fill and taps"]
     labels = sorted(label for label in groups if label not in order) + [label for label in order if label in groups]
     print(f"{name}: {arguments.folder}")
     print(f"{'group':<16}{'instances':>10}{'mW':>10}{'share':>8}")

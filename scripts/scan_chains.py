@@ -11,6 +11,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x")
 BUFFER = re.compile(r"^(BUFx|HB\dx)")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)")
 CLOCK_GATE = re.compile(r"^ICGx")
+SPARE_NAME = re.compile(r"^spare_.+_(inv1|inv4|buf2|buf4|nand2|nor2|and2|or2|xor2|ao22|flop0|flop1|tielo|tiehi)$")
 CELL_OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L", "rd_out"}
 DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1", "reg", "logic"}
 OUTPUT_BUS = re.compile(r"^(.*)\[(\d+)\]$")
@@ -301,7 +302,7 @@ class Tracer:
         return result
 
     def trace_back(self, module, net, result):
-        chain = {"length": 0, "inverted": False, "start": None, "broken": None}
+        chain = {"length": 0, "spares": 0, "inverted": False, "start": None, "broken": None}
         seen = set()
         while net is not None:
             if net in seen:
@@ -328,6 +329,7 @@ class Tracer:
                     result["problems"].append(f"{module.name}: flop {name} is on two chains")
                 result["flops"].add(name)
                 chain["length"] += 1
+                chain["spares"] += bool(SPARE_NAME.match(name))
                 chain["inverted"] = not chain["inverted"]
                 net = pin_net(module, name, "SI")
             elif kind in ("buffer", "inverter"):
@@ -338,6 +340,7 @@ class Tracer:
                 bit = OUTPUT_BUS.match(pin)
                 inner_chain = inner["chains"][int(bit.group(2)) if bit else 0]
                 chain["length"] += inner_chain["length"]
+                chain["spares"] += inner_chain["spares"]
                 chain["inverted"] ^= inner_chain["inverted"]
                 net = pin_net(module, name, pin.replace(self.scan_out, self.scan_in, 1))
             else:
@@ -489,19 +492,21 @@ def main():
 
     clocks = sorted(result["clocks"])
     for chain in result["chains"]:
-        print(f"chain {chain['index']}: {chain['length']} flops, "
+        print(f"chain {chain['index']}: {chain['length']} flops ({chain['spares']} spares), "
               f"{'inverted' if chain['inverted'] else 'not inverted'}, from {chain['start']}")
     print(f"clocks: {' '.join(clocks) or 'none'}")
     if options.include:
         write_includes(options.include, modules[top_name], result, clocks, options.scan_in, options.scan_out)
 
     flops = sum(chain["length"] for chain in result["chains"])
+    spares = sum(chain["spares"] for chain in result["chains"])
     if problems or not result["chains"]:
         for problem in problems[:20]:
             print(f"problem: {problem}")
         print(f"TRACE FAIL: {len(problems)} problems in {len(result['chains'])} chains of {top_name}")
         return 1
-    print(f"TRACE PASS: {len(result['chains'])} chains of {top_name}, {flops} flops, each scan flop on one chain")
+    print(f"TRACE PASS: {len(result['chains'])} chains of {top_name}, {flops} flops ({spares} spares), "
+          "each scan flop on one chain")
     return 0
 
 

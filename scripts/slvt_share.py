@@ -9,6 +9,8 @@ LIMIT_PERCENT = 28.0
 FLAVOURS = ("R", "L", "SL", "SRAM")
 FLAVOUR_PATTERN = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL_PATTERN = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE_PATTERN = re.compile(
+    r"^spare_.+_(inv1|inv4|buf2|buf4|nand2|nor2|and2|or2|xor2|ao22|flop0|flop1|tielo|tiehi)$")
 TOKEN_PATTERN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\S")
 NOT_INSTANCES = {
     "input", "output", "inout", "wire", "reg", "logic", "tri", "tri0", "tri1", "wand", "wor",
@@ -55,7 +57,8 @@ def verilog_modules(text):
                 continue
             if statement and statement[0] not in NOT_INSTANCES and statement[0] != "(":
                 if len(statement) > 1 and (statement[1] == "#" or statement[1] != "("):
-                    masters[statement[0].lstrip("\\")] += 1
+                    spare = bool(SPARE_PATTERN.match(statement[1].lstrip("\\")))
+                    masters[(statement[0].lstrip("\\"), spare)] += 1
             statement = []
         if position >= len(tokens):
             raise Unreadable(f"module {name} has no endmodule")
@@ -69,7 +72,8 @@ def def_modules(text, path):
     section = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS", text, flags=re.M | re.S)
     if not design or not section:
         raise Unreadable(f"{path}: no DESIGN or no COMPONENTS section")
-    masters = Counter(re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(2), flags=re.M))
+    masters = Counter((master, bool(SPARE_PATTERN.match(name.lstrip("\\"))))
+                      for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), flags=re.M))
     declared = int(section.group(1))
     if sum(masters.values()) != declared:
         raise Unreadable(f"{path}: COMPONENTS declares {declared} but lists {sum(masters.values())}")
@@ -77,7 +81,7 @@ def def_modules(text, path):
 
 
 def flatten(modules):
-    used = {master for masters in modules.values() for master in masters if master in modules}
+    used = {master for masters in modules.values() for master, _ in masters if master in modules}
     roots = [name for name in modules if name not in used]
     if len(roots) != 1:
         raise Unreadable(f"expected one top module, found {len(roots) or 'none'} ({' '.join(roots)})")
@@ -87,11 +91,11 @@ def flatten(modules):
         name, multiple, path = stack.pop()
         if name in path:
             raise Unreadable(f"module {name} instantiates itself")
-        for master, count in modules[name].items():
+        for (master, spare), count in modules[name].items():
             if master in modules:
                 stack.append((master, multiple * count, path + (name,)))
             else:
-                totals[master] += multiple * count
+                totals[(master, spare)] += multiple * count
     return roots[0], totals
 
 
@@ -119,13 +123,17 @@ def main():
         return 2
 
     # COUNT BY FLAVOUR
-    # Tap, fill and decap cells are left out, because they would dilute the share of logic cells.
+    # Tap, fill and decap cells are left out, because they would dilute the share of logic cells. The
+    # spare cells are counted apart, since the share is taken of the function's cells.
     flavours = Counter()
+    spares = Counter()
     physical = 0
     others = Counter()
-    for master, count in totals.items():
+    for (master, spare), count in totals.items():
         match = FLAVOUR_PATTERN.search(master)
-        if match and PHYSICAL_PATTERN.match(master):
+        if match and spare:
+            spares[match.group(1)] += count
+        elif match and PHYSICAL_PATTERN.match(master):
             physical += count
         elif match:
             flavours[match.group(1)] += count
@@ -141,8 +149,11 @@ def main():
     print(f"{top}: " + ", ".join(f"{flavour} {flavours[flavour]}" for flavour in FLAVOURS)
           + f"; not counted: {physical} tap, fill and decap cells, {sum(others.values())} other instances"
           + (f" ({', '.join(sorted(others))})" if 0 < len(others) <= 4 else ""))
+    print(f"spares: {sum(spares.values())}"
+          + (" (" + ", ".join(f"{flavour} {spares[flavour]}" for flavour in FLAVOURS if spares[flavour]) + ")"
+             if spares else ""))
     verdict = "within" if share <= options.limit else "above"
-    print(f"SLVT share: {share:.1f}% of {cells} cells, {verdict} the limit of {options.limit:g}%")
+    print(f"SLVT share: {share:.1f}% of {cells} function cells, {verdict} the limit of {options.limit:g}%")
     return 0 if share <= options.limit else 1
 
 

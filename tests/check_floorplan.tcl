@@ -28,6 +28,11 @@ proc box_um {box} {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
+# Spare cells are counted apart from the function's cells wherever cells are counted.
+proc is_spare {inst} {
+  return [regexp {^spare_.+_(inv1|inv4|buf2|buf4|nand2|nor2|and2|or2|xor2|ao22|flop0|flop1|tielo|tiehi)$} [$inst getName]]
+}
+
 # SETTINGS OF THE FLOOR PLAN
 set settings {}
 set channel [open [file dirname $::env(FLOW_CHECK_DB)]/floorplan.settings]
@@ -52,18 +57,26 @@ foreach inst [$block getInsts] {
 }
 set placeable [expr {[um [$core dx]] * [um [$core dy]] - $blocked}]
 set placed_area 0.0
+set spare_area 0.0
 set slvt 0
 set cells 0
+set spare_slvt 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
     continue
   }
-  incr cells
-  if {[string match *_SL [$master getName]]} {
-    incr slvt
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set placed_area [expr {$placed_area + $area}]
+  if {[is_spare $inst]} {
+    incr spares
+    incr spare_slvt [string match *_SL [$master getName]]
+    set spare_area [expr {$spare_area + $area}]
+  } else {
+    incr cells
+    incr slvt [string match *_SL [$master getName]]
   }
-  set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set start [dict get $settings utilisation]
 if {[info exists target_utilisation]} {
@@ -72,12 +85,17 @@ if {[info exists target_utilisation]} {
     [expr {abs($start - $target_utilisation) <= 0.01 || ($at_least_outline && $start < $target_utilisation)}] \
     "[format %.3f $start] against [format %.2f $target_utilisation]"
 }
+# The spares' area counts towards the utilisation, and the SLVT share is of the function cells only.
 judge utilisation_as_placed [expr {$placed_area / $placeable <= 0.70}] \
-  "[format %.3f [expr {$placed_area / $placeable}]] of [format %.0f $placeable] um2, at most 0.70"
-judge slvt_share [expr {$slvt <= 0.28 * $cells}] "$slvt of $cells cells"
+  "[format %.3f [expr {$placed_area / $placeable}]] of [format %.0f $placeable] um2, at most 0.70\
+ ([format %.1f [expr {$placed_area - $spare_area}]] um2 in $cells function cells,\
+ [format %.1f $spare_area] um2 in $spares spares)"
+judge slvt_share [expr {$slvt <= 0.28 * $cells}] "$slvt of $cells function cells, at most 28%;\
+ $spare_slvt of $spares spares not counted"
 
 # KEEP-OUTS
 set intruders {}
+set spare_intruders 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
     continue
@@ -89,10 +107,13 @@ foreach inst [$block getInsts] {
     if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
         [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
       lappend intruders [$inst getName]
+      incr spare_intruders [is_spare $inst]
     }
   }
 }
-judge keep_outs [expr {[llength $intruders] == 0}] "[llength $intruders] cells inside a macro halo [lrange $intruders 0 4]"
+judge keep_outs [expr {[llength $intruders] == 0}] \
+  "[expr {[llength $intruders] - $spare_intruders}] function cells and $spare_intruders spares inside a macro halo\
+ [lrange $intruders 0 4]"
 
 # PIN SIDES
 proc pin_edge {bterm} {
@@ -234,23 +255,38 @@ proc trace_chain {in_port} {
   }
 }
 
+# A spare flop is a scan flop like any other: it is chained and counted, and also shown apart.
 set chained 0
+set spares_chained 0
 dict for {clock ports} $scan_chains {
   set lengths {}
   foreach pair $ports {
     lassign $pair in_port out_port
     lassign [trace_chain $in_port] flops ends branches
+    set spare_flops 0
+    foreach flop $flops {
+      incr spare_flops [is_spare $flop]
+    }
     lappend lengths [llength $flops]
     incr chained [llength $flops]
+    incr spares_chained $spare_flops
     judge "chain $in_port" [expr {[lsearch -exact $ends $out_port] >= 0 && $branches == 0 && [llength $flops] > 0}] \
-      "[llength $flops] flops, ends at {$ends} with $branches further scan inputs"
+      "[llength $flops] flops ($spare_flops spares), ends at {$ends} with $branches further scan inputs"
   }
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   judge "chains on $clock" [expr {[llength $ports] == [llength $lengths] && $spread <= 1}] \
     "[llength $lengths] chains of $lengths flops"
 }
-set scan_flops [llength [lsearch -all [lmap inst [$block getInsts] {[$inst getMaster] getName}] SDF*]]
-judge scan_flops_chained [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops"
+set scan_flops 0
+set spare_scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    incr scan_flops
+    incr spare_scan_flops [is_spare $inst]
+  }
+}
+judge scan_flops_chained [expr {$chained == $scan_flops}] \
+  "$chained of $scan_flops scan flops; of these spares, $spares_chained of $spare_scan_flops"
 
 # ROUTING LAYERS
 # Rails and straps count; the short pieces of via stacks do not.

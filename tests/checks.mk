@@ -17,6 +17,39 @@ slvt-check-bad:
 	if [ $$status -ne 2 ]; then echo "slvt-check-bad FAIL: the missing input ended with $$status"; exit 1; fi
 	@echo "slvt-check-bad: the over-limit, empty and missing inputs failed, as they must"
 
+# SPARE CELL COVERAGE
+# Every function cell of a level's final DEF must lie within the level's limit of a complete spare
+# cluster. The partition's spares appear in its own DEF only, so each level is checked on its own.
+SPARE_LIMIT_UM_fdb_table := 15
+SPARE_LIMIT_UM_fdb_top := 20
+SPARE_DEF = $(BUILD)/$(LEVEL)/final.def
+SPARE_LEFS = $(CELL_LEFS) $(SRAM_LEFS) $(if $(filter fdb_top,$(LEVEL)),$(TOP_MACRO_LEFS))
+SPARE_BAD = $(BUILD)/checks/spare_$(LEVEL)_bad
+spare_coverage = python3 scripts/spare_coverage.py $(1) $(addprefix --lef ,$(SPARE_LEFS)) --limit-um $(SPARE_LIMIT_UM_$(LEVEL))
+
+.PHONY: spare-coverage spare-coverage-bad spare-level
+
+spare-level:
+	@if [ -z "$(SPARE_LIMIT_UM_$(LEVEL))" ]; then \
+	  echo "SPARE COVERAGE FAIL: LEVEL is '$(LEVEL)', give LEVEL=fdb_table or LEVEL=fdb_top"; exit 2; fi
+
+spare-coverage: spare-level
+	@$(call spare_coverage,$(SPARE_DEF))
+
+# A copy without the cluster nearest to the most function cells must fail with 1, and a missing DEF
+# with 2. The level's own DEF must pass first, or the copy proves nothing.
+spare-coverage-bad: spare-level
+	@$(call spare_coverage,$(SPARE_DEF)) > /dev/null; status=$$?; \
+	if [ $$status -ne 0 ]; then echo "spare-coverage-bad FAIL: $(SPARE_DEF) itself ended with $$status"; exit 1; fi
+	@mkdir -p $(SPARE_BAD)
+	@python3 tests/cases/spare_drop_cluster.py $(SPARE_DEF) $(SPARE_BAD)/final.def $(addprefix --lef ,$(SPARE_LEFS))
+	@$(call spare_coverage,$(SPARE_BAD)/final.def) > $(SPARE_BAD)/coverage.log; status=$$?; \
+	grep -E '^(worst distance|fault|SPARE COVERAGE)' $(SPARE_BAD)/coverage.log; \
+	if [ $$status -ne 1 ]; then echo "spare-coverage-bad FAIL: the copy without a cluster ended with $$status"; exit 1; fi
+	@$(call spare_coverage,$(SPARE_BAD)/no_such.def) > /dev/null; status=$$?; \
+	if [ $$status -ne 2 ]; then echo "spare-coverage-bad FAIL: the missing DEF ended with $$status"; exit 1; fi
+	@echo "spare-coverage-bad: the copy without a cluster and the missing DEF of $(LEVEL) failed, as they must"
+
 # LEARN QUEUE LOCKSTEP
 # The queue against release 1.1's under random stimulus, output by output. The bad case breaks one
 # of the compares made a cycle ahead (a place that is refilled keeps its old compare) and must fail.

@@ -15,14 +15,28 @@ set moved [odb::dbBPin_create [$bad_block findBTerm lkp_valid]]
 odb::dbBox_create $moved $layer [expr {[$die xMax] - 48}] [expr {[$die yMax] / 2}] [$die xMax] [expr {[$die yMax] / 2 + 24}]
 $moved setPlacementStatus PLACED
 
-set first_net [[$bad_block findBTerm {scan_in[0]}] getNet]
-foreach iterm [$first_net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    set cut [[[$iterm getInst] findITerm QN] getNet]
-    foreach load [$cut getITerms] {
-      if {[[$load getMTerm] getName] eq "SI"} {
-        $load disconnect
+# The scan input that a net reaches through buffers, as placement repair may have put some in the way.
+proc bad_scan_load {net} {
+  set start [$net getName]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $iterm
+      }
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
       }
     }
+    set net $next
   }
+  error "floorplan bad case: no scan input reached from $start"
 }
+
+set first [[bad_scan_load [[$bad_block findBTerm {scan_in[0]}] getNet]] getInst]
+set second [bad_scan_load [[$first findITerm QN] getNet]]
+puts "floorplan bad case: chain scan_in\[0\] cut between [$first getName] and [[$second getInst] getName]"
+$second disconnect
