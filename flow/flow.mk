@@ -199,7 +199,10 @@ check-floorplan-bad: $(TABLE)/place.odb
 	  $(call layout,tests/check_floorplan.tcl,$(TABLE)/check_floorplan_bad.log); \
 	  status=$$?; grep -E '^(pass|FAIL)' $(TABLE)/check_floorplan_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "the bad case passed the floorplan check"; exit 1; fi; \
-	  echo "the bad case failed the floorplan check, as it must"
+	  for check in pins_north orientation_fakeram_256x128 'chain scan_in\[0\]'; do \
+	    grep -q "^FAIL $$check" $(TABLE)/check_floorplan_bad.log || \
+	      { echo "the bad case ended with $$status but not on $$check"; exit 1; }; done; \
+	  echo "the bad case failed the floorplan check on each of its faults, as it must"
 
 # TOP GDS, PICTURE AND FLAT TIMING
 # The top's DEF is streamed with the kit's cells and an empty partition cell. The partition's GDS then
@@ -264,3 +267,75 @@ flat-timing-bad:
 	  grep -h 'clock u_pipe0 .*OUTSIDE' $(FLAT_OUT)/tree/func_FF.log || \
 	  { echo "flat timing failed, but not on u_pipe0's clock offset"; tail -3 $(FLAT_OUT)/tree.log; exit 1; }; \
 	  echo "flat timing failed on u_pipe0's clock offset, as it must"
+
+# METAL-ONLY TRIAL
+# A change with the spare cells alone, on the routed partition as it stands, in a folder of its own.
+# The trial never remakes the partition: make final-table comes first. The first session makes the
+# change and routes its nets, the second holds every other net where the router moved one (or always,
+# with METAL_HOLD=1), and the third writes the database, the netlist and the reports.
+.PHONY: metal-table metal-trial-config metal-trial-signoff metal-wires metal-wires-bad
+METAL := $(BUILD)/fdb_table_metal
+METAL_START := $(TABLE)/final
+METAL_HOLD ?= 0
+METAL_SCRIPTS := $(FLOW_SCRIPTS) flow/lib/closing.tcl flow/lib/metal_eco.tcl flow/fdb_table/setup.tcl
+metal_env = $(call layout_env,TABLE) FLOW_BUILD=$(METAL) FLOW_START=$(METAL_START) FLOW_METAL_HOLD=$(METAL_HOLD)
+
+$(METAL)/route.hash: FORCE
+	@for file in $(METAL_START).odb $(METAL_START).def $(METAL_START).spef; do test -s $$file || \
+	  { echo "metal: no $$file; the routed partition comes first (make final-table)"; exit 1; }; done
+	$(call content_stamp,$@,$(METAL_START).odb $(METAL_START).def $(METAL_START).spef $(TABLE_SDC) $(TABLE_MACRO_LEFS) $(TABLE_MACRO_LIBS_SS) $(METAL_SCRIPTS) flow/fdb_table/metal.tcl flow/fdb_table/metal_fix.tcl tools/flow.mk,$(THREADS))
+
+$(METAL)/metal_routed.def: $(METAL)/route.hash
+	@echo layout: $@
+	@$(metal_env) $(call layout,flow/fdb_table/metal.tcl,$(METAL)/metal.log)
+
+$(METAL)/hold.hash: FORCE $(METAL)/metal_routed.def
+	$(call content_stamp,$@,$(METAL)/metal_routed.def $(METAL)/metal_patched.def $(METAL)/metal.touched $(METAL)/metal.moved $(METAL_SCRIPTS) flow/fdb_table/metal_hold.tcl tools/flow.mk,$(THREADS) $(METAL_HOLD))
+
+$(METAL)/metal.def: $(METAL)/hold.hash
+	@echo layout: $@
+	@$(metal_env) $(call layout,flow/fdb_table/metal_hold.tcl,$(METAL)/metal_hold.log)
+
+$(METAL)/final.hash: FORCE $(METAL)/metal.def
+	$(call content_stamp,$@,$(METAL)/metal.def $(METAL)/metal.touched $(METAL_START).def $(TABLE_SDC) $(TABLE_MACRO_LEFS) $(TABLE_MACRO_LIBS_SS) $(METAL_SCRIPTS) flow/fdb_table/metal_final.tcl tools/flow.mk,$(THREADS))
+
+$(METAL)/metal.odb: $(METAL)/final.hash
+	@echo layout: $@
+	@$(metal_env) $(call layout,flow/fdb_table/metal_final.tcl,$(METAL)/metal_final.log)
+
+$(METAL)/metal.gds: $(METAL)/metal.odb flow/lib/stream_gds.py
+	@echo gds: $@
+	@$(PYTHON_EXE) flow/lib/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(METAL)/metal.def \
+	  --top fdb_table --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TABLE_MACRO_LEFS) \
+	  --gds $(CELL_GDS) --allow-empty 'fakeram.*' --out $@ > $(METAL)/metal_gds.log 2>&1 || \
+	  { tail -5 $(METAL)/metal_gds.log; exit 1; }
+
+metal-table: $(METAL)/metal.odb $(METAL)/metal.gds
+
+# Every net outside the change must keep the start's wires, and a copy with one such wire moved must fail.
+metal_wires_env = CHECK_START_DEF=$(METAL_START).def CHECK_DEF=$(METAL)/metal.def CHECK_TOUCHED=$(METAL)/metal.touched
+
+metal-wires: $(METAL)/metal.odb
+	@$(metal_wires_env) $(call layout,tests/check_metal_wires.tcl,$(METAL)/check_wires.log); \
+	  status=$$?; grep -E '^(pass|FAIL)' $(METAL)/check_wires.log; exit $$status
+
+metal-wires-bad: $(METAL)/metal.odb
+	@$(metal_wires_env) CHECK_CASE=tests/cases/metal_moved_wire.tcl CHECK_BAD_DEF=$(METAL)/metal_bad.def \
+	  $(call layout,tests/check_metal_wires.tcl,$(METAL)/check_wires_bad.log); \
+	  status=$$?; grep -E '^(case|pass|FAIL)' $(METAL)/check_wires_bad.log; rm -f $(METAL)/metal_bad.def; \
+	  if [ $$status -eq 0 ]; then echo "the bad case passed the wire check"; exit 1; fi; \
+	  net=$$(sed -n 's/^case: moved the first wire of //p' $(METAL)/check_wires_bad.log); \
+	  grep -q "^FAIL untouched nets: 1 of .*: $$net$$" $(METAL)/check_wires_bad.log || \
+	    { echo "the bad case ended with $$status but not on $$net alone"; exit 1; }; \
+	  echo "the bad case failed the wire check on $$net, as it must"
+
+# TRIAL SIGN-OFF
+# Its own configuration, outside make signoff; the frozen check compares it with the routed partition.
+signoff/trial/fdb_table_metal.toml: signoff/fdb_table.toml scripts/trial_config.py
+	python3 scripts/trial_config.py
+
+metal-trial-config: signoff/trial/fdb_table_metal.toml
+
+metal-trial-signoff: metal-table metal-trial-config
+	signoff run signoff/trial/fdb_table_metal.toml --only frozen,equiv,routing,drc,lvs,slack -j $(THREADS) \
+	  --out $(BUILD)/signoff/metal_trial

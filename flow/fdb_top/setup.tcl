@@ -34,7 +34,7 @@ set signal_layers M2-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set expected_top_signal_layer M7
-set expected_grid_layers {M1 M2 M5 M8 M9}
+set expected_grid_layers {M1 M2 M5 M6 M8 M9}
 
 # PINS
 set north_ports {pipe*_lkp_* mgmt_* clk_mgmt rst_mgmt_n}
