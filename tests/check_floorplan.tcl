@@ -93,6 +93,46 @@ judge utilisation_as_placed [expr {$placed_area / $placeable <= 0.70}] \
 judge slvt_share [expr {$slvt <= 0.28 * $cells}] "$slvt of $cells function cells, at most 28%;\
  $spare_slvt of $spares spares not counted"
 
+# KEY-PAIR CHANNELS
+# Placed density of each key-pair channel (the region budget's tight spot), at most the region aim of
+# 70%, with the spares' share shown apart.
+if {[info exists key_master]} {
+  set keys [lsort -command compare_east [macros_of $key_master]]
+  foreach {west east} $keys {
+    lassign [box_um [$west getBBox]] wx0 wy0 wx1 wy1
+    lassign [box_um [$east getBBox]] ex0 ey0 ex1 ey1
+    set x0 [expr {$wx1 + $macro_halo}]
+    set x1 [expr {$ex0 - $macro_halo}]
+    set y0 [expr {$wy0 - $macro_halo}]
+    set y1 [um [$core yMax]]
+    set function_area 0.0
+    set channel_spare_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || ![$inst isPlaced]} {
+        continue
+      }
+      lassign [box_um [$inst getBBox]] cx0 cy0 cx1 cy1
+      set x [expr {($cx0 + $cx1) / 2}]
+      set y [expr {($cy0 + $cy1) / 2}]
+      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+        continue
+      }
+      set area [expr {($cx1 - $cx0) * ($cy1 - $cy0)}]
+      if {[is_spare $inst]} {
+        set channel_spare_area [expr {$channel_spare_area + $area}]
+      } else {
+        set function_area [expr {$function_area + $area}]
+      }
+    }
+    set channel_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set density [expr {($function_area + $channel_spare_area) / $channel_area}]
+    judge "key_channel_density [$west getName]" [expr {$density <= 0.70}] \
+      "[format %.1f [expr {100 * $density}]]% of [format %.1f $channel_area] um2, at most 70%\
+ ([format %.1f $function_area] um2 function, [format %.1f $channel_spare_area] um2 spares)"
+  }
+}
+
 # KEEP-OUTS
 set intruders {}
 set spare_intruders 0
