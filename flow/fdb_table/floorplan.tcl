@@ -111,9 +111,10 @@ block_placement [list [expr {[um_of [$dest_box xMin]] - $macro_halo}] [um_of [$d
 
 # SPARE CELLS
 # Regions from the macros: each key pair's channel (hashes, correction, compares), each destination
-# pair's channel, the band west of the passage's mouth, and the area east of the destination SRAMs
-# (learn queue, maintenance decision, write-back registers, south result registers). The grid of each
-# is derived from its size in the plan.
+# pair's channel, the band up to the east side of the passage's mouth, and the area east of the
+# destination SRAMs (learn queue, maintenance decision, write-back registers, south result registers).
+# A site in the mouth's blockage moves out west of it, since repair buffers land there all the same.
+# The grid of each is derived from its size in the plan.
 set core [[ord::get_db_block] getCoreArea]
 lassign [list [um_of [$core xMin]] [um_of [$core yMin]] [um_of [$core xMax]] [um_of [$core yMax]]] cx1 cy1 cx2 cy2
 lassign [lmap inst $keys {um_box $inst}] k0 k1 k2 k3
@@ -125,7 +126,7 @@ set spare_regions [list \
   keye  [expr {[lindex $k2 2] + $macro_halo}] $key_low [expr {[lindex $k3 0] - $macro_halo}] $cy2 \
   destw [expr {[lindex $d0 2] + $macro_halo}] $cy1 [expr {[lindex $d1 0] - $macro_halo}] $dest_high \
   deste [expr {[lindex $d2 2] + $macro_halo}] $cy1 [expr {[lindex $d3 0] - $macro_halo}] $dest_high \
-  band  $cx1 $dest_high [expr {[lindex $d3 0] - $macro_halo}] $key_low \
+  band  $cx1 $dest_high [expr {[lindex $d3 2] + $macro_halo}] $key_low \
   east  [expr {[lindex $d3 2] + $macro_halo}] $cy1 $cx2 $key_low]
 insert_spares $spare_regions $spare_reach clk $scan_enable
 

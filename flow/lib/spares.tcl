@@ -45,7 +45,8 @@ proc spare_grid {width height reach} {
 }
 
 # Sites of a list of regions {name x1 y1 x2 y2} (um): a grid in each, numbered from its south-west.
-proc spare_sites {regions reach} {
+# A site inside a placement blockage moves out past its nearer side, by the given clearance.
+proc spare_sites {regions reach {blockages {}} {clearance 2.0}} {
   set sites {}
   set lines {}
   foreach {name x1 y1 x2 y2} $regions {
@@ -55,8 +56,15 @@ proc spare_sites {regions reach} {
     set number 0
     for {set row 0} {$row < $rows} {incr row} {
       for {set column 0} {$column < $columns} {incr column} {
-        lappend sites ${name}_$number [list $x1 $y1 $x2 $y2] \
-          [expr {$x1 + ($column + 0.5) * $pitch_x}] [expr {$y1 + ($row + 0.5) * $pitch_y}]
+        set x [expr {$x1 + ($column + 0.5) * $pitch_x}]
+        set y [expr {$y1 + ($row + 0.5) * $pitch_y}]
+        foreach blockage $blockages {
+          lassign $blockage bx1 by1 bx2 by2
+          if {$x > $bx1 && $x < $bx2 && $y > $by1 && $y < $by2} {
+            set x [expr {$x - $bx1 < $bx2 - $x ? $bx1 - $clearance : $bx2 + $clearance}]
+          }
+        }
+        lappend sites ${name}_$number [list $x1 $y1 $x2 $y2] $x $y
         incr number
       }
     }
@@ -198,7 +206,12 @@ proc insert_spares {regions reach clock_port enable_port} {
   set block [ord::get_db_block]
   set clock_net [[$block findBTerm $clock_port] getNet]
   set enable_net [[$block findBTerm $enable_port] getNet]
-  lassign [spare_sites $regions $reach] sites lines
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {um_of $value}]
+  }
+  lassign [spare_sites $regions $reach $blockages] sites lines
   set space [spare_row_space]
   set count 0
   foreach {cluster box x y} $sites {
