@@ -35,6 +35,8 @@ CI_STEPS := \
   "early-table|$(CI_SIGNOFF) signoff/fdb_table.toml --early $(BUILD)/fdb_table/place.def --out $(BUILD)/signoff/ci_early_table" \
   "early-top|$(MAKE) --no-print-directory views-table synth-top && $(CI_SIGNOFF) signoff/fdb_top.toml --early $(BUILD)/fdb_top/synth.v --out $(BUILD)/signoff/ci_early_top" \
   "floorplan-bad|$(MAKE) --no-print-directory check-floorplan-bad" \
+  "spares-table|$(MAKE) --no-print-directory spare-coverage LEVEL=fdb_table SPARE_DEF=$(BUILD)/fdb_table/place.def" \
+  "spares-bad|$(MAKE) --no-print-directory spare-coverage-bad LEVEL=fdb_table SPARE_DEF=$(BUILD)/fdb_table/place.def" \
   "slvt-table|$(MAKE) --no-print-directory slvt-check NETLIST=$(BUILD)/fdb_table/place.v" \
   "slvt-bad|$(MAKE) --no-print-directory slvt-check-bad" \
   "fourstate|$(MAKE) --no-print-directory fourstate" \
@@ -63,9 +65,9 @@ ci:
 # at the end if any of them failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := fourstate scan-shift slvt-top flat-timing
+OWN_CHECKS := fourstate scan-shift slvt-top flat-timing spares
 
-.PHONY: signoff signoff-table signoff-top slvt-top figures
+.PHONY: signoff signoff-table signoff-top slvt-top spares figures
 signoff-table:
 	$(MAKE) --no-print-directory final-table views-table
 	signoff run signoff/fdb_table.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
@@ -76,6 +78,10 @@ signoff-top:
 
 slvt-top:
 	python3 scripts/slvt_share.py $(BUILD)/fdb_top/final.v $(BUILD)/fdb_table/final.v
+
+# Spare coverage of both final layouts.
+spares:
+	@$(MAKE) --no-print-directory spare-coverage LEVEL=fdb_table && $(MAKE) --no-print-directory spare-coverage LEVEL=fdb_top
 
 signoff:
 	@failed=0; for step in signoff-table signoff-top $(OWN_CHECKS); do \
