@@ -1,10 +1,12 @@
   // RECOVERY WINDOW
-  // Pipe 0 reads a bad bucket, and a second read of it follows in one chosen
-  // cycle, up to two frames past the landing of its DELETE_BUCKET: a lookup
-  // of pipe 0, a lookup of pipe 3 whose copy is bad too, or the scrub. Each
-  // bad bucket must end cleared in all four copies and counted once.
+  // One pipe reads a bad bucket, and a second read of it follows in one
+  // chosen cycle, up to two frames past the landing of its DELETE_BUCKET: a
+  // lookup of the same pipe, a lookup of another pipe whose copy is bad too,
+  // or the scrub. Each bad bucket must end cleared in all four copies and
+  // counted once. Pipe 0 makes the first reads over the whole window, then
+  // pipes 1 to 3 in turn at fewer offsets.
   localparam int WINDOW_ALONE = 0;
-  localparam int WINDOW_WAITING = 1;      // recovery deletes of pipes 1 and 2 and of the reader waiting
+  localparam int WINDOW_WAITING = 1;      // recovery deletes of the reader and of two other pipes waiting
   localparam int WINDOW_TWIN = 2;         // a bad bucket of the same index in another sub-table
 
   localparam string WINDOW_PARTS [3] = '{"alone", "waiting", "twin"};
@@ -258,18 +260,32 @@
     return -1;
   endfunction
 
-  function automatic string window_text(int kind, int reader, int offset, int renew_pipe, int renew_gap);
+  // A pipe named as for a first read in pipe 0, turned round to first_pipe
+  function automatic int window_pipe(int first_pipe, int pipe);
+    return (pipe + first_pipe) % 4;
+  endfunction
+
+  function automatic string window_kind_text(int first_pipe, int kind);
+    return $sformatf("recovery window, %s%s", pick(first_pipe == 0, "", $sformatf("pipe %0d first, ", first_pipe)),
+                     pick(kind == WINDOW_ALONE, "alone",
+                          pick(kind == WINDOW_WAITING, "deletes waiting", "twin bucket")));
+  endfunction
+
+  function automatic string window_text(int first_pipe, int kind, int reader, int offset, int renew_pipe,
+                                        int renew_gap);
     string text;
-    text = $sformatf("recovery window, %s, ", pick(kind == WINDOW_ALONE, "alone",
-                                                pick(kind == WINDOW_WAITING, "deletes waiting", "twin bucket")));
+    text = {window_kind_text(first_pipe, kind), ", "};
     case (reader)
-      READER_SAME: text = {text, $sformatf("pipe 0 reads again %0d cycles after", offset)};
-      READER_OTHER: text = {text, $sformatf("pipe 3 reads %0d cycles after", offset)};
+      READER_SAME: text = {text, $sformatf("pipe %0d reads again %0d cycles after", first_pipe, offset)};
+      READER_OTHER: text = {text, $sformatf("pipe %0d reads %0d cycles after", window_pipe(first_pipe, 3), offset)};
       READER_SCRUB: text = {text, $sformatf("the scrub reads %0d cycles after", offset)};
       default: text = {text, "read once"};
     endcase
-    if (renew_gap >= 0) text = {text, $sformatf(", new error in pipe %0d %0d cycles after the landing", renew_pipe, renew_gap)};
-    else if (renew_pipe != 0) text = {text, $sformatf(", pipe %0d to read a new error", renew_pipe)};
+    if (renew_gap >= 0)
+      text = {text, $sformatf(", new error in pipe %0d %0d cycles after the landing",
+                              window_pipe(first_pipe, renew_pipe), renew_gap)};
+    else if (renew_pipe != 0)
+      text = {text, $sformatf(", pipe %0d to read a new error", window_pipe(first_pipe, renew_pipe))};
     return text;
   endfunction
 
@@ -282,11 +298,12 @@
   endfunction
 
   // TRIAL
-  // reader: the second read of the bucket, offset cycles after the first
-  // read. renew_gap: a new error planted that many cycles after the landing
-  // and read by renew_pipe, or -1.
-  task automatic window_trial(input int kind, input int reader, input int offset, input int renew_pipe,
-                              input int renew_gap, output window_outcome_t outcome);
+  // first_pipe makes the first read, and the trial's other pipes turn round
+  // with it (renew_pipe is given as for pipe 0). reader: the second read of
+  // the bucket, offset cycles after the first read. renew_gap: a new error
+  // planted that many cycles after the landing and read by renew_pipe, or -1.
+  task automatic window_trial(input int first_pipe, input int kind, input int reader, input int offset,
+                              input int renew_pipe, input int renew_gap, output window_outcome_t outcome);
     window_event_t plan [$];
     key_t first_keys [2];
     key_t twin_keys [2];
@@ -304,6 +321,8 @@
     int renew_at;
     int reader_pipe;
     int probe_pipe;
+    int twin_pipe;
+    int renew_reader;
     int landing;
     int last_hit;
     int predicted;
@@ -319,11 +338,13 @@
     outcome_t item;
 
     if (window_bad == "late" && reader != READER_NONE) offset += 48;
-    what = window_text(kind, reader, offset, renew_pipe, renew_gap);
+    what = window_text(first_pipe, kind, reader, offset, renew_pipe, renew_gap);
     outcome = '{made: 0, latency: -1, second: -1000, second_bad: 0, held: 0, twin_taken: -1000};
     errors_first = report.errors;
-    reader_pipe = reader == READER_OTHER ? 3 : 0;
-    probe_pipe = (reader == READER_OTHER || renew_pipe == 3) ? 1 : 3;
+    reader_pipe = window_pipe(first_pipe, reader == READER_OTHER ? 3 : 0);
+    probe_pipe = window_pipe(first_pipe, (reader == READER_OTHER || renew_pipe == 3) ? 1 : 3);
+    twin_pipe = window_pipe(first_pipe, 2);
+    renew_reader = window_pipe(first_pipe, renew_pipe);
     predicted = -1;
     scrub_bad = 0;
 
@@ -333,7 +354,7 @@
     scrub_follow();
     deletes_first = window_deletes;
     learns_first = window_learns;
-    count_read(pipe_count_address(0, COUNT_UNCORRECTABLE), bad_first);
+    count_read(pipe_count_address(first_pipe, COUNT_UNCORRECTABLE), bad_first);
     if (reader == READER_SCRUB) begin
       position = scrub_choice(kind, twin_s);
       if (position < 0) begin
@@ -377,7 +398,7 @@
     first_at = read_at - 3;
     plant_at = first_at - 4;
     if (kind == WINDOW_WAITING) begin
-      used = '{reader_pipe == 3 ? 1 : 0, 2, 3};
+      used = '{reader == READER_OTHER ? 1 : 0, 2, 3};
       if (renew_pipe == 2) used.push_back(4);
     end
     forever begin
@@ -398,17 +419,17 @@
     end
 
     // plants
-    window_add(plan, plant_at, ROLE_FLIP, 0, '0, first_s, index);
-    if (reader == READER_OTHER) window_add(plan, plant_at, ROLE_FLIP, 3, '0, first_s, index);
-    if (kind == WINDOW_TWIN) window_add(plan, plant_at, ROLE_FLIP, 2, '0, twin_s, index);
+    window_add(plan, plant_at, ROLE_FLIP, first_pipe, '0, first_s, index);
+    if (reader == READER_OTHER) window_add(plan, plant_at, ROLE_FLIP, reader_pipe, '0, first_s, index);
+    if (kind == WINDOW_TWIN) window_add(plan, plant_at, ROLE_FLIP, twin_pipe, '0, twin_s, index);
     if (kind == WINDOW_WAITING) begin
       foreach (used[i])
-        window_add(plan, plant_at, ROLE_FLIP, window_spares[used[i]].pipe, '0, window_spares[used[i]].s,
-                   window_spares[used[i]].index);
+        window_add(plan, plant_at, ROLE_FLIP, window_pipe(first_pipe, window_spares[used[i]].pipe), '0,
+                   window_spares[used[i]].s, window_spares[used[i]].index);
     end
 
     // reads
-    window_add(plan, first_at, ROLE_FIRST, 0, first_keys[0]);
+    window_add(plan, first_at, ROLE_FIRST, first_pipe, first_keys[0]);
     second_at = -1;
     if (reader == READER_SAME || reader == READER_OTHER) begin
       second_at = first_at + offset;
@@ -420,19 +441,20 @@
     end
     if (kind == WINDOW_WAITING)
       foreach (used[i])
-        window_add(plan, window_slot(plan, window_spares[used[i]].pipe, first_at + 1 + i), ROLE_SPARE,
-                   window_spares[used[i]].pipe, window_spares[used[i]].key);
+        window_add(plan, window_slot(plan, window_pipe(first_pipe, window_spares[used[i]].pipe), first_at + 1 + i),
+                   ROLE_SPARE, window_pipe(first_pipe, window_spares[used[i]].pipe), window_spares[used[i]].key);
     if (kind == WINDOW_TWIN && window_bad != "unread")
-      window_add(plan, window_slot(plan, 2, first_at + 1 + window_trials % 12), ROLE_TWIN, 2, twin_keys[0]);
+      window_add(plan, window_slot(plan, twin_pipe, first_at + 1 + window_trials % 12), ROLE_TWIN, twin_pipe,
+                 twin_keys[0]);
     if (renew_gap >= 0) begin
       predicted = read_at + window_latency[kind][renew_pipe];
-      renew_at = window_slot(plan, renew_pipe, predicted + renew_gap);
+      renew_at = window_slot(plan, renew_reader, predicted + renew_gap);
       if (window_bad == "renew") begin
-        renew_at = window_slot(plan, renew_pipe, predicted - 6);
+        renew_at = window_slot(plan, renew_reader, predicted - 6);
       end else begin
-        window_add(plan, predicted + renew_gap, ROLE_FLIP, renew_pipe, '0, first_s, index);
+        window_add(plan, predicted + renew_gap, ROLE_FLIP, renew_reader, '0, first_s, index);
       end
-      window_add(plan, renew_at, ROLE_RENEW, renew_pipe, first_keys[1]);
+      window_add(plan, renew_at, ROLE_RENEW, renew_reader, first_keys[1]);
     end
     for (int at = first_at - 2; at <= first_at + WINDOW_PROBES; at++)
       if (!window_busy(plan, probe_pipe, at)) window_add(plan, at, ROLE_PROBE, probe_pipe, first_keys[0]);
@@ -499,19 +521,19 @@
 
     // counts: one delete for each bad bucket
     window_read_counts();
-    count_read(pipe_count_address(0, COUNT_UNCORRECTABLE), bad_last);
+    count_read(pipe_count_address(first_pipe, COUNT_UNCORRECTABLE), bad_last);
     expected = 1 + int'(kind == WINDOW_TWIN) + int'(renew_gap >= 0) + (kind == WINDOW_WAITING ? used.size() : 0);
     if (window_deletes - deletes_first != expected)
       fail($sformatf("%s: DELETE_COUNT rose by %0d, expected %0d for the bad buckets", what,
                      window_deletes - deletes_first, expected));
     if (window_learns - learns_first != keys.size())
       fail($sformatf("%s: LEARN_COUNT rose by %0d, expected %0d", what, window_learns - learns_first, keys.size()));
-    bad_reads = 1 + int'(outcome.second_bad && reader == READER_SAME) + int'(kind == WINDOW_WAITING && reader_pipe == 0) +
-                int'(renew_gap >= 0 && renew_pipe == 0);
+    bad_reads = 1 + int'(outcome.second_bad && reader == READER_SAME) +
+                int'(kind == WINDOW_WAITING && reader != READER_OTHER) + int'(renew_gap >= 0 && renew_pipe == 0);
 
     // Each broadcast frame up to the scrub's holds it back by one frame. The
     // pins give those frames; without them the scrub read the bad word when
-    // pipe 0 counted one uncorrectable read more than the lookups made.
+    // the first pipe counted one uncorrectable read more than the lookups made.
     if (reader == READER_SCRUB) begin
       int scrub_read;
       int frame;
@@ -524,8 +546,8 @@
       outcome.second = scrub_read - landing;
     end
     if (bad_last - bad_first < bad_reads)
-      fail($sformatf("%s: pipe 0 counted %0d uncorrectable reads, expected at least %0d", what, bad_last - bad_first,
-                     bad_reads));
+      fail($sformatf("%s: pipe %0d counted %0d uncorrectable reads, expected at least %0d", what, first_pipe,
+                     bad_last - bad_first, bad_reads));
 
     // every copy cleared and readable
     foreach (first_keys[i]) expect_all(first_keys[i], ABSENT, what);
@@ -568,15 +590,15 @@
       foreach (window_offers[i])
         if (window_offers[i].cycle == landing && window_offers[i].op == 2'd3 &&
             window_offers[i].s == 2'(first_s) && window_offers[i].index[8 * first_s +: 8] == index &&
-            (window_offers[i].pipe == reader_pipe || window_offers[i].pipe == renew_pipe))
+            (window_offers[i].pipe == reader_pipe || window_offers[i].pipe == renew_reader))
           outcome.held = 1;
       if (renew_pipe == 2)
         foreach (window_offers[i])
-          if (window_offers[i].cycle == landing && window_offers[i].pipe == 2 && window_offers[i].op == 2'd3)
+          if (window_offers[i].cycle == landing && window_offers[i].pipe == renew_reader && window_offers[i].op == 2'd3)
             outcome.held = 1;
       if (kind == WINDOW_TWIN)
         foreach (window_offers[i])
-          if (window_offers[i].pipe == 2 && window_offers[i].ready && window_offers[i].op == 2'd3 &&
+          if (window_offers[i].pipe == twin_pipe && window_offers[i].ready && window_offers[i].op == 2'd3 &&
               window_offers[i].s == 2'(twin_s) && outcome.twin_taken == -1000)
             outcome.twin_taken = window_offers[i].cycle - first_write;
     end
@@ -590,11 +612,11 @@
   endtask
 
   // SWEEPS
-  function automatic string window_sweep_text(int kind, int reader);
-    return $sformatf("recovery window, %s, %s", pick(kind == WINDOW_ALONE, "alone",
-                                                   pick(kind == WINDOW_WAITING, "deletes waiting", "twin bucket")),
-                     pick(reader == READER_SAME, "pipe 0 reads again", pick(reader == READER_OTHER, "pipe 3 reads",
-                                                                             "the scrub reads")));
+  function automatic string window_sweep_text(int first_pipe, int kind, int reader);
+    return $sformatf("%s, %s", window_kind_text(first_pipe, kind),
+                     pick(reader == READER_SAME, $sformatf("pipe %0d reads again", first_pipe),
+                          pick(reader == READER_OTHER, $sformatf("pipe %0d reads", window_pipe(first_pipe, 3)),
+                               "the scrub reads")));
   endfunction
 
   function automatic bit window_offset_valid(int reader, int offset);
@@ -603,10 +625,13 @@
     return !((6 + offset) % 8 inside {0, 5});
   endfunction
 
-  // From the first read on until the second read falls more than two frames
-  // after the landing.
-  task automatic window_sweep(input int kind, input int reader);
+  // Without offsets, from the first read on until the second read falls more
+  // than two frames after the landing. Given offsets must still reach past
+  // the landing.
+  task automatic window_sweep(input int first_pipe, input int kind, input int reader, input int offsets [$]);
     window_outcome_t outcome;
+    int picks [$];
+    int reach;
     int trials;
     int bad;
     int held;
@@ -620,10 +645,16 @@
     twins = 0;
     from = 1000;
     upto = -1000;
-    what = window_sweep_text(kind, reader);
-    for (int offset = 0; offset <= 64; offset++) begin
-      if (!window_offset_valid(reader, offset)) continue;
-      window_trial(kind, reader, offset, 0, -1, outcome);
+    what = window_sweep_text(first_pipe, kind, reader);
+    picks = offsets;
+    reach = 1;
+    if (picks.size() == 0) begin
+      for (int offset = 0; offset <= 64; offset++) picks.push_back(offset);
+      reach = 16;
+    end
+    foreach (picks[i]) begin
+      if (!window_offset_valid(reader, picks[i])) continue;
+      window_trial(first_pipe, kind, reader, picks[i], 0, -1, outcome);
       if (!outcome.made) continue;
       trials++;
       bad += int'(outcome.second_bad);
@@ -631,13 +662,14 @@
       if (outcome.twin_taken >= -8 && outcome.twin_taken <= 8) twins++;
       if (outcome.second < from) from = outcome.second;
       if (outcome.second > upto) upto = outcome.second;
-      if (offset > outcome.latency + 16) break;
+      if (picks[i] > outcome.latency + 16) break;
     end
     $display("%s: %0d trials, second read from %0d to %0d cycles around the landing, %0d found the bad word%s", what,
              trials, from, upto, bad, pick(window_pins, $sformatf(", %0d held at the pins through the landing%s", held,
              pick(kind == WINDOW_TWIN, $sformatf(", twin taken within a frame of the first broadcast in %0d", twins), "")), ""));
     if (bad == 0) fail($sformatf("%s: the second read never found the bad word", what));
-    if (reader != READER_SCRUB && upto < 16) fail($sformatf("%s: the sweep ended %0d cycles after the landing", what, upto));
+    if (reader != READER_SCRUB && upto < reach)
+      fail($sformatf("%s: the sweep ended %0d cycles after the landing", what, upto));
     if (window_pins && kind == WINDOW_WAITING && held == 0)
       fail($sformatf("%s: the second request never waited at the pins through the landing", what));
   endtask
@@ -647,11 +679,11 @@
     window_outcome_t outcome;
     int held;
     held = 0;
-    window_trial(kind, READER_NONE, 0, pipe, -1, outcome);
+    window_trial(0, kind, READER_NONE, 0, pipe, -1, outcome);
     if (!outcome.made) return;
     window_latency[kind][pipe] = outcome.latency;
     foreach (gaps[i]) begin
-      window_trial(kind, READER_NONE, 0, pipe, gaps[i], outcome);
+      window_trial(0, kind, READER_NONE, 0, pipe, gaps[i], outcome);
       held += int'(outcome.held);
     end
     if (window_pins && pipe == 2 && held == 0)
@@ -738,6 +770,9 @@
   // RUN
   task automatic test_recovery_window();
     int gaps [$];
+    int whole_window [$];
+    int lookup_offsets [$];
+    int scrub_offsets [$];
     void'($value$plusargs("window_bad=%s", window_bad));
     void'($value$plusargs("window_part=%s", window_part));
     if (!(window_bad inside {"", "renew", "unread", "pointer", "late"}) ||
@@ -759,7 +794,7 @@
     scrub_calibrate();
     for (int kind = WINDOW_ALONE; kind <= WINDOW_TWIN; kind++)
       if (window_part == "" || window_part == WINDOW_PARTS[kind])
-        for (int reader = READER_SAME; reader <= READER_SCRUB; reader++) window_sweep(kind, reader);
+        for (int reader = READER_SAME; reader <= READER_SCRUB; reader++) window_sweep(0, kind, reader, whole_window);
     if (window_part == "" || window_part == "renew") begin
       gaps = '{1, 2, 3, 8, 16};
       window_renewals(WINDOW_ALONE, 0, gaps);
@@ -769,6 +804,20 @@
       gaps = '{1, 2, 8, 16};
       window_renewals(WINDOW_WAITING, 2, gaps);
     end
+
+    // First reads in pipes 1 to 3 take fewer offsets, since the sign-off runs
+    // this test after the errors run within the watchdog's 400,000 cycles.
+    // The lookups read early, held at the pins (4), in the last cycle before
+    // the landing (14) and just after it (16); the scrub's last bad read and
+    // first clean one are 9 and 10.
+    lookup_offsets = '{1, 4, 9, 14, 16};
+    scrub_offsets = '{1, 4, 9, 10};
+    for (int first_pipe = 1; first_pipe < 4; first_pipe++)
+      for (int kind = WINDOW_ALONE; kind <= WINDOW_TWIN; kind++)
+        if (window_part == "" || window_part == WINDOW_PARTS[kind])
+          for (int reader = READER_SAME; reader <= READER_SCRUB; reader++)
+            if (reader == READER_SCRUB) window_sweep(first_pipe, kind, reader, scrub_offsets);
+            else window_sweep(first_pipe, kind, reader, lookup_offsets);
     scrub_check();
     $display("recovery window: %0d trials", window_trials);
   endtask
