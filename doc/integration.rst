@@ -570,6 +570,49 @@ resets and modes"), and the built chain is longer. Chain 16 sets the shift,
 out the complement of what was shifted in, and the pattern generator must
 allow for it. Synchronizer flops stand in no chain.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 2.2 both levels carry spare cells for fixes made in metal and
+vias alone: 23 clusters (322 cells) in each partition and 38 (532) in the
+top, placed and fixed at the floorplan ("Nunivak-FDB plan", Release 2.2,
+Spare cells). A cluster holds ``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx4``,
+``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1``, ``AO22x1``, two
+``SDFHx1`` scan flip-flops and its own ``TIELOx1`` and ``TIEHIx1``, all RVT.
+No function cell of the partition lies farther than 15 um from a complete
+cluster, and none of the top farther than 20 um. The hand-off carries a spare
+list for each level (``fdb_table_spares.tsv``, ``fdb_top_spares.tsv``): type,
+instance, position and orientation, cluster and, for a flip-flop, its clock
+leaf, generated from the final DEF. A partition's spares are inside its
+abstract and are used in the partition's own database.
+
+A metal-only fix uses them so:
+
+- No cell is added, moved, resized or removed. The fix reconnects pins of
+  existing cells: a spare's inputs leave the cluster's tie nets
+  (``spare_<cluster>_lo`` and ``_hi``) for the nets of the fix, and its open
+  output joins the net it drives. A function cell that the fix replaces keeps
+  its place, its inputs go to the nearest cluster's tie net and its output is
+  left open.
+- A spare flip-flop keeps its clock leaf and its scan enable and scan chain
+  connections; only its D and Q change, so the fix stays testable and the
+  chains keep their lengths.
+- Only the touched nets are rerouted, on the routing layers that the level
+  uses (M1 to M5 in the partition, M1 to M7 in the top), and the fix is timed
+  and checked like a layout of its own.
+
+The sign-off judges such a fix with its frozen check, from a configuration
+of the fix's own whose start is the routed database of the release: the base
+layers (the same cells in the same places, fill too), the pins, the outline
+and the ports must be unchanged, and the check reports the cells added,
+removed, resized and moved and the nets rerouted. Equivalence with the
+synthesized netlist, routing, DRC, LVS and slack are judged as for a
+release. The partition's trial of such a fix is recorded in the run records.
+
+The spares' inputs are constant and their flip-flops capture a constant, so
+they cost their leakage and the clock power of their 46 (partition) and 76
+(top) flip-flops, which the sign-off's power figure includes.
+
 Estimates and open items
 ------------------------
 

@@ -1228,3 +1228,145 @@ Maintenance). No port, pin, stage or budget changes. The partition is laid
 out again on release 2.0's floorplan and grid, with its pins held at release
 2.0's positions ("Nunivak-FDB interface", Errors and recovery; "Nunivak-FDB
 spine", Duplicates).
+
+Release 2.2
+-----------
+
+Release 2.2 keeps the RTL, function, ports, pin positions, frame, latencies,
+rates, period, derates, the 2.0 budgets, the partition's constraints,
+floorplan and grid of release 2.1, and adds spare cells for metal-only fixes
+at both levels. The top's outline is held at release 2.1's die, 452.736 by
+151.200 um (68,453.7 um2), by its floorplan script: the east pair of copies is
+placed from the east core edge and the spine takes what is left between the
+inner copies (31.752 um against the 31.112 um that the synthesized area needs
+at the spine's densities). The script stops where the spine would need more.
+
+Spare cells
+~~~~~~~~~~~
+
+A cluster holds one of each: ``INVx1``, ``INVx4``, ``BUFx2``, ``BUFx4``,
+``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1``, ``AO22x1`` (with an
+inverter a 2:1 multiplexer), two ``SDFHx1`` (the design's scan flip-flop), and
+its own ``TIELOx1`` and ``TIEHIx1``, all RVT: 14 cells, 6.61 um of row,
+1.78 um2. Instances are ``spare_<cluster>_<role>``. Every logic input is tied
+through the cluster's tie cells and every logic output is left open. The
+flip-flops clock from the ungated root of ``clk`` (never the maintenance write
+clock), take ``scan_en``, have D tied low, and are stitched into the chains
+like every scan flip-flop, so the tree builder gives them a leaf and the scan
+checks count them. The floorplan script places and fixes the clusters before
+global placement; logic spares and the tie nets are also kept from repair
+(flip-flops cannot be, since the tree builder must move their clock pins), and
+the flow's last step stops if any spare moved, changed, or lost a tie, its
+clock or its scan enable.
+
+The sites come from the data flow. The script finds its regions by query
+from the macros and the partition outlines:
+
+- partition: each key-pair channel (hashes, correction and compares), each
+  destination-pair channel, the band up to the east side of the band
+  passage's mouth, and the area east of the destination SRAMs, which holds the
+  learn queue, the maintenance decision, the ``wb_`` registers and the south
+  result registers. No site lies in the mouth's soft blockage: the band's
+  third site, which falls in it, moves out 2 um west of it. The blockage keeps
+  only the global placer out, and repair buffers land in it all the same; with
+  the band stopping at the blockage's west side, one of them lay 14.85 um from
+  the nearest cluster;
+- top: the spine between the inner copies (input, check and grant stages at
+  its south end, counters and the management port at its north end), the two
+  repeater channels between outer and inner copies, and the north and south
+  port-buffer strips along every partition edge.
+
+Each region of w by h um gets the fewest clusters on an even c by r grid,
+one at the centre of each cell of the grid, such that the cell's corner, the
+farthest point from its cluster, lies within the reach:
+sqrt((w/2c)^2 + (h/2r)^2) <= reach. The reach is the coverage distance less
+1 um for the cluster's own spread about its site: 14 um in the partition for
+15, and 19 um in the top for 20. The project's check measures the distance
+from every function cell to the nearest complete cluster's bounding box on the
+final DEF (``make spare-coverage``), and fails on a copy with one cluster
+removed (``make spare-coverage-bad``).
+
+.. list-table:: Spare regions, sizes from the floorplan (um)
+   :header-rows: 1
+
+   * - level
+     - region
+     - w by h
+     - grid c by r
+     - pitch
+     - corner distance
+   * - partition
+     - key-pair channel, west and east (each)
+     - 12.01 by 86.32
+     - 1 by 4
+     - 21.58
+     - 12.3
+   * - partition
+     - destination-pair channel, west / east
+     - 5.95 / 6.00 by 44.08
+     - 1 by 2
+     - 22.04
+     - 11.4
+   * - partition
+     - band, up to the east side of the passage's mouth
+     - 53.42 by 10.00
+     - 3 by 1
+     - 17.81
+     - 10.2
+   * - partition
+     - east of the destination SRAMs
+     - 45.50 by 54.08
+     - 2 by 4
+     - 22.75 by 13.52
+     - 13.2
+   * - top
+     - spine
+     - 27.75 by 146.88
+     - 1 by 6
+     - 24.48
+     - 18.5
+   * - top
+     - repeater channel, west and east (each)
+     - 2.05 by 146.88
+     - 1 by 4
+     - 36.72
+     - 18.4
+   * - top
+     - port-buffer strip, north and south (each)
+     - 448.42 by 1.62
+     - 12 by 1
+     - 37.37
+     - 18.7
+
+That is 23 clusters (322 cells, 46 flip-flops) in the partition and 38 (532
+cells, 76 flip-flops) in the top. Against the function cells as placed this is
+about 1.6% in the partition, below the 2% first estimated, and about 3.4% in
+the top, above the 2.5% estimated: the two port-buffer strips run the full
+448 um of the die and need 12 clusters each at a 37 um pitch, while the
+spine's ends and the channels are covered by six and four. In each key-pair
+channel four clusters take 7.1 um2 of 1,036.4 um2, 0.7% of the channel; the
+floorplan check judges each channel's placed density against the region aim
+of 70%.
+
+Spares stand apart in the project's own figures: the cell counts, the SLVT
+share, the floorplan check, the scan trace and the power breakdown give
+function cells and spares separately. The sign-off's cell, power and drop
+figures include them and cannot be split; the README gives the spares' count
+and power beside them.
+
+Budgets at the top's hold repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 2.1 the top's ECO hold repair padded ``u_pipe3``'s north pin
+``lkp_fid[8]`` with two buffers and took it to 413.3 ps of its 400 ps budget.
+The cause is the repair, not the clock: it pads until the margin is met,
+with no regard to the pin's outside budget. In 2.2 the partition's final step
+lists each input's setup slack at SS with its full budget, which is the
+slack that the top must leave at the pin for the budget to hold. After the
+top's hold repair (tree and ECO stages), a partition input whose chain the
+repair padded keeps its new buffers only while the top's setup slack at the
+pin stays above that figure; buffers beyond it are taken out again, the last
+added first, and each such pin is logged with the budget and hold left. The
+other way, an earlier clock at the outer copies, is bounded by ``rst_n``'s
+174.0 of 200 ps (an earlier capture clock raises every input's outside figure
+at SS about 2.4 times the gain at FF), so it was not taken.
