@@ -402,3 +402,60 @@ shows it.
        sub-table and bucket.
      - recovery model (``HISTORY_KIND`` false fails); bench run
        ``test=recovery_window``
+
+Release 2.2 spare cells and the budget miss
+-------------------------------------------
+
+The spare-cell set and the fix of release 2.1's budget miss were reviewed
+before the layout work. Each row gives the finding, what release 2.2 did,
+and what shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A spare flip-flop with a tied clock is an unclocked register, which
+       the timing checks reject at both levels.
+     - high
+     - The spare flip-flops take the ungated clock root of ``clk`` before
+       the tree, with D tied; the tree gives them leaves.
+     - the final step's spare check (clock back to the port through buffers
+       and inverter pairs); the sign-off's clocks and constrained checks;
+       the spare lists' clock leaves
+   * - H2
+     - Spare scan flip-flops off the chains stop the stitcher and break the
+       scan checks.
+     - high
+     - Their scan enable is connected and the stitcher chains them like
+       every scan flip-flop.
+     - ``make scan-shift`` (46 spares on the partition's chains, 76 on the
+       top's); the floorplan check's chained-flop count
+   * - H3
+     - The first list of sites left the destination-pair channels and the
+       port-buffer strips, and cells 38 um and 70 um from a site.
+     - high
+     - Clusters in each destination-pair channel and in both port-buffer
+       strips; none in the band passage's blockage.
+     - ``make spare-coverage`` at both levels, and ``make
+       spare-coverage-bad``, which removes a cluster and fails
+   * - H4
+     - An earlier clock at the outer copies raises every input's figure at
+       SS and is bounded by ``rst_n``'s 174.0 of 200 ps.
+     - medium
+     - The clock was left; the top's hold repair pads a partition input
+       only within its budget.
+     - ``make flat-timing``: every group within its budget, reset inputs at
+       110.7 ps at most (run top-32)
+   * - H5
+     - Spares cannot be counted apart in every figure.
+     - low
+     - The project's counts, SLVT share, floorplan check, scan trace and
+       power breakdown give them apart; the README gives the spares' count
+       and power beside the sign-off's figures.
+     - ``make slvt-top``, ``make check-floorplan``, ``scripts/power_breakdown.py``
