@@ -116,7 +116,8 @@ proc buffer_bare_inputs {clocks} {
       }
     }
     if {$bare} {
-      insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${name}_buffer -net_name ${name}_buffered
+      set plain [string map {[ _ ] _} $name]
+      insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${plain}_buffer -net_name ${plain}_buffered
       puts "ports: $name buffered"
     }
   }
