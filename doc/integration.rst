@@ -288,12 +288,14 @@ is 0.
 The partition's budgets were revised once from the first flat run, and its
 constraints hold the revised figures ("Nunivak-FDB port budgets, Revision").
 The same record gives the flat figure of every port group in each context
-and both modes ("Partition budgets by context"). Every group lies within its
-revised budget, and the south outputs come closest.
+and both modes ("Partition budgets by context"). In release 2.2 every group
+lies within its revised budget in every context, both modes, at SS and FF;
+the north inputs come closest, 356.1 ps of 400 (run top-32).
 
-``make flat-timing`` on the build of run top-10 reads both levels' routed
-netlists and parasitics, with each copy in its place and orientation. The
-worst slack on the paths through each copy's pins, in functional mode:
+``make flat-timing`` on the build of run top-32 (release 2.2) reads both
+levels' routed netlists and parasitics, with each copy in its place and
+orientation. The worst slack on the paths through each copy's pins, in
+functional mode:
 
 .. list-table::
    :header-rows: 1
@@ -302,31 +304,31 @@ worst slack on the paths through each copy's pins, in functional mode:
      - context
      - setup at SS (ps)
      - hold at FF (ps)
-     - clock against the spine, SS / FF (ps)
+     - copy's mean register clock after the top's, SS / FF (ps)
    * - ``u_pipe0``
      - outer
-     - 155.5 (north in)
-     - 25.8 (north in)
-     - -24.5 / -1.6
+     - 94.2 (north in)
+     - 21.7 (south out)
+     - +16.0 / +4.8
    * - ``u_pipe1``
      - inner
-     - 159.8 (north in)
-     - 25.3 (north in)
-     - -15.7 / -1.1
+     - 93.3 (north in)
+     - 23.4 (north in)
+     - +14.8 / +3.6
    * - ``u_pipe2``
      - inner, MY
-     - 159.4 (north in)
-     - 25.5 (north in)
-     - -15.9 / -1.3
+     - 93.1 (north in)
+     - 23.5 (north in)
+     - +14.7 / +3.5
    * - ``u_pipe3``
      - outer, MY
-     - 155.0 (north in)
-     - 26.1 (north in)
-     - -24.9 / -1.9
+     - 94.0 (north in)
+     - 16.9 (north in)
+     - +16.3 / +9.7
 
-Over every path of both levels the same run meets setup by 45.6 ps at SS and
-hold by 8.0 ps at FF. In shift mode the least setup slack through a copy's
-pins is 4,987.0 ps (``u_pipe3``, scan out) and hold is as in functional mode.
+Over every path of both levels the same run meets setup by 25.4 ps at SS and
+hold by 7.3 ps at FF. In shift mode the least setup slack through a copy's
+pins is 4,931.9 ps (``u_pipe0``, scan out) and hold is as in functional mode.
 The figures rest on the SRAMs' typical-only model, so they are estimates.
 
 The top's only timing exceptions are the management crossing and the two
@@ -359,19 +361,19 @@ from the bumps down, and whatever the package and bumps drop comes on top.
 
    * - level
      - share
-     - drop at 0.63 V
+     - drop at 0.7 V (TT, where the sign-off analyses it)
      - measured, worst rail
      - run
    * - ``fdb_table``
      - 1%
-     - 6.3 mV
-     - 0.35%
-     - table-13
+     - 7.0 mV
+     - 0.16%, VSS
+     - table-69
    * - ``fdb_top`` with the partitions' power
      - 2%
-     - 12.6 mV
-     - 1.70%
-     - top-10
+     - 14.0 mV
+     - 1.54%, VDD
+     - top-34
 
 The top's result rests on the project's own bump map, which the chip must provide
 at least as densely. Each rail needs a bump every 50.4 um along the band and
@@ -398,7 +400,7 @@ coordinates they stand for these bumps:
      - 27
 
 A sparser map, or a bump that reaches only one point of the grid, raises the
-drop, and the top has 0.30% left of its share. The top has not been run
+drop, and the top has 0.46% left of its share (release 2.2). The top has not been run
 with another map. The sign-off command's notes give, for an M9 grid fed from
 bumps 50 um apart, 2.7% of drop with one feed point a bump against 1.3% with
 points under a 16 um pad. At twice the present strap pitch the top itself
@@ -552,23 +554,26 @@ are still timed at 100 ps outside, so they need no exception.
    * - 4N to 4N+3
      - the four chains of ``u_pipe<N>``
      - ``clk``
-     - 913, 912, 912, 912
+     - 933 each (16, 14, 8 and 8 of them spares)
    * - 16
      - the spine's core registers
      - ``clk``
-     - 2,719
+     - 2,965 (76 spares)
    * - 17
      - the management side of the crossing
      - ``clk_mgmt``
      - 90
 
 The lengths are those that the scan-shift run of the top traces
-(``make scan-shift LEVEL=fdb_top``). The plan derived about 2,550 flops for
-chain 16 from the spine's first synthesis ("Nunivak-FDB plan, Clocks,
-resets and modes"), and the built chain is longer. Chain 16 sets the shift,
-2,719 cycles or 27.2 us a load at 100 MHz. Chains 0, 4, 8, 12 and 16 shift
-out the complement of what was shifted in, and the pattern generator must
-allow for it. Synchronizer flops stand in no chain.
+(``make scan-shift LEVEL=fdb_top``) on release 2.2's layouts (runs table-66
+and top-32). The plan derived about 2,550 flops for chain 16 from the
+spine's first synthesis ("Nunivak-FDB plan, Clocks, resets and modes"), and
+the built chain is longer. Chain 16 sets the shift, 2,965 cycles or 29.7 us a
+load at 100 MHz. Chains 0 to 16 shift out the complement of what was shifted
+in and chain 17 does not, and the pattern generator must allow for it; the
+inversion follows the chain's order, which the stitcher draws from the
+placement. Synchronizer flops stand in no chain; spare flip-flops stand in
+every chain of ``clk``.
 
 Spare cells and metal-only fixes
 --------------------------------
@@ -621,26 +626,28 @@ estimates:
 
 - SRAM timing, that is the 218 ps clock-to-output and the setup and hold at
   the SRAM inputs (derated by 10% instead of 5%), with every slack through
-  the macros. In release 2.1 this covers the partition's +31.7 ps of setup
-  (run table-63, the database of table-61) and the flat +26.5 ps setup and
-  +5.2 ps hold (run top-27); in release 1.1, +40.2 ps (run table-49) and
-  +16.3 / +8.0 ps (run top-15).
-- Power, 48.6 mW a partition and 197.3 mW in all in release 2.1 (44.4 and
-  180.2 mW in 1.1), of which the SRAMs' own Liberty power and the
-  specification's added figures make 39.4 mW in each partition (36.7 in
-  1.1).
-- The static drop, 0.37% in the partition and 1.22% at the top in release
-  2.1 (0.35% and 1.70% in 1.1), which rests on that power and, at the top,
-  on the project's own bump map. From release 2.0 on the top's figure is the
-  VSS drop at ``u_pipe0``'s centre, set by the partitions; 1.1's was the
-  VDD drop in the north port band over ``u_pipe3``, set by the top's own
-  input buffers there (runs/fdb_top-10-drop-and-congestion.rst).
+  the macros. In release 2.2 this covers the partition's +32.1 ps of setup
+  (run table-69, the database of table-66) and the flat +25.4 ps setup and
+  +7.3 ps hold (run top-34); in release 2.1, +31.7 ps (run table-63) and
+  +26.5 / +5.2 ps (run top-27).
+- Power, 48.7 mW a partition and 198.5 mW in all in release 2.2 (48.6 and
+  197.3 mW in 2.1), of which the SRAMs' own Liberty power and the
+  specification's added figures make 39.3 mW in each partition, and the
+  spares 0.07 mW in each partition.
+- The static drop, 0.16% in the partition and 1.54% at the top in release
+  2.2 (0.37% and 1.22% in 2.1), which rests on that power and, at the top,
+  on the project's own bump map. The partition's figure follows where the
+  SRAMs' own clock buffers land against the one-sided rail stubs beside the
+  destination SRAMs (runs/fdb_table-17-drop-across-releases.rst). At the top
+  the VSS drop at ``u_pipe0``'s centre, set by the partitions, is 1.22% as
+  in 2.1, and the worst is now the VDD drop in the north port band over
+  ``u_pipe3`` at an input buffer, as in 1.1 (1.70%): the largest cell within
+  6 by 3 um of the node is a clock leaf buffer of the strip's spare
+  flip-flops (6.1 of 41 uW there). That cause was read off the power report,
+  not tested by a layout without it.
 
 These stay open ("Nunivak-FDB", Status):
 
-- The north inputs of ``u_pipe3`` need 413.3 ps outside the partition at
-  one pin (``lkp_fid[8]``) against the 400 ps budget, in flat timing of run
-  top-27, with setup met by 90 ps there.
 - The partition starts at 42.0% utilisation, not the specification's 52%.
   The SRAMs and their channels set the outline's floor. Three floorplan
   topologies were tried, and none routed a smaller outline within 1.4:1

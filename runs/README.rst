@@ -989,11 +989,104 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,281.3
      - fdb_table-14-scrub-and-passage.rst
+   * - table-65
+     - fdb_table
+     - release 2.2: first layout with spares (22 clusters, 308 cells), held pins, 2.1 floorplan; whole sign-off, not recorded: fails only rebuilt (committed views of 2.1), setup +33.2, hold +10.1; spare coverage 14.85 um of 15
+     - +27.1 (sign-off +33.2)
+     - 0
+     - +11.0 (sign-off +10.1)
+     - 4
+     - 0
+     - 3,090.1
+     - fdb_table-15-spares.rst
+   * - top-31
+     - fdb_top
+     - release 2.2: top with spares (38 clusters, 532 cells) and the held outline, on table-65's views; whole sign-off, not recorded: fails levels and record only, setup +54.6, hold +5.5
+     - +50.9 (sign-off +54.6)
+     - 0
+     - +5.9 (sign-off +5.5)
+     -
+     - 0
+     - 2,403.9
+     - fdb_table-15-spares.rst
+   * - table-66
+     - fdb_table
+     - release 2.2: the band's spare region runs to the passage's mouth (23 clusters, 322 cells); worst coverage 11.81 um; final
+     - +25.4
+     - 0
+     - +12.3
+     - 1
+     - 0
+     - 3,104.2
+     - fdb_table-15-spares.rst
+   * - top-32
+     - fdb_top
+     - release 2.2: top on table-66's views, budget-keeping hold repair; flat +25.4 / +7.3, every port group within budget; 0.888 ns flat +113.4 / +7.3
+     - +29.9 (flat +25.4)
+     - 0
+     - +3.7 (flat +7.3)
+     - 4
+     - 0
+     - 2,398.4
+     - fdb_table-15-spares.rst
+   * - table-67
+     - fdb_table
+     - release 2.2 trial metal-only change on table-66 (a gate rebuilt from a spare, a net re-driven by a spare buffer, 7 nets rerouted); its own sign-off configuration: frozen, equiv, routing, drc, lvs, slack pass
+     - +25.4 (sign-off +32.1)
+     - 0
+     - +12.3 (sign-off +12.1)
+     -
+     - 0
+     - 3,104.2
+     - fdb_table-16-metal-trial.rst
+   * - table-68
+     - fdb_table
+     - release 2.2: first whole sign-off with --record at 68ea8b9 of table-66's database: SIGNOFF PASS (its record is replaced by table-69's)
+     - +25.4 (sign-off +32.1)
+     - 0
+     - +12.3 (sign-off +12.1)
+     - 1
+     - 0
+     - 3,104.2
+     - fdb_table-15-spares.rst
+   * - top-33
+     - fdb_top
+     - release 2.2: the same run at the top, on top-32's database: SIGNOFF FAIL on parasitics, power and drop, which could not match the instance scan_in[16]_buffer5130 (a port buffer named with the port's brackets); all other checks pass
+     - +29.9 (sign-off)
+     - 0
+     - +3.7
+     - 4
+     - 0
+     - 2,398.4
+     - fdb_table-15-spares.rst
+   * - table-69
+     - fdb_table
+     - release 2.2: whole sign-off with --record at 4f03ee0 of table-66's database, nothing rebuilt: SIGNOFF PASS, mutants 93.3% / 85%, drop 0.16%, 48.7 mW
+     - +25.4 (sign-off +32.1)
+     - 0
+     - +12.3 (sign-off +12.1)
+     - 1
+     - 0
+     - 3,104.2
+     - fdb_table-15-spares.rst
+   * - top-34
+     - fdb_top
+     - release 2.2: the same run at the top, on top-32's database with the port buffer's plain name: SIGNOFF PASS, mutants 96.7% / 85%, drop 1.54%, 198.5 mW; own checks pass (flat +25.4 / +7.3, every group within budget, spare coverage 11.81 and 17.58 um)
+     - +29.9 (sign-off +36.1)
+     - 0
+     - +3.7 (sign-off +7.2)
+     - 4
+     - 0
+     - 2,398.4
+     - fdb_table-15-spares.rst
 
 Analyses
 --------
 
 These compare two analyses of databases that are already in the table, and build nothing:
+
+- fdb_table-17-drop-across-releases.rst: the partition's static drop of 1.1 (table-49), 2.0 (table-53) and
+  2.1 (table-63), from the analysis inputs
 
 - fdb_top-10-drop-and-congestion.rst: the top's static drop of 1.1 (top-15) against 2.0 (top-20), and
   the partition's global-route overflow of table-52 against 1.1's

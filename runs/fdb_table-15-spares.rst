@@ -108,3 +108,25 @@ top-32 (on table-66's views): 38 clusters, 532 cells, worst distance 17.58 um; f
 flat +25.4 / +7.3 ps, every port group within its budget in every context, both modes, at SS and FF
 (north inputs 350.6 to 357.2 ps of 400, reset inputs at most 110.7 of 200); at 0.888 ns flat +113.4 /
 +7.3 ps.
+
+table-67 is the trial metal-only change on table-66 (record fdb_table-16).
+
+table-68 and top-33, the first recorded sign-off (``make signoff SIGNOFF_FLAGS=--record`` at 68ea8b9): the
+partition gave SIGNOFF PASS; the top failed parasitics, power and drop, all on one instance::
+
+    fail SS: 2 of 16654 loaded nets have no or partial parasitics (unrouted or open?): scan_in[16], scan_in_16__buffered5128
+    error run: the parasitics do not fit the layout (instance scan_in\[16\]_buffer5130:A not found)
+
+At the ECO the hold repair had left ``scan_in[16]`` driving an inverter directly, and the step that puts
+a buffer back at each bare input named it after the port, brackets and all (``scan_in[16]_buffer5130``),
+which the sign-off's extracted parasitics could not match to the layout. In 2.1 only ``rst_n`` had
+needed that buffer. The buffer and its net now take the port's name with the brackets made
+underscores; the layout is otherwise the same. Every other check of the top passed.
+
+table-69 and top-34, the recorded sign-off (``make signoff SIGNOFF_FLAGS=--record`` at 4f03ee0, 32 min):
+``SIGNOFF PASS`` at both levels, and the own checks (four-state, scan shift, SLVT share, flat timing,
+spare coverage) passed. Partition +32.1 / +12.1 ps, mutants 93.3% / 85%, drop 0.16%, 48.7 mW; top +36.1 /
++7.2 ps, mutants 96.7% / 85%, drop 1.54%, 198.5 mW. The top's drop is now the VDD drop at an input
+buffer in the north port band over ``u_pipe3`` (10.8 mV); the largest cell within 6 by 3 um of it is
+``clkbuf_leaf_29_clk``, a clock leaf of the strip's spare flip-flops (6.1 of 41 uW). The VSS drop at
+``u_pipe0``'s centre is 1.22%, as in 2.1.
