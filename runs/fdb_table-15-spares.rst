@@ -29,11 +29,10 @@ power grid and global placement:
 
 What failed on the way:
 
-- The stitcher could not connect a fixed spare flip-flop's scan input: ``[ERROR ODB-0370] Attempt to
-  disconnect term SI of dont_touch instance spare_destw_0_flop0``. The stitcher now opens a fixed
-  flop for that one connection. Then ``[ERROR ODB-0372] Attempt to disconnect iterm
-  spare_destw_0_flop0/SI of dont_touch net spare_destw_0_lo``: the scan input is no longer tied at all
-  before stitching.
+- The stitcher could not connect a fixed spare flip-flop's scan input: the router's database refuses
+  to disconnect a pin of a cell kept from repair (the log lines stand in tools/README.rst). The
+  stitcher now opens a fixed flop for that one connection. It then refused the same for a pin on a
+  tie net kept from repair: the scan input is no longer tied at all before stitching.
 - A fixed flip-flop also stops the tree builder and the scan-enable buffering, which move its pins.
   The flip-flops are therefore fixed in place but not kept from repair; the final spare check stands
   guard instead (logic spares and tie nets are kept from repair).
