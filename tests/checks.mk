@@ -36,8 +36,8 @@ spare-level:
 spare-coverage: spare-level
 	@$(call spare_coverage,$(SPARE_DEF))
 
-# A copy without the cluster nearest to the most function cells must fail with 1, and a missing DEF
-# with 2. The level's own DEF must pass first, or the copy proves nothing.
+# A copy without the cluster whose loss leaves a cell farthest from the rest must fail with 1, and a
+# missing DEF with 2. The level's own DEF must pass first, or the copy proves nothing.
 spare-coverage-bad: spare-level
 	@$(call spare_coverage,$(SPARE_DEF)) > /dev/null; status=$$?; \
 	if [ $$status -ne 0 ]; then echo "spare-coverage-bad FAIL: $(SPARE_DEF) itself ended with $$status"; exit 1; fi

@@ -8,10 +8,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts"))
 from spare_coverage import Unreadable, load, measure
 
-# Copies a final DEF without the spare cluster that is nearest to the most function cells, so that the
-# cells it served must reach further for a spare. Its pins are taken off the nets as well, and the nets
-# themselves are left as they are.
-parser = argparse.ArgumentParser(description="Copy a DEF without its busiest spare cluster.")
+# Copies a final DEF without the spare cluster whose loss leaves some function cell farthest from the
+# rest, so that the cells it served must reach further for a spare. Its pins are taken off the nets as
+# well, and the nets themselves are left as they are.
+parser = argparse.ArgumentParser(description="Copy a DEF without the spare cluster that it misses most.")
 parser.add_argument("source")
 parser.add_argument("out")
 parser.add_argument("--lef", action="append", default=[], required=True)
@@ -26,7 +26,13 @@ measured = measure(function_cells, clusters, 10.0)
 if not measured:
     print(f"spare_drop_cluster: {options.source} has no complete spare cluster")
     sys.exit(2)
-cluster, served = Counter(name for _, _, name in measured).most_common(1)[0]
+served_by = Counter(name for _, _, name in measured)
+worst_without = {}
+for name in sorted(served_by):
+    rest = {other: cells for other, cells in clusters.items() if other != name}
+    worst_without[name] = max(distance for distance, _, _ in measure(function_cells, rest, 10.0))
+cluster = max(sorted(worst_without), key=lambda name: worst_without[name])
+served = served_by[cluster]
 dropped = {cell.name for cell in clusters[cluster].values()}
 
 pin = re.compile(r"\(\s*(" + "|".join(re.escape(name) for name in dropped) + r")\s+\S+\s*\)\s*")
@@ -47,4 +53,5 @@ if removed != len(dropped):
     print(f"spare_drop_cluster: found {removed} of the {len(dropped)} lines of cluster {cluster}")
     sys.exit(2)
 Path(options.out).write_text("".join(out))
-print(f"{options.out}: cluster {cluster} of {design} left out ({len(dropped)} cells, nearest to {served} function cells)")
+print(f"{options.out}: cluster {cluster} of {design} left out ({len(dropped)} cells, nearest to {served} function cells;"
+      f" the farthest cell then lies {worst_without[cluster]:.2f} um from a cluster)")
