@@ -1079,6 +1079,46 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,398.4
      - fdb_table-15-spares.rst
+   * - table-70
+     - fdb_table
+     - release 2.2 candidate: clean checkout of fbee71d with an empty build folder, DEF equal to table-66's; whole sign-off with --release: SIGNOFF PASS, lock and records compared; not the release, since CI at that commit failed spares-bad
+     - +25.4 (sign-off +32.1)
+     - 0
+     - +12.3 (sign-off +12.1)
+     - 1
+     - 0
+     - 3,104.2
+     - fdb_table-15-spares.rst
+   * - top-35
+     - fdb_top
+     - release 2.2 candidate: the same run at the top, DEF equal to top-34's: SIGNOFF PASS under the release bars; own checks, make handoff (23 files) and make handoff-bad pass
+     - +29.9 (sign-off +36.1)
+     - 0
+     - +3.7 (sign-off +7.2)
+     - 4
+     - 0
+     - 2,398.4
+     - fdb_table-15-spares.rst
+   * - table-71
+     - fdb_table
+     - release 2.2: clean checkout of e98ee94 with an empty build folder, DEF equal to table-66's; whole sign-off with --release: SIGNOFF PASS, lock and records compared
+     - +25.4 (sign-off +32.1)
+     - 0
+     - +12.3 (sign-off +12.1)
+     - 1
+     - 0
+     - 3,104.2
+     - fdb_table-15-spares.rst
+   * - top-36
+     - fdb_top
+     - release 2.2: the same run at the top, DEF equal to top-34's: SIGNOFF PASS under the release bars; own checks, make handoff (23 files) and make handoff-bad pass; CI 17 of 17 at e98ee94
+     - +29.9 (sign-off +36.1)
+     - 0
+     - +3.7 (sign-off +7.2)
+     - 4
+     - 0
+     - 2,398.4
+     - fdb_table-15-spares.rst
 
 Analyses
 --------

@@ -74,9 +74,10 @@ Checks added
 ------------
 
 - ``make spare-coverage LEVEL=...``: distance of every function cell to the nearest complete cluster's
-  bounding box on the final DEF, against 15 um and 20 um; ``make spare-coverage-bad`` removes the
-  cluster nearest to most cells and must fail (it does: 31 cells beyond at the partition, 1,028 at the
-  top, on runs table-65 and top-31), and a missing DEF must end with 2. In CI on the placed partition.
+  bounding box on the final DEF, against 15 um and 20 um; ``make spare-coverage-bad`` removes a
+  cluster and must fail, and a missing DEF must end with 2. In CI on the placed partition. It first
+  removed the cluster nearest to most cells (31 cells beyond at the partition, 1,028 at the top, on
+  runs table-65 and top-31); from table-70 on it removes the cluster whose loss is worst (below).
 - ``make check-floorplan``: placed density of each key-pair channel against the region aim of 70%;
   function cells and spares apart in every count. ``check-floorplan-top`` had failed ``grid_layers``
   on every top since the port bands got M6 straps; the expected list now has M6.
@@ -129,3 +130,18 @@ spare coverage) passed. Partition +32.1 / +12.1 ps, mutants 93.3% / 85%, drop 0.
 buffer in the north port band over ``u_pipe3`` (10.8 mV); the largest cell within 6 by 3 um of it is
 ``clkbuf_leaf_29_clk``, a clock leaf of the strip's spare flip-flops (6.1 of 41 uW). The VSS drop at
 ``u_pipe0``'s centre is 1.22%, as in 2.1.
+
+table-70 and top-35, a release run of fbee71d from a clean checkout with an empty build folder (``make
+signoff SIGNOFF_FLAGS=--release``, 32 min): ``SIGNOFF PASS`` at both levels under the release bars, the
+lock and the records compared, both DEFs equal to those of table-66 and top-34, own checks passed,
+``make handoff`` gathered 23 files and ``make handoff-bad`` failed both bad packages. CI at the same
+commit passed 16 of 17 steps: ``spares-bad`` on the placed partition failed, because its copy without
+the cluster nearest to the most cells (``east_4``) still passed at 14.75 um; the band's third cluster
+covers those cells. The bad case now leaves out the cluster whose loss is worst (31.78 um on the same
+layout), and the release was run again at the commit that carries it.
+
+table-71 and top-36, the release run of e98ee94 (release 2.2) from a clean checkout with an empty build
+folder (28 min): ``SIGNOFF PASS`` at both levels under the release bars, lock and records compared, both
+DEFs equal to those of table-66 and top-34; own checks passed; ``make handoff`` gathered 23 files and
+``make handoff-bad`` failed both bad packages. CI (``.ci/run`` with an empty home) passed 17 of 17 at the
+same commit in 20 min.
