@@ -9,12 +9,14 @@ CHECK_TIMEOUT ?= 900
 CHECK_SEED ?= 1
 
 # FOUR-STATE RUN AFTER RESET
+# The RTL and bench package of the release: the patched copy of release 2.3 (ECO=0 takes release 2.2's).
+FOURSTATE_ROOT := $(if $(filter 1,$(ECO)),$(ECO_DIR),.)
 FOURSTATE_RTL_ALL := $(wildcard rtl/*.sv)
 FOURSTATE_RTL := rtl/fdb_pkg.sv rtl/fdb_code_pkg.sv \
   $(filter-out rtl/fdb_pkg.sv rtl/fdb_code_pkg.sv,$(filter %_pkg.sv,$(FOURSTATE_RTL_ALL))) \
   $(filter-out %_pkg.sv,$(FOURSTATE_RTL_ALL))
-FOURSTATE_FILES := $(FOURSTATE_RTL) tb/fdb_tb_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv \
-  tb/models/ICGx1_ASAP7_75t_R.sv tests/fourstate_tb.sv
+FOURSTATE_FILES := $(addprefix $(FOURSTATE_ROOT)/,$(FOURSTATE_RTL) tb/fdb_tb_pkg.sv tb/models/fakeram_256x128.sv \
+  tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv) tests/fourstate_tb.sv
 
 # $(call fourstate_run,NAME,PLUSARGS): the run's log and status stay in the check's folder.
 define fourstate_run
@@ -25,7 +27,7 @@ define fourstate_run
 	  $(2) > $(CHECKS_BUILD)/$(1)/run.log 2>&1; echo $$? > $(CHECKS_BUILD)/$(1)/status
 endef
 
-fourstate:
+fourstate: $(if $(filter 1,$(ECO)),$(ECO_DIR)/copy.done)
 	$(call fourstate_run,fourstate,)
 	@status=$$(cat $(CHECKS_BUILD)/fourstate/status); \
 	if [ "$$status" = 0 ] && grep -q '^FOURSTATE PASS' $(CHECKS_BUILD)/fourstate/run.log; then \
@@ -38,7 +40,7 @@ fourstate:
 	fi
 
 # The same run with the core reset never applied must find unknown control outputs.
-fourstate-bad:
+fourstate-bad: $(if $(filter 1,$(ECO)),$(ECO_DIR)/copy.done)
 	$(call fourstate_run,fourstate_bad,+skip_core_reset)
 	@status=$$(cat $(CHECKS_BUILD)/fourstate_bad/status); \
 	grep -m 5 -E 'is [01xz]*[xz]' $(CHECKS_BUILD)/fourstate_bad/run.log; \
@@ -59,7 +61,9 @@ SCAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELL_MODELS := $(wildcard $(SCAN_CELLS)/asap7sc7p5t_*_RVT_*.v) $(wildcard $(SCAN_CELLS)/empty.v)
 scan_stage = $(firstword $(foreach stage,$(SCAN_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage).v),$(stage))))
 SCAN_STAGE ?= $(call scan_stage,$(LEVEL))
-SCAN_NETLISTS ?= $(if $(SCAN_STAGE),$(BUILD)/$(LEVEL)/$(SCAN_STAGE).v \
+# The top's final netlist is the one after its metal-only change.
+scan_netlist = $(if $(and $(filter fdb_top,$(LEVEL)),$(filter final,$(SCAN_STAGE))),$(TOP_FINAL).v,$(BUILD)/$(LEVEL)/$(SCAN_STAGE).v)
+SCAN_NETLISTS ?= $(if $(SCAN_STAGE),$(scan_netlist) \
   $(if $(filter fdb_top,$(LEVEL)),$(BUILD)/fdb_table/$(SCAN_STAGE).v))
 SCAN_DESCRIPTION ?= $(wildcard $(BUILD)/$(LEVEL)/place.log)
 

@@ -1,12 +1,12 @@
 # TESTBENCH UNDER POPPY
 # The runs of tb/tb.mk, one poppy sim each; the target fails if any run does.
-POPPY_BUILD := $(BUILD)/tb/poppy
+POPPY_BUILD = $(TB_BUILD)/poppy
 POPPY_THREADS ?= $(THREADS)
 
 .PHONY: sim-four-state
 sim-four-state:
 	@mkdir -p $(POPPY_BUILD)
-	@printf '%s\n' -Itb $(TB_FILES) > $(POPPY_BUILD)/files.f
+	@printf '%s\n' -I$(SIM_ROOT)/tb $(TB_FILES) > $(POPPY_BUILD)/files.f
 	@failed=0; start=$$(date +%s.%N); \
 	for run in $(TB_RUNS); do \
 	  poppy sim -f $(POPPY_BUILD)/files.f --top fdb_tb --timescale 1ns/1ps \
