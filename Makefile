@@ -2,6 +2,9 @@
 SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 4
+# Release 2.3's RTL and bench are patches in eco/ that make applies to a copy; ECO=0 takes release 2.2's.
+ECO ?= 1
+ECO_DIR := $(BUILD)/eco
 
 .PHONY: all help
 all: sim
@@ -26,8 +29,8 @@ code-pkg:
 # Every step runs, and the closing line counts them; the target fails if any step failed.
 CI_SIGNOFF := signoff run -j $(THREADS)
 CI_STEPS := \
-  "function-top|$(CI_SIGNOFF) signoff/fdb_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_function_top" \
-  "function-table|$(CI_SIGNOFF) signoff/fdb_table.toml --only lock,design,coverage,mutants --out $(BUILD)/signoff/ci_function_table" \
+  "function-top|$(MAKE) --no-print-directory eco-copy && $(CI_SIGNOFF) signoff/fdb_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_function_top" \
+  "function-table|$(MAKE) --no-print-directory eco-copy && $(CI_SIGNOFF) signoff/fdb_table.toml --only lock,design,coverage,mutants --out $(BUILD)/signoff/ci_function_table" \
   "bench-pins|$(MAKE) --no-print-directory sim TB_RUNS='reset_rule occupancy'" \
   "queue-lockstep|$(MAKE) --no-print-directory queue-lockstep" \
   "queue-lockstep-bad|$(MAKE) --no-print-directory queue-lockstep-bad" \
@@ -69,7 +72,7 @@ OWN_CHECKS := fourstate scan-shift slvt-top flat-timing spares
 
 .PHONY: signoff signoff-table signoff-top slvt-top spares figures
 signoff-table:
-	$(MAKE) --no-print-directory final-table views-table
+	$(MAKE) --no-print-directory final-table views-table eco-copy
 	signoff run signoff/fdb_table.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:

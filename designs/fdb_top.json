@@ -1,37 +1,37 @@
 {
   "top": "fdb_top",
   "files": [
-    "rtl/fdb_pkg.sv",
-    "rtl/fdb_code_pkg.sv",
-    "rtl/fdb_spine_pkg.sv",
-    "rtl/fdb_clock_gate.sv",
-    "rtl/fdb_ecc_check.sv",
-    "rtl/fdb_ecc_decode.sv",
-    "rtl/fdb_hash.sv",
-    "rtl/fdb_mgmt_core.sv",
-    "rtl/fdb_mgmt_port.sv",
-    "rtl/fdb_reset_sync.sv",
-    "rtl/fdb_spine.sv",
-    "rtl/fdb_spine_check.sv",
-    "rtl/fdb_spine_command.sv",
-    "rtl/fdb_spine_counter.sv",
-    "rtl/fdb_spine_grant.sv",
-    "rtl/fdb_spine_hash.sv",
-    "rtl/fdb_spine_intake.sv",
-    "rtl/fdb_spine_reset.sv",
-    "rtl/fdb_spine_status.sv",
-    "rtl/fdb_sram_dest.sv",
-    "rtl/fdb_sram_key.sv",
-    "rtl/fdb_sync.sv",
-    "rtl/fdb_table.sv",
-    "rtl/fdb_table_bucket.sv",
-    "rtl/fdb_table_decide.sv",
-    "rtl/fdb_table_merge.sv",
-    "rtl/fdb_table_queue.sv",
-    "rtl/fdb_top.sv"
+    "build/eco/rtl/fdb_pkg.sv",
+    "build/eco/rtl/fdb_code_pkg.sv",
+    "build/eco/rtl/fdb_spine_pkg.sv",
+    "build/eco/rtl/fdb_clock_gate.sv",
+    "build/eco/rtl/fdb_ecc_check.sv",
+    "build/eco/rtl/fdb_ecc_decode.sv",
+    "build/eco/rtl/fdb_hash.sv",
+    "build/eco/rtl/fdb_mgmt_core.sv",
+    "build/eco/rtl/fdb_mgmt_port.sv",
+    "build/eco/rtl/fdb_reset_sync.sv",
+    "build/eco/rtl/fdb_spine.sv",
+    "build/eco/rtl/fdb_spine_check.sv",
+    "build/eco/rtl/fdb_spine_command.sv",
+    "build/eco/rtl/fdb_spine_counter.sv",
+    "build/eco/rtl/fdb_spine_grant.sv",
+    "build/eco/rtl/fdb_spine_hash.sv",
+    "build/eco/rtl/fdb_spine_intake.sv",
+    "build/eco/rtl/fdb_spine_reset.sv",
+    "build/eco/rtl/fdb_spine_status.sv",
+    "build/eco/rtl/fdb_sram_dest.sv",
+    "build/eco/rtl/fdb_sram_key.sv",
+    "build/eco/rtl/fdb_sync.sv",
+    "build/eco/rtl/fdb_table.sv",
+    "build/eco/rtl/fdb_table_bucket.sv",
+    "build/eco/rtl/fdb_table_decide.sv",
+    "build/eco/rtl/fdb_table_merge.sv",
+    "build/eco/rtl/fdb_table_queue.sv",
+    "build/eco/rtl/fdb_top.sv"
   ],
   "inc": [
-    "tb"
+    "build/eco/tb"
   ],
   "clocks": [
     {
@@ -60,12 +60,12 @@
   "bench": {
     "top": "fdb_tb",
     "files": [
-      "tb/models/ICGx1_ASAP7_75t_R.sv",
-      "tb/fdb_tb_pkg.sv",
-      "tb/fdb_tb.sv"
+      "build/eco/tb/models/ICGx1_ASAP7_75t_R.sv",
+      "build/eco/tb/fdb_tb_pkg.sv",
+      "build/eco/tb/fdb_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/eco/tb"
     ],
     "data": [],
     "seconds": 40,
@@ -85,7 +85,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/fdb_tb_pkg.sv",
+  "model": "build/eco/tb/fdb_tb_pkg.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram7_256x32",

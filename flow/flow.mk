@@ -60,6 +60,44 @@ synth-table: $(TABLE)/synth.v
 synth-top: $(TOP)/synth.v
 synth: synth-table synth-top
 
+# RELEASE 2.3 SOURCES
+# rtl/ and tb/ hold release 2.2 as the lock has them, and the base layers are built from them. eco/ holds
+# release 2.3's change as patches, which make applies to a copy; the 2.3 design descriptions, the bench,
+# the resynthesis and the checks of the 2.3 RTL read the copy.
+.PHONY: eco-copy synth-top-eco
+
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv)) $(ECO_PATCHES)
+
+$(ECO_DIR)/copy.hash: FORCE
+	$(call content_stamp,$@,$(ECO_INPUTS),)
+
+$(ECO_DIR)/copy.done: $(ECO_DIR)/copy.hash
+	@rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb && cp -r rtl tb $(ECO_DIR)/
+	@for patch in $(ECO_PATCHES); do test -f $$patch || { echo "eco: no $$patch"; exit 1; }; \
+	  if [ -s $$patch ]; then patch -p0 --fuzz=0 --no-backup-if-mismatch -s -d $(ECO_DIR) < $$patch || \
+	    { echo "eco: $$patch does not apply to rtl/ and tb/"; exit 1; }; fi; done
+	@echo "eco: $(ECO_PATCHES) applied to a copy in $(ECO_DIR)"
+	@touch $@
+
+eco-copy: $(ECO_DIR)/copy.done
+
+# The 2.3 RTL synthesized with the release's settings: the netlist that equivalence compares the top's
+# metal-only change with.
+TOP_ECO := $(BUILD)/fdb_top_eco
+TOP_ECO_SOURCES = $(addprefix $(ECO_DIR)/,$(TOP_SOURCES))
+
+$(TOP_ECO)/synth.hash: FORCE $(ECO_DIR)/copy.done $(TABLE)/fdb_table_SS.lib
+	$(call content_stamp,$@,$(TOP_ECO_SOURCES) $(TOP_SDC) $(TABLE)/fdb_table_SS.lib tools/synth.tcl tools/flow.mk,$(THREADS) $(SYNTH_EFFORT))
+
+$(TOP_ECO)/synth.v: $(TOP_ECO)/synth.hash
+	@echo synthesis: $@
+	@$(call synthesize,fdb_top,$(TOP_ECO)/synth,$(TOP_ECO_SOURCES),$(TOP_SDC),$(TABLE)/fdb_table_SS.lib,,fdb_sync fdb_reset_sync)
+	@cp $(TOP_ECO)/synth/netlist.v $@
+	@$(call synth_summary,$(TOP_ECO)/synth)
+
+synth-top-eco: $(TOP_ECO)/synth.v
+
 # LAYOUT STEPS
 layout_env = FLOW_BUILD=$($(1)) FLOW_NETLIST=$($(1))/synth.v FLOW_SDC=$($(1)_SDC) FLOW_THREADS=$(THREADS) \
   PLATFORM_DIR=$(PLATFORM_DIR) FLOW_LIBS_SS='$(LIBS_SS)' FLOW_LIBS_FF='$(LIBS_FF)' \
@@ -339,3 +377,4 @@ metal-trial-config: signoff/trial/fdb_table_metal.toml
 metal-trial-signoff: metal-table metal-trial-config
 	signoff run signoff/trial/fdb_table_metal.toml --only frozen,equiv,routing,drc,lvs,slack -j $(THREADS) \
 	  --out $(BUILD)/signoff/metal_trial
+

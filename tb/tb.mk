@@ -1,11 +1,14 @@
 # TESTBENCH
-TB_BUILD := $(BUILD)/tb
+# The bench runs release 2.3, from the patched copy of rtl/ and tb/ (ECO=0 runs release 2.2 as the lock has it).
+SIM_ROOT := $(if $(filter 1,$(ECO)),$(ECO_DIR),.)
+TB_BUILD := $(BUILD)/tb$(if $(filter 1,$(ECO)),,_r22)
 TB_RTL_ALL := $(wildcard rtl/*.sv)
 TB_RTL := rtl/fdb_pkg.sv rtl/fdb_code_pkg.sv \
   $(filter-out rtl/fdb_pkg.sv rtl/fdb_code_pkg.sv,$(filter %_pkg.sv,$(TB_RTL_ALL))) \
   $(filter-out %_pkg.sv,$(TB_RTL_ALL))
 TB_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/ICGx1_ASAP7_75t_R.sv
-TB_FILES := $(TB_RTL) tb/fdb_tb_pkg.sv $(TB_MODELS) tb/fdb_tb.sv tb/fdb_tb_pins.sv tb/fdb_tb_window_pins.sv
+TB_FILES := $(addprefix $(SIM_ROOT)/,$(TB_RTL) tb/fdb_tb_pkg.sv $(TB_MODELS) tb/fdb_tb.sv tb/fdb_tb_pins.sv tb/fdb_tb_window_pins.sv)
+TB_INCLUDES := $(addprefix $(SIM_ROOT)/,tb/fdb_tb_tests.svh tb/fdb_tb_survivors.svh tb/fdb_tb_rules.svh tb/fdb_tb_recovery.svh)
 TB_RUNS := workload learn_latency registers learning capacity errors resets model_cases mix placement codes plants \
   survivors reset_rule occupancy recovery_window
 TB_PERIOD_NS ?= 0.800
@@ -14,10 +17,14 @@ TB_BIN := $(TB_BUILD)/obj/fdb_tb
 .PHONY: sim sim-build
 sim-build: $(TB_BIN)
 
-$(TB_BIN): $(TB_FILES) tb/fdb_tb_tests.svh tb/fdb_tb_survivors.svh tb/fdb_tb_rules.svh tb/fdb_tb_recovery.svh
+ifeq ($(ECO),1)
+$(TB_FILES) $(TB_INCLUDES): | $(ECO_DIR)/copy.done ;
+endif
+
+$(TB_BIN): $(TB_FILES) $(TB_INCLUDES)
 	mkdir -p $(TB_BUILD)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
-	  --top-module fdb_tb -Itb -Mdir $(TB_BUILD)/obj -o fdb_tb $(TB_FILES) > $(TB_BUILD)/build.log 2>&1 \
+	  --top-module fdb_tb -I$(SIM_ROOT)/tb -Mdir $(TB_BUILD)/obj -o fdb_tb $(TB_FILES) > $(TB_BUILD)/build.log 2>&1 \
 	  || (tail -40 $(TB_BUILD)/build.log; exit 1)
 
 # Every run is kept in its own log; the target fails if any run does.
