@@ -68,7 +68,7 @@ ci:
 # at the end if any of them failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := fourstate scan-shift slvt-top flat-timing spares
+OWN_CHECKS := fourstate scan-shift slvt-top flat-timing spares metal-proof metal-wires-top
 
 .PHONY: signoff signoff-table signoff-top slvt-top spares figures
 signoff-table:
@@ -76,11 +76,11 @@ signoff-table:
 	signoff run signoff/fdb_table.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory final-top metal-top synth-top-eco eco-copy
 	signoff run signoff/fdb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 slvt-top:
-	python3 scripts/slvt_share.py $(BUILD)/fdb_top/final.v $(BUILD)/fdb_table/final.v
+	python3 scripts/slvt_share.py $(TOP_FINAL).v $(BUILD)/fdb_table/final.v
 
 # Spare coverage of both final layouts.
 spares:
@@ -93,6 +93,6 @@ signoff:
 	done; exit $$failed
 
 # Pictures for the documents, scaled from the flow's own.
-figures: $(BUILD)/fdb_table/final.png $(BUILD)/fdb_top/final.png
+figures: $(BUILD)/fdb_table/final.png $(TOP_FINAL).png
 	convert $(BUILD)/fdb_table/final.png -resize 400x doc/figures/fdb_table.png
-	convert $(BUILD)/fdb_top/final.png -resize 800x doc/figures/fdb_top.png
+	convert $(TOP_FINAL).png -resize 800x doc/figures/fdb_top.png

@@ -171,6 +171,70 @@ proc redrive_with_spare {net_name buffer_name loads new_net_name} {
     [join $loads {, }]"
 }
 
+# SPARE ON NEW NETS
+# Connects the named pins of an unused spare; a net that does not exist yet is created. Inputs left out
+# stay on the cluster's tie nets. A spare flip-flop keeps its clock, scan enable and scan input, and only
+# its D input may leave the tie net.
+proc connect_spare {spare_name connections} {
+  set block [ord::get_db_block]
+  set spare [find_cell $spare_name]
+  if {[string match *_flop* $spare_name]} {
+    if {[dict keys $connections] ne {D}} {
+      error "metal: only D of the spare flip-flop $spare_name may change"
+    }
+    regexp {^spare_(.+)_flop[0-9]+$} $spare_name -> cluster
+    set net [[$spare findITerm D] getNet]
+    if {$net eq "NULL" || [$net getName] ne "spare_${cluster}_lo"} {
+      error "metal: $spare_name/D is not on its cluster's tie net"
+    }
+  } else {
+    check_unused_spare $spare
+  }
+  set objects [list $spare]
+  set wiring {}
+  dict for {pin name} $connections {
+    set iterm [$spare findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "metal: $spare_name has no pin $pin"
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $name]
+    }
+    lappend objects $net [$iterm getNet]
+    lappend wiring $iterm $net
+  }
+  with_touch_lifted $objects {
+    foreach {iterm net} $wiring {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+  }
+  puts "metal: $spare_name [um_point $spare]: [join [lmap {pin name} $connections {expr {"$pin $name"}}] {, }]"
+}
+
+# A cell's input pin moves to another net.
+proc move_pin {pin_name net_name} {
+  set block [ord::get_db_block]
+  set inst [find_cell [file dirname $pin_name]]
+  set iterm [$inst findITerm [file tail $pin_name]]
+  set net [$block findNet $net_name]
+  if {$iterm eq "NULL" || [$iterm isOutputSignal]} {
+    error "metal: $pin_name is no input pin"
+  }
+  if {$net eq "NULL"} {
+    error "metal: no net $net_name"
+  }
+  set old [$iterm getNet]
+  with_touch_lifted [list $inst $net $old] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "metal: $pin_name moves from [expr {$old eq "NULL" ? "no net" : [$old getName]}] to $net_name"
+}
+
 # ROUTING
 # Nets whose pins changed, or that are new, lose their wires; the names are returned.
 proc destroy_touched_wires {before} {
@@ -407,6 +471,59 @@ proc splice_nets {base_file routed_file names out_file} {
     error "metal: spliced $spliced of [llength $names] nets into $out_file"
   }
   return $spliced
+}
+
+# SPARES AFTER A CHANGE
+# Every recorded spare keeps its master, place and orientation, and stays fixed. The spares that the
+# change names have their outputs (or a flip-flop its D input) on the change's nets; every other spare
+# is as the floorplan left it. Flip-flops keep their clock and scan enable from the ports.
+proc check_spares_after_change {positions_file used clock_port enable_port} {
+  set faults {}
+  set channel [open $positions_file]
+  foreach line [split [string trim [read $channel]] "\n"] {
+    set name [lindex $line 0]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "$name is gone"
+      continue
+    }
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {$now ne [lrange $line 1 end] || [$inst getPlacementStatus] ne "FIRM"} {
+      lappend faults "$name is $now [$inst getPlacementStatus], was [lrange $line 1 end] FIRM"
+    }
+    if {[regexp {_(tielo|tiehi)$} $name]} {
+      continue
+    }
+    set flop [regexp {_flop[0-9]+$} $name]
+    if {$flop} {
+      regexp {^spare_(.+)_flop[0-9]+$} $name -> cluster
+      set on_tie [expr {[[$inst findITerm D] getNet] ne "NULL" && [[[$inst findITerm D] getNet] getName] eq "spare_${cluster}_lo"}]
+      if {$on_tie == ($name in $used)} {
+        lappend faults "$name/D is [expr {$on_tie ? {still} : {no longer}}] on its tie net"
+      }
+      if {![spare_reaches_port [$inst findITerm $::spare_clock_pin] $clock_port] ||
+          ![spare_reaches_port [$inst findITerm $::spare_enable_pin] $enable_port]} {
+        lappend faults "$name lost its clock or scan enable"
+      }
+    } elseif {$name in $used} {
+      if {[[$inst findITerm [lindex [output_pins $inst] 0]] getNet] eq "NULL"} {
+        lappend faults "$name is named by the change but drives nothing"
+      }
+    } elseif {[catch {check_unused_spare $inst} message]} {
+      lappend faults $message
+    }
+  }
+  close $channel
+  foreach name $used {
+    if {[[ord::get_db_block] findInst $name] eq "NULL" || ![string match spare_* $name]} {
+      lappend faults "$name, named by the change, is no spare"
+    }
+  }
+  if {[llength $faults]} {
+    puts "spares: [join [lrange $faults 0 19] "\nspares: "]"
+    error "spare check after the change: [llength $faults] faults"
+  }
+  puts "spare check: every spare as placed, [llength $used] of them used by the change"
 }
 
 # REPORTS
