@@ -82,9 +82,11 @@ signoff-top:
 slvt-top:
 	python3 scripts/slvt_share.py $(TOP_FINAL).v $(BUILD)/fdb_table/final.v
 
-# Spare coverage of both final layouts.
+# Spare coverage of both base layouts (release 2.2's, which 2.3 keeps), and the nearest free spare of
+# each type on the top after its metal-only change, reported with no limit.
 spares:
-	@$(MAKE) --no-print-directory spare-coverage LEVEL=fdb_table && $(MAKE) --no-print-directory spare-coverage LEVEL=fdb_top
+	@$(MAKE) --no-print-directory spare-coverage LEVEL=fdb_table && $(MAKE) --no-print-directory spare-coverage LEVEL=fdb_top \
+	  && $(MAKE) --no-print-directory spares-free LEVEL=fdb_top SPARE_DEF=$(TOP_FINAL).def
 
 signoff:
 	@failed=0; for step in signoff-table signoff-top $(OWN_CHECKS); do \

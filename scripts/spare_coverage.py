@@ -13,6 +13,9 @@ ROLES = {
 }
 SPARE_MASTERS = {role: master + "_ASAP7_75t_R" for role, master in ROLES.items()}
 SPARE_NAME = re.compile(r"^spare_(.+)_(" + "|".join(ROLES) + r")$")
+TIE_OUTPUTS = {"tielo": "L", "tiehi": "H"}
+FREE_TYPES = ["flop", "inv1", "inv4", "buf2", "buf4", "nand2", "nor2", "and2", "or2", "xor2", "ao22"]
+FREE_PITCH_UM = 20.0
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 TURNED = {"E", "W", "FE", "FW", "R90", "R270", "MXR90", "MYR90"}
 PLACEMENTS = {"PLACED", "FIXED", "COVER", "UNPLACED"}
@@ -188,6 +191,24 @@ def read_def(path, connections_of=None):
 
 
 # CELLS AND CLUSTERS
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
+# (used, net) of one spare from its connections. A spare flop keeps QN on the scan chain whether used or
+# not, so its D is read instead: it is used once D leaves the cluster's tie nets. A tie cell always
+# drives its own tie net and counts as used only on another net.
+def spare_use(cluster, role, instance, connections):
+    ties = {f"spare_{cluster}_lo", f"spare_{cluster}_hi"}
+    if role.startswith("flop"):
+        net = connections.get((instance, "D"))
+        return net not in ties, net
+    net = connections.get((instance, TIE_OUTPUTS.get(role, "Y")))
+    if role in TIE_OUTPUTS:
+        return net is not None and net not in ties, net
+    return net is not None, net
+
+
 def sort_cells(components, macros, path):
     function_cells = []
     clusters = defaultdict(dict)
@@ -302,15 +323,96 @@ def load(path, lef_paths):
     return design, function_cells, clusters, faults, others
 
 
+# FREE SPARES
+# Nearest free spare of each type for every function cell, on a layout whose spares a change may have
+# taken. It reports and judges nothing, because the coverage limit holds on the base layout alone.
+def free_report(options):
+    try:
+        macros = read_lefs(options.lef)
+        design, components, connections = read_def(
+            options.def_path, connections_of=lambda instance: instance.startswith("spare_"))
+        function_cells, clusters, faults, others = sort_cells(components, macros, options.def_path)
+    except Unreadable as error:
+        print(f"free spares: cannot be reported, {error}")
+        return 2
+    spares = sum(len(cells) for cells in clusters.values())
+    if spares == 0:
+        print(f"free spares: cannot be reported, {options.def_path} has no spare_<cluster>_<role> component")
+        return 2
+    if not function_cells:
+        print(f"free spares: cannot be reported, {options.def_path} has no function cell")
+        return 2
+
+    # USE OF EACH SPARE
+    free = defaultdict(list)
+    used = defaultdict(list)
+    for cluster in sorted(clusters, key=natural):
+        for role in ROLES:
+            cell = clusters[cluster].get(role)
+            if cell is None:
+                continue
+            taken, net = spare_use(cluster, role, cell.name, connections)
+            kind = "flop" if role.startswith("flop") else role
+            if taken:
+                used[cluster].append((role, net or "no net"))
+            elif kind in FREE_TYPES and cell.x is not None:
+                free[kind].append(cell)
+    taken_count = sum(len(roles) for roles in used.values())
+    print(f"{design}: {options.def_path}")
+    print(f"function cells: {len(function_cells)}; not counted: "
+          + ", ".join(f"{count} {label}" for label, count in sorted(others.items())))
+    print(f"spares: {spares} in {len(clusters)} clusters, {taken_count} used")
+    for fault in faults[:5]:
+        print(f"note: {fault}")
+    if len(faults) > 5:
+        print(f"note: {len(faults) - 5} more")
+
+    # USED CLUSTERS
+    print(f"clusters with used spares: {len(used)}")
+    for cluster, roles in used.items():
+        print(f"  {cluster}: " + ", ".join(f"{role} {net}" for role, net in roles))
+
+    # NEAREST FREE SPARE BY TYPE
+    print("nearest free spare of each type, worst function cell (distance from the cell's centre to the spare):")
+    rows = [["type", "free", "worst_um", "cell", "x_um", "y_um", "nearest_free"]]
+    for kind in FREE_TYPES:
+        cells = free[kind]
+        if not cells:
+            rows.append([kind, "0", "-", "-", "-", "-", "none left"])
+            continue
+        finder = NearestBox([cell.box() for cell in cells], FREE_PITCH_UM)
+        worst, worst_cell, worst_index = -1.0, None, None
+        for function_cell in function_cells:
+            distance, index = finder.nearest(*function_cell.centre())
+            if distance > worst:
+                worst, worst_cell, worst_index = distance, function_cell, index
+        x, y = worst_cell.centre()
+        rows.append([kind, str(len(cells)), f"{worst:.2f}", worst_cell.name, f"{x:.3f}", f"{y:.3f}",
+                     cells[worst_index].name])
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]) - 1)]
+    for row in rows:
+        print("  " + "  ".join(field.ljust(width) for field, width in zip(row, widths)) + "  " + row[-1])
+    print(f"free spares of {design}: report only, no distance limit applies to this layout")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(
         description="Distance of every function cell of a final DEF to its nearest complete spare cluster.")
     parser.add_argument("def_path", metavar="DEF")
     parser.add_argument("--lef", action="append", default=[], required=True,
                         help="cell or macro LEF, given once for each file")
-    parser.add_argument("--limit-um", type=float, required=True)
+    parser.add_argument("--limit-um", type=float)
     parser.add_argument("--worst", type=int, default=5, help="cells listed beyond the limit")
+    parser.add_argument("--free-report", action="store_true",
+                        help="report the nearest free spare of each type instead, with no limit")
     options = parser.parse_args()
+    if options.free_report:
+        if options.limit_um is not None:
+            parser.error("--free-report takes no --limit-um")
+        return free_report(options)
+    if options.limit_um is None:
+        parser.error("--limit-um is required")
 
     try:
         design, function_cells, clusters, faults, others = load(options.def_path, options.lef)

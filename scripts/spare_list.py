@@ -1,17 +1,12 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
-import re
 import sys
 
-from spare_coverage import ROLES, SPARE_NAME, Unreadable, read_def
+from spare_coverage import ROLES, SPARE_NAME, Unreadable, natural, read_def, spare_use
 
-COLUMNS = ["master", "instance", "x_um", "y_um", "orientation", "cluster", "clock_leaf"]
+COLUMNS = ["master", "instance", "x_um", "y_um", "orientation", "cluster", "clock_leaf", "used", "net"]
 ROLE_ORDER = {role: index for index, role in enumerate(ROLES)}
-
-
-def natural(text):
-    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
 
 
 def sha256(path):
@@ -54,6 +49,7 @@ def main():
     rows = []
     unplaced = []
     unclocked = []
+    used = set()
     for _, _, cluster, role, component in spares:
         if component.x is None:
             unplaced.append(component.name)
@@ -65,7 +61,11 @@ def main():
             clock = connections.get((component.name, "CLK"), "none")
             if clock == "none":
                 unclocked.append(component.name)
-        rows.append([component.master, component.name, *position, cluster, clock])
+        taken, net = spare_use(cluster, role, component.name, connections)
+        if taken:
+            used.add(cluster)
+        rows.append([component.master, component.name, *position, cluster, clock,
+                     "yes" if taken else "no", (net or "none") if taken else "-"])
 
     # OUTPUT
     clusters = len({entry[2] for entry in spares})
@@ -74,13 +74,17 @@ def main():
             handle.write(f"# spare cells of {design}, written by scripts/spare_list.py from {options.def_path}"
                          f" (sha256 {digest})\n")
             handle.write(f"# {len(rows)} spares in {clusters} clusters; x_um and y_um give the cell's origin\n")
+            handle.write("# used: the output (a flop's D) is on a net other than the cluster's tie nets;"
+                         " net: that net\n")
             handle.write("\t".join(COLUMNS) + "\n")
             for row in rows:
                 handle.write("\t".join(row) + "\n")
     except OSError as error:
         print(f"spare_list: {options.out}: {error.strerror or error}")
         return 2
-    print(f"spare_list: {options.out}, {len(rows)} spares of {design} in {clusters} clusters")
+    taken_count = sum(1 for row in rows if row[-2] == "yes")
+    print(f"spare_list: {options.out}, {len(rows)} spares of {design} in {clusters} clusters, "
+          f"{taken_count} used" + (f" in {' '.join(sorted(used, key=natural))}" if used else ""))
     for names, state in ((unplaced, "not placed"), (unclocked, "spare flops with no net on CLK")):
         if names:
             print(f"spare_list: warning, {len(names)} {state}: {' '.join(names[:5])}")

@@ -50,6 +50,38 @@ spare-coverage-bad: spare-level
 	if [ $$status -ne 2 ]; then echo "spare-coverage-bad FAIL: the missing DEF ended with $$status"; exit 1; fi
 	@echo "spare-coverage-bad: the copy without a cluster and the missing DEF of $(LEVEL) failed, as they must"
 
+# FREE SPARES
+# The coverage limit holds on the 2.2 base layout. A layout that a metal-only change has used spares of
+# is only reported: the nearest free spare of each type and the clusters that the change used.
+spare_free = python3 scripts/spare_coverage.py $(1) $(addprefix --lef ,$(SPARE_LEFS)) --free-report
+SPARE_FREE_OUT = $(BUILD)/checks/spares_free_$(notdir $(patsubst %/,%,$(dir $(SPARE_DEF)))).txt
+
+.PHONY: spares-free spares-free-bad
+
+spares-free: spare-level
+	@mkdir -p $(BUILD)/checks
+	@set -o pipefail; $(call spare_free,$(SPARE_DEF)) | tee $(SPARE_FREE_OUT)
+
+# A missing DEF, one cut short and one without its spares must end with 2. The level's own DEF must be
+# reported first, or the copies prove nothing.
+spares-free-bad: spare-level
+	@$(call spare_free,$(SPARE_DEF)) > /dev/null; status=$$?; \
+	if [ $$status -ne 0 ]; then echo "spares-free-bad FAIL: $(SPARE_DEF) itself ended with $$status"; exit 1; fi
+	@mkdir -p $(SPARE_BAD)
+	@$(call spare_free,$(SPARE_BAD)/no_such.def); status=$$?; \
+	if [ $$status -ne 2 ]; then echo "spares-free-bad FAIL: the missing DEF ended with $$status"; exit 1; fi
+	@head -n 2000 $(SPARE_DEF) > $(SPARE_BAD)/cut.def
+	@$(call spare_free,$(SPARE_BAD)/cut.def); status=$$?; \
+	if [ $$status -ne 2 ]; then echo "spares-free-bad FAIL: the DEF cut short ended with $$status"; exit 1; fi
+	@awk 'NR == FNR { if ($$1 == "COMPONENTS") inside = 1; else if ($$1 == "END") inside = 0; \
+	  else if (inside && $$1 == "-" && $$2 ~ /^spare_/) spares++; next } \
+	  $$1 == "COMPONENTS" { print "COMPONENTS", $$2 - spares, ";"; inside = 1; next } \
+	  $$1 == "END" { inside = 0 } \
+	  !(inside && $$1 == "-" && $$2 ~ /^spare_/)' $(SPARE_DEF) $(SPARE_DEF) > $(SPARE_BAD)/no_spares.def
+	@$(call spare_free,$(SPARE_BAD)/no_spares.def); status=$$?; \
+	if [ $$status -ne 2 ]; then echo "spares-free-bad FAIL: the DEF without spares ended with $$status"; exit 1; fi
+	@echo "spares-free-bad: the missing DEF, the DEF cut short and the DEF without spares of $(LEVEL) failed, as they must"
+
 # LEARN QUEUE LOCKSTEP
 # The queue against release 1.1's under random stimulus, output by output. The bad case breaks one
 # of the compares made a cycle ahead (a place that is refilled keeps its old compare) and must fail.
