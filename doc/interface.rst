@@ -354,10 +354,10 @@ Registers
 ~~~~~~~~~
 
 Addresses are register numbers. Every register is held in the core, so the
-core reset clears the counters, ``KEY_LOW``, ``KEY_HIGH``, ``ENTRY`` and
-``INJECT``, and the management reset clears none of them. Counters are 32
-bits and wrap. A lookup presented while ``lkp_ready`` is low counts as
-dropped, during the table clear too.
+core reset clears the counters, ``KEY_LOW``, ``KEY_HIGH``, ``ENTRY``,
+``INJECT`` and the uncorrectable-seen flag of ``STATUS``, and the management
+reset clears none of them. Counters are 32 bits and wrap. A lookup presented
+while ``lkp_ready`` is low counts as dropped, during the table clear too.
 
 .. list-table::
    :header-rows: 1
@@ -369,12 +369,14 @@ dropped, during the table clear too.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4644_4201
+     - 0x4644_4202 from release 2.3; the low byte is the block's revision
+       (releases 1.0 to 2.2 read 0x4644_4201)
    * - 0x0001
      - ``STATUS``
      - RO
      - bit 0 table ready; bit 1 command busy; bits 3:2 result of the last
-       command (0 done, 1 table full, 2 failed)
+       command (0 done, 1 table full, 2 failed); bit 4 uncorrectable seen,
+       cleared by the read that returns it (from release 2.3, 0 before)
    * - 0x0002
      - ``KEY_LOW``
      - RW
@@ -422,6 +424,52 @@ dropped, during the table clear too.
        buckets were full, counted once per write from the partitions'
        status
 
+Uncorrectable seen
+~~~~~~~~~~~~~~~~~~
+
+Release 2.3 adds ``STATUS`` bit 4, so that control software can poll one
+bit instead of four counters. The flag is set by every uncorrectable report
+of any pipe, from a lookup or the scrub alike, which are the events that
+``PIPE_COUNT`` k = 1 counts. A report falls in the core cycle in which the
+spine's status register holds the pipe's event (the cycle after
+``sts_uncorrectable`` at the partition's pins), and the counter takes it at
+the end of that cycle.
+
+The core performs an access in one core cycle. A ``STATUS`` read returns the
+flag as it stands in that cycle and clears it at the end of the cycle. A
+report in the same cycle wins over the clear, so the flag is set after that
+cycle and the next read returns 1. A report is therefore returned by the
+first performed read whose core cycle comes after it, and no report is lost
+between two performed reads. Reads of other registers leave the flag as it is, and so
+does a write to ``STATUS``, which completes with ``mgmt_error`` and no
+effect.
+
+With a single report in core cycle *r*, a ``STATUS`` read performed in
+core cycle *a* and the next performed read in cycle *b* (the last row has
+two reports):
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - the read in cycle *a* returns
+     - the read in cycle *b* returns
+   * - *r* = *a* - N, N of 1 or more
+     - 1
+     - 0
+   * - *r* = *a*
+     - 0
+     - 1
+   * - *r* = *a* + N, N of 1 or more, before *b*
+     - 0
+     - 1
+   * - one report in cycle *a* - 1 and one in cycle *a*
+     - 1
+     - 1
+
+A core reset clears the flag. A management reset does not, but it can lose
+a value that a read returned (see Resets).
+
 Control commands
 ~~~~~~~~~~~~~~~~
 
@@ -462,7 +510,8 @@ in reset in those cycles. The spine's registers hold their reset values in
 cycles 1 to P+2, and the partitions' in cycles 2 to P+3.
 
 A core reset clears the four tables (256 cycles, all SRAMs in parallel),
-discards learn requests and waiting commands, and clears the counters.
+discards learn requests and waiting commands, and clears the counters and
+``STATUS`` bit 4.
 Lookups that were accepted before it still get their results:
 
 .. list-table::
@@ -555,6 +604,12 @@ synchronizer takes any pulse that lasts the reset pin's minimum width, and
 the core sees every such pulse, since ``clk`` is much faster than
 ``clk_mgmt``.
 
+The management reset leaves ``STATUS`` bit 4 as it is. A ``STATUS`` read
+that the reset cuts off after the core has performed it has still cleared
+the flag, and the value it returned is lost with the access. Software must
+therefore read the ``PIPE_COUNT`` counters after a management reset to
+learn of uncorrectable reads that such a read may have taken.
+
 Order between requests
 ----------------------
 
@@ -603,6 +658,14 @@ Order between requests
    * - a waiting learn request and a word of one of its buckets that decays
      - not counted; the learn's write finds the word and is not applied in
        that pipe, and recovery follows
+   * - an uncorrectable report and a ``STATUS`` read in the same core
+       cycle
+     - the read returns the flag as it stood before the report, and the
+       next read returns 1
+   * - a management reset and a ``STATUS`` read that the core has
+       performed
+     - the flag is cleared and the returned value is lost with the access;
+       ``PIPE_COUNT`` still counts the reports
    * - a management access and a core reset shorter than 12 cycles
      - an access in progress, or raised until about cycle P+34, ends with
        ``mgmt_error`` high, unless its acknowledge was already on its way
