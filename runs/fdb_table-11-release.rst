@@ -63,6 +63,7 @@ utilisation of the partition, so the one row of signoff/pending does not enter t
      - 89,457
      - 90,193
 
-The mutant draws differ between the releases, because the draw follows the RTL's text; the README
-maps each survivor of 1.0 to its number in 1.1's draw. Not run here: ``make model`` (outside CI; both
-models passed at f6b8e7f) and a re-implementation of either level from the ECO's RTL.
+The mutant draws differ between the releases, because the draw follows the RTL's text; the release
+notes ("Nunivak-FDB releases", Release 1.1) map each survivor of 1.0 to its number in 1.1's draw.
+Not run here: ``make model`` (outside CI; both models passed at f6b8e7f) and a re-implementation of
+either level from the ECO's RTL.

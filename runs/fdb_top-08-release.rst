@@ -65,4 +65,5 @@ and the figures that moved are these:
 Setup, hold, power and drop are those of run table-14 and top-11: +73.1 and +8.1 ps in the
 partition, +115.1 and +7.9 ps at the top, 44.4 and 180.0 mW, 0.35% and 1.70%. Flat timing read
 +45.6 ps of setup at SS and +8.0 ps of hold at FF. The survivors are 27, 93 and 98 of the partition's
-draw and 0, 30, 100, 101, 108 and 111 of the top's, for the reasons in the README.
+draw and 0, 30, 100, 101, 108 and 111 of the top's, for the reasons in "Nunivak-FDB releases",
+Release 1.1.
