@@ -1370,3 +1370,131 @@ added first, and each such pin is logged with the budget and hold left. The
 other way, an earlier clock at the outer copies, is bounded by ``rst_n``'s
 174.0 of 200 ps (an earlier capture clock raises every input's outside figure
 at SS about 2.4 times the gain at FF), so it was not taken.
+
+Release 2.3
+-----------
+
+Release 2.3 is a function change made in metal alone, at the top, on the
+routed databases of release 2.2. ``STATUS`` bit 4 becomes the flag
+"uncorrectable seen" and ``ID`` reads 0x4644_4202, whose low byte is the
+revision ("Nunivak-FDB interface", Management registers). Everything else
+is 2.2's: function, ports, pins, frame, latencies, rates, period, derates,
+budgets, the partition's constraints, both outlines, the grid and the
+limits. The base layers of both levels are rebuilt by make from 2.2's RTL and
+scripts, the partition's database is not reopened, and rtl/ and tb/ stay as
+2.2 has them. The RTL and bench changes are patches in ``eco/`` that make
+applies to a copy; the design descriptions, the bench and the resynthesis
+read the copy.
+
+The patch
+~~~~~~~~~
+
+A compare of a fresh synthesis of the 2.3 RTL against the routed 2.2 top
+cannot give the patch: synthesis numbers its gates afresh, the routed top
+carries repair buffers and resized gates, and the three changed read bits are
+each a cone of 80 to 100 gates in functions that the spare recipe lacks. The
+patch is drawn by hand at the inputs of the four registers that change, and
+keeps every 2.2 cone whole:
+
+- ``response_data[0]``: D0 and not (read of ``ID``), since ``ID``'s bit 0
+  goes from 1 to 0;
+- ``response_data[1]``: D1 or (read of ``ID``), since bit 1 goes from 0 to 1;
+- ``response_data[4]``: D4 or (read of ``STATUS`` and the flag); 2.2 returns
+  0 there on a ``STATUS`` read;
+- the flag: core reset_n and (report or (flag and not (read of
+  ``STATUS``))), in a spare flip-flop, which has no reset pin, so the 2.3 RTL
+  writes it with a synchronous clear.
+
+Here a read of ``ID`` or ``STATUS`` is the access state with a read of that
+address, and a report is any of the four pipes' uncorrectable events that
+``PIPE_COUNT`` k = 1 counts. The decodes come from nets that the database
+already drives: the access state with a read (an AND2 of the state decode),
+the ``STATUS`` address (an AND3), and the complement of a read of ``ID`` (an
+OR2). The reports come from the enables of the four k = 1 counters' clock
+gates, each the event or the reset, which the flag's reset term absorbs. Each
+reused net is proved equal to its function before the change is made
+(``make metal-proof``): its cone is traced to register outputs and evaluated
+with the function on every assignment of those registers, up to 20 bits. The
+event registers' own outputs were the first choice; they start the counters'
+carry chains, the top's worst paths, and the wire to the cluster took 12 ps
+from them.
+
+.. list-table:: The patch against the reachable spares
+   :header-rows: 1
+
+   * - spare
+     - free in spine clusters 2 to 5 and north strips 5 and 6
+     - used
+     - where
+   * - ``NAND2x1``
+     - 6
+     - 2
+     - no report on pipes 0 to 3 (4), bit 0 (5)
+   * - ``NOR2x1``
+     - 6
+     - 2
+     - no report on pipes 0 and 1 (4), flag kept (5)
+   * - ``AND2x2``
+     - 6
+     - 2
+     - no report on pipes 2 and 3 (4), ``STATUS`` read (5)
+   * - ``OR2x2``
+     - 6
+     - 1
+     - bit 1 (5)
+   * - ``AO22x1``
+     - 6
+     - 2
+     - flag's D (4), bit 4 (5)
+   * - ``XOR2x1``
+     - 6
+     - 1
+     - an inverter, one input on the cluster's high tie (4)
+   * - ``INVx1``
+     - 6
+     - 2
+     - pipe 2's report (4), read of ``ID`` (5)
+   * - ``INVx4``
+     - 6
+     - 2
+     - the flag's true output (4), bit 0 (5)
+   * - ``BUFx2``, ``BUFx4``
+     - 12
+     - 0
+     -
+   * - ``SDFHx1``
+     - 12
+     - 1
+     - the flag (4)
+
+That is 14 of the 60 logic spares of the six nearest clusters and one of
+their 12 flip-flops, all in spine clusters 4 (beside the event and state
+registers, at y = 112 um) and 5 (beside the response register, at y =
+136 um). The flag's flip-flop keeps its clock leaf, scan enable and scan
+input, so it stays on chain 16, and its output also feeds the next flop's
+scan input as before.
+
+The stage
+~~~~~~~~~
+
+``make metal-top`` starts from the routed top (``build/fdb_top/final``) and
+writes ``build/fdb_top_metal/final``, which every later consumer reads: the
+sign-off, scan shift, flat timing, the SLVT share, the spare list, the
+pictures and the hand-off. It proves the reused nets, connects the spares and
+moves the three D pins, and routes the touched nets again on M2 to M4. The
+router moves other nets' wires on the way, so a second session holds every
+other net as fixed wiring, routes the touched nets among them, and splices
+their wires into the patched DEF, whose other nets keep the start's wires
+exactly (``make metal-wires-top``). The last session checks that every spare
+keeps its master, place and orientation, that the used ones are connected
+and the rest are as placed, and extracts and times the result.
+
+The sign-off judges it with the top's configuration, whose synthesized
+netlist is the 2.3 RTL resynthesized with the release's settings: ``equiv``
+proves the patched netlist equal to it, and ``rtl`` matches it to the 2.3
+RTL. Its frozen table compares the result with the routed 2.2 top: base
+layers (cells, masters and places, fill too), pins, outline and ports kept,
+and the layers that must not change listed. The rerouted nets lose their old
+wires on every layer they used, up to M7, and their new pin vias stand on
+M1, so the listed layers are V0 and V7 to the pad layer, the top grid's
+straps among them.
