@@ -32,6 +32,7 @@ CI_STEPS := \
   "function-top|$(MAKE) --no-print-directory eco-copy && $(CI_SIGNOFF) signoff/fdb_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_function_top" \
   "function-table|$(MAKE) --no-print-directory eco-copy && $(CI_SIGNOFF) signoff/fdb_table.toml --only lock,design,coverage,mutants --out $(BUILD)/signoff/ci_function_table" \
   "bench-pins|$(MAKE) --no-print-directory sim TB_RUNS='reset_rule occupancy'" \
+  "bench-flag|$(MAKE) --no-print-directory sim TB_RUNS='registers resets'" \
   "queue-lockstep|$(MAKE) --no-print-directory queue-lockstep" \
   "queue-lockstep-bad|$(MAKE) --no-print-directory queue-lockstep-bad" \
   "flow-table|$(MAKE) --no-print-directory ci-flow" \
