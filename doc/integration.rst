@@ -535,6 +535,21 @@ level crosses. The top's constraints bound every path between ``clk`` and
 chip's management master runs on ``clk_mgmt`` and needs no synchronizer of
 its own, because the crossing to ``clk`` lies inside the top.
 
+Metal revision
+~~~~~~~~~~~~~~
+
+A part tells its revision by ``ID``. Releases 1.0 to 2.2 read 0x4644_4201;
+release 2.3, a change in metal and vias alone on 2.2's base layers, reads
+0x4644_4202, so software reads the low byte as the revision. The metal
+revision adds one function, ``STATUS`` bit 4 "uncorrectable seen", which is
+set by any pipe's uncorrectable read and cleared by the ``STATUS`` read that
+returns it ("Nunivak-FDB interface", Uncorrectable seen). Control software
+can poll that one bit in place of the four ``PIPE_COUNT`` k = 1 counters,
+and must read the counters after a management reset, which can lose a value
+that a read returned. Nothing else changes for integration: ports, pins,
+outline, timing views, budgets and constraints are 2.2's, and the partition
+views are byte-equal to 2.2's.
+
 Scan
 ----
 
@@ -558,7 +573,7 @@ are still timed at 100 ps outside, so they need no exception.
    * - 16
      - the spine's core registers
      - ``clk``
-     - 2,965 (76 spares)
+     - 2,965 (76 spares, one of them the flag of release 2.3)
    * - 17
      - the management side of the crossing
      - ``clk_mgmt``
@@ -613,6 +628,24 @@ and the ports must be unchanged, and the check reports the cells added,
 removed, resized and moved and the nets rerouted. Equivalence with the
 synthesized netlist, routing, DRC, LVS and slack are judged as for a
 release. The partition's trial of such a fix is recorded in the run records.
+
+Release 2.3 made such a change at the top. Its stage (``make metal-top``)
+starts from the routed 2.2 top and connects 15 spares of spine clusters 4
+and 5, 14 logic cells and one flip-flop, which holds the new flag and keeps
+its clock leaf and its place on scan chain 16. It moves the D pins of three
+response-register bits and reroutes 30 nets on M2 to M4; every other net
+keeps its wires, which the project's wire check compares shape by shape. The
+nets that the change reuses are proved equal to their functions first
+("Nunivak-FDB plan", Release 2.3). The sign-off judged it against the 2.3
+RTL resynthesized (equivalence and the RTL check) and with its frozen check
+against the routed 2.2 top: base layers, pins, outline and ports kept, no
+cell added, removed, resized or moved, 30 nets rerouted, and V0 and the
+layers from V7 up unchanged. The hand-off's top GDS, netlist and parasitics
+are the changed database's, and the top's spare list marks the 15 spares
+used with their new nets. The used clusters lie in the spine's north half,
+so the nearest free spare of a type that the change took can now be up to
+33 um from a function cell there (``make spares-free``); the 20 um coverage
+stands for the 2.2 base layout only.
 
 The spares' inputs are constant and their flip-flops capture a constant, so
 they cost their leakage and the clock power of their 46 (partition) and 76
