@@ -14,6 +14,94 @@ spine's handling of recovery deletes and the partition's scrub write-back
 builds from its own commit, which the README gives with the release's
 clock, verdict and runs ("Nunivak-FDB", Releases).
 
+Release 2.3
+-----------
+
+Release 2.3 is a function change made in metal and vias alone, at the top,
+on release 2.2's routed databases ("Nunivak-FDB plan", Release 2.3). It
+adds ``STATUS`` bit 4 "uncorrectable seen" and makes ``ID`` read
+0x4644_4202, whose low byte tells the metal revision from releases 1.0 to
+2.2 ("Nunivak-FDB interface", Uncorrectable seen). Everything else is 2.2's:
+ports, pins, frame, latencies, rates, period, derates, budgets, the
+partition's constraints, both outlines, the grid and the limits.
+
+What changed, and why:
+
+- RTL and bench. ``rtl/`` and ``tb/`` stay as release 2.2 has them, and the
+  base layers of both levels are rebuilt by make from them, byte for byte
+  (both DEFs equal 2.2's). The change is ``eco/rtl.patch`` and
+  ``eco/tb.patch``, which make applies to a copy in the build folder. The
+  flag is written with a synchronous clear, because its register is a spare
+  flip-flop without a reset pin. The bench checks the flag at the ports at
+  the end of the ``registers`` and ``resets`` runs, after their existing
+  checks, and its model gains the flag.
+- The patch, drawn by hand at the inputs of the four changed registers on
+  the routed 2.2 top, keeps every 2.2 cone and adds terms at its end. It
+  uses 14 logic spares and one spare flip-flop of spine clusters 4 and 5
+  and reuses eight nets that the database already drives, each proved equal
+  to its function first (``make metal-proof``). No cell was added, removed,
+  resized or moved; 30 nets were routed again, on M2 to M4, and every other
+  net keeps its wires (``make metal-wires-top``;
+  runs/fdb_top-12-metal-change.rst).
+- The top's final database is the metal stage's output
+  (``build/fdb_top_metal/final``), which the sign-off, scan shift, flat
+  timing, the SLVT share, the spare list, the pictures and the hand-off
+  read. The sign-off proves it equal to the 2.3 RTL resynthesized with the
+  release's settings, and its frozen check compares it with the routed 2.2
+  top.
+- The partition was not reopened: its DEF, netlist, parasitics, database and
+  views equal 2.2's by hash, and its GDS does too once the stream dates are
+  set aside.
+- The spare list marks the spares that a change used, with their new nets.
+  The 20 um coverage stays on the 2.2 base layout; on the 2.3 layout the
+  nearest free spare of each type is reported with no limit (``make
+  spares-free``), up to 33.1 um from a function cell between the two used
+  clusters.
+- The top's static drop rise of 2.2 (1.22% to 1.54%) was traced with drop
+  runs on copies of the 2.2 top: the spare flip-flops' clock in the north
+  band gives about 2.5 of the 4.0 mV rise at the worst node and the
+  partition's heavier ``lkp_fid`` and ``lkp_port`` pin load about 1.3 mV;
+  with both taken out the figure is 2.1's (runs/fdb_top-11-drop-spares.rst).
+- The README became a short hand-off README, and the release histories
+  moved into this document.
+
+.. list-table:: Release 2.2 against release 2.3
+   :header-rows: 1
+
+   * - figure
+     - 2.2 (table-69, top-34)
+     - 2.3 (table-72, top-38)
+   * - partition setup, hold (ps)
+     - +32.1, +12.1
+     - +32.1, +12.1
+   * - top setup, hold (ps)
+     - +36.1, +7.2
+     - +35.6, +7.2
+   * - flat setup, hold (ps)
+     - +25.4, +7.3
+     - +25.4, +7.3
+   * - flat at 0.888 ns, setup and hold (ps)
+     - +113.4, +7.3
+     - +113.4, +7.3
+   * - power, partition and all (mW)
+     - 48.7, 198.5
+     - 48.7, 198.5
+   * - static drop, partition and top
+     - 0.16%, 1.54%
+     - 0.16%, 1.54%
+   * - mutants, partition and top (all / control)
+     - 93.3% / 85%, 96.7% / 85%
+     - 93.3% / 85%, 96.7% / 85%
+   * - top synthesis cells
+     - 11,804
+     - 11,831 (the 2.3 RTL; the layout keeps 2.2's cells)
+   * - spares used
+     - none
+     - 15 of the top's 532
+   * - frozen against the routed 2.2 top
+     - 
+     - 0 cells added, removed, resized or moved; 30 nets rerouted
+
 Release 2.2
 -----------
 
@@ -695,3 +783,128 @@ top-16, runs/fdb_table-11-release.rst)::
 
     SIGNOFF PASS fdb_table: 31 passed; not applicable: antenna, levels, faults
     SIGNOFF PASS fdb_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Open items in detail
+--------------------
+
+The README lists these in short. Each is given here with its runs and
+arguments.
+
+- The top's static drop is 1.54% of its 2% share (1.22% in 2.1). Release
+  2.3 traced the rise with drop runs on copies of the 2.2 top: the spare
+  flip-flops' clock in the north port band and the partition's heavier
+  ``lkp_fid`` and ``lkp_port`` pin load (runs/fdb_top-11-drop-spares.rst).
+  No fix was made; keeping the tree's upper levels out of the port bands, a
+  stronger grid there, or spare flip-flops off the clock until a change
+  needs one could be tried.
+- The top's spares are 3.4% of its function cells, not the plan's 2.5%: the
+  two port-buffer strips run the die's whole 448 um and take 12 clusters
+  each at a 37 um pitch (doc/plan.rst, Release 2.2). The partition's are
+  1.6%, not 2%.
+- Spare flip-flops are fixed in place but cannot be kept from repair, since
+  the tree builder and the scan-enable buffering move their pins; the flow's
+  last step checks that no spare changed, and stops if one did.
+- Release 2.3 used the top's spares for a real change, and its stage held
+  every other net as special wiring, since the router moved 5,061 of them
+  (runs/fdb_top-12-metal-change.rst). The partition's trial did not need
+  that path. A frozen table cannot list M1 to M7 as unchanged for a change
+  that reroutes existing nets: they lose their old wires on every layer, and
+  new vias land on the cells' pins on M1.
+- The nearest free spare of a type that release 2.3 used now lies up to
+  33.1 um from a function cell between spine clusters 4 and 5; the 20 um
+  coverage holds for the 2.2 base layout only.
+- The bench finds a flag set one cycle late only through the pin monitor,
+  which the sign-off's bench build leaves out, and no mutant of the
+  sign-off's draw fell on release 2.3's new logic.
+- The sign-off's structure check finds nothing to list for the spares (their
+  open outputs and tied inputs raise none of its items), so the
+  configurations list none; an ``[[allow]]`` entry for them fails as
+  matching no finding.
+- ``partition_start_utilisation`` (``signoff/pending``): the partition
+  starts at 42.0% (40.5% in 1.0 and 1.1), not the specification's 52%
+  (doc/plan.rst, Partition outline and Column topology; runs table-16 to
+  table-46 and runs/fdb_table-09-floorplan-trials.rst). Three attempts were
+  made in release 1.0. The band topology sits on the macros' floor, and its
+  band cannot shrink: with 12 um channels and an 8 um band it overflowed,
+  and so did a 7.84 um band at 42.1% and 44.0% (table-45, table-44). The
+  column topology overflowed from 51.7% down to 41.2%, where M2 and M4
+  cross the destination row (444 nets against 434 tracks at 52%), and its
+  detailed routing did not close at 42.1% (table-35). The band topology
+  routes at 43.8% with a die 3.0% smaller, but only at 1.464:1 (table-42).
+  The placed outline meets the die-area goal.
+- Mutant survivors of the recorded sign-off, each with its test or argument:
+
+  - Partition 23 and 99 change only which bucket a learn prefers while a
+    corrupted write has made a bucket unreadable. The learn's write reads
+    the bad bucket and recovery deletes the learner either way, so nothing
+    differs at the block's ports. The survivors run catches hand copies of
+    both at the partition pins (``lrn_occ`` at the take) under ``make sim``,
+    and so does the ``occupancy`` run.
+  - Partition 27 holds merge pair 0's write-data register out of the table
+    clear. The core reset has already cleared it, and no load can come
+    before the clear ends, so only a scan shift tells the two apart. Argued
+    equivalent in functional mode, not proved.
+  - Partition 93 makes a remove from an empty count give 2. A remove reaches
+    a waiting request only when this copy's read found the key, so the count
+    is at least 1. Argued unreachable. Two other readings of the same
+    change are caught by the survivors run's removes.
+  - Partition 98 (an add that gives 3) is caught at the ports in sub-tables
+    0 to 2 and at the pins in sub-table 3 on the places that the bench
+    reaches; in places 1 to 3 the count takes a write only in a phase in
+    which those places do not pop, which was argued on a small model, not
+    proved.
+  - Top 24 (a reserved place's compare for the next slot stuck at 0) leaves
+    a second DELETE_BUCKET in the partition. Release 2.1's spine discards
+    it, so ``DELETE_COUNT`` and every port agree; it only keeps
+    ``sts_recovery`` up a few cycles longer, when no grant falls. The
+    survivors run catches it at the partition pins under ``make sim`` (two
+    DELETE_BUCKETs taken where one is expected), and at the ports on
+    release 2.0's RTL.
+  - Top 101 sets one learn flag in the spine's grant record, which feeds
+    only the full-drop count of a write that a pipe neither applied nor
+    answered with a recovery. Argued unobservable, not proved.
+  - Top 102 inverts a reserved place's key compare in place 0. It matters
+    only if a DELETE_KEY arrives while another has waited 8 cycles or more
+    in place 0, which the one-per-frame rate of DELETE_KEYs and the spine's
+    take of the DELETE_BUCKET ahead of it rule out. Argued unreachable;
+    every run passes on a hand copy.
+  - Top 110 adds ``found`` to ``result_move``, which is already 0 when
+    nothing was found. Equivalent: the equivalence checker proved the
+    mutated decision module equal to the original's netlist, and gave not
+    equal on a deliberately wrong variant.
+
+- The sign-off builds the bench without the partition-pin monitors, so the
+  checks at the partition pins (the ``occupancy`` and ``reset_rule`` runs,
+  the survivors run's pin checks, and ``recovery_window``'s checks that a
+  request waited at the pins through the landing and of each broadcast)
+  run only under ``make sim``. The sign-off runs ``recovery_window`` at
+  0.800 ns only, after the ``errors`` run, since it takes twelve entries at
+  most; ``make sim TB_PERIOD_NS=0.888`` runs it at 0.888 ns.
+- ``recovery_window`` makes its first read from every pipe in turn, but the
+  trials of pipes 1 to 3 take fewer offsets than pipe 0's (the run must fit
+  the bench's 400,000-cycle watchdog after ``errors``: 336,808 cycles). Its
+  new errors planted after the landing were not guarded against the scrub's
+  write-back; with the 2.1 rule a cleared bucket reads clean and is not
+  written back, so by the rule they are safe, which was reasoned, not
+  measured over seeds. The survivors
+  run's cases for the places reach their cycles through the present
+  round-robin timing, and the sign-off would not notice if they stopped
+  reaching them. ``make plants-sweep`` measures the phase at the failing
+  site of release 2.0 only.
+- The outer reset input of ``u_pipe0`` needed 201.7 ps outside against its
+  200 ps budget in release 2.0's flat run, which the 2.0 budget record did
+  not report; it needs 189.9 ps in run top-24.
+- The partition's own drop (0.35%, 0.21%, 0.37% and now 0.16%) follows
+  where the SRAMs' own clock buffers land against the rail stubs beside the
+  destination SRAMs; the grid, feed points, corner and activity are the same
+  in every release (runs/fdb_table-17-drop-across-releases.rst). The drop is
+  not a recorded figure of the sign-off, so its record check does not
+  follow it. The top's drop is judged from
+  feed points that stand for the project's own bump map
+  (doc/integration.rst, Power), and the chip's real bump map may differ.
+- Release 1.1's bench limits stand: one seed, no pulse between two edges
+  (P = 0), decay only in the learn's target bucket, cases that hit their
+  cycles through the present timings, the four-state run's pause at its
+  mid-run reset, and a management access after a core reset shorter than
+  12 cycles, which ends with ``mgmt_error``.
+

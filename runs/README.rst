@@ -1119,11 +1119,64 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,398.4
      - fdb_table-15-spares.rst
+   * - top-37
+     - fdb_top
+     - release 2.3: metal-only change on top-36's routed database (make metal-top), 15 spares of spine clusters 4 and 5, 30 nets rerouted on M2 to M4, every other net's wires kept
+     - +30.0 (sign-off +35.6)
+     - 0
+     - +3.7 (sign-off +7.2)
+     -
+     - 0
+     - 2,398.4
+     - fdb_top-12-metal-change.rst
+   * - table-72
+     - fdb_table
+     - release 2.3: whole sign-off at a7b0571 on table-66's database (not reopened, files equal to 2.2's), 2.3 bench: SIGNOFF PASS, mutants 93.3% / 85%, drop 0.16%, 48.7 mW
+     - +25.4 (sign-off +32.1)
+     - 0
+     - +12.3 (sign-off +12.1)
+     - 1
+     - 0
+     - 3,104.2
+     - fdb_top-12-metal-change.rst
+   * - top-38
+     - fdb_top
+     - release 2.3: the same run at the top on top-37's database: SIGNOFF PASS, frozen against the routed 2.2 top (0 cells added, removed, resized, moved; 30 nets rerouted), equiv against the 2.3 resynthesis, mutants 96.7% / 85%, drop 1.54%, 198.5 mW; own checks pass (flat +25.4 / +7.3, every group within budget; 0.888 ns flat +113.4 / +7.3)
+     - +30.0 (sign-off +35.6)
+     - 0
+     - +3.7 (sign-off +7.2)
+     -
+     - 0
+     - 2,398.4
+     - fdb_top-12-metal-change.rst
+   * - table-73
+     - fdb_table
+     - release 2.3: clean checkout of 01377b5 with an empty build folder, DEF equal to table-66's; whole sign-off with --release: SIGNOFF PASS, lock and records compared
+     - +25.4 (sign-off +32.1)
+     - 0
+     - +12.3 (sign-off +12.1)
+     - 1
+     - 0
+     - 3,104.2
+     - fdb_top-12-metal-change.rst
+   * - top-39
+     - fdb_top
+     - release 2.3: the same run at the top, base DEF equal to top-34's and the metal stage's DEF equal to top-37's: SIGNOFF PASS under the release bars; own checks, make handoff and make handoff-bad pass; CI 18 of 18 at 01377b5
+     - +30.0 (sign-off +35.6)
+     - 0
+     - +3.7 (sign-off +7.2)
+     -
+     - 0
+     - 2,398.4
+     - fdb_top-12-metal-change.rst
 
 Analyses
 --------
 
 These compare two analyses of databases that are already in the table, and build nothing:
+
+- fdb_top-11-drop-spares.rst: the top's static drop of 2.2 (top-36) against 2.1 (top-30), with drop runs on
+  copies of the 2.2 top that take the spare flip-flops off the clock or use 2.1's partition view
 
 - fdb_table-17-drop-across-releases.rst: the partition's static drop of 1.1 (table-49), 2.0 (table-53) and
   2.1 (table-63), from the analysis inputs

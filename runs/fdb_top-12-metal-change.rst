@@ -71,7 +71,7 @@ uses 15 spares, all in spine clusters 4 and 5:
 ``make metal-proof`` proved the eight reused nets equal to their functions before the change, by
 evaluating each cone and the claim on every assignment of the registers they read (4 to 20 bits);
 ``make metal-proof-bad``, which claims that ``_08491_`` is the address of ``ID``, fails on it. The
-stage then connected the spares, moved the three D pins and routed 30 nets on M2 to M4 (detailed
+stage (run top-37) then connected the spares, moved the three D pins and routed 30 nets on M2 to M4 (detailed
 route 62 s; the stage about 2 minutes). The router moved the wires of 5,061 other nets, so the second
 session held all 16,638 others as special wiring, routed the 30 among them and spliced their wires
 into the patched DEF. ``make metal-wires-top`` found every other net with the start's wires;
@@ -82,7 +82,7 @@ marker.
 Judgement
 ---------
 
-Whole sign-off at a7b0571 (``make signoff``, 26 minutes; runs table-72 and top-37, not recorded):
+Whole sign-off at a7b0571 (``make signoff``, 26 minutes; runs table-72 and top-38, not recorded):
 SIGNOFF PASS at both levels, own checks pass. At the top::
 
     PASS  frozen       11 of 11 items passed, 57 s
@@ -103,7 +103,7 @@ SIGNOFF PASS at both levels, own checks pass. At the top::
 
    * - figure
      - 2.2 (top-34)
-     - 2.3 (top-37)
+     - 2.3 (top-38)
    * - setup, hold (ps)
      - +36.1, +7.2
      - +35.6, +7.2
