@@ -102,6 +102,30 @@ What changed, and why:
      - 
      - 0 cells added, removed, resized or moved; 30 nets rerouted
 
+Sign-off of release 2.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run of commit 01377b5, from a clean checkout with an empty build
+folder (``make signoff SIGNOFF_FLAGS=--release``, 27 minutes; runs table-73
+and top-39), gave at the top::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       11 of 11 items passed, 40 s
+    PASS  slack        42 of 42 items passed, 42 s
+    PASS  lvs          7 of 7 items passed, 164 s
+    PASS  rtl          7 of 7 items passed, 234 s
+    PASS  equiv        6 of 6 items passed, 293 s
+    PASS  drc          3 of 3 items passed, 726 s
+    PASS  mutants      2 of 2 items passed, 835 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS fdb_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+and ``SIGNOFF PASS fdb_table: 30 passed`` at the partition. Its figures equal
+those of table-72 and top-38. ``make handoff`` gathered 23 files (the top's
+GDS, netlist, parasitics and spare list from the changed database; the
+partition's views byte-equal to 2.2's), and ``make handoff-bad`` passed. CI
+passed its 18 steps at that commit, with an empty home folder.
+
 Release 2.2
 -----------
 
