@@ -124,7 +124,9 @@ and ``SIGNOFF PASS fdb_table: 30 passed`` at the partition. Its figures equal
 those of table-72 and top-38. ``make handoff`` gathered 23 files (the top's
 GDS, netlist, parasitics and spare list from the changed database; the
 partition's views byte-equal to 2.2's), and ``make handoff-bad`` passed. CI
-passed its 18 steps at that commit, with an empty home folder.
+passed its 18 steps at that commit, with an empty home folder. The figures
+were then written to runs/signoff.csv by a whole sign-off with ``--record``
+at 6d38aff on the same databases (runs table-74 and top-40, SIGNOFF PASS).
 
 Release 2.2
 -----------

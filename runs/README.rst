@@ -1169,6 +1169,26 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,398.4
      - fdb_top-12-metal-change.rst
+   * - table-74
+     - fdb_table
+     - release 2.3: whole sign-off with --record at 6d38aff on the same databases, nothing rebuilt: SIGNOFF PASS, figures written to runs/signoff.csv
+     - +25.4 (sign-off +32.1)
+     - 0
+     - +12.3 (sign-off +12.1)
+     - 1
+     - 0
+     - 3,104.2
+     - fdb_top-12-metal-change.rst
+   * - top-40
+     - fdb_top
+     - release 2.3: the same run at the top on top-37's database: SIGNOFF PASS, figures recorded (setup +35.6, hold +7.2, 11,831 synthesis cells of the 2.3 RTL); own checks pass
+     - +30.0 (sign-off +35.6)
+     - 0
+     - +3.7 (sign-off +7.2)
+     -
+     - 0
+     - 2,398.4
+     - fdb_top-12-metal-change.rst
 
 Analyses
 --------

@@ -28,11 +28,11 @@ fdb_top,core_area_um2,65863.3
 fdb_top,die_area_um2,68453.7
 fdb_top,excepted_endpoints,364
 fdb_top,exceptions,10
-fdb_top,hold_slack_ns,0.00719
+fdb_top,hold_slack_ns,0.00722
 fdb_top,max_delays_ns,0.8
 fdb_top,period_ns,0.8
 fdb_top,power_mw,198.452
-fdb_top,setup_slack_ns,0.036136
-fdb_top,synth_cells,11804
-fdb_top,timed_endpoints,13558
-fdb_top,wire_length_um,155947
+fdb_top,setup_slack_ns,0.035583
+fdb_top,synth_cells,11831
+fdb_top,timed_endpoints,13560
+fdb_top,wire_length_um,156113
