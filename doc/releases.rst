@@ -839,6 +839,12 @@ arguments.
 - The nearest free spare of a type that release 2.3 used now lies up to
   33.1 um from a function cell between spine clusters 4 and 5; the 20 um
   coverage holds for the 2.2 base layout only.
+- A review draw of the top's mutants with ``--seed 2`` (run t23_mut2)
+  caught 23 of 30, 76.7% against the 85% bar; its 12 survivors lie in
+  release 2.2's logic: the learn queue's occupancy counts and one of its
+  compares, the command engine's ``done`` after reset, the management reset
+  synchronizer's first stage, a hash index bit and the decision's scrub
+  mode. The sign-off's own draw gives 96.7%. The survivors were not worked.
 - The bench finds a flag set one cycle late only through the pin monitor,
   which the sign-off's bench build leaves out, and no mutant of the
   sign-off's draw fell on release 2.3's new logic.

@@ -168,5 +168,14 @@ What failed on the way
 - A first layout sign-off before the bench patch failed gatesim on the ``ID`` checks, which still
   expected 0x4644_4201, and levels, since the partition had no run of its own in that build.
 
-Not done: a mutant draw that falls on the new logic (``--seed`` was not tried), and the pin monitor in
-the sign-off's bench build.
+A review draw of the top's mutants with another seed (``signoff run signoff/fdb_top.toml --only
+mutants --seed 2``, run ``build/signoff/t23_mut2``, 8 minutes) failed: 23 of 30 caught in the whole
+draw, 76.7% against the 85% bar, with the control draw passing. None of its mutants fell on the new
+logic either. Its 12 survivors lie in release 2.2's logic: the learn queue's occupancy counts
+(``fdb_table_queue.sv`` lines 76 to 81, in four copies) and one of its compares (line 483), the
+command engine's ``done`` after reset, the management reset synchronizer's first stage, a bit of the
+command's hash index and the decision's scrub mode. The sign-off's own draw gives 96.7%, so the bar is
+met on that draw alone; the seed-2 survivors were not worked and stay open.
+
+Not done: a mutant draw that falls on the new logic, and the pin monitor in the sign-off's bench
+build.
