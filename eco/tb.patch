@@ -1,8 +1,8 @@
 --- tb/fdb_tb.sv
 +++ tb/fdb_tb.sv
-@@ -1105,6 +1105,11 @@
-       wait (test_state == TEST_DONE);
+@@ -1107,6 +1107,11 @@
      end
+     run_guards();
      finish_checks();
 +    if (report.errors == 0 && test_name inside {"registers", "resets"}) begin
 +      test_state = TEST_FLAG;
@@ -12,7 +12,7 @@
      $display("FIGURE cycles %0d", cycle);
      $display("cycles %0d, errors %0d", cycle, report.errors);
      if (report.errors == 0) $display("BENCH PASS");
-@@ -1117,11 +1122,13 @@
+@@ -1119,11 +1124,13 @@
    // tasks into its process, and one process for all of them made a single
    // function that took the C++ compiler minutes on its own.
    // The survivors, reset_rule, occupancy and recovery_window tests can also follow another
@@ -27,7 +27,7 @@
    int test_state = TEST_WAITING;
  
    initial begin
-@@ -1253,6 +1260,21 @@
+@@ -1255,6 +1262,22 @@
        test_state = TEST_DONE;
      end
    end
@@ -36,6 +36,7 @@
 +    wait (test_state == TEST_FLAG);
 +    if (test_name == "registers") begin
 +      flag_registers();
++      if (report.errors == 0) flag_relative();
 +      test_state = TEST_DONE;
 +    end
 +  end
@@ -127,7 +128,7 @@
    // long loops live in a class, whose methods it builds once.
 --- tb/fdb_tb_tests.svh
 +++ tb/fdb_tb_tests.svh
-@@ -2706,3 +2706,507 @@
+@@ -2706,3 +2706,509 @@
      if (fdb_tb_plant_pkg::flips.size() != 0) fail("plants left unapplied");
      reg_expect(REG_STATUS, 32'hf, 32'h1, "STATUS after the plants");
    endtask
@@ -635,3 +636,5 @@
 +    flag_management_reset();
 +    flag_core_reset();
 +  endtask
++
++  `include "fdb_tb_guard_flag.svh"

@@ -1069,6 +1069,7 @@ module fdb_tb;
   `include "fdb_tb_survivors.svh"
   `include "fdb_tb_rules.svh"
   `include "fdb_tb_recovery.svh"
+  `include "fdb_tb_guard.svh"
 
   // RUN
   initial begin
@@ -1090,7 +1091,7 @@ module fdb_tb;
     start_up();
     if (!(test_name inside {"workload", "learn_latency", "registers", "learning", "capacity", "errors", "resets",
                             "model_cases", "mix", "placement", "codes", "plants", "survivors", "reset_rule",
-                            "occupancy", "recovery_window"})) begin
+                            "occupancy", "recovery_window"} || is_guard(test_name))) begin
       fail($sformatf("unknown test %s", test_name));
       test_state = TEST_DONE;
     end else if (!(then_name inside {"", "survivors", "reset_rule", "occupancy", "recovery_window"})) begin
@@ -1104,6 +1105,7 @@ module fdb_tb;
       test_state = TEST_THEN;
       wait (test_state == TEST_DONE);
     end
+    run_guards();
     finish_checks();
     $display("FIGURE cycles %0d", cycle);
     $display("cycles %0d, errors %0d", cycle, report.errors);

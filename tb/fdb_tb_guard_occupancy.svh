@@ -1,0 +1,3 @@
+  // GUARD: OCCUPANCY
+  task automatic test_guard_occupancy();
+  endtask

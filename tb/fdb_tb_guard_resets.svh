@@ -1,0 +1,3 @@
+  // GUARD: RESETS
+  task automatic test_guard_resets();
+  endtask

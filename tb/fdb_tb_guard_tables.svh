@@ -1,0 +1,3 @@
+  // GUARD: TABLES
+  task automatic test_guard_tables();
+  endtask
