@@ -10,14 +10,18 @@
   //   resets         model_cases      resets meeting commands and accesses
   //   tables         codes            command hash index; scrub write-back mode
   localparam int TEST_GUARD = 5;
-  string guard_name = "";
+  localparam int GUARD_OCCUPANCY = 0;
+  localparam int GUARD_RESETS = 1;
+  localparam int GUARD_TABLES = 2;
+  int guard_now = -1;
 
-  function automatic void guards_after(string run, ref string names [$]);
-    names.delete();
+  // The simulator cannot wait on a string compare, so guards go by number.
+  function automatic void guards_after(string run, ref int guards [$]);
+    guards.delete();
     case (run)
-      "placement":   names.push_back("guard_occupancy");
-      "model_cases": names.push_back("guard_resets");
-      "codes":       names.push_back("guard_tables");
+      "placement":   guards.push_back(GUARD_OCCUPANCY);
+      "model_cases": guards.push_back(GUARD_RESETS);
+      "codes":       guards.push_back(GUARD_TABLES);
       default: ;
     endcase
   endfunction
@@ -28,11 +32,11 @@
 
   // Runs the guards of the run in turn, while no error has been found.
   task automatic run_guards();
-    string names [$];
-    guards_after(test_name, names);
-    foreach (names[i]) begin
+    int guards [$];
+    guards_after(test_name, guards);
+    foreach (guards[i]) begin
       if (report.errors != 0) return;
-      guard_name = names[i];
+      guard_now = guards[i];
       test_state = TEST_GUARD;
       wait (test_state == TEST_DONE);
     end
@@ -49,7 +53,7 @@
       test_guard_occupancy();
       test_state = TEST_DONE;
     end else begin
-      wait (test_state == TEST_GUARD && guard_name == "guard_occupancy");
+      wait (test_state == TEST_GUARD && guard_now == GUARD_OCCUPANCY);
       test_guard_occupancy();
       test_state = TEST_DONE;
     end
@@ -60,7 +64,7 @@
       test_guard_resets();
       test_state = TEST_DONE;
     end else begin
-      wait (test_state == TEST_GUARD && guard_name == "guard_resets");
+      wait (test_state == TEST_GUARD && guard_now == GUARD_RESETS);
       test_guard_resets();
       test_state = TEST_DONE;
     end
@@ -71,7 +75,7 @@
       test_guard_tables();
       test_state = TEST_DONE;
     end else begin
-      wait (test_state == TEST_GUARD && guard_name == "guard_tables");
+      wait (test_state == TEST_GUARD && guard_now == GUARD_TABLES);
       test_guard_tables();
       test_state = TEST_DONE;
     end
