@@ -9,10 +9,18 @@
   //   occupancy      placement        learn queue's occupancy counts
   //   resets         model_cases      resets meeting commands and accesses
   //   tables         codes            command hash index; scrub write-back mode
+  //   queue          learning         learn queue's compares, order and stale checks
+  //   spine          capacity         spine's in-flight correction and bucket choice
+  //   ecc            plants           SEC-DED decode and the merge of a written word
+  //   registers      mix              register decode, commands and counters
   localparam int TEST_GUARD = 5;
   localparam int GUARD_OCCUPANCY = 0;
   localparam int GUARD_RESETS = 1;
   localparam int GUARD_TABLES = 2;
+  localparam int GUARD_QUEUE = 3;
+  localparam int GUARD_SPINE = 4;
+  localparam int GUARD_ECC = 5;
+  localparam int GUARD_REGISTERS = 6;
   int guard_now = -1;
 
   // The simulator cannot wait on a string compare, so guards go by number.
@@ -22,12 +30,17 @@
       "placement":   guards.push_back(GUARD_OCCUPANCY);
       "model_cases": guards.push_back(GUARD_RESETS);
       "codes":       guards.push_back(GUARD_TABLES);
+      "learning":    guards.push_back(GUARD_QUEUE);
+      "capacity":    guards.push_back(GUARD_SPINE);
+      "plants":      guards.push_back(GUARD_ECC);
+      "mix":         guards.push_back(GUARD_REGISTERS);
       default: ;
     endcase
   endfunction
 
   function automatic bit is_guard(string name);
-    return name inside {"guard_occupancy", "guard_resets", "guard_tables"};
+    return name inside {"guard_occupancy", "guard_resets", "guard_tables", "guard_queue", "guard_spine", "guard_ecc",
+                        "guard_registers"};
   endfunction
 
   // Runs the guards of the run in turn, while no error has been found.
@@ -45,6 +58,10 @@
   `include "fdb_tb_guard_occupancy.svh"
   `include "fdb_tb_guard_resets.svh"
   `include "fdb_tb_guard_tables.svh"
+  `include "fdb_tb_guard_queue.svh"
+  `include "fdb_tb_guard_spine.svh"
+  `include "fdb_tb_guard_ecc.svh"
+  `include "fdb_tb_guard_registers.svh"
 
   // One process for each guard, as for the earlier tests.
   initial begin
@@ -77,6 +94,50 @@
     end else begin
       wait (test_state == TEST_GUARD && guard_now == GUARD_TABLES);
       test_guard_tables();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "guard_queue") begin
+      test_guard_queue();
+      test_state = TEST_DONE;
+    end else begin
+      wait (test_state == TEST_GUARD && guard_now == GUARD_QUEUE);
+      test_guard_queue();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "guard_spine") begin
+      test_guard_spine();
+      test_state = TEST_DONE;
+    end else begin
+      wait (test_state == TEST_GUARD && guard_now == GUARD_SPINE);
+      test_guard_spine();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "guard_ecc") begin
+      test_guard_ecc();
+      test_state = TEST_DONE;
+    end else begin
+      wait (test_state == TEST_GUARD && guard_now == GUARD_ECC);
+      test_guard_ecc();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "guard_registers") begin
+      test_guard_registers();
+      test_state = TEST_DONE;
+    end else begin
+      wait (test_state == TEST_GUARD && guard_now == GUARD_REGISTERS);
+      test_guard_registers();
       test_state = TEST_DONE;
     end
   end

@@ -1,0 +1,3 @@
+  // GUARD: ECC
+  task automatic test_guard_ecc();
+  endtask

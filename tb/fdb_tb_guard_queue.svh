@@ -1,0 +1,3 @@
+  // GUARD: QUEUE
+  task automatic test_guard_queue();
+  endtask

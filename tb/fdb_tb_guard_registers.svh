@@ -1,0 +1,3 @@
+  // GUARD: REGISTERS
+  task automatic test_guard_registers();
+  endtask

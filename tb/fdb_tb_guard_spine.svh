@@ -1,0 +1,3 @@
+  // GUARD: SPINE
+  task automatic test_guard_spine();
+  endtask
