@@ -134,3 +134,39 @@ diagnostic-table: diagnostic-configs
 
 diagnostic-top: diagnostic-configs
 	signoff run signoff/diagnostic/fdb_top_no_plants.toml -j $(THREADS) --only coverage,mutants --out $(BUILD)/signoff/diagnostic_top
+
+# FLAG MISTAKES
+# Release 2.3's RTL with one planted mistake in the flag's logic per copy, each against the normal
+# bench. Every copy must fail some bench run. A copy that passes, a bench that could not be built or
+# run and a missing report all fail the target.
+FLAG_MISTAKES := $(basename $(notdir $(wildcard tests/cases/flag_mistakes/*.patch)))
+FLAG_MISTAKE_COPIES := $(BUILD)/flag_mistakes
+FLAG_MISTAKE_JOBS ?= 2
+
+.PHONY: flag-mistake-copies flag-mistake-configs flag-mistakes $(addprefix flag-mistake-,$(FLAG_MISTAKES))
+
+$(FLAG_MISTAKE_COPIES)/%/copy.done: tests/cases/flag_mistakes/%.patch $(ECO_DIR)/copy.done
+	@rm -rf $(@D) && mkdir -p $(@D) && cp -r $(ECO_DIR)/rtl $(@D)/
+	@patch -p0 --fuzz=0 --no-backup-if-mismatch -s -d $(@D) < $< || { echo "flag-mistakes: $< does not apply to $(ECO_DIR)/rtl"; exit 1; }
+	@! diff -rq $(ECO_DIR)/rtl $(@D)/rtl > /dev/null || { echo "flag-mistakes: $< changed nothing"; exit 1; }
+	@touch $@
+
+flag-mistake-copies: $(addprefix $(FLAG_MISTAKE_COPIES)/,$(addsuffix /copy.done,$(FLAG_MISTAKES)))
+
+flag-mistake-configs:
+	python3 scripts/flag_mistakes.py configs
+
+$(addprefix flag-mistake-,$(FLAG_MISTAKES)): flag-mistake-%: $(FLAG_MISTAKE_COPIES)/%/copy.done
+	@rm -rf $(BUILD)/signoff/mistake_$*
+	@signoff run signoff/diagnostic/fdb_top_mistake_$*.toml -j $(THREADS) --only bench --out $(BUILD)/signoff/mistake_$* \
+	  > $(FLAG_MISTAKE_COPIES)/$*/signoff.log 2>&1; tail -1 $(FLAG_MISTAKE_COPIES)/$*/signoff.log
+
+# Two copies at a time. Each verdict is read from the copy's own report, since the sign-off command
+# ends with 1 both for a bench that fails and for one that could not be built.
+flag-mistakes: flag-mistake-configs flag-mistake-copies
+	@$(MAKE) --no-print-directory -k -j $(FLAG_MISTAKE_JOBS) $(addprefix flag-mistake-,$(FLAG_MISTAKES))
+	@failed=0; for name in $(FLAG_MISTAKES); do \
+	  python3 scripts/flag_mistakes.py judge $$name $(BUILD)/signoff/mistake_$$name || failed=1; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "flag-mistakes FAIL: a copy passed the bench or was not judged"; exit 1; fi; \
+	echo "flag-mistakes: all $(words $(FLAG_MISTAKES)) copies failed the bench, as they must"
