@@ -13,6 +13,8 @@
   //   spine          capacity         spine's in-flight correction and bucket choice
   //   ecc            plants           SEC-DED decode and the merge of a written word
   //   registers      mix              register decode, commands and counters
+  //   stale          learning         learn queue's stale, duplicate and recovery flags
+  //   decide         capacity         partition's write decision and its error paths
   localparam int TEST_GUARD = 5;
   localparam int GUARD_OCCUPANCY = 0;
   localparam int GUARD_RESETS = 1;
@@ -21,6 +23,8 @@
   localparam int GUARD_SPINE = 4;
   localparam int GUARD_ECC = 5;
   localparam int GUARD_REGISTERS = 6;
+  localparam int GUARD_STALE = 7;
+  localparam int GUARD_DECIDE = 8;
   int guard_now = -1;
 
   // The simulator cannot wait on a string compare, so guards go by number.
@@ -30,8 +34,8 @@
       "placement":   guards.push_back(GUARD_OCCUPANCY);
       "model_cases": guards.push_back(GUARD_RESETS);
       "codes":       guards.push_back(GUARD_TABLES);
-      "learning":    guards.push_back(GUARD_QUEUE);
-      "capacity":    guards.push_back(GUARD_SPINE);
+      "learning":    guards = '{GUARD_QUEUE, GUARD_STALE};
+      "capacity":    guards = '{GUARD_SPINE, GUARD_DECIDE};
       "plants":      guards.push_back(GUARD_ECC);
       "mix":         guards.push_back(GUARD_REGISTERS);
       default: ;
@@ -40,7 +44,7 @@
 
   function automatic bit is_guard(string name);
     return name inside {"guard_occupancy", "guard_resets", "guard_tables", "guard_queue", "guard_spine", "guard_ecc",
-                        "guard_registers"};
+                        "guard_registers", "guard_stale", "guard_decide"};
   endfunction
 
   // Runs the guards of the run in turn, while no error has been found.
@@ -62,6 +66,8 @@
   `include "fdb_tb_guard_spine.svh"
   `include "fdb_tb_guard_ecc.svh"
   `include "fdb_tb_guard_registers.svh"
+  `include "fdb_tb_guard_stale.svh"
+  `include "fdb_tb_guard_decide.svh"
 
   // One process for each guard, as for the earlier tests.
   initial begin
@@ -138,6 +144,28 @@
     end else begin
       wait (test_state == TEST_GUARD && guard_now == GUARD_REGISTERS);
       test_guard_registers();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "guard_stale") begin
+      test_guard_stale();
+      test_state = TEST_DONE;
+    end else begin
+      wait (test_state == TEST_GUARD && guard_now == GUARD_STALE);
+      test_guard_stale();
+      test_state = TEST_DONE;
+    end
+  end
+  initial begin
+    wait (test_state == TEST_RUNNING);
+    if (test_name == "guard_decide") begin
+      test_guard_decide();
+      test_state = TEST_DONE;
+    end else begin
+      wait (test_state == TEST_GUARD && guard_now == GUARD_DECIDE);
+      test_guard_decide();
       test_state = TEST_DONE;
     end
   end

@@ -10,7 +10,8 @@ TB_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models
 TB_FILES := $(addprefix $(SIM_ROOT)/,$(TB_RTL) tb/fdb_tb_pkg.sv $(TB_MODELS) tb/fdb_tb.sv tb/fdb_tb_pins.sv tb/fdb_tb_window_pins.sv)
 TB_INCLUDES := $(addprefix $(SIM_ROOT)/,tb/fdb_tb_tests.svh tb/fdb_tb_survivors.svh tb/fdb_tb_rules.svh tb/fdb_tb_recovery.svh \
   tb/fdb_tb_guard.svh tb/fdb_tb_guard_occupancy.svh tb/fdb_tb_guard_resets.svh tb/fdb_tb_guard_tables.svh \
-  tb/fdb_tb_guard_queue.svh tb/fdb_tb_guard_spine.svh tb/fdb_tb_guard_ecc.svh tb/fdb_tb_guard_registers.svh tb/fdb_tb_guard_flag.svh)
+  tb/fdb_tb_guard_queue.svh tb/fdb_tb_guard_spine.svh tb/fdb_tb_guard_ecc.svh tb/fdb_tb_guard_registers.svh \
+  tb/fdb_tb_guard_stale.svh tb/fdb_tb_guard_decide.svh tb/fdb_tb_guard_flag.svh)
 TB_RUNS := workload learn_latency registers learning capacity errors resets model_cases mix placement codes plants \
   survivors reset_rule occupancy recovery_window
 TB_PERIOD_NS ?= 0.800

@@ -1,0 +1,3 @@
+  // GUARD: DECIDE
+  task automatic test_guard_decide();
+  endtask

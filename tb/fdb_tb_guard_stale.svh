@@ -1,0 +1,3 @@
+  // GUARD: STALE
+  task automatic test_guard_stale();
+  endtask
