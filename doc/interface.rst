@@ -246,8 +246,11 @@ served round-robin.
   by the round-robin order. The other request is dropped and counted in
   ``DUPLICATE_COUNT``, and the next source lookup from the other port is a
   move.
-- A learn request is dropped while a learn of the same key waits, and when an
-  insert of the same key lands between its lookup and its own turn. A move
+- A learn request is dropped while a request of the same key and port waits
+  in its pipe's queue, and when an insert of the same key lands between its
+  lookup and its own turn. A second move of one key to another port is kept
+  and written after the first. These drops in the pipe's queue are counted
+  nowhere. A move
   waiting in its pipe is dropped in that case only when the insert writes
   the move's own port, so a move to another port still updates the entry. A
   move that the spine has already taken when the insert lands is not
@@ -345,18 +348,20 @@ completes with ``mgmt_error`` high and no effect. ``COMMAND`` reads as 0.
 
 The management side sees the core reset through a synchronizer, up to three
 ``clk_mgmt`` cycles after ``rst_n`` rises. A request that finds the core in
-reset therefore waits four ``clk_mgmt`` cycles. If the core has left reset
-by then, the access is performed as usual, so an access raised in the first
-cycle after the core reset ends is performed. Otherwise it completes with
-``mgmt_error`` high and no effect.
+reset therefore waits four ``clk_mgmt`` cycles. If the management side has
+seen the core leave reset by then, the access is performed as usual, so an
+access raised in the first cycle after the core reset ends is performed.
+Otherwise it completes with ``mgmt_error`` high and no effect. Since the
+synchronizer takes up to three cycles, an access raised three or four
+``clk_mgmt`` cycles before ``rst_n`` rises can still be refused.
 
 Registers
 ~~~~~~~~~
 
 Addresses are register numbers. Every register is held in the core, so the
 core reset clears the counters, ``KEY_LOW``, ``KEY_HIGH``, ``ENTRY``,
-``INJECT`` and the uncorrectable-seen flag of ``STATUS``, and the management
-reset clears none of them. Counters are 32 bits and wrap. A lookup presented
+``INJECT``, the command result and the uncorrectable-seen flag of
+``STATUS``, and the management reset clears none of them. Counters are 32 bits and wrap. A lookup presented
 while ``lkp_ready`` is low counts as dropped, during the table clear too.
 
 .. list-table::
@@ -599,7 +604,11 @@ not have written the table before the clear, and the clear removes it.
 a command already started in the core go on. The core discards the
 acknowledge of an access that the reset cut off. After the reset, the
 management side takes no new request until the core has finished the
-earlier one, so the first access after the reset waits for it. Its
+earlier one, so the first access after the reset waits for it. The reset
+clears ``mgmt_ack`` at the next rising edge of ``clk_mgmt``, so after a
+pulse shorter than one period the master must wait for ``mgmt_ack`` to be
+low before it raises a request. How many ``clk_mgmt`` edges the first access
+after the reset takes is not fixed here. Its
 synchronizer takes any pulse that lasts the reset pin's minimum width, and
 the core sees every such pulse, since ``clk`` is much faster than
 ``clk_mgmt``.
