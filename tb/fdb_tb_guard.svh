@@ -12,9 +12,9 @@
   //   queue          learning         learn queue's compares, order and stale checks
   //   spine          capacity         spine's in-flight correction and bucket choice
   //   ecc            plants           SEC-DED decode and the merge of a written word
-  //   registers      mix              register decode, commands and counters
+  //   registers      mix              register decode, commands and counters, then a core reset
   //   stale          learning         learn queue's stale, duplicate and recovery flags
-  //   decide         capacity         partition's write decision and its error paths
+  //   decide         mix              partition's write decision and its error paths
   localparam int TEST_GUARD = 5;
   localparam int GUARD_OCCUPANCY = 0;
   localparam int GUARD_RESETS = 1;
@@ -35,9 +35,9 @@
       "model_cases": guards.push_back(GUARD_RESETS);
       "codes":       guards.push_back(GUARD_TABLES);
       "learning":    guards = '{GUARD_QUEUE, GUARD_STALE};
-      "capacity":    guards = '{GUARD_SPINE, GUARD_DECIDE};
+      "capacity":    guards.push_back(GUARD_SPINE);
       "plants":      guards.push_back(GUARD_ECC);
-      "mix":         guards.push_back(GUARD_REGISTERS);
+      "mix":         guards = '{GUARD_REGISTERS, GUARD_DECIDE};
       default: ;
     endcase
   endfunction
@@ -45,6 +45,12 @@
   function automatic bit is_guard(string name);
     return name inside {"guard_occupancy", "guard_resets", "guard_tables", "guard_queue", "guard_spine", "guard_ecc",
                         "guard_registers", "guard_stale", "guard_decide", "finding_pins"};
+  endfunction
+
+  function automatic bit guard_listed(int guard);
+    int guards [$];
+    guards_after(test_name, guards);
+    return guard inside {guards};
   endfunction
 
   // Runs the guards of the run in turn, while no error has been found.
@@ -69,13 +75,16 @@
   `include "fdb_tb_guard_stale.svh"
   `include "fdb_tb_guard_decide.svh"
 
-  // One process for each guard, as for the earlier tests.
+  // One process for each guard, as for the earlier tests. Only the guards of
+  // the run wait for their turn: the simulator evaluates every pending wait
+  // in each time step, and with nine idle waits the sign-off's twelve runs took
+  // 51 s instead of 28 s.
   initial begin
     wait (test_state == TEST_RUNNING);
     if (test_name == "guard_occupancy") begin
       test_guard_occupancy();
       test_state = TEST_DONE;
-    end else begin
+    end else if (guard_listed(GUARD_OCCUPANCY)) begin
       wait (test_state == TEST_GUARD && guard_now == GUARD_OCCUPANCY);
       test_guard_occupancy();
       test_state = TEST_DONE;
@@ -86,7 +95,7 @@
     if (test_name == "guard_resets") begin
       test_guard_resets();
       test_state = TEST_DONE;
-    end else begin
+    end else if (guard_listed(GUARD_RESETS)) begin
       wait (test_state == TEST_GUARD && guard_now == GUARD_RESETS);
       test_guard_resets();
       test_state = TEST_DONE;
@@ -97,7 +106,7 @@
     if (test_name == "guard_tables") begin
       test_guard_tables();
       test_state = TEST_DONE;
-    end else begin
+    end else if (guard_listed(GUARD_TABLES)) begin
       wait (test_state == TEST_GUARD && guard_now == GUARD_TABLES);
       test_guard_tables();
       test_state = TEST_DONE;
@@ -108,7 +117,7 @@
     if (test_name == "guard_queue") begin
       test_guard_queue();
       test_state = TEST_DONE;
-    end else begin
+    end else if (guard_listed(GUARD_QUEUE)) begin
       wait (test_state == TEST_GUARD && guard_now == GUARD_QUEUE);
       test_guard_queue();
       test_state = TEST_DONE;
@@ -119,7 +128,7 @@
     if (test_name == "guard_spine") begin
       test_guard_spine();
       test_state = TEST_DONE;
-    end else begin
+    end else if (guard_listed(GUARD_SPINE)) begin
       wait (test_state == TEST_GUARD && guard_now == GUARD_SPINE);
       test_guard_spine();
       test_state = TEST_DONE;
@@ -130,7 +139,7 @@
     if (test_name == "guard_ecc") begin
       test_guard_ecc();
       test_state = TEST_DONE;
-    end else begin
+    end else if (guard_listed(GUARD_ECC)) begin
       wait (test_state == TEST_GUARD && guard_now == GUARD_ECC);
       test_guard_ecc();
       test_state = TEST_DONE;
@@ -141,7 +150,7 @@
     if (test_name == "guard_registers") begin
       test_guard_registers();
       test_state = TEST_DONE;
-    end else begin
+    end else if (guard_listed(GUARD_REGISTERS)) begin
       wait (test_state == TEST_GUARD && guard_now == GUARD_REGISTERS);
       test_guard_registers();
       test_state = TEST_DONE;
@@ -152,7 +161,7 @@
     if (test_name == "guard_stale") begin
       test_guard_stale();
       test_state = TEST_DONE;
-    end else begin
+    end else if (guard_listed(GUARD_STALE)) begin
       wait (test_state == TEST_GUARD && guard_now == GUARD_STALE);
       test_guard_stale();
       test_state = TEST_DONE;
@@ -163,7 +172,7 @@
     if (test_name == "guard_decide") begin
       test_guard_decide();
       test_state = TEST_DONE;
-    end else begin
+    end else if (guard_listed(GUARD_DECIDE)) begin
       wait (test_state == TEST_GUARD && guard_now == GUARD_DECIDE);
       test_guard_decide();
       test_state = TEST_DONE;

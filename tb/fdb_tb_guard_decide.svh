@@ -451,10 +451,16 @@
 
   task automatic test_guard_decide();
     int first_cycle;
+    bit strict;
     first_cycle = cycle;
     wait_idle();
     wait_cycles(MODEL_LAG + 2);
     errors_allowed = 1;
+
+    // The cases plant errors of their own without marking the buckets, and
+    // check each outcome themselves, so the mix run's strict check is off.
+    strict = mix_strict;
+    mix_strict = 0;
 
     decide_behind_failed(0, 0);
     decide_behind_failed(0, 3);
@@ -465,5 +471,6 @@
     decide_reset_case(0, 3);
 
     errors_allowed = 0;
+    mix_strict = strict;
     $display("guard decide: %0d cycles", cycle - first_cycle);
   endtask
