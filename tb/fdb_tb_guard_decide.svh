@@ -82,7 +82,7 @@
   // the insert repeated after the recovery. The bad pipe looks the key up
   // from the landing on, which another pipe shows, and must not find it
   // before the repeat.
-  task automatic decide_behind_failed(input int bad_pipe, input int s);
+  task automatic decide_behind_failed(input int bad_pipe, input int s, input bit last, output bit again);
     key_t control_key;
     key_t learners [$];
     int learner_pipe [$];
@@ -140,6 +140,16 @@
         fail($sformatf("%s: learner %s reads %s", what, key_text(learners[i]), entry_text(common)));
     end
     count_read(REG_DELETE_COUNT, deletes_last);
+
+    // The scrub can reach the planted bucket before the insert does, at a
+    // phase that the run before sets. The insert then meets a cleared bucket,
+    // no learner is lost and only the scrub's DELETE_BUCKET is counted. Such a
+    // trial is run again with new keys, and the last try must not show it.
+    again = !last && result == RESULT_DONE && lost == 0 && deletes_last - deletes_first == 1;
+    if (again) begin
+      $display("%s: the scrub cleared the bucket before the insert, run again with new keys", what);
+      return;
+    end
     if (lost != 1)
       fail($sformatf("%s: %0d of %0d learners lost, expected only the one written right behind the insert", what, lost,
                      learners.size()));
@@ -147,6 +157,14 @@
       fail($sformatf("%s: DELETE_COUNT rose by %0d, expected 3 (bucket, insert's key, next write's key)", what,
                      deletes_last - deletes_first));
     $display("%s: done", what);
+  endtask
+
+  task automatic decide_behind_failed_case(input int bad_pipe, input int s);
+    bit again;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      decide_behind_failed(bad_pipe, s, attempt == 2, again);
+      if (!again) break;
+    end
   endtask
 
   // The four counters are read one after the other, so they are read again
@@ -462,9 +480,9 @@
     strict = mix_strict;
     mix_strict = 0;
 
-    decide_behind_failed(0, 0);
-    decide_behind_failed(0, 3);
-    decide_behind_failed(2, 1);
+    decide_behind_failed_case(0, 0);
+    decide_behind_failed_case(0, 3);
+    decide_behind_failed_case(2, 1);
     decide_untouched_cases();
     decide_waiting_cases();
     decide_reset_case(1, 4);
