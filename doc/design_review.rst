@@ -459,3 +459,53 @@ and what shows it.
        power breakdown give them apart; the README gives the spares' count
        and power beside the sign-off's figures.
      - ``make slvt-top``, ``make check-floorplan``, ``scripts/power_breakdown.py``
+
+Release 2.4 bench
+-----------------
+
+The plan for the stronger bench on the 2.3 design was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - K1
+     - A flag set one cycle late gives the same outcome table with every report moved by one cycle,
+       and the interface gives no synchronizer depth from which the bench could place the read.
+     - high
+     - A relative check: a planted report swept across a ``PIPE_COUNT`` read and a ``STATUS`` read
+       from the same idle port and ``clk_mgmt`` phase; both must change at the same step.
+     - ``flag_relative`` in the ``registers`` run; ``make flag-mistakes`` (the late copy fails the
+       sign-off's bench)
+   * - K2
+     - A first synchronizer stage without reset releases the management side one edge early, which
+       changes only a latency that the interface does not fix.
+     - high
+     - A third answer: a latency or order the interface leaves free, listed with that reason; the
+       interface now says the latency is not fixed.
+     - resets guard (measured: 7th rising edge, 6th with the change); record fdb_top 13
+   * - K3
+     - A scrub write-back in another mode reads clean afterwards, and a command's index bit shows only
+       when earlier sub-tables are full.
+     - medium
+     - Errors planted in buckets with one and two live entries, then lookups; the command's index
+       checked through the spine's charge of a control insert, since no partition reads it.
+     - tables guard in the ``codes`` run
+   * - K4
+     - A bar on each extra draw measures the draw, since a draw of 30 often holds five mutants no
+       test can catch.
+     - medium
+     - The bar stays on the sign-off's own draw; seeds 2 to 6 are judged pooled, each also given
+       net of argued survivors.
+     - records fdb_top 13 and fdb_table 18
+   * - K5
+     - The bad-write and saturation arms of the occupancy update cannot be reached by keys alone.
+     - medium
+     - Listed as expected arguments; one directed case per call site for the add and remove arms.
+       The bad-write arm turned out visible at the ports (decide guard), so its argument was
+       withdrawn.
+     - occupancy and decide guards

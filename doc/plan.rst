@@ -1498,3 +1498,17 @@ and the layers that must not change listed. The rerouted nets lose their old
 wires on every layer they used, up to M7, and their new pin vias stand on
 M1, so the listed layers are V0 and V7 to the pad layer, the top grid's
 straps among them.
+
+Release 2.4
+-----------
+
+Release 2.4 changes the bench alone. The design, its layouts and views and
+``ID`` are release 2.3's. The bench is judged on the sign-off's own mutant
+draw at each level, with its bars, and on the draws of ``--seed 2`` to
+``--seed 6`` pooled, at 85% over all modules and 70% in control logic. Every
+survivor gets a test that changes a port, an argument naming the state it
+needs, or the latency or order that "Nunivak-FDB interface" leaves free.
+New checks go into the existing runs, so the sign-off keeps twelve runs
+under 40 s together, and they read the block's ports alone. After release
+2.4 the bench is held fixed for the next job that changes power or area.
+

@@ -14,6 +14,88 @@ spine's handling of recovery deletes and the partition's scrub write-back
 builds from its own commit, which the README gives with the release's
 clock, verdict and runs ("Nunivak-FDB", Releases).
 
+Release 2.4
+-----------
+
+Release 2.4 changes the bench alone, so that it guards the 2.3 design on
+every mutant draw and not on the sign-off's own draw only ("Nunivak-FDB
+plan", A stronger bench on the 2.3 design). The RTL (``rtl/`` and
+``eco/rtl.patch``), both SDCs, every flow script, both layouts, the limits,
+the hand-off views and ``ID`` 0x4644_4202 are release 2.3's, since the
+silicon is 2.3's. Both layouts rebuild to release 2.3's DEFs.
+
+What changed, and why:
+
+- A review draw of the top with ``--seed 2`` caught 76.7% against the 85%
+  bar on release 2.3's bench, and the draws with ``--seed 3`` to ``6``
+  caught 70% to 80%. A later job that pushes power or area changes logic
+  that the bench must then catch, so the bar has to hold over draws.
+- Nine guards run after the existing tests of nine runs (``tb/fdb_tb_guard*.svh``),
+  so the sign-off keeps its twelve runs and their names: occupancy counts,
+  the learn queue's compares and order, its stale and duplicate checks, the
+  spine's in-flight correction, resets meeting accesses and commands,
+  register decode and counters, the write decision, the command's index and
+  the scrub's write-back, and SEC-DED decode and merge. Each drives and
+  checks the block's ports alone. The twelve runs took 28.0 s together on
+  a first measurement and 40.2 s on the release's bench on a quiet machine
+  (47 s in the release run beside the draws; 13.5 s in 2.3), so the bench's
+  40 s is not met with margin (open). No check of release 2.3 was removed,
+  loosened, reseeded or reordered (runs/fdb_top-13-bench-guard.rst).
+- Release 2.3's flag is now found at the ports by a relative check: a
+  planted lookup report swept across a ``PIPE_COUNT`` read and a ``STATUS``
+  read from the same idle port and ``clk_mgmt`` phase must change at the
+  same step. The sign-off's bench now fails on a copy with the flag set one
+  cycle late, which 2.3's passed, and on the eight other planted copies
+  (``make flag-mistakes``).
+- A guard found release 2.3 writing a learn that waited at its pipe's
+  ``lrn_`` pins while an insert of the same key landed (all copies take the
+  later port, and ``LEARN_COUNT`` counts one write too many), against
+  "Nunivak-FDB interface", Learning. The case stays in the bench, failing,
+  as ``make sim-findings``, outside the sign-off's runs. The design is not
+  changed in 2.4; the fix is a later release.
+- "Nunivak-FDB interface" now says which learns the pipe's queue drops and
+  that those drops are counted nowhere, that a refused access near the end
+  of a core reset follows what the management side has seen, that the core
+  reset clears the command result, how ``mgmt_ack`` behaves after a short
+  management reset, and that the latency of the first access after
+  ``rst_mgmt_n`` is not fixed.
+
+The release run from a clean checkout of 4e97336 with an empty build
+folder (``make signoff SIGNOFF_FLAGS=--release``, 58 minutes beside the
+draws; runs table-76 and top-42) gave ``SIGNOFF PASS`` at both levels, with
+the lock and records compared, both DEFs equal to release 2.3's and the
+project's own checks, ``make handoff`` and ``make handoff-bad`` passing. No
+recorded figure moved, so no ``--record`` run was made.
+
+.. list-table:: Mutants caught (records fdb_top 13 and fdb_table 18)
+   :header-rows: 1
+
+   * - draw
+     - 2.3's bench
+     - 2.4's bench
+   * - partition, sign-off's draw (all / control)
+     - 28 of 30 / 17 of 20
+     - 28 of 30 / 17 of 20
+   * - partition, seeds 2 to 6 pooled
+     - 129 of 150 (86.0%) / 80 of 100
+     - 139 of 150 (92.7%) / 90 of 100
+   * - top, sign-off's draw
+     - 29 of 30 / 17 of 20
+     - 29 of 30 / 17 of 20
+   * - top, seeds 2 to 6 pooled
+     - 113 of 150 (75.3%) / 76 of 100
+     - 134 of 150 (89.3%) / 84 of 100
+
+Lines from the release run's reports::
+
+    PASS  mutants      2 of 2 items passed, 1757 s
+    SIGNOFF PASS fdb_table: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS fdb_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+The top's seed-3 draw alone stays under the 85% bar (25 of 30); its five
+survivors are four arguments and one reserved place's order that no case
+reaches.
+
 Release 2.3
 -----------
 
@@ -839,15 +921,22 @@ arguments.
 - The nearest free spare of a type that release 2.3 used now lies up to
   33.1 um from a function cell between spine clusters 4 and 5; the 20 um
   coverage holds for the 2.2 base layout only.
-- A review draw of the top's mutants with ``--seed 2`` (run t23_mut2)
-  caught 23 of 30, 76.7% against the 85% bar; its 12 survivors lie in
-  release 2.2's logic: the learn queue's occupancy counts and one of its
-  compares, the command engine's ``done`` after reset, the management reset
-  synchronizer's first stage, a hash index bit and the decision's scrub
-  mode. The sign-off's own draw gives 96.7%. The survivors were not worked.
-- The bench finds a flag set one cycle late only through the pin monitor,
-  which the sign-off's bench build leaves out, and no mutant of the
-  sign-off's draw fell on release 2.3's new logic.
+- Mutant survivors that release 2.4 left standing, listed with their
+  answers in runs/fdb_top-13-bench-guard.rst and
+  runs/fdb_table-18-bench-guard.rst. Argued (b) or left free by the
+  interface (c): the pops from places 1 to 3, the saturation arms, counts of
+  3, the control requester's occupancy, the first stage of the management
+  reset synchronizer. Reachable and not tested: occupancy sites and
+  sub-tables outside the occupancy guard's cases, the bad-write arm outside
+  pipe 0's pop and flood, some reserved places' order and compares, one
+  slot-ahead compare per draw, the recovery output's DELETE term and the
+  stored index of place 3.
+- A learn that waits at the ``lrn_`` pins while an insert of its key lands
+  is written (``make sim-findings``, failing); release 2.3's design, to be
+  fixed in a later release.
+- The sign-off's twelve bench runs take 40.2 s together on a quiet machine,
+  over the bench's 40 s. The queue and stale guards spend most of their
+  5.5 s in the bench's search for keys with unused buckets.
 - The sign-off's structure check finds nothing to list for the spares (their
   open outputs and tied inputs raise none of its items), so the
   configurations list none; an ``[[allow]]`` entry for them fails as
@@ -866,7 +955,10 @@ arguments.
   The placed outline meets the die-area goal.
 - Mutant survivors of the recorded sign-off, each with its test or argument:
 
-  - Partition 23 and 99 change only which bucket a learn prefers while a
+  - Partition 23 and 99 (release 2.4 withdraws this argument: the decide
+    guard shows the bad-write arm at the ports, a learner placed in the
+    corrupted bucket leaving the copies with the control key a frame before
+    its own key delete) change only which bucket a learn prefers while a
     corrupted write has made a bucket unreadable. The learn's write reads
     the bad bucket and recovery deletes the learner either way, so nothing
     differs at the block's ports. The survivors run catches hand copies of

@@ -1189,6 +1189,46 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,398.4
      - fdb_top-12-metal-change.rst
+   * - table-75
+     - fdb_table
+     - release 2.4 candidate: clean checkout of a728239 with an empty build folder, whole sign-off with --release: SIGNOFF PASS; superseded by 4e97336, whose bench retries one case of the decide guard
+     - +25.4 (sign-off +32.1)
+     - 0
+     - +12.3 (sign-off +12.1)
+     - 1
+     - 0
+     - 3,104.2
+     - fdb_top-13-bench-guard.rst
+   * - top-41
+     - fdb_top
+     - release 2.4 candidate: the same run at the top, stopped in the sign-off once ``make sim`` had failed at 0.888 ns on a728239's bench
+     - +30.0
+     - 0
+     - +3.7
+     -
+     - 0
+     - 2,398.4
+     - fdb_top-13-bench-guard.rst
+   * - table-76
+     - fdb_table
+     - release 2.4: clean checkout of 4e97336 with an empty build folder, DEF equal to table-73's; whole sign-off with --release: SIGNOFF PASS, lock and records compared; mutants 93.3% / 85%, lines 99.8%
+     - +25.4 (sign-off +32.1)
+     - 0
+     - +12.3 (sign-off +12.1)
+     - 1
+     - 0
+     - 3,104.2
+     - fdb_top-13-bench-guard.rst
+   * - top-42
+     - fdb_top
+     - release 2.4: the same run at the top, base and metal-stage DEFs equal to top-39's, GDS equal by the date-zeroed digest: SIGNOFF PASS under the release bars, frozen 0 changes, mutants 96.7% / 85%, lines 99.0%; own checks, make handoff (23 files) and make handoff-bad pass
+     - +30.0 (sign-off +35.6)
+     - 0
+     - +3.7 (sign-off +7.2)
+     -
+     - 0
+     - 2,398.4
+     - fdb_top-13-bench-guard.rst
 
 Analyses
 --------
