@@ -140,10 +140,11 @@ the previous edge (winner register) drops, through these matrices:
   the grant, which merges the two.
 
 A learn also drops in the input stage when A inserts its key, or B inserts
-it in phase 0 or 1, since those writes land after the lookup read. A control
-command is never dropped, and a delete never drops a learn, so a learn served
-after a delete of its key inserts it again. The spine counts dropped learns
-and moves in ``DUPLICATE_COUNT``.
+it in phase 0 or 1, since those writes land after the lookup read. It drops
+there too when its pipe's stale flag is set (below). A control command is
+never dropped, and a delete never drops a learn, so a learn served after a
+delete of its key inserts it again. The spine counts dropped learns and
+moves in ``DUPLICATE_COUNT``.
 
 A recovery DELETE_BUCKET drops in the input stage when A, or B in phase 0
 or 1, is a DELETE_BUCKET of the same sub-table and bucket. Its read then
@@ -157,11 +158,15 @@ A request at a pipe's ``lrn_`` pins does not change while it waits, and the
 pipe's input or check register can stay full for up to four grants of other
 requesters, so the request can outlast A and B. Each pipe therefore keeps a
 stale flag. It is set in phase 1, the last cycle in which B covers a take,
-when B is a DELETE_BUCKET identical to the request that waited at the pins
-in the cycle before, and it is passed to the input stage with the take,
-where it drops the request. The compare uses a register copy of the pins,
-so it adds nothing to the pins' paths. These drops are merges and are not
-counted.
+when the request that waited at the pins in the cycle before is a
+DELETE_BUCKET identical to B, or a learn whose key B inserts. The flag is
+passed to the input stage with the take, where it drops the request. The
+bucket compare reads a register copy of the pins, so it adds nothing to the
+pins' paths. The key compare is too wide to copy: it is made against B,
+which holds for the whole frame, and only its result is registered. A
+DELETE_BUCKET dropped this way is a merge and is not counted. A
+learn dropped this way is counted in ``DUPLICATE_COUNT`` like the spine's
+other learn drops.
 
 Pick and grant
 ~~~~~~~~~~~~~~

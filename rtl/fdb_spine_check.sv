@@ -16,7 +16,7 @@ module fdb_spine_check
   input  logic [REQUESTERS-1:0]      winner,          // grant of the last phase 7, valid in phase 0
   input  grant_t                     history_a,       // grant of the latest phase 0
   input  grant_t                     history_b,       // grant of the phase 0 before
-  input  logic [REQUESTERS-1:0]      input_stale,     // taken after an identical bucket delete landed
+  input  logic [REQUESTERS-1:0]      input_stale,     // taken after a landing that made it stale
 
   // RECOVERY
   input  logic                       hold,            // recovery waiting somewhere, registered
@@ -76,8 +76,10 @@ module fdb_spine_check
       end
       corrected[r].bucket = input_request[r].index[input_request[r].subtable];
 
+      // A learn is also dropped when an insert of its key landed while it waited at the pins.
       drop_learn[r] = input_valid[r] && (input_request[r].kind == KIND_LEARN) && (r != CONTROL)
-        && ((history_a.valid && history_a.inserts && (history_a.key == input_request[r].key))
+        && (input_stale[r]
+         || (history_a.valid && history_a.inserts && (history_a.key == input_request[r].key))
          || (phase_early && history_b.valid && history_b.inserts && (history_b.key == input_request[r].key)));
 
       // A recovery delete read before an identical one landed is stale: that delete cleared the bucket.

@@ -51,28 +51,35 @@ module fdb_spine_intake
   end
 
   // REQUESTS HELD AT THE PINS
-  // A request that waits at the pins while an identical DELETE_BUCKET lands was read before that
-  // landing. The grant history has moved on by its take, so each pipe keeps a stale flag: set in
-  // the landing cycle (phase 1, B's last) against a copy of the pins of the cycle before, and passed
-  // to the input stage with the take. The copy keeps the compare off the pins' paths. In the cycle
-  // after a take the pins still show the request taken, which must not mark the next one.
+  // A request that waits at the pins while a write lands was read before that landing, and the
+  // grant history has moved on by its take. Two landings make it stale: an identical DELETE_BUCKET
+  // for a DELETE_BUCKET, and any write that inserts its key for a learn. Each pipe keeps a stale
+  // flag: set in the landing cycle (phase 1, B's last) against the pins of the cycle before, and
+  // passed to the input stage with the take. The bucket compare reads a copy of the pins, to keep
+  // it off the pins' paths. The key compare is too wide to copy: it is made against B, which holds
+  // for the whole frame, and only its result is kept. In the cycle after a take the pins still
+  // show the request taken, which must not mark the next one.
   logic [3:0] took;
   logic [3:0] pin_waiting;
   logic [3:0][1:0] pin_op;
   logic [3:0][1:0] pin_table;
   logic [3:0][31:0] pin_index;
+  logic [3:0] pin_key_landing;
   logic [3:0] pin_stale;
   logic [3:0] landed;
   logic [3:0] stale;
   logic landing;
+  logic landing_insert;
 
   assign landing = (phase == 3'd1) && history_b.valid && (history_b.kind == KIND_DELETE_BUCKET);
+  assign landing_insert = (phase == 3'd1) && history_b.valid && history_b.inserts;
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      landed[p] = landing && pin_waiting[p] && (pin_op[p] == 2'(KIND_DELETE_BUCKET))
-        && (pin_table[p] == history_b.subtable)
-        && (pin_index[p][8 * pin_table[p] +: 8] == history_b.index[history_b.subtable]);
+      landed[p] = pin_waiting[p]
+        && ((landing && (pin_op[p] == 2'(KIND_DELETE_BUCKET)) && (pin_table[p] == history_b.subtable)
+             && (pin_index[p][8 * pin_table[p] +: 8] == history_b.index[history_b.subtable]))
+         || (landing_insert && (pin_op[p] == 2'(KIND_LEARN)) && pin_key_landing[p]));
       stale[p] = pin_stale[p] || landed[p];
     end
   end
@@ -81,6 +88,7 @@ module fdb_spine_intake
     pin_op <= lrn_op;
     pin_table <= lrn_table;
     pin_index <= lrn_index;
+    for (int p = 0; p < 4; p++) pin_key_landing[p] <= ({lrn_fid[p], lrn_mac[p]} == history_b.key);
     if (!reset_n) begin
       took <= '0;
       pin_waiting <= '0;

@@ -44,7 +44,7 @@
 
   function automatic bit is_guard(string name);
     return name inside {"guard_occupancy", "guard_resets", "guard_tables", "guard_queue", "guard_spine", "guard_ecc",
-                        "guard_registers", "guard_stale", "guard_decide", "finding_pins"};
+                        "guard_registers", "guard_stale", "guard_decide"};
   endfunction
 
   function automatic bit guard_listed(int guard);
@@ -175,18 +175,6 @@
     end else if (guard_listed(GUARD_DECIDE)) begin
       wait (test_state == TEST_GUARD && guard_now == GUARD_DECIDE);
       test_guard_decide();
-      test_state = TEST_DONE;
-    end
-  end
-
-  // FINDINGS
-  // Cases in which release 2.3 disagrees with "Nunivak-FDB interface". Each
-  // runs alone and fails until the design is fixed.
-  initial begin
-    wait (test_state == TEST_RUNNING);
-    if (test_name == "finding_pins") begin
-      errors_allowed = 1;
-      queue_pins_case();
       test_state = TEST_DONE;
     end
   end

@@ -310,21 +310,19 @@
   endtask
 
   // LEARN AT THE PINS AS AN INSERT LANDS
-  // This case fails on release 2.3: the learn of pipe 2 is written, with its
-  // own port, and LEARN_COUNT counts it. It runs alone (+test=finding_pins,
-  // make sim-findings) and stays out of the sign-off's runs until a later
-  // release fixes the design.
   // Pipe 3 was granted last. Pipes 0, 1 and 2 raise learns in one cycle,
   // and the round-robin serves them in that order, one a frame. Pipe 2 looks
   // the key of pipe 0 up with another port one cycle later. That learn waits
   // at the lrn_ pins of pipe 2 until the first learn of pipe 2 is granted,
   // two frames after the insert of pipe 0, which lands in between. It must
-  // then be dropped, and the entry keeps the port of pipe 0.
+  // then be dropped, counted in DUPLICATE_COUNT, and the entry keeps the
+  // port of pipe 0 ("Nunivak-FDB interface", Learning).
   task automatic queue_pins_case();
     key_t key;
     key_t others [2];
     key_t primer;
     int learns;
+    int duplicates;
     string what;
     what = "queue: learn at the pins as an insert of its key lands";
     key = fresh_key();
@@ -332,6 +330,7 @@
     primer = fresh_key();
     learn_key(primer, 3, 9'd500, what);
     count_read(REG_LEARN_COUNT, learns);
+    count_read(REG_DUPLICATE_COUNT, duplicates);
 
     queue_start();
     void'(submit(0, key, 1'b1, 9'd501));
@@ -345,6 +344,7 @@
     expect_all(others[0], learned(9'd502), what);
     expect_all(others[1], learned(9'd503), what);
     reg_expect(REG_LEARN_COUNT, '1, 32'(learns + 3), what);
+    reg_expect(REG_DUPLICATE_COUNT, '1, 32'(duplicates + 1), what);
   endtask
 
   task automatic test_guard_queue();
@@ -370,5 +370,6 @@
     end
     for (int p = 0; p < 4; p++) queue_delete_pair_case(p);
     for (int q = 0; q < 4; q++) queue_full_case(q);
+    queue_pins_case();
     $display("guard queue: %0d cycles", cycle - start);
   endtask

@@ -58,16 +58,3 @@ SWEEP_BIN_NS ?= 0.5
 plants-sweep: $(TB_BIN)
 	python3 tb/plants_sweep.py --bench $(TB_BIN) --logs $(TB_BUILD)/plants_sweep --from-ps $(SWEEP_FROM_PS) \
 	  --to-ps $(SWEEP_TO_PS) --step-ps $(SWEEP_STEP_PS) --event $(SWEEP_EVENT) --bin-ns $(SWEEP_BIN_NS) --jobs $(THREADS)
-
-# FINDINGS
-# Cases in which release 2.3 disagrees with the interface document. They stay out of the sign-off's
-# runs and of make sim; this target fails while any of them fails.
-TB_FINDINGS := finding_pins
-
-.PHONY: sim-findings
-sim-findings: $(TB_BIN)
-	@failed=0; for run in $(TB_FINDINGS); do \
-	  $(TB_BIN) +test=$$run +period_ns=$(TB_PERIOD_NS) > $(TB_BUILD)/$$run.log 2>&1; \
-	  if [ "$$(grep -E "^BENCH (PASS|FAIL)" $(TB_BUILD)/$$run.log | tail -1)" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" $(TB_BUILD)/$$run.log; then echo "PASS $$run"; \
-	  else echo "FAIL $$run"; grep -m 10 ERROR $(TB_BUILD)/$$run.log; failed=1; fi; \
-	done; exit $$failed
