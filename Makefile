@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 4
-# Release 2.3's RTL and bench are patches in eco/ that make applies to a copy; ECO=0 takes release 2.2's.
+# Release 2.3's RTL and bench are patches in eco/ that make applies to a copy; ECO=0 takes rtl/ and tb/ without them.
 ECO ?= 1
 ECO_DIR := $(BUILD)/eco
 
@@ -69,7 +69,7 @@ ci:
 # at the end if any of them failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := fourstate scan-shift slvt-top flat-timing spares metal-proof metal-wires-top
+OWN_CHECKS := fourstate scan-shift slvt-top flat-timing spares
 
 .PHONY: signoff signoff-table signoff-top slvt-top spares figures
 signoff-table:
@@ -77,14 +77,14 @@ signoff-table:
 	signoff run signoff/fdb_table.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	$(MAKE) --no-print-directory final-top metal-top synth-top-eco eco-copy
+	$(MAKE) --no-print-directory final-top eco-copy
 	signoff run signoff/fdb_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 slvt-top:
 	python3 scripts/slvt_share.py $(TOP_FINAL).v $(BUILD)/fdb_table/final.v
 
-# Spare coverage of both base layouts (release 2.2's, which 2.3 keeps), and the nearest free spare of
-# each type on the top after its metal-only change, reported with no limit.
+# Spare coverage of both layouts, and the nearest free spare of each type on the top, reported with no
+# limit.
 spares:
 	@$(MAKE) --no-print-directory spare-coverage LEVEL=fdb_table && $(MAKE) --no-print-directory spare-coverage LEVEL=fdb_top \
 	  && $(MAKE) --no-print-directory spares-free LEVEL=fdb_top SPARE_DEF=$(TOP_FINAL).def

@@ -26,6 +26,7 @@ TOP_SDC ?= constraints/fdb_top.sdc
 
 TABLE := $(BUILD)/fdb_table
 TOP := $(BUILD)/fdb_top
+TOP_FINAL := $(TOP)/final
 FLOW_SCRIPTS := flow/lib/flow.tcl flow/lib/checks.tcl flow/lib/spares.tcl $(sort $(wildcard flow/scan/*.tcl))
 
 # CONTENT STAMPS
@@ -47,12 +48,13 @@ $(TABLE)/synth.v: $(TABLE)/synth.hash
 	@cp $(TABLE)/synth/netlist.v $@
 	@$(call synth_summary,$(TABLE)/synth)
 
-$(TOP)/synth.hash: FORCE $(TABLE)/fdb_table_SS.lib
-	$(call content_stamp,$@,$(TOP_SOURCES) $(TOP_SDC) $(TABLE)/fdb_table_SS.lib tools/synth.tcl tools/flow.mk,$(THREADS) $(SYNTH_EFFORT))
+# The top is synthesized from the patched copy below, which holds the release RTL.
+$(TOP)/synth.hash: FORCE $(ECO_DIR)/copy.done $(TABLE)/fdb_table_SS.lib
+	$(call content_stamp,$@,$(TOP_RELEASE_SOURCES) $(TOP_SDC) $(TABLE)/fdb_table_SS.lib tools/synth.tcl tools/flow.mk,$(THREADS) $(SYNTH_EFFORT))
 
 $(TOP)/synth.v: $(TOP)/synth.hash
 	@echo synthesis: $@
-	@$(call synthesize,fdb_top,$(TOP)/synth,$(TOP_SOURCES),$(TOP_SDC),$(TABLE)/fdb_table_SS.lib,,fdb_sync fdb_reset_sync)
+	@$(call synthesize,fdb_top,$(TOP)/synth,$(TOP_RELEASE_SOURCES),$(TOP_SDC),$(TABLE)/fdb_table_SS.lib,,fdb_sync fdb_reset_sync)
 	@cp $(TOP)/synth/netlist.v $@
 	@$(call synth_summary,$(TOP)/synth)
 
@@ -60,11 +62,11 @@ synth-table: $(TABLE)/synth.v
 synth-top: $(TOP)/synth.v
 synth: synth-table synth-top
 
-# RELEASE 2.3 SOURCES
-# rtl/ and tb/ hold release 2.2 as the lock has them, and the base layers are built from them. eco/ holds
-# release 2.3's change as patches, which make applies to a copy; the 2.3 design descriptions, the bench,
-# the resynthesis and the checks of the 2.3 RTL read the copy.
-.PHONY: eco-copy synth-top-eco
+# RELEASE SOURCES
+# rtl/ and tb/ hold release 2.2 as the lock has it, with the later changes to the top's own files. eco/
+# holds release 2.3's change as patches, which make applies to a copy; the design descriptions, the
+# bench, the top's synthesis and the checks of the RTL read the copy.
+.PHONY: eco-copy
 
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 ECO_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv tb/*.svh tb/models/*.sv)) $(ECO_PATCHES)
@@ -82,21 +84,7 @@ $(ECO_DIR)/copy.done: $(ECO_DIR)/copy.hash
 
 eco-copy: $(ECO_DIR)/copy.done
 
-# The 2.3 RTL synthesized with the release's settings: the netlist that equivalence compares the top's
-# metal-only change with.
-TOP_ECO := $(BUILD)/fdb_top_eco
-TOP_ECO_SOURCES = $(addprefix $(ECO_DIR)/,$(TOP_SOURCES))
-
-$(TOP_ECO)/synth.hash: FORCE $(ECO_DIR)/copy.done $(TABLE)/fdb_table_SS.lib
-	$(call content_stamp,$@,$(TOP_ECO_SOURCES) $(TOP_SDC) $(TABLE)/fdb_table_SS.lib tools/synth.tcl tools/flow.mk,$(THREADS) $(SYNTH_EFFORT))
-
-$(TOP_ECO)/synth.v: $(TOP_ECO)/synth.hash
-	@echo synthesis: $@
-	@$(call synthesize,fdb_top,$(TOP_ECO)/synth,$(TOP_ECO_SOURCES),$(TOP_SDC),$(TABLE)/fdb_table_SS.lib,,fdb_sync fdb_reset_sync)
-	@cp $(TOP_ECO)/synth/netlist.v $@
-	@$(call synth_summary,$(TOP_ECO)/synth)
-
-synth-top-eco: $(TOP_ECO)/synth.v
+TOP_RELEASE_SOURCES = $(addprefix $(ECO_DIR)/,$(TOP_SOURCES))
 
 # LAYOUT STEPS
 layout_env = FLOW_BUILD=$($(1)) FLOW_NETLIST=$($(1))/synth.v FLOW_SDC=$($(1)_SDC) FLOW_THREADS=$(THREADS) \
@@ -377,96 +365,3 @@ metal-trial-config: signoff/trial/fdb_table_metal.toml
 metal-trial-signoff: metal-table metal-trial-config
 	signoff run signoff/trial/fdb_table_metal.toml --only frozen,equiv,routing,drc,lvs,slack -j $(THREADS) \
 	  --out $(BUILD)/signoff/metal_trial
-
-# TOP METAL-ONLY CHANGE
-# Release 2.3's function change, made with the spare cells alone on the routed release 2.2 top. Its output
-# is the top's final database for everything downstream: the sign-off, scan shift, flat timing, the spare
-# list and the hand-off. The nets that the patch reuses are proved first; the first session makes the
-# change and routes its nets, the second holds every other net where the router moved one, and the third
-# writes the database, the netlist, the parasitics and the reports.
-.PHONY: metal-top metal-proof metal-proof-bad metal-wires-top metal-wires-top-bad
-TOP_METAL := $(BUILD)/fdb_top_metal
-TOP_METAL_START := $(TOP)/final
-TOP_FINAL := $(TOP_METAL)/final
-TOP_METAL_SCRIPTS := $(FLOW_SCRIPTS) flow/lib/closing.tcl flow/lib/top_flow.tcl tools/top_layout.tcl \
-  flow/lib/metal_eco.tcl flow/fdb_top/setup.tcl
-top_metal_env = $(call layout_env,TOP) FLOW_BUILD=$(TOP_METAL) FLOW_START=$(TOP_METAL_START) FLOW_METAL_HOLD=$(METAL_HOLD)
-METAL_CLAIMS := flow/fdb_top/metal_claims.txt
-metal_proof = python3 scripts/metal_proof.py $(1) $(2) --top fdb_top $(addprefix --lib ,$(LIBS_SS))
-
-$(TOP_METAL)/proof.hash: FORCE $(TOP_METAL_START).odb
-	$(call content_stamp,$@,$(TOP_METAL_START).v $(METAL_CLAIMS) scripts/metal_proof.py scripts/netlist_logic.py,)
-
-$(TOP_METAL)/proof.log: $(TOP_METAL)/proof.hash
-	@$(call metal_proof,$(TOP_METAL_START).v,$(METAL_CLAIMS)) > $@.new; status=$$?; tail -1 $@.new; \
-	  if [ $$status -eq 0 ]; then mv $@.new $@; else cat $@.new; exit 1; fi
-
-metal-proof: $(TOP_METAL)/proof.log
-
-# A claim that the STATUS address decode is the ID address decode must fail.
-metal-proof-bad: $(TOP_METAL)/proof.log
-	@mkdir -p $(TOP_METAL)/bad
-	@sed 's/^net _08491_ = access_address == 1$$/net _08491_ = access_address == 0/' $(METAL_CLAIMS) > $(TOP_METAL)/bad/claims.txt
-	@! cmp -s $(METAL_CLAIMS) $(TOP_METAL)/bad/claims.txt || { echo "metal-proof-bad: the claim was not changed"; exit 1; }
-	@$(call metal_proof,$(TOP_METAL_START).v,$(TOP_METAL)/bad/claims.txt) > $(TOP_METAL)/bad/proof.log; status=$$?; \
-	  grep -E '^(FAIL|METAL PROOF)' $(TOP_METAL)/bad/proof.log; \
-	  if [ $$status -ne 1 ] || ! grep -q '^FAIL _08491_ ' $(TOP_METAL)/bad/proof.log; then \
-	    echo "metal-proof-bad: the wrong claim ended with $$status"; exit 1; fi; \
-	  echo "metal-proof-bad: the wrong claim failed, as it must"
-
-$(TOP_METAL)/route.hash: FORCE $(TOP_METAL)/proof.log
-	$(call content_stamp,$@,$(TOP_METAL_START).odb $(TOP_METAL_START).def $(TOP_METAL_START).spef $(TOP_SDC) $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) $(TOP_METAL_SCRIPTS) flow/fdb_top/metal.tcl flow/fdb_top/metal_fix.tcl tools/flow.mk,$(THREADS))
-
-$(TOP_METAL)/metal_routed.def: $(TOP_METAL)/route.hash
-	@echo layout: $@
-	@$(top_metal_env) $(call layout,flow/fdb_top/metal.tcl,$(TOP_METAL)/metal.log)
-
-$(TOP_METAL)/hold.hash: FORCE $(TOP_METAL)/metal_routed.def
-	$(call content_stamp,$@,$(TOP_METAL)/metal_routed.def $(TOP_METAL)/metal_patched.def $(TOP_METAL)/metal.touched $(TOP_METAL)/metal.moved $(TOP_METAL_SCRIPTS) flow/fdb_top/metal_hold.tcl tools/flow.mk,$(THREADS) $(METAL_HOLD))
-
-$(TOP_METAL)/metal.def: $(TOP_METAL)/hold.hash
-	@echo layout: $@
-	@$(top_metal_env) $(call layout,flow/fdb_top/metal_hold.tcl,$(TOP_METAL)/metal_hold.log)
-
-$(TOP_METAL)/final.hash: FORCE $(TOP_METAL)/metal.def
-	$(call content_stamp,$@,$(TOP_METAL)/metal.def $(TOP_METAL)/metal.touched $(TOP_METAL_START).def $(TOP)/spares.positions $(TOP_SDC) $(TOP_MACRO_LEFS) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) $(TOP_METAL_SCRIPTS) flow/fdb_top/metal_final.tcl tools/flow.mk,$(THREADS))
-
-$(TOP_FINAL).odb: $(TOP_METAL)/final.hash
-	@echo layout: $@
-	@$(top_metal_env) FLOW_SPARE_POSITIONS=$(TOP)/spares.positions $(call layout,flow/fdb_top/metal_final.tcl,$(TOP_METAL)/final.log)
-
-$(TOP_FINAL).def $(TOP_FINAL).v $(TOP_FINAL).spef: $(TOP_FINAL).odb
-	@test -s $@
-
-$(TOP_FINAL).gds: $(TOP_FINAL).odb $(TABLE_GDS) flow/lib/stream_gds.py
-	@echo gds: $@
-	@$(PYTHON_EXE) flow/lib/stream_gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --def $(TOP_FINAL).def \
-	  --top $(TOP_DESIGN) --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(abspath $(TOP_MACRO_LEFS)) \
-	  --gds $(CELL_GDS) --allow-empty $(TABLE_DESIGN) --out $(TOP_METAL)/final_cells.gds > $(TOP_METAL)/final_gds.log 2>&1 || \
-	  { tail -5 $(TOP_METAL)/final_gds.log; exit 1; }
-	@strm2gds --blend-mode=1 $(TOP_METAL)/final_cells.gds+$(TABLE_GDS) $@ >> $(TOP_METAL)/final_gds.log 2>&1 || \
-	  { tail -5 $(TOP_METAL)/final_gds.log; exit 1; }
-
-$(TOP_FINAL).png: $(TOP_FINAL).odb
-	@QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP_FINAL).def FLOW_IMAGE=$@ PLATFORM_DIR=$(PLATFORM_DIR) \
-	  FLOW_MACRO_LEFS='$(TOP_MACRO_LEFS)' \
-	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(TOP_METAL)/final_picture.log 2>&1
-
-metal-top: $(TOP_FINAL).odb $(TOP_FINAL).gds $(TOP_FINAL).png
-
-# Every net outside the change keeps the routed 2.2 top's wires, and a copy with one such wire moved fails.
-metal_wires_top_env = CHECK_START_DEF=$(TOP_METAL_START).def CHECK_DEF=$(TOP_FINAL).def CHECK_TOUCHED=$(TOP_METAL)/metal.touched
-
-metal-wires-top: $(TOP_FINAL).odb
-	@$(metal_wires_top_env) $(call layout,tests/check_metal_wires.tcl,$(TOP_METAL)/check_wires.log); \
-	  status=$$?; grep -E '^(pass|FAIL)' $(TOP_METAL)/check_wires.log; exit $$status
-
-metal-wires-top-bad: $(TOP_FINAL).odb
-	@$(metal_wires_top_env) CHECK_CASE=tests/cases/metal_moved_wire.tcl CHECK_BAD_DEF=$(TOP_METAL)/metal_bad.def \
-	  $(call layout,tests/check_metal_wires.tcl,$(TOP_METAL)/check_wires_bad.log); \
-	  status=$$?; grep -E '^(case|pass|FAIL)' $(TOP_METAL)/check_wires_bad.log; rm -f $(TOP_METAL)/metal_bad.def; \
-	  if [ $$status -eq 0 ]; then echo "the bad case passed the wire check"; exit 1; fi; \
-	  net=$$(sed -n 's/^case: moved the first wire of //p' $(TOP_METAL)/check_wires_bad.log); \
-	  grep -q "^FAIL untouched nets: 1 of .*: $$net$$" $(TOP_METAL)/check_wires_bad.log || \
-	    { echo "the bad case ended with $$status but not on $$net alone"; exit 1; }; \
-	  echo "the bad case failed the wire check on $$net, as it must"

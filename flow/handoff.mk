@@ -12,7 +12,7 @@ handoff:
 	changed=$$(git status --porcelain --untracked-files=no); \
 	if [ -n "$$changed" ]; then \
 	  echo "handoff: refused, tracked files differ from $$commit"; echo "$$changed"; exit 1; fi; \
-	$(MAKE) --no-print-directory final-table views-table final-top metal-top && \
+	$(MAKE) --no-print-directory final-table views-table final-top && \
 	$(MAKE) --no-print-directory flat-timing && \
 	python3 scripts/handoff.py pack --build $(BUILD) --commit $$commit --signoff $(HANDOFF_SIGNOFF) \
 	  --out $(HANDOFF) && \

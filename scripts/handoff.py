@@ -48,15 +48,15 @@ ITEMS = [
      "partition constraints as signed off, " + MODES_NOTE),
     ("partition/fdb_table_spares.tsv", "spares", "fdb_table/final.def", "fdb_table", "final",
      "spare cells for metal-only changes, each with its master, origin, orientation, cluster and clock leaf"),
-    ("top/fdb_top.gds", "build", "fdb_top_metal/final.gds", "fdb_top", "final",
-     "top GDS after the metal-only change of release 2.3, merged with the partition GDS"),
-    ("top/fdb_top.v", "build", "fdb_top_metal/final.v", "fdb_top", "final",
-     "final top netlist after the metal-only change, without taps and fillers"),
-    ("top/fdb_top.spef", "build", "fdb_top_metal/final.spef", "fdb_top", "final",
-     "extracted top parasitics after the metal-only change, for SS and FF (one set of extraction rules)"),
+    ("top/fdb_top.gds", "build", "fdb_top/final.gds", "fdb_top", "final",
+     "top GDS, merged with the partition GDS"),
+    ("top/fdb_top.v", "build", "fdb_top/final.v", "fdb_top", "final",
+     "final top netlist without taps and fillers"),
+    ("top/fdb_top.spef", "build", "fdb_top/final.spef", "fdb_top", "final",
+     "extracted top parasitics for SS and FF (ASAP7 has one set of extraction rules, so one SPEF)"),
     ("top/fdb_top.sdc", "source", "constraints/fdb_top.sdc", "fdb_top", None,
      "top constraints, " + MODES_NOTE),
-    ("top/fdb_top_spares.tsv", "spares", "fdb_top_metal/final.def", "fdb_top", "final",
+    ("top/fdb_top_spares.tsv", "spares", "fdb_top/final.def", "fdb_top", "final",
      "spare cells of the top for metal-only changes (those inside each partition copy are in "
      "partition/fdb_table_spares.tsv)"),
     ("flat/flat_timing.rpt", "build", "flat/flat_timing.rpt", None, "flat",
@@ -171,7 +171,7 @@ def pack(arguments):
         shutil.rmtree(out)
     reports = read_reports(arguments.signoff)
     table_final = stamp(build, "fdb_table", "final")
-    top_final = stamp(build, "fdb_top_metal", "final")
+    top_final = stamp(build, "fdb_top", "final")
     rows = []
     for path, origin, source, level, stage, item in ITEMS:
         target = os.path.join(out, path)
@@ -190,7 +190,7 @@ def pack(arguments):
                 raise SystemExit(f"handoff: {origin_path} was not built")
             shutil.copyfile(origin_path, target)
         if stage == "flat":
-            run = f"{build} flat-timing on fdb_top_metal final {top_final}, fdb_table final {table_final}"
+            run = f"{build} flat-timing on fdb_top final {top_final}, fdb_table final {table_final}"
         elif stage is not None:
             run = f"{build} {source.split('/')[0]} {stage} {stamp(build, source.split('/')[0], stage)}"
         else:

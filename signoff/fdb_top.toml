@@ -2,11 +2,10 @@ include = "signoff/fdb_top.limits.toml"
 design = "designs/fdb_top.json"
 patience = 3
 
-# Release 2.3: the metal-only change on the routed 2.2 top, judged against the 2.3 RTL resynthesized.
 [files]
-synth = "build/fdb_top_eco/synth.v"
-def = "build/fdb_top_metal/final.def"
-gds = "build/fdb_top_metal/final.gds"
+synth = "build/fdb_top/synth.v"
+def = "build/fdb_top/final.def"
+gds = "build/fdb_top/final.gds"
 
 [[macro]]
 name = "fdb_table"
@@ -205,13 +204,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
-
-# FROZEN
-# The change connects spares and routes its nets again, new wires on M2 to M4; the nets it reroutes lose
-# their old wires on every signal layer up to M7, and new pin vias stand on M1. Cells, places, V0 and the
-# layers from V7 up, the grid's top straps among them, stay as the routed 2.2 top has them.
-[frozen]
-start = "build/fdb_top/final.def"
-keep = ["base_layers", "pins", "outline", "ports"]
-layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 2.3's function change, made with the top's spare cells alone on the routed 2.2 top"

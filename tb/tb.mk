@@ -1,5 +1,5 @@
 # TESTBENCH
-# The bench runs release 2.3, from the patched copy of rtl/ and tb/ (ECO=0 runs release 2.2 as the lock has it).
+# The bench runs the release, from the patched copy of rtl/ and tb/ (ECO=0 runs them without the patches).
 SIM_ROOT := $(if $(filter 1,$(ECO)),$(ECO_DIR),.)
 TB_BUILD := $(BUILD)/tb$(if $(filter 1,$(ECO)),,_r22)
 TB_RTL_ALL := $(wildcard rtl/*.sv)
