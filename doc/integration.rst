@@ -504,8 +504,9 @@ From release 1.1 on, a core reset cancels no lookup that was accepted before
 it. The forwarding stage gets ``res_valid`` exactly eight cycles after every
 accepted lookup, as a miss with every other result bit low where the reset
 cut the lookup off, and ``lkp_ready`` falls in the cycle after the spine's
-distribution register. A pulse shorter than 12 cycles of ``clk`` may pass
-unseen on the management side, and an access raised just after it then ends
+distribution register. The management side sees the reset for certain when
+``rst_n`` is low at 14 rising edges of ``clk``, at least 10.4 ns. A shorter
+pulse may pass unseen there, and an access raised just after it then ends
 with ``mgmt_error``. "Nunivak-FDB interface, Resets" gives the cycles.
 
 ``rst_mgmt_n`` has its own synchronizer on ``clk_mgmt`` and resets only the
@@ -513,7 +514,7 @@ management side of the crossing. Either reset may be asserted alone, and the
 rules for an access around each are in "Nunivak-FDB interface, Resets".
 
 The top's constraints bound every path from ``rst_n`` and ``rst_mgmt_n`` to
-one core period (888 ps, ``set_max_delay -ignore_clock_latency``) and drop
+one core period (800 ps, ``set_max_delay -ignore_clock_latency``) and drop
 their hold checks, since the synchronizers stand in for removal. The chip
 therefore needs no timing relation between either reset and the clocks.
 
@@ -531,7 +532,7 @@ two-flop wrapper ``fdb_sync``. They are the request, the acknowledge, the
 core's busy level and each domain's reset as the other sees it. The command
 fields and the read data cross as registers held while the synchronized
 level crosses. The top's constraints bound every path between ``clk`` and
-``clk_mgmt`` to one core period (888 ps) and drop their hold checks. The
+``clk_mgmt`` to one core period (800 ps) and drop their hold checks. The
 chip's management master runs on ``clk_mgmt`` and needs no synchronizer of
 its own, because the crossing to ``clk`` lies inside the top.
 

@@ -250,20 +250,26 @@ served round-robin.
   in its pipe's queue, and when an insert of the same key lands between its
   lookup and its own turn. A second move of one key to another port is kept
   and written after the first. These drops in the pipe's queue are counted
-  nowhere. A move
+  nowhere. A learn dropped at the ``lrn_`` pins or in the spine because an
+  insert of its key landed is counted in ``DUPLICATE_COUNT``. A move
   waiting in its pipe is dropped in that case only when the insert writes
   the move's own port, so a move to another port still updates the entry. A
-  move that the spine has already taken when the insert lands is not
+  move at the ``lrn_`` pins or in the spine when the insert lands is not
   dropped. It rewrites the entry, with the same port where the two agree,
-  and ``LEARN_COUNT`` counts it. A delete of the key drops neither.
+  and ``LEARN_COUNT`` counts it, except that a move waiting in the spine
+  when an identical move (same key, port and sub-table) is granted merges
+  with it and is counted in ``DUPLICATE_COUNT``. A delete of the key drops
+  neither.
 - Each pipe holds a small queue of learn requests. When it is full, a new
   learn or move is dropped and counted (``LEARN_DROPPED``). Recovery
   deletes have four places of their own in each pipe (see Errors and
   recovery).
 - While a recovery delete waits anywhere in the block, learns and moves
   wait too. A learn or move of a pipe that itself has recovery deletes
-  waiting is dropped then and counted in that pipe's ``LEARN_DROPPED``. It
-  comes back at the key's next source lookup.
+  waiting is dropped then and counted in that pipe's ``LEARN_DROPPED``.
+  This includes a learn raised by the same lookup as the delete, which
+  reaches the ``lrn_`` pins first when nothing else waits. It comes back at
+  the key's next source lookup.
 
 Errors and recovery
 -------------------
@@ -341,7 +347,8 @@ An access is a four-phase handshake on ``clk_mgmt``. The master drives
 and holds all four until ``mgmt_ack`` rises. ``mgmt_rdata`` and
 ``mgmt_error`` are valid while ``mgmt_ack`` is high. The master then drops
 ``mgmt_req``, the block drops ``mgmt_ack``, and the master may raise the
-next request once ``mgmt_ack`` is low.
+next request once ``mgmt_ack`` is low. ``clk_mgmt`` may stop while no access
+is in progress.
 
 An access to an unmapped address, or a write to a read-only register,
 completes with ``mgmt_error`` high and no effect. ``COMMAND`` reads as 0.
@@ -358,8 +365,9 @@ synchronizer takes up to three cycles, an access raised three or four
 Registers
 ~~~~~~~~~
 
-Addresses are register numbers. Every register is held in the core, so the
-core reset clears the counters, ``KEY_LOW``, ``KEY_HIGH``, ``ENTRY``,
+Addresses are register numbers. Bits that the table does not list read as
+0, and writes to them are ignored. Every register is held in the core, so
+the core reset clears the counters, ``KEY_LOW``, ``KEY_HIGH``, ``ENTRY``,
 ``INJECT``, the command result and the uncorrectable-seen flag of
 ``STATUS``, and the management reset clears none of them. Counters are 32 bits and wrap. A lookup presented
 while ``lkp_ready`` is low counts as dropped, during the table clear too.
@@ -379,7 +387,8 @@ while ``lkp_ready`` is low counts as dropped, during the table clear too.
    * - 0x0001
      - ``STATUS``
      - RO
-     - bit 0 table ready; bit 1 command busy; bits 3:2 result of the last
+     - bit 0 table ready; bit 1 command busy (reads 0: an access is
+       performed only when no command runs); bits 3:2 result of the last
        command (0 done, 1 table full, 2 failed); bit 4 uncorrectable seen,
        cleared by the read that returns it (from release 2.3, 0 before)
    * - 0x0002
@@ -505,10 +514,12 @@ Resets
 
 ``rst_n`` resets the core. It is asserted asynchronously into a
 synchronizer in the spine, and one register for each partition and one for
-the spine pass it on, so the four partitions enter and leave reset in the
-same cycle. Cycle 0 below is the cycle after the first rising edge of
-``clk`` at which those registers sample the synchronizer's output low, and
-P is the number of rising edges at which ``rst_n`` itself is low. The
+the spine pass it on, so the four partitions leave reset in the same cycle.
+When ``rst_n`` falls close to an edge of ``clk`` they can enter it one cycle
+apart, and the table below then holds in each pipe from its own cycle 0.
+Cycle 0 below is the cycle after the first rising edge of ``clk`` at which
+those registers sample the synchronizer's output low, and P is the number
+of rising edges at which ``rst_n`` itself is low. The
 partitions' ``rst_n`` pins are low in cycles 0 to P+1, and each
 partition's own reset register is low in cycles 1 to P+2. The partition is
 in reset in those cycles. The spine's registers hold their reset values in
@@ -578,22 +589,21 @@ minimum reset pulse width (about 40 ps in the kit's slow view, with sharp
 edges). A still shorter pulse can leave the synchronizer partly reset, and
 the registers that pass it on can then disagree, so it must not be given.
 
-Lookups presented while the partition is in reset are not counted as
-dropped, since the reset holds the counters at 0. Those presented during the
-rest of the clear are.
+Lookups presented in cycle 0 or while the partition is in reset are not
+counted as dropped. Those presented during the rest of the clear are.
 
 The management side sees the core reset through a synchronizer on
 ``clk_mgmt``, which sees it for certain only when ``rst_n`` is low for at
-least one ``clk_mgmt`` period and a margin (12 cycles of ``clk``). A
-shorter pulse resets the core fully but may pass unseen there. An access in
-progress then still ends with ``mgmt_error`` high and no effect, because
-the core's side answers a request that is still up 32 cycles after its
-reset with an error. So does an access raised soon after such a pulse
-(seen up to about cycle P+34), because it reaches the core during those 32
-cycles. An access whose acknowledge was already on its way to the
-management side when the reset fell ends as performed, with ``mgmt_ack``
-up to two ``clk_mgmt`` edges after the reset, and the reset then clears
-what it wrote.
+least one ``clk_mgmt`` period and a margin, that is at 14 rising edges of
+``clk`` (at least 10.4 ns at 0.800 ns). A shorter pulse resets the core
+fully but may pass unseen there. An access in progress then still ends with
+``mgmt_error`` high and no effect, because the core's side answers a request
+that is still up 32 cycles after its reset with an error. So does an access
+raised soon after such a pulse (seen up to about cycle P+34), because it
+reaches the core during those 32 cycles. An access whose acknowledge was
+already on its way to the management side when the reset fell ends as
+performed, with ``mgmt_ack`` up to two ``clk_mgmt`` edges after the reset,
+and the reset then clears what it wrote.
 
 A management access that is in progress when the core reset is asserted
 completes with ``mgmt_error`` high. A command already broadcast may or may
@@ -604,8 +614,9 @@ not have written the table before the clear, and the clear removes it.
 a command already started in the core go on. The core discards the
 acknowledge of an access that the reset cut off. After the reset, the
 management side takes no new request until the core has finished the
-earlier one, so the first access after the reset waits for it. The reset
-clears ``mgmt_ack`` at the next rising edge of ``clk_mgmt``, so after a
+earlier one, so the first access after the reset waits for it. A request
+held high through the release of ``rst_mgmt_n`` is performed after it. The
+reset clears ``mgmt_ack`` at the next rising edge of ``clk_mgmt``, so after a
 pulse shorter than one period the master must wait for ``mgmt_ack`` to be
 low before it raises a request. How many ``clk_mgmt`` edges the first access
 after the reset takes is not fixed here. Its
@@ -675,7 +686,8 @@ Order between requests
        performed
      - the flag is cleared and the returned value is lost with the access;
        ``PIPE_COUNT`` still counts the reports
-   * - a management access and a core reset shorter than 12 cycles
+   * - a management access and a core reset with ``rst_n`` low at fewer
+       than 14 rising edges of ``clk`` (not certain to last 10.4 ns)
      - an access in progress, or raised until about cycle P+34, ends with
        ``mgmt_error`` high, unless its acknowledge was already on its way
        to the management side
@@ -683,7 +695,8 @@ Order between requests
      - after ``rst_n``: not accepted until ``lkp_ready`` rises; after
        ``rst_mgmt_n``: unaffected
    * - a management access in the first cycle after either reset
-     - after ``rst_n`` of 12 cycles or more: performed, or with a command
+     - after ``rst_n`` low at 14 rising edges of ``clk`` or more (at least
+       10.4 ns): performed, or with a command
        held until the table is ready (after a shorter pulse see the row
        above); after ``rst_mgmt_n``: performed once the core has
        finished any access that the reset cut off
@@ -727,7 +740,8 @@ cycle 0 the first cycle in which its ``rst_n`` is low.
      - out
      - 32
      - the key's bucket in sub-table s at bits 8s+7:8s; for DELETE_BUCKET,
-       the bucket in the field of its sub-table
+       the bucket in the field of its sub-table; with ``SUBTABLES`` = 3,
+       bits 31:24 are 0, except in a DELETE_BUCKET
    * - ``lrn_occ``
      - out
      - 8
@@ -787,10 +801,11 @@ cycle 0 the first cycle in which its ``rst_n`` is low.
    * - ``sts_recovery``
      - out
      - 1
-     - recovery deletes are waiting in the partition; high from the cycle
-       of an ``sts_applied`` that reports a broadcast not applied because
-       of an uncorrectable bucket (or the one after it that placed a new
-       key) at the latest, until the spine has taken the last of them
+     - recovery deletes are waiting in the partition; high in each cycle
+       after one in which a recovery delete is in a reserved place or the
+       output register, and so from the cycle of an ``sts_applied`` that
+       reports a broadcast not applied because of an uncorrectable bucket
+       (or the one after it that placed a new key) at the latest
    * - ``sts_corrected``, ``sts_uncorrectable``
      - out
      - 1, 1
@@ -803,6 +818,11 @@ cycle 0 the first cycle in which its ``rst_n`` is low.
        learn or move dropped by a full queue, a recovery delete that found
        no reserved place, or a learn dropped because all four buckets were
        full
+
+Each of these four events is high in cycle *t+6*, where *t* is the cycle in
+which the lookup that raised it was presented, or *f* for the maintenance
+read of frame *f*. ``sts_lookup_dropped`` is high in cycle *t+2* of the lookup
+presented without ``lkp_ready``.
 
 Frame timing at the partition pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

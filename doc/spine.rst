@@ -54,7 +54,10 @@ Uncontended, a lookup presented in cycle t is broadcast in the first phase 0
 from t+9. A lookup is never accepted in phase 0, so the broadcast comes by
 t+15 and the write lands by t+23. The path has no spare stage. Every broadcast register, and every
 ``wb_frame`` and partition reset register, is one flip-flop from a common
-source, so the four partitions see them in the same cycle.
+source, so the four partitions see them in the same cycle. The assertion of
+the reset is the exception. The synchronizer's output falls as soon as
+``rst_n`` does, and the partition reset registers sample it as data, so a
+fall close to an edge of ``clk`` can reach them one cycle apart.
 
 Requests
 ~~~~~~~~
@@ -373,8 +376,7 @@ Registers and counters
 
 The register map is that of the interface note. A write to a read-only
 register ends with ``mgmt_error`` and no effect, and ``COMMAND`` reads as 0.
-``STATUS`` bit 1 is high only while a command runs, which a master sees only
-after a management reset cut its own command off.
+``STATUS`` bit 1 is high only while a command runs.
 
 .. list-table::
    :header-rows: 1

@@ -183,13 +183,14 @@ finds it. The new entry goes into the first invalid position of the target.
 
 A frame with no broadcast scrubs one bucket. The scrub pointer runs through
 sub-table 0 indexes 0 to 255, then sub-table 1, and so on, one step per
-scrub frame, and every pipe takes the same steps because they leave reset
-and the clear together and see the same broadcasts. The scrub reads only
-its own sub-table and writes a word back only if it corrected it. A clean
-word is left as it is, so that an error arriving between the read and the
-frame's write slot is not overwritten by the word read before it; the next
-read of the bucket finds it. An uncorrectable word is not written and raises
-DELETE_BUCKET.
+scrub frame. After a reset the scrub starts at sub-table 0, bucket 0, in the
+first frame after ``sts_ready`` rises. Every pipe takes the same steps
+because they leave reset and the clear together and see the same broadcasts.
+The scrub reads only its own sub-table and writes a word back only if it
+corrected it. A clean word is left as it is, so that an error arriving
+between the read and the frame's write slot is not overwritten by the word
+read before it; the next read of the bucket finds it. An uncorrectable word
+is not written and raises DELETE_BUCKET.
 
 The spine grants one more write before it sees the recovery of a broadcast
 that a partition could not apply (not applied with an unreadable bucket,
@@ -218,8 +219,8 @@ most one DELETE_BUCKET and one DELETE_KEY place. One bad bucket raises at
 most three recovery deletes before the spine takes the first (its
 DELETE_BUCKET, the DELETE_KEY of the failed write and the DELETE_KEY of the
 write behind it), so four places leave one to spare. Recovery deletes leave
-ahead of learns, so the places fill only when several buckets go bad
-together.
+ahead of learns already waiting, so the places fill only when several
+buckets go bad together.
 
 .. list-table::
    :header-rows: 1
@@ -256,9 +257,11 @@ after a take.
 Rules, applied to the waiting places and to the request that enters:
 
 - A learn or move is dropped and counted (``sts_learn_dropped``) when the
-  four normal places are full.
+  four normal places are full. A place that the output register empties at
+  the edge at which a request enters is free for it.
 - A learn or move identical (operation, key, port) to one waiting, in a
-  place or the output register, is dropped without a count.
+  place or the output register, is dropped without a count. A taken request
+  counts as waiting in the output register until the register reloads.
 - A learn whose key the frame record inserts (INSERT or INSERT_ANY) is
   dropped. A move is dropped only when the record writes the same
   destination. The record covers every request whose read preceded its
@@ -277,8 +280,8 @@ Rules, applied to the waiting places and to the request that enters:
   ``lrn_`` pins stays until taken, and the spine discards it then, since
   it compares each take with the deletes granted and landed while the
   request waited ("Nunivak-FDB spine", Duplicates).
-- ``sts_recovery`` is high while a recovery delete is in a place or the
-  output register.
+- ``sts_recovery`` is high in each cycle after one in which a recovery
+  delete is in a reserved place or the output register.
 
 Occupancy
 ---------
