@@ -27,9 +27,11 @@ code-pkg:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the closing line counts them; the target fails if any step failed.
-CI_SIGNOFF := signoff run -j $(THREADS)
+# The sign-off steps run alone, so they take more jobs than a layout step; the jobs change no result.
+CI_JOBS ?= 8
+CI_SIGNOFF := signoff run -j $(CI_JOBS)
 CI_STEPS := \
-  "function-top|$(MAKE) --no-print-directory eco-copy && $(CI_SIGNOFF) signoff/fdb_top.toml --only lock,design,bench,coverage --out $(BUILD)/signoff/ci_function_top" \
+  "function-top|$(MAKE) --no-print-directory eco-copy && $(CI_SIGNOFF) signoff/fdb_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_function_top" \
   "function-table|$(MAKE) --no-print-directory eco-copy && $(CI_SIGNOFF) signoff/fdb_table.toml --only lock,design,coverage,mutants --out $(BUILD)/signoff/ci_function_table" \
   "bench-pins|$(MAKE) --no-print-directory sim TB_RUNS='reset_rule occupancy'" \
   "bench-flag|$(MAKE) --no-print-directory sim TB_RUNS='registers resets'" \

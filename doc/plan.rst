@@ -1048,10 +1048,11 @@ cover what it does not measure:
   keep-outs, pin sides, macro orientations, plain channels of at most 12 um,
   scan chains and routing layers)
 
-Continuous integration runs the sign-off command's lock, design and bench
-checks and its early checks on every level, the flow through the partition's
-global placement with the equivalence check of its netlist, and the
-floorplan check. ``make signoff`` runs everything from a clean checkout.
+Continuous integration runs the sign-off command's lock, design, bench,
+coverage and mutants checks at both levels, its early checks on every level,
+the flow through the partition's global placement with the equivalence check
+of its netlist, and the floorplan check. ``make signoff`` runs everything
+from a clean checkout.
 
 Sizing
 ------
