@@ -61,7 +61,7 @@ SCAN_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CELL_MODELS := $(wildcard $(SCAN_CELLS)/asap7sc7p5t_*_RVT_*.v) $(wildcard $(SCAN_CELLS)/empty.v)
 scan_stage = $(firstword $(foreach stage,$(SCAN_STAGES),$(if $(wildcard $(BUILD)/$(1)/$(stage).v),$(stage))))
 SCAN_STAGE ?= $(call scan_stage,$(LEVEL))
-# The top's final netlist is the one after its metal-only change.
+# The top's final netlist is TOP_FINAL's.
 scan_netlist = $(if $(and $(filter fdb_top,$(LEVEL)),$(filter final,$(SCAN_STAGE))),$(TOP_FINAL).v,$(BUILD)/$(LEVEL)/$(SCAN_STAGE).v)
 SCAN_NETLISTS ?= $(if $(SCAN_STAGE),$(scan_netlist) \
   $(if $(filter fdb_top,$(LEVEL)),$(BUILD)/fdb_table/$(SCAN_STAGE).v))
