@@ -164,9 +164,9 @@ stale flag. It is set in phase 1, the last cycle in which B covers a take,
 when the request that waited at the pins in the cycle before is a
 DELETE_BUCKET identical to B, or a learn whose key B inserts. The flag is
 passed to the input stage with the take, where it drops the request. The
-bucket compare reads a register copy of the pins, so it adds nothing to the
-pins' paths. The key compare is too wide to copy: it is made against B,
-which holds for the whole frame, and only its result is registered. A
+compares read registers, so they add nothing to the pins' paths: the bucket
+compare a copy of the pins, the key compare the pipe's input register,
+which also loads while a request waits at the pins. A
 DELETE_BUCKET dropped this way is a merge and is not counted. A
 learn dropped this way is counted in ``DUPLICATE_COUNT`` like the spine's
 other learn drops.

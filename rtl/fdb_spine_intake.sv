@@ -55,16 +55,15 @@ module fdb_spine_intake
   // grant history has moved on by its take. Two landings make it stale: an identical DELETE_BUCKET
   // for a DELETE_BUCKET, and any write that inserts its key for a learn. Each pipe keeps a stale
   // flag: set in the landing cycle (phase 1, B's last) against the pins of the cycle before, and
-  // passed to the input stage with the take. The bucket compare reads a copy of the pins, to keep
-  // it off the pins' paths. The key compare is too wide to copy: it is made against B, which holds
-  // for the whole frame, and only its result is kept. In the cycle after a take the pins still
-  // show the request taken, which must not mark the next one.
+  // passed to the input stage with the take. Both compares read registers, to keep them off the
+  // pins' paths: the bucket compare a copy of its own, the key compare the input register, which
+  // also loads while a request waits at the pins. In the cycle after a take the pins still show
+  // the request taken, which must not mark the next one.
   logic [3:0] took;
   logic [3:0] pin_waiting;
   logic [3:0][1:0] pin_op;
   logic [3:0][1:0] pin_table;
   logic [3:0][31:0] pin_index;
-  logic [3:0] pin_key_landing;
   logic [3:0] pin_stale;
   logic [3:0] landed;
   logic [3:0] stale;
@@ -79,7 +78,8 @@ module fdb_spine_intake
       landed[p] = pin_waiting[p]
         && ((landing && (pin_op[p] == 2'(KIND_DELETE_BUCKET)) && (pin_table[p] == history_b.subtable)
              && (pin_index[p][8 * pin_table[p] +: 8] == history_b.index[history_b.subtable]))
-         || (landing_insert && (pin_op[p] == 2'(KIND_LEARN)) && pin_key_landing[p]));
+         || (landing_insert && (pin_op[p] == 2'(KIND_LEARN))
+             && (input_request[p].key == history_b.key)));
       stale[p] = pin_stale[p] || landed[p];
     end
   end
@@ -88,7 +88,6 @@ module fdb_spine_intake
     pin_op <= lrn_op;
     pin_table <= lrn_table;
     pin_index <= lrn_index;
-    for (int p = 0; p < 4; p++) pin_key_landing[p] <= ({lrn_fid[p], lrn_mac[p]} == history_b.key);
     if (!reset_n) begin
       took <= '0;
       pin_waiting <= '0;
@@ -119,8 +118,9 @@ module fdb_spine_intake
   end
 
   // DATA REGISTERS
-  // Loaded whenever the requester is ready: the data only matter with input_valid.
-  assign load = {control_issue, lrn_ready};
+  // Loaded whenever the requester is ready or a request waits at its pins: the data matter with
+  // input_valid, and to the stale flag's key compare.
+  assign load = {control_issue, lrn_ready | lrn_valid};
 
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_input
     logic gated_clk;

@@ -26,7 +26,7 @@ set macro_orientations [list $partition_master {R0 R0 MY MY}]
 # partitions' spine pins in the south part of the band; the rest of the spine fills its north end.
 set learn_path_modules {u_spine.u_intake u_spine.u_check u_spine.u_grant}
 set partition_spine_ports {lrn_* wb_* sts_*}
-set learn_path_density 0.71
+set learn_path_density 0.70
 set spine_density 0.50
 
 # ROUTING
