@@ -23,16 +23,16 @@ fdb_top,bench_lookup_latency_cycles,8
 fdb_top,bench_lookup_latency_spread_cycles,0
 fdb_top,bench_lookups_per_kcycle,750
 fdb_top,bench_writes_per_kcycle,125
-fdb_top,cell_area_um2,2461.99
+fdb_top,cell_area_um2,2397.77
 fdb_top,core_area_um2,65863.3
 fdb_top,die_area_um2,68453.7
 fdb_top,excepted_endpoints,364
 fdb_top,exceptions,10
-fdb_top,hold_slack_ns,0.00647
+fdb_top,hold_slack_ns,0.007925
 fdb_top,max_delays_ns,0.8
 fdb_top,period_ns,0.8
-fdb_top,power_mw,198.335
-fdb_top,setup_slack_ns,0.059247
-fdb_top,synth_cells,12127
+fdb_top,power_mw,198.7
+fdb_top,setup_slack_ns,0.057421
+fdb_top,synth_cells,11815
 fdb_top,timed_endpoints,13560
-fdb_top,wire_length_um,176951
+fdb_top,wire_length_um,165082
