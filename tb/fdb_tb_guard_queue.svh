@@ -347,6 +347,54 @@
     reg_expect(REG_DUPLICATE_COUNT, '1, 32'(duplicates + 1), what);
   endtask
 
+  // LEARN AT THE PINS AFTER AN INSERT THAT PLACED NOTHING
+  // As above, with a key whose four buckets are full, so the insert of pipe
+  // 0 places nothing. Pipe 2 looks the key up again 21 cycles after pipe 0,
+  // the first cycle whose lookup sees that landing. It misses, and its learn
+  // waits at the lrn_ pins of pipe 2 from phase 4 of the landing frame until
+  // the first learn of pipe 2 is granted. It read after the landing, so it
+  // must be written and dropped as full like the learn of pipe 0, and no
+  // learn counts as a duplicate ("Nunivak-FDB interface", Learning).
+  task automatic queue_pins_full_case();
+    key_t key;
+    key_t others [2];
+    key_t primer;
+    int start;
+    int learns;
+    int duplicates;
+    int full;
+    int dropped [4];
+    string what;
+    what = "queue: learn at the pins after an insert of its key placed nothing";
+    key = keys_made.at(index_word(full_index));
+    foreach (others[i]) others[i] = fresh_key();
+    primer = fresh_key();
+    learn_key(primer, 3, 9'd510, what);
+    count_read(REG_LEARN_COUNT, learns);
+    count_read(REG_DUPLICATE_COUNT, duplicates);
+    count_read(REG_FULL_COUNT, full);
+    for (int p = 0; p < 4; p++) count_read(pipe_count_address(p, COUNT_LEARN_DROPPED), dropped[p]);
+
+    queue_start();
+    start = cycle;
+    void'(submit(0, key, 1'b1, 9'd511));
+    void'(submit(1, others[0], 1'b1, 9'd512));
+    void'(submit(2, others[1], 1'b1, 9'd513));
+    while (cycle < start + 21) @(posedge clk);
+    void'(submit(2, key, 1'b1, 9'd514));
+    wait_idle();
+    wait_cycles(60);
+
+    expect_all(key, ABSENT, what);
+    expect_all(others[0], learned(9'd512), what);
+    expect_all(others[1], learned(9'd513), what);
+    reg_expect(REG_LEARN_COUNT, '1, 32'(learns + 4), what);
+    reg_expect(REG_FULL_COUNT, '1, 32'(full + 2), what);
+    reg_expect(REG_DUPLICATE_COUNT, '1, 32'(duplicates), what);
+    for (int p = 0; p < 4; p++)
+      reg_expect(pipe_count_address(p, COUNT_LEARN_DROPPED), '1, 32'(dropped[p] + 2), what);
+  endtask
+
   task automatic test_guard_queue();
     int start;
     errors_allowed = 1;
@@ -371,5 +419,6 @@
     for (int p = 0; p < 4; p++) queue_delete_pair_case(p);
     for (int q = 0; q < 4; q++) queue_full_case(q);
     queue_pins_case();
+    queue_pins_full_case();
     $display("guard queue: %0d cycles", cycle - start);
   endtask
