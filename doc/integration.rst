@@ -630,23 +630,13 @@ removed, resized and moved and the nets rerouted. Equivalence with the
 synthesized netlist, routing, DRC, LVS and slack are judged as for a
 release. The partition's trial of such a fix is recorded in the run records.
 
-Release 2.3 made such a change at the top. Its stage (``make metal-top``)
-starts from the routed 2.2 top and connects 15 spares of spine clusters 4
-and 5, 14 logic cells and one flip-flop, which holds the new flag and keeps
-its clock leaf and its place on scan chain 16. It moves the D pins of three
-response-register bits and reroutes 30 nets on M2 to M4; every other net
-keeps its wires, which the project's wire check compares shape by shape. The
-nets that the change reuses are proved equal to their functions first
-("Nunivak-FDB plan", Release 2.3). The sign-off judged it against the 2.3
-RTL resynthesized (equivalence and the RTL check) and with its frozen check
-against the routed 2.2 top: base layers, pins, outline and ports kept, no
-cell added, removed, resized or moved, 30 nets rerouted, and V0 and the
-layers from V7 up unchanged. The hand-off's top GDS, netlist and parasitics
-are the changed database's, and the top's spare list marks the 15 spares
-used with their new nets. The used clusters lie in the spine's north half,
-so the nearest free spare of a type that the change took can now be up to
-33 um from a function cell there (``make spares-free``); the 20 um coverage
-stands for the 2.2 base layout only.
+Release 2.3 made such a change at the top, with 15 spares of spine
+clusters 4 and 5 on the routed 2.2 top ("Nunivak-FDB plan", Release 2.3).
+Release 2.5 changes the spine's logic beyond what spares can hold, so its
+top is laid out again from the release RTL, and every spare of the hand-off
+is free again. Every function cell of the top lies within 17.58 um of a
+spare cluster, against the 20 um of the plan, and within 18.7 um of a free
+spare of each type (``make spares``, run top-45).
 
 The spares' inputs are constant and their flip-flops capture a constant, so
 they cost their leakage and the clock power of their 46 (partition) and 76

@@ -1513,3 +1513,23 @@ New checks go into the existing runs, so the sign-off keeps twelve runs
 under 40 s together, and they read the block's ports alone. After release
 2.4 the bench is held fixed for the next job that changes power or area.
 
+
+Release 2.5
+-----------
+
+Release 2.5 mends the spine so that a learn that waited at its pipe's
+``lrn_`` pins while an insert of its key landed is dropped and counted in
+``DUPLICATE_COUNT`` ("Nunivak-FDB interface", Learning; "Nunivak-FDB
+spine", Duplicates). The partition's RTL, constraints and layout, the
+limits, release 2.3's patch, ports, pins, frame, latencies, rates, period,
+budgets, the held die and ``ID`` are release 2.4's.
+
+The stale flag's key compare reads the pipe's input register, which loads
+while a request waits at the pins, so no logic is added on the pins' paths
+and the partitions' spine-output budget of 350 ps holds. The compare is the
+check stage's own, so synthesis shares it. The top is synthesized from the
+release RTL and laid out again on the held die, rather than patched with
+spare cells, so that make builds it from its RTL with no hand-drawn patch to
+prove. The floorplan check still finds the spine wide enough at the
+planning density of 0.70. Release 2.3's metal-only stage leaves the build
+(``flow/metal_top.mk`` keeps its rules, which run at commit 4e97336).

@@ -1229,6 +1229,56 @@ runs that decided something are in the files named in the last column.
      - 0
      - 2,398.4
      - fdb_top-13-bench-guard.rst
+   * - table-77
+     - fdb_table
+     - release 2.5 development: rebuilt on a new machine from 90703df's scripts, DEF equal to table-73's; sign-off with --release: SIGNOFF PASS, mutants 93.3% / 85%, lines 99.8%, twelve bench runs 25.5 s
+     - +25.4 (sign-off +32.1)
+     - 0
+     - +12.3 (sign-off +12.1)
+     - 1
+     - 0
+     - 3,104.2
+     - fdb_top-14-pins-learn.rst
+   * - top-43
+     - fdb_top
+     - release 2.5, second version of the mend (the pins compared with B, result registered), synthesized from the release RTL and laid out again on the held die at a learn-path planning density of 0.71; sign-off with --release: every check but the record passed (mutants 96.7% / 85%, lines 99.0%, drop 1.38%); flat +25.4 / +6.4 ps, but the spine outputs 369.7 to 413.0 ps outside against their 350 ps budget; superseded by top-44
+     - +54.8 (sign-off +59.2)
+     - 0
+     - +5.4 (sign-off +6.5)
+     - 3
+     - 0
+     - 2,462.0
+     - fdb_top-14-pins-learn.rst
+   * - top-44
+     - fdb_top
+     - release 2.5, third version (the key compare reads the input register), planning density 0.70; flat +25.4 / +8.6 ps, every port group within its budget (spine outputs 325.5 ps of 350 at most)
+     - +54.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 2,397.8
+     - fdb_top-14-pins-learn.rst
+   * - table-78
+     - fdb_table
+     - release 2.5: clean checkout of 37bc638 with an empty build folder, DEF equal to table-73's; whole sign-off with --release: SIGNOFF PASS, lock and records compared; mutants 93.3% / 85%, lines 99.8%
+     - +25.4 (sign-off +32.1)
+     - 0
+     - +12.3 (sign-off +12.1)
+     - 1
+     - 0
+     - 3,104.2
+     - fdb_top-14-pins-learn.rst
+   * - top-45
+     - fdb_top
+     - release 2.5: the same run at the top, DEF equal to top-44's: SIGNOFF PASS under the release bars, mutants 96.7% / 85%, lines 99.0%, drop 1.50%; own checks, make handoff (23 files), make handoff-bad and make flag-mistakes pass
+     - +54.3 (sign-off +57.4)
+     - 0
+     - +6.6 (sign-off +7.9)
+     - 0
+     - 0
+     - 2,397.8
+     - fdb_top-14-pins-learn.rst
 
 Analyses
 --------

@@ -51,8 +51,8 @@ spare-coverage-bad: spare-level
 	@echo "spare-coverage-bad: the copy without a cluster and the missing DEF of $(LEVEL) failed, as they must"
 
 # FREE SPARES
-# The coverage limit holds on the 2.2 base layout. A layout that a metal-only change has used spares of
-# is only reported: the nearest free spare of each type and the clusters that the change used.
+# The coverage limit holds on a layout as built. A layout that a metal-only change has used spares of is
+# only reported: the nearest free spare of each type and the clusters that the change used.
 spare_free = python3 scripts/spare_coverage.py $(1) $(addprefix --lef ,$(SPARE_LEFS)) --free-report
 SPARE_FREE_OUT = $(BUILD)/checks/spares_free_$(notdir $(patsubst %/,%,$(dir $(SPARE_DEF)))).txt
 
