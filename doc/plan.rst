@@ -1054,6 +1054,12 @@ the flow through the partition's global placement with the equivalence check
 of its netlist, and the floorplan check. ``make signoff`` runs everything
 from a clean checkout.
 
+CI misses its aim of 20 minutes: on a clean clone of commit ed03ec9 it took
+30.1 minutes. The top's sign-off step takes 9.9 minutes on 8 jobs, most of
+it the mutant draw, the partition's 5.6, and the first ``make sim`` step
+11.9, nearly all of it the bench's build. Without the top's mutants CI
+would take about 22 minutes.
+
 Sizing
 ------
 
