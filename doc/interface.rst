@@ -819,10 +819,11 @@ cycle 0 the first cycle in which its ``rst_n`` is low.
        no reserved place, or a learn dropped because all four buckets were
        full
 
-Each of these four events is high in cycle *t+6*, where *t* is the cycle in
-which the lookup that raised it was presented, or *f* for the maintenance
-read of frame *f*. ``sts_lookup_dropped`` is high in cycle *t+2* of the lookup
-presented without ``lkp_ready``.
+``sts_corrected``, ``sts_uncorrectable`` and ``sts_learn_dropped`` are high
+in cycle *t+6*, where *t* is the cycle in which the lookup that raised the
+event was presented, or *f* for the maintenance read of frame *f*.
+``sts_lookup_dropped`` is high in cycle *t+2* of the lookup presented
+without ``lkp_ready``.
 
 Frame timing at the partition pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
